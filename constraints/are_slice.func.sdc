@@ -1,0 +1,88 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 853 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 26 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The accumulator macros have only a typical view, so their delays take 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# test mode
+# The flow leaves scan_en free so that hold on the stitched scan paths is repaired at
+# the func clocks. Sign-off holds it at 0, its value in operation.
+if {[info exists ::env(FLOW_SCAN_EN_FREE)] && $::env(FLOW_SCAN_EN_FREE)} {
+  # scan_en only changes between modes, so no path from it is timed in the flow.
+  set_false_path -from [get_ports scan_en]
+} else {
+  # scan_en is 0 throughout operation.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {rst_n ring_rst_n scan_en scan_in[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports m_axis_tready]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {ring_in_data[*] ring_in_valid}]
+set_load -pin_load 4 [get_ports s_axis_tready]
+set_load -pin_load 12 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_load -pin_load 20 [get_ports {ring_out_data[*] ring_out_valid}]
+set_load -pin_load 10 [get_ports scan_out[*]]
+
+# input stream, clk
+set clk_outside [at_mean_arrival clk]
+set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$clk_outside -max 340 $stream_inputs
+set_input_delay {*}$clk_outside -min 0 $stream_inputs
+set_output_delay {*}$clk_outside -max 340 [get_ports s_axis_tready]
+set_output_delay {*}$clk_outside -min 0 [get_ports s_axis_tready]
+
+# output stream, clk
+set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$clk_outside -max 425 $stream_outputs
+set_output_delay {*}$clk_outside -min 0 $stream_outputs
+set_input_delay {*}$clk_outside -max 425 [get_ports m_axis_tready]
+set_input_delay {*}$clk_outside -min 0 [get_ports m_axis_tready]
+
+# scan ports, clk
+set_input_delay {*}$clk_outside -max 425 [get_ports scan_in[*]]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$clk_outside -max 425 [get_ports scan_out[*]]
+set_output_delay {*}$clk_outside -min 0 [get_ports scan_out[*]]
+
+# ring, ring_clk
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 1800 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay {*}$ring_outside -max 1800 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+# resets
+# rst_n asserts asynchronously into its synchronizer and gates s_axis_tready and
+# m_axis_tvalid at once; one clk period bounds that path and the recovery path.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 853
+# Removal on an asynchronous reset input has no clock to be checked against.
+set_false_path -hold -from [get_ports rst_n]
+# ring_rst_n is synchronized in both domains; one clk period bounds it into either one.
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 853
+# Removal on an asynchronous reset input has no clock to be checked against.
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# crossings between clk and ring_clk
+# Status and acknowledge bits enter two-stage synchronizers on ring_clk. One clk period
+# keeps the skew between bits of a crossing well inside one ring_clk period.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 853
+# The clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The holding register, stable from request to acknowledge, and the request bit reach clk.
+# One clk period lets the held data settle before the synchronized request loads it.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 853
+# The clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The slice plan was reviewed against the requirements in two rounds. Each
+finding below has a failing case that was worked through the plan. The plan was changed where a fix is named, and
+the test or run in the last column must cover it. Bench runs are named by
+their ``+test`` argument (``doc/verification.rst``).
+
+.. list-table:: First round
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An interlock that kept the slots of the last four issued blocks never
+       ages when nothing issues. Four peers each sending 4-block packets to
+       slots 0 to 3 hang the slice, as does a packet at slot 62 behind a full
+       chunk.
+     - serious
+     - Each interlock entry holds a slot and a down-counter that is
+       decremented every cycle, so a wait depends on time alone.
+     - bench ``interlock``
+   * - DR-2
+     - With rows unpacked before the scan, FP32 at an odd offset writes its
+       last row 13 cycles after its first port register, over the 12-cycle
+       limit.
+     - serious
+     - Exponent maxima are taken as rows enter the row buffer and the read
+       address is issued in the scan cycle. The worst case is 10 cycles.
+     - bench ``latency`` (port-to-port latency of an FP32 block at an odd
+       offset, which bounds the accumulate path)
+   * - DR-3
+     - At 12 lanes a block is not a whole number of rows. At 8 lanes the
+       bank mapping fills half the memory and BF16 misses three cycles a
+       block.
+     - serious
+     - ``LANES`` is 16, or 8 with its own mapping, schedule and review.
+     - first synthesis cell count and the choice in ``runs/``
+   * - DR-4
+     - A peer count lowered during accumulation is never equalled, so a slot
+       never completes. A format change between the two beats of an FP32 row
+       mixes formats.
+     - serious
+     - Completion when the count reaches or passes the peer count.
+       Configuration loads only between packets with the pipeline drained.
+     - bench ``config``
+   * - DR-5
+     - A ``clk`` reset alone returns the shadow to defaults while the ring
+       registers hold FP32, so FP32 traffic is parsed as BF16.
+     - serious
+     - After its reset the ``clk`` side reloads from the holding register,
+       which has no reset, and keeps ``s_axis_tready`` low until then.
+     - bench ``resets``
+   * - DR-6
+     - A ``clk`` reset in mid-packet makes the slice take the next beat as a
+       first beat and count a stray contribution.
+     - serious
+     - ``rst_n`` is the ARESETn of both streams, so the neighbours reset with
+       the slice.
+     - bench ``resets`` (reset in mid-packet, source and sink reset too)
+   * - DR-7
+     - ASAP7 has no scan flip-flop with a reset pin, so asynchronously reset
+       registers lose their reset or stay off the chains.
+     - serious
+     - Synchronous resets from each domain's synchronizer. Only the
+       synchronizers reset asynchronously, and they stay off the chains.
+     - four-state simulation, scan shift simulation, chain balance
+   * - DR-8
+     - The south macro row takes the middle of the south edge, where the
+       plan put the ring node, 95 pins and the clock root.
+     - moderate
+     - South pins and the ring node sit clear of the macro row.
+     - floorplan check, layout picture
+   * - DR-9
+     - SDFH clock-to-QN and setup with OCV on unshared clock branches leave
+       a 715 ps stage 58 ps short.
+     - moderate
+     - Stages sized to about 650 ps.
+     - placed timing at SS with scan flip-flops and OCV (``runs/``)
+   * - DR-10
+     - An LVT tree of about 300 ps plus a clock gate reaches 330 to 362 ps,
+       against the 350 ps limit.
+     - moderate
+     - SLVT tree buffers within the 25% share, gates sized with their
+       subtrees, macro clock pins on their own buffer.
+     - insertion delay script and SLVT share on the routed design
+   * - DR-11
+     - The ring has no ready, so a command through a node in reset is lost
+       without a sign to the master.
+     - moderate
+     - A done bit set by the executing node, every word travels to the end
+       of the chain, and a node in reset forwards nothing.
+     - bench ``ring``
+   * - DR-12
+     - A zero seed locks an LFSR at zero, so its lane only truncates.
+     - moderate
+     - A zero seed is replaced by 0xACE1 at load.
+     - bench ``config``, model self-test
+   * - DR-13
+     - The size check allows 1.5 times ``cells``, so twice the planned
+       size would pass.
+     - moderate
+     - None. ``cells`` is a ceiling. The placed-cell count is compared with
+       52,000 in the README.
+     - first synthesis cell count (``runs/``)
+
+.. list-table:: Second round
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - One exponent maximum over a port beat mixes two blocks at a nonzero
+       offset. In BF16 at offset 8, a block of ones followed by a block of
+       2^20 returns the first block as zeros. FP32 at any nonzero offset has
+       the same fault.
+     - serious
+     - The maximum is taken per row after the realigner, so a row never
+       holds elements of two blocks. The block maximum is built as its rows
+       enter the row buffer.
+     - bench ``offsets``
+   * - R2-2
+     - A configuration load keeps partial sums. After a restart with three
+       survivors of four peers, the first new contribution completes a slot
+       that still holds three old ones.
+     - serious
+     - Every load clears all 64 slots and sets ``slots_dropped`` if any
+       count was nonzero.
+     - bench ``config``
+   * - R2-3
+     - A ``clk`` reset between the FORMAT and PEERS writes of a
+       reconfiguration makes the slice resume on a mix of the two.
+     - serious
+     - COMMIT copies all ring registers together into the holding register,
+       and loads after a reset come from that copy.
+     - bench ``resets``
+   * - R2-4
+     - Gating ``ring_out_valid`` by an asynchronously asserted reset can make
+       the next node's valid flip-flop metastable.
+     - serious
+     - ``ring_rst_n`` is synchronized in both directions and clears the
+       node's data and valid registers together.
+     - bench ``ring``, crossing check
+   * - R2-5
+     - ``m_axis_tlast`` had no defined meaning. A scheduler that forwards on
+       tlast could hold finished results indefinitely.
+     - moderate
+     - Every result is a packet of one beat, with ``m_axis_tlast`` equal to
+       ``m_axis_tvalid``.
+     - bench, every run (monitor check)

@@ -1,0 +1,550 @@
+Lilyturf-ARE slice specification
+================================
+
+The allreduce engine slice, ``are_slice``, sums block-floating-point
+contributions from up to 128 peers and returns each finished block of 32
+elements as MXFP8: one E8M0 scale and 32 E4M3 elements. Four slices sit behind
+the NIC's 800G port and each takes a quarter of a collective's gradient
+traffic, so each must sustain 200 Gb/s of BF16. That is one 32-element block
+every three cycles of ``clk`` at 1171.875 MHz (853 ps). The slice accepts a
+block every two cycles, which leaves a third of the cycles for input bubbles
+and packet overhead.
+
+The slice is one flat hard macro in the ASAP7 PDK. It contains 16 accumulate
+lanes, whose 32-bit sums sit in eight two-port ``fakeregfile_128x64`` macros,
+and keeps 64 blocks (2,048 elements) resident. Configuration and status are
+reached over a daisy-chained register ring on its own clock, ``ring_clk``
+(250 MHz, asynchronous to ``clk``).
+
+Ports, registers and what is seen at them are given in the interface
+specification (``doc/interface.rst``). This document gives the arithmetic, the
+pipeline, the configuration and reset behaviour, and the physical plan.
+
+Data flow
+---------
+
+A packet is one peer's contribution to a run of consecutive block slots. Its
+first block goes to the slot given in ``s_axis_tuser`` on the first beat, and
+each further block to the next slot, wrapping from 63 to 0. A block slot
+collects contributions until its contribution count reaches or passes the
+configured peer count. The finished block is requantized and sent on
+``m_axis`` as a single beat, and the slot becomes empty.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input port
+     - ``are_in_port``
+     - Skid buffer and registered ``s_axis_tready``. Its output register is
+       the port register (stage P0).
+   * - Realigner
+     - ``are_realign``
+     - Start offset and end from ``tkeep``, halfword rotation across two
+       beats, zero fill of short packets, slot count, ``tkeep`` checks.
+   * - Unpack
+     - ``are_unpack``
+     - Row assembly, sign, exponent and 16-bit significand of each element,
+       subnormal flush, NaN and Inf detection, row exponent maximum.
+   * - Exponent scan
+     - ``are_scan``
+     - Row buffer, block exponent, scan cycle, interlock, output credits,
+       accumulator read port, issue of rows to the lanes.
+   * - Block state
+     - ``are_block_state``
+     - 64 entries of exponent (8 bits), count (8 bits) and error (1 bit) in
+       flip-flops.
+   * - Lane
+     - ``are_lane`` (16)
+     - Alignment with 7 guard bits, stored-sum shift, 32-bit add.
+   * - Accumulator memory
+     - ``are_acc_ram`` (8)
+     - Wrapper around ``fakeregfile_128x64``. Bank k holds lanes 2k and 2k+1.
+   * - Requantizer
+     - ``are_requant``
+     - Largest magnitude, E8M0 scale, stochastic rounding, E4M3 encoding.
+   * - LFSR
+     - ``are_lfsr`` (16)
+     - One 16-bit LFSR a lane, seeded at each configuration load.
+   * - Output buffer
+     - ``are_out_fifo``
+     - Eight-entry FIFO with credits, registered ``m_axis_*``.
+   * - Ring node
+     - ``are_ring_node``
+     - Ring protocol, configuration registers, status.
+   * - Crossings
+     - ``are_cfg_cdc``, ``are_sync``, ``are_reset_sync``
+     - Configuration load and status clear handshakes, synchronizers, reset
+       synchronizers.
+   * - Clock gate
+     - ``are_clock_gate``
+     - Wrapper around ``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``.
+
+Packets and elements
+--------------------
+
+Halfword h of a beat is ``tdata[16h+15:16h]`` and is enabled by
+``tkeep[2h+1:2h]``. A halfword is null when both of its ``tkeep`` bits are 0.
+
+* The start offset o of a packet is the number of leading null halfwords of
+  its first beat (halfwords 0 to o-1). A first beat that is null throughout
+  and is not the last beat counts as o = 0.
+* The last beat ends the payload after its last halfword that is not null.
+  Trailing null halfwords of the last beat carry no payload.
+* Every other halfword is payload, whatever its ``tkeep`` bits.
+* ``keep_error`` is set when any ``tkeep`` pair is 01 or 10, when a null
+  halfword stands anywhere other than the leading run of the first beat or
+  the trailing run of the last beat, when a multi-beat packet has a first
+  beat that is null throughout, or when a packet has no payload at all. A
+  packet with no payload contributes no block.
+
+The payload is a sequence of halfwords h[0], h[1] and so on. In BF16 element
+n is h[n]. In FP32 element n is {h[2n+1], h[2n]}, so the lower halfword comes
+first. Block b of the packet holds elements 32b to 32b+31 and goes to slot
+(tuser + b) mod 64. Row r of a block (r = 0 or 1) holds its elements 16r to
+16r+15, and lane i takes element 16r+i.
+
+A packet whose payload does not fill its last block is a short packet. The
+missing halfwords are taken as zero, the block is accumulated as usual, and
+``short_packet`` is set. In FP32 a payload of an odd number of halfwords
+leaves the last element without its upper halfword, so that element reads as
+zero.
+
+Each element is unpacked into a sign s, a biased exponent e and a 16-bit
+significand m:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - s
+     - e
+     - m
+   * - BF16 (bits 15:0)
+     - bit 15
+     - bits 14:7
+     - {1, bits 6:0, 8'b0}
+   * - FP32 (bits 31:0)
+     - bit 31
+     - bits 30:23
+     - {1, bits 22:8}
+
+An element with e = 0 (zero or subnormal) is flushed to zero. An element with
+e = 255 (NaN or Inf) is taken as zero and sets the error flag of its block and
+the sticky ``nan_inf`` status. A flushed or erroneous element has m = 0 and
+takes no part in the exponent maximum. The value of an element is
+(-1)^s x m x 2^(e-142).
+
+Accumulation
+------------
+
+Each slot holds in flip-flops an exponent E_s, a count C (0 to 128) and an
+error flag, and in the accumulator memory one 32-bit two's-complement sum for
+each of its 32 elements. A slot with C = 0 is empty, and its exponent and sums
+are not used.
+
+When a block for a slot is scanned, its block exponent is
+
+* E = max(E_in, E_s) when C > 0,
+* E = E_in when C = 0,
+
+where E_in is the largest e over the block's normal elements, or 0 when it has
+none. For each element the contribution is
+
+  a = (m x 2^7) >> (E - e), taken as 0 when E - e > 22,
+
+which keeps 7 guard bits and truncates the magnitude, then negated when s = 1.
+The stored sum A is replaced by
+
+  A' = (A >>> min(E - E_s, 31)) + c   when C > 0,
+
+  A' = c                              when C = 0,
+
+where >>> is an arithmetic shift, so the stored sum is truncated toward minus
+infinity. The slot then holds E_s = E, C = C + 1 and an error flag that is the
+OR of the old flag and the block's. A sum represents the value
+A x 2^(E-149). No sum can overflow, since a contribution is below 2^23 in
+magnitude and a slot completes after at most 128 of them.
+
+The block completes when C + 1 reaches or passes the configured peer count P.
+Its final sums go to the requantizer and the slot becomes empty (C = 0, error
+clear). The sums left in the memory are not cleared, because an empty slot
+never reads them.
+
+Requantization
+--------------
+
+A completed block has 32 sums A_0 to A_31, its exponent E and its error
+flag. Let a_i = |A_i| and let p be the position of the most significant one in
+the OR of all a_i (0 to 31).
+
+* Scale. X = min(max(p + E - 30, 0), 254). This is the OCP MX rule: the
+  largest element's exponent less 8, the largest E4M3 exponent, biased by
+  127. A block whose sums are all zero has X = 0 and sets the zero flag. A
+  block with its error flag set is sent with the scale field 0xFF and the
+  error flag, and its elements are computed as below.
+* Element i has the value q_i = A_i x 2^t with t = E - 22 - X.
+* For a_i = 0 the element is 0x00. Otherwise let j be the position of the
+  most significant one of a_i and k = j + t, the binade of |q_i|. The E4M3
+  LSB is 2^l with l = k - 3 for k >= -6 and l = -9 below (the subnormal
+  range).
+* Rounding. r = floor(a_i x 2^(t - l + 8)) is the magnitude in units of a
+  256th of the LSB, truncated. With the 8-bit draw d of the element,
+  u = floor((r + d) / 256), and the rounded magnitude is v = u x 2^l.
+* Saturation. A v above 448 becomes 448.
+* Encoding. v is exactly representable in E4M3 and is encoded with the sign
+  of A_i. A v of zero is encoded 0x00, never as negative zero.
+
+Lane i rounds element i of the block with its first draw and element i+16
+with its second.
+
+Each lane has a 16-bit Galois LFSR that shifts right and applies the mask
+0xB400 (x^16 + x^14 + x^13 + x^11 + 1) when the bit shifted out is one. A draw
+advances the LFSR by eight steps and takes the low 8 bits of the new state.
+Every completed block takes exactly two draws in every lane, whether it is an
+error block or a zero block. At each configuration load, lane i is loaded with
+its seed, and a seed of zero is replaced by 0xACE1, since a zero state never
+leaves zero.
+
+The output beat carries element i in ``m_axis_tdata[8i+7:8i]``, and in
+``m_axis_tuser`` the scale (bits 7:0), the slot (bits 13:8), the error flag
+(bit 14) and the zero flag (bit 15). Each beat is a packet of its own, so
+``m_axis_tlast`` is high whenever ``m_axis_tvalid`` is. Results leave in the
+order in which their blocks were scanned.
+
+Pipeline
+--------
+
+Stage names count from L, the cycle in which the block's last needed beat is
+in the port register P0.
+
+.. list-table:: Schedule of one block
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - L
+     - Realigner rotates the last beat, aligned beat registered at the end of
+       the cycle (stage A).
+   * - L+1
+     - Unpack of the last row, row exponent maximum, block maximum E_in
+       updated, row written into the row buffer.
+   * - L+2
+     - Scan cycle S: block state read, E computed, interlock and credit
+       check, issue. Read address of row 0 to the macros.
+   * - L+3
+     - Row 0 aligned to E. Row 0 read data registered. Read address of row 1.
+   * - L+4
+     - Row 0 stored sum shifted and added. Row 1 aligned, read data
+       registered.
+   * - L+5
+     - Row 0 written. Row 1 added.
+   * - L+6
+     - Row 1 written.
+
+.. list-table:: Cycles from the first port register of a block to its last accumulator write
+   :header-rows: 1
+
+   * - Format and offset
+     - Beats
+     - Cycles
+   * - BF16, offset 0
+     - 2
+     - 7
+   * - BF16, offset 1 to 15
+     - 3
+     - 8
+   * - FP32, offset 0
+     - 4
+     - 9
+   * - FP32, offset 1 to 15
+     - 5
+     - 10
+
+The block-state read-after-write window is sized to a limit of 12 cycles, so
+at most two transport stages can be added to the accumulate path for wire.
+
+The scan stage issues at most one block every two cycles, because the two
+rows of a block use the memory read port in the scan cycle and the next. A
+block is issued when both of its rows are in the row buffer, it does not hit
+the interlock, and, when it will complete, a credit of the output buffer is
+free. A block waiting at the scan stage holds the row buffer, and the input
+port stops once the row buffer is full, so backpressure from ``m_axis_tready``
+reaches ``s_axis_tready`` through the row buffer and never stops a block that
+has been issued.
+
+Interlock
+~~~~~~~~~
+
+There is no bypass from the accumulator write back to the read. Each issued
+block enters the interlock with its slot and a down-counter loaded with 3,
+which is decremented every cycle until it reaches zero. A block whose slot
+matches an entry with a nonzero counter waits at the scan stage. A block to
+the same slot can therefore be scanned four cycles after the last one, when
+its row 0 read follows the previous row 1 write. The wait depends on time
+alone, never on later issues, so the interlock cannot deadlock. Two entries
+are enough, because blocks issue at most every two cycles.
+
+Output credits
+~~~~~~~~~~~~~~
+
+The output buffer has eight entries and the scan stage holds eight credits.
+A completing block takes a credit when it is issued, and the credit returns
+when its beat leaves on ``m_axis``. A block that does not complete needs no
+credit.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The requantizer has four register stages after the lanes' sum registers, and
+an entry written into an empty output buffer at the end of one cycle is valid
+on ``m_axis`` in the next. With an empty pipeline, a single-peer block whose
+last beat is accepted at cycle c is in P0 at c+1 (L), its row 1 sum is in the
+sum register at L+6, and its result is valid on ``m_axis`` at L+11, that is
+cycle c+12, in BF16 and FP32 alike. The bench holds the slice to this figure,
+which also bounds the accumulate path.
+
+The sustained rate is one block every two cycles in BF16, where a block is
+two beats, and one block every four cycles in FP32, where it is four. A packet
+at a nonzero offset adds one beat. The bench measures the rate as cycles from
+the first accepted beat to the last result, divided by the number of blocks
+contributed, and reports it as ``bf16_cycles_per_block`` and
+``fp32_cycles_per_block``. The limits are three and five.
+
+Configuration
+-------------
+
+The ring registers (format, peer count and 16 seeds) are written one at a
+time over the ring. They take effect in two steps, so that a configuration
+that is still being written never reaches the accumulator:
+
+1. A COMMIT command copies all ring registers at once into the holding
+   register and marks it valid. The holding register has no reset, and it is
+   written only while no load handshake is in progress.
+2. The ``clk`` side loads its shadow copy from the holding register in a
+   qualified crossing. It stops taking new packets after the current one,
+   waits until the realigner, row buffer, lanes and requantizer are empty,
+   then loads the shadow, reseeds every LFSR, and clears all 64 slots. If any
+   slot had a nonzero count, ``slots_dropped`` is set. The load sets the
+   sticky ``loaded`` status bit.
+
+The output buffer is not drained for a load, since results no longer depend
+on the configuration once requantized.
+
+A COMMIT that arrives while a load handshake is in progress is not executed,
+and its word leaves the node with the done bit clear. The ring master retries
+it.
+
+The handshake is a four-phase request and acknowledge. ``ring_clk`` raises
+the request, the ``clk`` side loads and raises the acknowledge, the request
+falls, then the acknowledge falls. The ``clk`` side also holds a
+``need_load`` level while its shadow is not valid. While that level is seen
+and the holding register is valid, the ring side raises the request without a
+new copy.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain. It is the ARESETn of both stream
+interfaces, as AXI4-Stream requires, so the receive transport and the
+transmit scheduler are reset with the slice, and the first beat after reset
+starts a packet. ``ring_rst_n`` resets the ``ring_clk`` domain.
+
+``rst_n`` is asserted asynchronously into a two-stage synchronizer and
+released on ``clk``. ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the
+synchronizer output, so they fall as soon as ``rst_n`` is asserted.
+``ring_rst_n`` is synchronized in both directions, since the next node on the
+ring samples ``ring_out_valid`` as ordinary data and must never see it fall at
+an arbitrary time. All other registers are reset synchronously from their
+domain's synchronizer, because no ASAP7 scan flip-flop has a reset pin.
+
+.. list-table:: Effect of each reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Pipeline, row buffer, block state, output buffer, sticky status and
+       shadow are cleared. ``s_axis_tready`` stays low until the shadow has
+       been loaded again from the holding register, so the slice resumes on
+       the last committed configuration. Results not yet taken from
+       ``m_axis`` are lost.
+   * - ``ring_rst_n``
+     - Ring registers return to their defaults (BF16, one peer, seeds 0), the
+       holding register is marked invalid, and the node forwards nothing and
+       drives ``ring_out_valid`` low. The ``clk`` side keeps working on its
+       shadow. STATUS then shows ``committed`` clear with ``clk_ready`` set,
+       which means that the two sides differ.
+
+The minimum assertion is 4 cycles of ``clk`` for ``rst_n`` and 4 cycles of
+``ring_clk`` for ``ring_rst_n``. These cover the two synchronizer stages and
+one cycle in which every register is reset. No handshake needs a longer
+reset: a ``clk`` reset in any cycle of a load leaves the ring side's request
+standing or lets it fall, and in either case the ``clk`` side loads the stable
+holding register again.
+
+At power-up both resets are asserted, and ``rst_n`` is released only after
+``ring_rst_n`` has been asserted for at least 4 cycles of ``ring_clk``.
+Otherwise the ``clk`` side could load a holding register that the ring side
+has not yet marked invalid. Until the first COMMIT after power-up has been
+loaded, ``s_axis_tready`` stays low.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop except those of the reset synchronizers is replaced after
+synthesis by an ``SDFHx1`` scan flip-flop and stitched into one of 12 chains,
+balanced within 5%, in placement order after global placement. In ``shift``
+both clocks run at 10 ns with the same phase, and a ``DLLx1`` lockup latch
+sits wherever a chain passes from the ``ring_clk`` tree to the ``clk`` tree or
+back. ``scan_en`` is also the test enable of every clock gate, and the
+accumulator memory's read and write enables are held off while it is high.
+The RTL declares ``scan_in`` and ``scan_out`` with the outputs tied low.
+
+Clock gates cover the block-state entries, the lane and requantizer pipeline
+registers, the output buffer entries, the LFSRs and the ring registers.
+
+Physical plan
+-------------
+
+The outline is a rectangle 1.4 times as wide as tall, sized for 46%
+utilization (standard cells and taps, without fill or decap, plus macros,
+over the core). The input stream enters on the west edge and the realigner
+and unpack sit in the west third. The scan, block state and exponent
+broadcast sit in the centre. The macros of banks 0 to 3 (lanes 0 to 7) are
+placed on the south edge and those of banks 4 to 7 (lanes 8 to 15) on the
+north edge, in the middle of x, flush with the core edge, and turned so that
+their pins face their lanes. The requantizer and the output buffer sit in the
+east third beside the output pins. Ring, scan, clock and reset pins sit on
+the south edge clear of the macro row.
+
+Signals are routed on M1 to M7. The grid has M1 and M2 rails, M5 and M6
+straps over the macros' M4 supply pins, and M7, M8 and M9 straps to the block
+supply pins on M9, where the chip top connects from above.
+
+The ``clk`` tree starts at the south pin and is built of ``BUFx12`` class
+buffers with clock wire RC taken from M5. Its insertion delay must stay
+within 350 ps at SS to every register and macro clock pin, to balance with
+the neighbouring blocks. The macro clock pins are disconnected before the
+tree is built and driven from their own buffer on the register tree
+afterwards.
+
+Unit boundaries
+---------------
+
+The units meet at the signals below, all on ``clk`` unless named otherwise.
+``reset_n`` is the output of the domain's synchronizer and resets every
+register synchronously. Element i of a row bus is at bits 8i+7:8i of an
+exponent bus, 16i+15:16i of a significand or seed bus, and i of a sign bus.
+
+Issue of rows to the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``are_scan`` drives these from registers. Row 0 of a block issued in scan
+cycle S is presented in S+1 and row 1 in S+2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``issue_valid``
+     - 1
+     - a row is in the lanes' align stage
+   * - ``issue_row``
+     - 1
+     - row index
+   * - ``issue_slot``
+     - 6
+     - slot of the block
+   * - ``issue_exponent``
+     - 8
+     - block exponent E
+   * - ``issue_shift``
+     - 5
+     - min(E - E_s, 31), the stored-sum shift
+   * - ``issue_fresh``
+     - 1
+     - the slot was empty, so the stored sum is taken as zero
+   * - ``issue_complete``
+     - 1
+     - the block completes with this contribution
+   * - ``issue_error``
+     - 1
+     - error flag of the slot including this block
+   * - ``issue_sign``
+     - 16
+     - element signs
+   * - ``issue_exp``
+     - 128
+     - element exponents e
+   * - ``issue_sig``
+     - 256
+     - element significands m, zero for flushed and erroneous elements
+
+The memory read port is driven by ``are_scan`` from its scan-stage state:
+``acc_read_enable`` and ``acc_read_address`` (7 bits, slot x 2 + row) in S
+for row 0 and in S+1 for row 1. A read that is not followed by an issue is
+harmless, so the read may be presented while the head block waits.
+
+Lanes, memory and requantizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane i takes bits 32(i mod 2)+31:32(i mod 2) of bank i/2. Its stages are align
+(S+1 for row 0), add (S+2) and write (S+3), and its sum register is valid in
+the write stage, when it drives the bank's write port. Bank k is written at
+address slot x 2 + row with all 64 mask bits set, from the sums of lanes 2k
+and 2k+1. The requantizer takes a completing block's row 0 sums in their
+write stage, holds them, and starts when row 1 is in its write stage.
+
+``are_acc_ram`` has the ports ``clk``, ``scan_en``, ``read_enable``,
+``read_address`` (7), ``read_data`` (64), ``write_enable``,
+``write_address`` (7) and ``write_data`` (64). Read data appear after the
+rising edge that samples the read address and hold until the next read. A
+read and a write of one address at the same edge return the old data.
+
+Configuration, drain and status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``are_cfg_cdc`` drives the shadow configuration and takes the drain and
+status signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir from ``are_cfg_cdc``
+     - Meaning
+   * - ``cfg_valid``
+     - out
+     - the shadow holds a loaded configuration
+   * - ``cfg_format``
+     - out
+     - 0 for BF16, 1 for FP32
+   * - ``cfg_peers_minus_one``
+     - out
+     - 7 bits, peer count less one
+   * - ``cfg_seeds``
+     - out
+     - 256 bits, seeds as written (zero not yet replaced)
+   * - ``cfg_load``
+     - out
+     - one-cycle pulse in the first cycle that shows the new shadow. Slots are
+       cleared and LFSRs loaded at the edge that ends it.
+   * - ``load_hold``
+     - out
+     - take no new packet, finish the current one
+   * - ``drained``
+     - in
+     - the realigner is between packets, ``s_axis_tready`` is low, and the
+       row buffer, lanes and requantizer hold nothing
+   * - ``event_nan_inf``, ``event_keep_error``, ``event_short_packet``,
+       ``event_slots_dropped``
+     - in
+     - one-cycle pulses that set the sticky status bits
+
+``are_out_fifo`` returns a credit to ``are_scan`` with the one-cycle pulse
+``credit_return`` for each result taken on ``m_axis``.

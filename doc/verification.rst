@@ -1,0 +1,365 @@
+Lilyturf-ARE slice verification plan
+====================================
+
+The slice is verified at its ports against a reference model written in
+Python from the specification. The model computes every result beat and every
+ring word that leaves the slice, LFSR draws included, and a generator turns
+directed and random stimulus into case files. The testbench
+(``tb/are_slice_tb.sv``) plays one case file a run, drives both streams and
+the ring, and checks what leaves the slice in order, bit for bit.
+
+Reference model
+---------------
+
+``model/are_model.py`` follows the specification section by section: element
+unpack, the ``tkeep`` rules with start offset and zero fill, the block state,
+accumulation with 7 guard bits and truncation, the stored-sum shift, completion
+at a count that reaches or passes the peer count, requantization with the E8M0
+scale, stochastic rounding, saturation and E4M3 encoding, and the 16 Galois
+LFSRs with seed load and zero replacement. It uses the Python standard library
+only.
+
+The model works at transaction level. ``Slice.packet`` takes the beats of one
+packet and returns the results that complete, in order. ``RingNode.word``
+returns the word that leaves the node for one word taken from ``ring_in`` and
+applies its effect on the registers. A COMMIT or a status clear leaves a
+transfer pending in the model until ``settle`` is called, which stands for the
+handshake running to its end. The cases are built so that the slice's own
+timing, which the specification leaves free, cannot change what the model
+predicts (see Case construction).
+
+The model is checked by ``model/test_model.py``, with values worked out by
+hand from the specification and with properties against exact arithmetic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Value
+   * - 32 elements of BF16 1.0 from one peer
+     - sum 2^22 at E = 127, scale 119, every element 256 (0x78)
+   * - 1.0625 beside 1.0, first draw of seed 0xACE1
+     - 272 lies between 256 and 288, the draw 0xC4 rounds it up to 0x79
+   * - LFSR from 0xACE1
+     - states E270, 7138, 389C, 1C4E, 0E27, B313, ED89, C2C4, first draw 0xC4
+   * - LFSR from 1
+     - first draw 0x68, period 65535, never zero
+   * - seed 0
+     - loads 0xACE1
+   * - 1.9921875 beside 1.0
+     - 510 saturates to 448 (0x7E, 0xFE negative) for any draw
+   * - 1.0 then 2^10 from two peers
+     - stored sum shifted by 10, sum 2^22 + 2^12, scale 129
+   * - -1.0 then 2^40
+     - shift limited to 31 leaves -1
+   * - random sums and draws
+     - every element is one of the two E4M3 neighbours of the exact value,
+       the floor for a draw of 0, and the largest lands in [256, 448]
+   * - random contributions
+     - the sum stays within 2 units a peer of the exact sum
+
+Case files
+----------
+
+``model/gen_cases.py`` writes ``tests/cases/NAME.txt`` with fixed seeds, so
+every run of it gives the same files. Each file starts with a comment line
+saying that it was generated. Lines starting with ``#`` are comments, fields
+are separated by one space, and hex fields carry no prefix.
+
+.. list-table:: Records
+   :header-rows: 1
+
+   * - Record
+     - Meaning
+   * - ``IN <tuser:2> <tlast:1> <tkeep:8> <tdata:64>``
+     - queue one ``s_axis`` beat
+   * - ``OUT <tuser:4> <tdata:64>``
+     - expect the next ``m_axis`` result
+   * - ``RING <word:8>``
+     - queue one ring word, driven for one ``ring_clk`` cycle
+   * - ``RINGOUT <word:8>``
+     - expect the next word at ``ring_out``
+   * - ``RINGMAY <word:8>``
+     - expect the next word at ``ring_out`` unless it was lost in a ring reset
+   * - ``VALID <percent>``, ``READY <percent>``
+     - probability of ``s_axis_tvalid`` while beats are queued, and of
+       ``m_axis_tready``, from now on
+   * - ``WAIT <cycles>``
+     - let this many ``clk`` cycles pass while queued traffic flows
+   * - ``SYNC``
+     - wait until every queued beat and word has been driven and every
+       ``OUT`` and ``RINGOUT`` has been seen, then 20 quiet ``clk`` cycles
+   * - ``RESET <c|r|b> <cycles>``
+     - assert ``rst_n``, ``ring_rst_n`` or both for this many cycles of
+       their own clocks, then release
+   * - ``FIGURE <name> start``, ``FIGURE <name> stop <blocks>``
+     - bracket a throughput figure over the stated number of blocks
+   * - ``LATENCY <cycles>``
+     - the next ``IN`` starts a single-block packet whose result must be
+       valid exactly this many cycles after its last beat is accepted
+   * - ``NOTE <text>``
+     - printed by the testbench
+
+``RINGMAY`` and the block count of ``FIGURE ... stop`` extend the format
+shared by the generator and the testbench. A word seen at ``ring_out`` is
+compared with the expected words in order: leading ``RINGMAY`` words that
+differ from it are dropped as lost, and it must then equal the next expected
+word. ``RINGMAY`` words still unmatched at a ``SYNC`` are dropped. A word that
+must be lost has no expected word at all, so seeing it fails the run. The
+generator checks that the words of such a stretch can be told apart.
+
+``FIGURE`` reports cycles from the first beat accepted after ``start`` to the
+last result taken before ``stop``, divided by the blocks contributed, which
+is the number that ``stop`` gives.
+
+The cases rely on these testbench rules:
+
+* Both resets are applied at power-up, and the first record is played after
+  both have been released.
+* Records are played in zero time, except ``WAIT``, ``SYNC`` and ``RESET``,
+  and ``RESET`` returns after the release. ``OUT`` records follow the ``IN``
+  records of the packet that completes them, ahead of any ``WAIT``, ``SYNC``
+  or ``RESET``.
+* Consecutive ``RING`` words are driven in consecutive ``ring_clk`` cycles,
+  and the driver goes on driving while ``ring_rst_n`` is asserted, since the
+  ring has no ready.
+* A ``c`` or ``b`` reset drops the queued beats not yet taken, and is never
+  played with a result still expected.
+* ``m_axis_tlast`` is compared with ``m_axis_tvalid`` at every ``clk`` edge of
+  every run.
+
+Latency
+~~~~~~~
+
+The specification puts the result of a single-peer block into an empty
+pipeline on ``m_axis`` at L+11, where L is the cycle in which its last beat
+sits in the port register, and L = c+1 for a last beat accepted in cycle c.
+The beat is accepted at the rising edge that ends cycle c, the port register
+holds it in cycle c+1, and the result is first valid in cycle c+12. A
+testbench that samples at rising edges sees the acceptance at one edge and
+``m_axis_tvalid`` first high exactly 12 edges later, so the cases write
+``LATENCY 12``. This holds for both formats and every offset, because L
+counts from the last beat.
+
+Case construction
+~~~~~~~~~~~~~~~~~
+
+The specification leaves the length of each crossing free. The generator
+therefore keeps every checked outcome independent of it:
+
+* After a COMMIT the case waits for its ``RINGOUT``, then 120 ``clk``
+  cycles, before any traffic, STATUS read or further COMMIT, so the load and
+  its handshake have ended. Traffic queued before a COMMIT that is meant to
+  meet it runs for more than 100 cycles past it.
+* A COMMIT or a STATUS write is sent only after a ``SYNC``, unless the case
+  means it to meet the traffic queued before it.
+* A STATUS read follows a ``SYNC`` and 60 cycles, because bits 8 to 11 reach
+  STATUS about three ``ring_clk`` cycles late. A STATUS clear is followed by
+  a ``SYNC`` and 120 cycles.
+* After a ``clk`` reset the reload handshake is still running, so no COMMIT
+  or STATUS write follows before a ``SYNC`` and 120 cycles.
+* After a ring reset the first four words are ``RINGMAY``, since the node
+  leaves reset two or three cycles after the release. Words that must be lost
+  are driven in cycles 5 to 10 of a 16-cycle ring reset.
+* Traffic in flight at a ``clk`` reset never completes a block (the peer
+  count is above the contributions sent), so no result is pending.
+* In the ``rst_n`` sweep the COMMIT is queued at least 8 ``clk`` cycles
+  before ``rst_n`` is asserted. The testbench drives it within one
+  ``ring_clk`` cycle and the node takes it in the next, so it is always
+  executed, and the outcome is the new configuration whichever stage of the
+  handshake the reset meets.
+* A ring reset during a load leaves either configuration in the ``clk``
+  domain, so after it no traffic is sent until a fresh COMMIT has loaded, and
+  all slots are empty at that time.
+* With both resets asserted, the ``clk`` side leaves reset first and can
+  reload the old holding register before the synchronized ring reset marks it
+  invalid. A case then either loads a new configuration before any traffic,
+  or keeps the committed configuration equal to the one committed after the
+  reset and counts the LFSR states as unknown until one more load.
+* A status clear against new errors is checked with errors that go on for
+  more than 100 cycles after the clear, so the bit ends set.
+
+Runs
+----
+
+The testbench runs eleven cases, each with ``+test=NAME``. Cycle counts are
+approximate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+     - clk cycles
+   * - ``workload_bf16``
+     - Two chunks of 64 blocks from 8 peers in BF16, one packet a peer at
+       offsets 0, 1, 3, 7, 8, 12 and 15, start slots spread round the
+       ring, Gaussian values around exponents 101 to 138, ``READY`` and
+       ``VALID`` 100. ``FIGURE bf16_cycles_per_block`` over 1,024 blocks.
+       This run gives the activity for power.
+     - 2,400
+   * - ``workload_fp32``
+     - One chunk of 64 blocks from 8 peers in FP32 at offsets 0, 2, 5, 8,
+       11 and 15. ``FIGURE fp32_cycles_per_block`` over 512 blocks.
+     - 2,400
+   * - ``offsets``
+     - All 16 start offsets in both formats with packets of one to three
+       blocks, blocks that share a beat, short packets of 1 to 125
+       halfwords (odd counts in FP32), two peers at different offsets on one
+       slot. Null halfwords carry random data, NaN and Inf patterns.
+     - 2,200
+   * - ``values``
+     - Exponent growth and decay between peers, stored-sum shifts of 30, 31
+       and 35 over negative sums, element distances 22 and 23, NaN, signalling
+       NaN and both infinities, subnormals, signed zeros, exact and near
+       cancellation, saturation, exponents 1 and 254, peer counts 1, 4 and
+       128.
+     - 3,000
+   * - ``backpressure``
+     - ``READY`` 0 while 32 blocks complete, random ``READY`` and ``VALID``
+       from 10% to 100%, ``READY`` toggled in stretches of 1 to 150 cycles,
+       the same in FP32.
+     - 2,500
+   * - ``interlock``
+     - One-block packets to one slot from 8 peers in turn, two slots in
+       alternation, 4-block packets from 4 peers to slots 0 to 3 and 62 to 1,
+       a packet at slot 62 behind a full chunk, FP32 one-block packets to one
+       slot. Each prints its cycles a block.
+     - 1,500
+   * - ``config``
+     - Peer count 8 to 4 over a slot at count 6, peer count 4 to 3 over a slot
+       at count 3, a load that meets a streaming FP32 packet with a BF16
+       packet behind it, register writes without COMMIT, five seed loads
+       (random, all zero, all 0xACE1, three zero lanes, the same lanes at
+       0xACE1) with equal results where the seeds are equivalent.
+     - 3,800
+   * - ``resets``
+     - Beats offered before the first load, each reset alone in mid-traffic
+       at 4 cycles with the first access as it ends, both together, ``rst_n``
+       at each of 40 successive cycles after a COMMIT, ``ring_rst_n`` at
+       every other cycle of 25, both at 5 points, and ``rst_n`` and
+       ``ring_rst_n`` during a status clear.
+     - 31,000
+   * - ``ring``
+     - Hop counts 1 to 63, done words with every field, unknown addresses,
+       register field widths, STATUS read-only bits, COMMIT refused during a
+       load, status clears against new errors and a refused STATUS write, a
+       ring reset while words pass, commands lost in a node in reset.
+     - 3,600
+   * - ``latency``
+     - Single-peer blocks into an empty pipeline in BF16 at offsets 0 and 7
+       and FP32 at offsets 0, 1, 5 and 15, each checked with ``LATENCY 12``.
+     - 800
+   * - ``keep``
+     - ``tkeep`` pairs 01 and 10, null halfwords inside the payload, a null
+       first beat, a null last beat, empty packets, each followed by a good
+       packet at another offset, in both formats, with STATUS checked.
+     - 2,100
+
+``bad_result`` is not a run. It holds one block of ones whose expected
+result has one bit inverted, and the testbench must end it with
+``BENCH FAIL``. Together the eleven runs simulate about 55,000 ``clk``
+cycles, which Verilator runs in under one second.
+
+Review findings and cases
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Covered by
+   * - DR-1 interlock deadlock
+     - ``interlock``: one slot from successive peers, 4-block packets from 4
+       peers, slot 62 behind a full chunk, each with its figure
+   * - DR-2 accumulate path over 12 cycles
+     - ``latency``: exact latency 12 for FP32 at offsets 1, 5 and 15, which
+       fixes the path from port register to the last write
+   * - DR-3 lane count
+     - first synthesis report (no bench case)
+   * - DR-4 load during accumulation
+     - ``config``: peer count 8 to 4 and 4 to 3 over partial sums, format
+       change between packets, seed loads checked bit for bit
+   * - DR-5 shadow after a reset of one domain
+     - ``resets``: FP32 with 4 peers across a ``clk`` reset, ``rst_n`` at
+       each cycle of a transfer, ring resets alone and during loads
+   * - DR-6 ``clk`` reset in mid-packet
+     - ``resets``: ``rst_n`` after 40 cycles of a 128-beat packet, the next
+       chunk holds only new contributions
+   * - DR-7 no reset pin on scan flip-flops
+     - four-state run and scan shift simulation (project scripts). Every run
+       applies both resets from power-up.
+   * - DR-8, DR-9, DR-10, DR-13
+     - floorplan check, placed timing, insertion delay and SLVT share, placed
+       cell count (no bench case)
+   * - DR-11 ring commands lost silently
+     - ``ring``: commands driven into a node in reset are never seen, commands
+       right after its release are seen executed or not at all
+   * - DR-12 zero seed
+     - ``config`` seed loads, ``model/test_model.py``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Review case
+     - Covered by
+   * - Two BF16 blocks at offset 8 sharing a beat, ones and 2^20
+     - ``offsets``, BF16 at offsets 8 and 15 and FP32 at offsets 5 and 15. The
+       generator asserts scale 119 and 139 with every element 0x78.
+   * - Peer count 4 to 3 over a slot with three contributions
+     - ``config``: ``slots_dropped`` set at the load, the next result holds
+       the three new contributions only
+   * - ``clk`` reset after a FORMAT write, before PEERS and COMMIT
+     - ``resets``: traffic after the reset runs on the committed BF16
+       configuration with 2 peers, FORMAT still reads 1, the later COMMIT
+       loads FP32
+   * - Ring reset while the node forwards a word
+     - ``ring``: 12 passing words around a 4-cycle ring reset, each seen
+       whole or not at all
+   * - ``tlast`` on every result
+     - every run
+
+Running
+-------
+
+.. code-block:: sh
+
+   python3 model/test_model.py
+   python3 model/gen_cases.py
+
+The generator prints the records, beats, results and ring words of each case
+and stops with an error where a case would depend on free timing that it can
+detect (a result pending at a ``clk`` reset, a strict ring word right after a
+ring reset, traffic while the configuration is unknown).
+
+Open points
+-----------
+
+The model takes these readings where the specification leaves a choice:
+
+* The elements of an error block are computed with the scale of the formula,
+  and only the scale field reads 0xFF. An error block whose sums are all
+  zero carries both the error and the zero flag.
+* A packet without payload sets ``keep_error`` and not ``short_packet``. The
+  cases do not depend on this, because ``short_packet`` is already set
+  where an empty packet is checked.
+* A last beat that is null throughout, in a packet of several beats, carries
+  no payload and is no ``keep_error``, since its null halfwords all stand in
+  the trailing run of the last beat.
+* The halfwords of a null first beat in a packet of several beats are payload
+  with their ``tdata``.
+* An FP32 payload with an odd number of halfwords is a short packet even when
+  its elements fill the block.
+* The reload after a ``clk`` reset is a load, so it sets ``loaded``.
+* A ring reset leaves bits 8 to 11 of STATUS as the ``clk`` domain holds
+  them. The cases keep them clear across ring resets.
+* A read of COMMIT is executed and returns 0.
+* A load is in progress until the acknowledge has fallen, so a COMMIT three
+  ``ring_clk`` cycles after an executed one is refused, and a STATUS read in
+  the cycle after a COMMIT shows ``load_pending``.
+* A STATUS write with no ones in bits 8 to 11 starts no clear handshake.
+* The ring side's reset is synchronized on assertion, so at power-up the
+  ``clk`` side leaves reset before the holding register is marked invalid.
+  ``s_axis_tready`` then stays low only if the ring side's request register
+  cannot be seen high before its own reset. This matters for runs from random
+  register states.

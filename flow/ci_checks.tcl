@@ -1,0 +1,99 @@
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set failures {}
+
+# constraints of one mode, as sign-off reads them, on the globally placed design
+read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+set sdc [file dirname $::env(SDC_FILE)]/are_slice.$::env(CHECK_MODE).sdc
+sta::redirect_string_begin
+read_sdc $sdc
+set messages [sta::redirect_string_end]
+puts $messages
+if {[regexp {not found} $messages]} {
+  lappend failures "$sdc names objects that do not exist"
+}
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+sta::redirect_string_begin
+check_setup -verbose
+set messages [sta::redirect_string_end]
+puts $messages
+if {[string trim $messages] ne ""} {
+  lappend failures "check_setup in $::env(CHECK_MODE) is not clean"
+}
+sta::redirect_string_begin
+report_checks -unconstrained -path_delay max -group_path_count 5 -format end
+set unconstrained [sta::redirect_string_end]
+if {[regexp {unconstrained} $unconstrained]} {
+  puts $unconstrained
+  lappend failures "unconstrained paths in $::env(CHECK_MODE)"
+}
+
+# macros: inside the core, on the grid, apart, fixed
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[$block getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "[$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend failures "[$inst getName] is off the manufacturing grid"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend failures "[$inst getName] is [$inst getPlacementStatus], not fixed"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [$box overlaps [$other getBBox]] && [[$box intersect [$other getBBox]] area] > 0} {
+      lappend failures "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# Before legalization only the macros, taps and endcaps are legal; check_placement runs on them alone.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![regexp {^TAPCELL} [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+sta::redirect_string_begin
+set illegal [catch {check_placement -verbose} result]
+set messages [sta::redirect_string_end]
+puts $messages
+if {$illegal} {
+  lappend failures "check_placement: $result"
+}
+
+# supplies: every supply pin on its net, every net one connected grid
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  lappend failures "$floating supply pins on no net"
+}
+foreach supply {VDD VSS} {
+  if {[catch {check_power_grid -net $supply} result]} {
+    lappend failures "check_power_grid $supply: $result"
+  }
+}
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "flow checks in $::env(CHECK_MODE): passed"

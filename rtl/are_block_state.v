@@ -1,0 +1,77 @@
+module are_block_state (
+  input  wire       clk,
+  input  wire       reset_n,
+  input  wire       scan_en,
+  input  wire [6:0] cfg_peers_minus_one,
+  input  wire [5:0] read_slot,
+  output wire [7:0] read_exponent,
+  output wire [7:0] read_count,
+  output wire       read_error,
+  output wire       read_occupied,
+  output wire       read_complete,
+  input  wire       write_enable,
+  input  wire [5:0] write_slot,
+  input  wire [7:0] write_exponent,
+  input  wire [7:0] write_count,
+  input  wire       write_error,
+  input  wire       write_complete,
+  input  wire       clear,
+  output wire       occupied
+);
+
+  wire [7:0] entry_exponent [0:63];
+  wire [7:0] entry_count [0:63];
+  wire [63:0] entry_error;
+  wire [63:0] entry_occupied;
+  wire [63:0] entry_complete;
+
+  // each entry keeps whether one more contribution completes it, so the scan does not
+  // compare the count behind the read multiplexer. The peer count only changes at a
+  // clear, which sets the flag of every entry for a count of zero.
+  wire wipe = ~reset_n | clear;
+  wire next_complete = wipe ? (cfg_peers_minus_one == 7'd0) : write_complete;
+
+  genvar s;
+  generate
+    for (s = 0; s < 64; s = s + 1) begin : g_entry
+      reg [7:0] exponent;
+      reg [7:0] count;
+      reg       error;
+      reg       complete;
+      wire      entry_clock;
+
+      are_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (wipe | (write_enable & (write_slot == s))),
+        .test_enable(scan_en),
+        .gated_clock(entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        if (wipe) begin
+          count <= 8'd0;
+          error <= 1'b0;
+        end else begin
+          count <= write_count;
+          error <= write_error;
+        end
+        exponent <= write_exponent;
+        complete <= next_complete;
+      end
+
+      assign entry_exponent[s] = exponent;
+      assign entry_count[s] = count;
+      assign entry_error[s] = error;
+      assign entry_occupied[s] = |count;
+      assign entry_complete[s] = complete;
+    end
+  endgenerate
+
+  assign read_exponent = entry_exponent[read_slot];
+  assign read_count = entry_count[read_slot];
+  assign read_error = entry_error[read_slot];
+  assign read_occupied = entry_occupied[read_slot];
+  assign read_complete = entry_complete[read_slot];
+  assign occupied = |entry_occupied;
+
+endmodule

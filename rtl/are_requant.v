@@ -1,0 +1,384 @@
+module are_requant (
+  input  wire         clk,
+  input  wire         reset_n,
+  input  wire         scan_en,
+  input  wire         issue_valid,
+  input  wire         issue_row,
+  input  wire         issue_complete,
+  input  wire         issue_error,
+  input  wire [5:0]   issue_slot,
+  input  wire [7:0]   issue_exponent,
+  input  wire [511:0] sums,
+  input  wire         sum_valid,
+  input  wire         sum_row,
+  input  wire         cfg_load,
+  input  wire [255:0] cfg_seeds,
+  output wire         result_valid,
+  output wire [255:0] result_data,
+  output wire [15:0]  result_user,
+  output wire         idle
+);
+
+  genvar i;
+
+  // bit 0 never moves the count, since a value of 0 or 1 counts 31 zeros
+  function [4:0] leading_zeros;
+    input [31:1] value;
+    reg   [15:1] half;
+    reg   [7:1]  quarter;
+    reg   [3:1]  eighth;
+    begin
+      leading_zeros[4] = ~|value[31:16];
+      half = leading_zeros[4] ? value[15:1] : value[31:17];
+      leading_zeros[3] = ~|half[15:8];
+      quarter = leading_zeros[3] ? half[7:1] : half[15:9];
+      leading_zeros[2] = ~|quarter[7:4];
+      eighth = leading_zeros[2] ? quarter[3:1] : quarter[7:5];
+      leading_zeros[1] = ~|eighth[3:2];
+      leading_zeros[0] = leading_zeros[1] ? ~eighth[1] : ~eighth[3];
+    end
+  endfunction
+
+  // block tracking through the lanes
+  reg       add_complete;
+  reg       write_complete;
+  reg       block_error;
+  reg [5:0] block_slot;
+  reg [7:0] block_exponent;
+
+  wire block_clock;
+
+  are_clock_gate u_block_gate (
+    .clk        (clk),
+    .enable     (issue_valid & issue_complete & issue_row),
+    .test_enable(scan_en),
+    .gated_clock(block_clock)
+  );
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      add_complete <= 1'b0;
+      write_complete <= 1'b0;
+    end else begin
+      add_complete <= issue_valid & issue_complete;
+      write_complete <= add_complete;
+    end
+  end
+
+  // taken at the align stage of row 1 and read two cycles later at its write stage,
+  // which is no later than the edge at which the next completing block replaces it
+  always @(posedge block_clock) begin
+    block_error <= issue_error;
+    block_slot <= issue_slot;
+    block_exponent <= issue_exponent;
+  end
+
+  // stage 1: the sums of one row, row 0 in its write stage and row 1 a cycle later
+  wire capture = sum_valid & write_complete;
+  wire capture_clock;
+
+  are_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (capture),
+    .test_enable(scan_en),
+    .gated_clock(capture_clock)
+  );
+
+  reg [511:0] row_sums;
+  reg         row_valid;
+  reg         row_second;
+  reg         capture_error;
+  reg [5:0]   capture_slot;
+  reg [7:0]   capture_exponent;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      row_valid <= 1'b0;
+      row_second <= 1'b0;
+    end else begin
+      row_valid <= capture;
+      row_second <= capture & sum_row;
+    end
+  end
+
+  always @(posedge capture_clock) begin
+    row_sums <= sums;
+    capture_error <= block_error;
+    capture_slot <= block_slot;
+    capture_exponent <= block_exponent;
+  end
+
+  // stage 2: magnitudes and leading zeros of the row, then the block maximum
+  wire [31:0] magnitude [0:15];
+  wire [4:0]  magnitude_zeros [0:15];
+  wire [31:0] magnitude_any [0:16];
+
+  assign magnitude_any[0] = 32'd0;
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_magnitude
+      wire [31:0] value = row_sums[32*i+31:32*i];
+      assign magnitude[i] = value[31] ? 32'd0 - value : value;
+      assign magnitude_zeros[i] = leading_zeros(magnitude[i][31:1]);
+      assign magnitude_any[i+1] = magnitude_any[i] | magnitude[i];
+    end
+  endgenerate
+
+  reg  [31:0] first_any;
+  wire [31:0] block_any = first_any | magnitude_any[16];
+  wire [4:0]  peak_zeros = leading_zeros(block_any[31:1]);
+
+  wire measure_clock;
+  wire first_any_clock;
+  wire peak_clock;
+
+  are_clock_gate u_measure_gate (
+    .clk        (clk),
+    .enable     (row_valid),
+    .test_enable(scan_en),
+    .gated_clock(measure_clock)
+  );
+
+  are_clock_gate u_first_any_gate (
+    .clk        (clk),
+    .enable     (row_valid & ~row_second),
+    .test_enable(scan_en),
+    .gated_clock(first_any_clock)
+  );
+
+  are_clock_gate u_peak_gate (
+    .clk        (clk),
+    .enable     (row_second),
+    .test_enable(scan_en),
+    .gated_clock(peak_clock)
+  );
+
+  reg        measure_valid;
+  reg        measure_second;
+  reg [511:0] measure_magnitude;
+  reg [79:0]  measure_zeros;
+  reg [15:0] measure_sign;
+  reg [4:0]  measure_peak;
+  reg [4:0]  measure_low_limit;
+  reg        measure_top_exponent;
+  reg        measure_next_exponent;
+  reg        measure_zero;
+  reg        measure_error;
+  reg [5:0]  measure_slot;
+  reg [7:0]  measure_exponent;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      measure_valid <= 1'b0;
+      measure_second <= 1'b0;
+    end else begin
+      measure_valid <= row_valid;
+      measure_second <= row_second;
+    end
+  end
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_measure
+      always @(posedge measure_clock) begin
+        measure_magnitude[32*i+31:32*i] <= magnitude[i];
+        measure_zeros[5*i+4:5*i] <= magnitude_zeros[i];
+        measure_sign[i] <= row_sums[32*i+31];
+      end
+    end
+  endgenerate
+
+  always @(posedge first_any_clock) begin
+    first_any <= magnitude_any[16];
+  end
+
+  always @(posedge peak_clock) begin
+    measure_peak <= ~peak_zeros;
+    measure_low_limit <= (capture_exponent < 8'd30) ? 5'd30 - capture_exponent[4:0] : 5'd0;
+    measure_top_exponent <= capture_exponent == 8'd255;
+    measure_next_exponent <= capture_exponent == 8'd254;
+    measure_zero <= ~|block_any;
+    measure_error <= capture_error;
+    measure_slot <= capture_slot;
+    measure_exponent <= capture_exponent;
+  end
+
+  // stage 3: 12-bit window of each element from its leading one, row 0 a cycle ahead of row 1
+  wire [11:0] row_window [0:15];
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_window
+      wire [31:0] value = measure_magnitude[32*i+31:32*i];
+      wire [4:0]  zeros = measure_zeros[5*i+4:5*i];
+      wire [26:0] shift16 = zeros[4] ? {value[15:0], 11'd0} : value[31:5];
+      wire [18:0] shift8 = zeros[3] ? shift16[18:0] : shift16[26:8];
+      wire [14:0] shift4 = zeros[2] ? shift8[14:0] : shift8[18:4];
+      wire [12:0] shift2 = zeros[1] ? shift4[12:0] : shift4[14:2];
+      assign row_window[i] = zeros[0] ? shift2[11:0] : shift2[12:1];
+    end
+  endgenerate
+
+  wire first_window_clock;
+
+  are_clock_gate u_first_window_gate (
+    .clk        (clk),
+    .enable     (measure_valid & ~measure_second),
+    .test_enable(scan_en),
+    .gated_clock(first_window_clock)
+  );
+
+  reg [191:0] first_window;
+  reg [79:0]  first_zeros;
+  reg [15:0] first_sign;
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_first
+      always @(posedge first_window_clock) begin
+        first_window[12*i+11:12*i] <= row_window[i];
+        first_zeros[5*i+4:5*i] <= measure_zeros[5*i+4:5*i];
+      end
+    end
+  endgenerate
+
+  always @(posedge first_window_clock) begin
+    first_sign <= measure_sign;
+  end
+
+  // scale and the E4M3 exponent field of each element
+  // the clamps are decided from limits set by E alone, to keep the sum p + E - 30 off the element path
+  wire [7:0] scale_raw = {3'd0, measure_peak} + measure_exponent - 8'd30;
+  wire       scale_low = measure_peak < measure_low_limit;
+  wire       scale_high = (measure_top_exponent & (measure_peak[4:1] == 4'hF)) | (measure_next_exponent & (measure_peak == 5'd31));
+  wire [7:0] scale = scale_low ? 8'd0 : (scale_high ? 8'd254 : scale_raw);
+
+  // t + 7 in six bits, where t = E - 22 - X, so that the field is j + t + 7
+  wire [5:0] field_offset = scale_low ? measure_exponent[5:0] - 6'd15 :
+                            (scale_high ? measure_exponent[5:0] - 6'd13 : 6'd15 - {1'b0, measure_peak});
+
+  wire [11:0] window [0:31];
+  wire [4:0]  zeros [0:31];
+  wire [31:0] sign = {measure_sign, first_sign};
+  wire [3:0]  subnormal_shift [0:31];
+  wire [4:0]  exponent_field [0:31];
+
+  generate
+    for (i = 0; i < 32; i = i + 1) begin : g_field
+      if (i < 16) begin : g_first_row
+        assign window[i] = first_window[12*i+11:12*i];
+        assign zeros[i] = first_zeros[5*i+4:5*i];
+      end else begin : g_second_row
+        assign window[i] = row_window[i-16];
+        assign zeros[i] = measure_zeros[5*i-76:5*i-80];
+      end
+      wire [5:0] field = {1'b0, ~zeros[i]} + field_offset;
+      wire [5:0] below = 6'd1 - field;
+      wire       normal = ~field[5] & (field != 6'd0);
+      assign exponent_field[i] = normal ? field[4:0] : 5'd0;
+      assign subnormal_shift[i] = normal ? 4'd0 : ((below > 6'd12) ? 4'd12 : below[3:0]);
+    end
+  endgenerate
+
+  wire round_clock;
+
+  are_clock_gate u_round_gate (
+    .clk        (clk),
+    .enable     (measure_second),
+    .test_enable(scan_en),
+    .gated_clock(round_clock)
+  );
+
+  reg        round_valid;
+  reg [383:0] round_window;
+  reg [127:0] round_shift;
+  reg [159:0] round_field;
+  reg [31:0] round_sign;
+  reg [7:0]  round_scale;
+  reg        round_zero;
+  reg        round_error;
+  reg [5:0]  round_slot;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      round_valid <= 1'b0;
+    else
+      round_valid <= measure_second;
+  end
+
+  generate
+    for (i = 0; i < 32; i = i + 1) begin : g_round_stage
+      always @(posedge round_clock) begin
+        round_window[12*i+11:12*i] <= window[i];
+        round_shift[4*i+3:4*i] <= subnormal_shift[i];
+        round_field[5*i+4:5*i] <= exponent_field[i];
+      end
+    end
+  endgenerate
+
+  always @(posedge round_clock) begin
+    round_sign <= sign;
+    round_scale <= measure_error ? 8'hFF : (measure_zero ? 8'd0 : scale);
+    round_zero <= measure_zero;
+    round_error <= measure_error;
+    round_slot <= measure_slot;
+  end
+
+  // stage 4: stochastic rounding and encoding
+  wire [7:0] draw [0:31];
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_lfsr
+      are_lfsr u_lfsr (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .load       (cfg_load),
+        .step       (round_valid),
+        .seed       (cfg_seeds[16*i+15:16*i]),
+        .draw_first (draw[i]),
+        .draw_second(draw[i+16])
+      );
+    end
+  endgenerate
+
+  wire [255:0] encoded;
+
+  generate
+    for (i = 0; i < 32; i = i + 1) begin : g_encode
+      wire [11:0] fraction = round_window[12*i+11:12*i] >> round_shift[4*i+3:4*i];
+      wire [7:0]  code = {round_field[5*i+4:5*i] & {5{fraction[11]}}, fraction[10:8]};
+      wire        carry = draw[i] > ~fraction[7:0];
+      wire [7:0]  rounded = code + {7'd0, carry};
+      wire [6:0]  saturated = (rounded > 8'd126) ? 7'd126 : rounded[6:0];
+      assign encoded[8*i+7:8*i] = (saturated == 7'd0) ? 8'd0 : {round_sign[i], saturated};
+    end
+  endgenerate
+
+  wire result_clock;
+
+  are_clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (round_valid),
+    .test_enable(scan_en),
+    .gated_clock(result_clock)
+  );
+
+  reg         output_valid;
+  reg [255:0] output_data;
+  reg [15:0]  output_user;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      output_valid <= 1'b0;
+    else
+      output_valid <= round_valid;
+  end
+
+  always @(posedge result_clock) begin
+    output_data <= encoded;
+    output_user <= {round_zero, round_error, round_slot, round_scale};
+  end
+
+  assign result_valid = output_valid;
+  assign result_data = output_data;
+  assign result_user = output_user;
+  assign idle = ~(add_complete | write_complete | row_valid | measure_valid | round_valid | output_valid);
+
+endmodule

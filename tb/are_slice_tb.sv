@@ -1,0 +1,780 @@
+`timescale 1ns/1ps
+
+module are_slice_tb;
+
+  // clocks and resets
+  real  clk_period_ns = 0.853;
+  real  clk_low_ns = 0.427;
+  real  clk_high_ns = 0.426;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  // ports
+  logic [255:0] s_axis_tdata = '0;
+  logic [31:0]  s_axis_tkeep = '0;
+  logic [5:0]   s_axis_tuser = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  wire          s_axis_tready;
+  wire  [255:0] m_axis_tdata;
+  wire  [15:0]  m_axis_tuser;
+  wire          m_axis_tlast;
+  wire          m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic [31:0]  ring_in_data = '0;
+  logic         ring_in_valid = 1'b0;
+  wire  [31:0]  ring_out_data;
+  wire          ring_out_valid;
+  logic         scan_en = 1'b0;
+  logic [11:0]  scan_in = '0;
+  wire  [11:0]  scan_out;
+
+  are_slice dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  typedef struct {
+    logic [5:0]   user;
+    logic         last;
+    logic [31:0]  keep;
+    logic [255:0] data;
+    bit           latency_start;
+  } beat_t;
+
+  typedef struct {
+    logic [15:0]  user;
+    logic [255:0] data;
+    int           line;
+    longint       cycle;
+  } result_t;
+
+  typedef struct {
+    logic [31:0] word;
+    int          line;
+    bit          optional;
+  } ring_word_t;
+
+  // queues shared by the player, drivers and monitors
+  beat_t      input_queue[$];
+  result_t    expected_results[$];
+  result_t    seen_results[$];
+  ring_word_t ring_queue[$];
+  ring_word_t expected_ring[$];
+  ring_word_t seen_ring[$];
+
+  // run settings
+  string       test_name = "";
+  int unsigned seed = 1;
+  int          stall_limit = 5000;
+  longint      cycle_limit = 200000;
+  int          quiet_cycles = 20;
+  int          valid_percent = 100;
+  int          ready_percent = 100;
+
+  // run state
+  bit     finished = 1'b0;
+  bit     clk_monitor_on = 1'b0;
+  bit     ring_monitor_on = 1'b0;
+  longint cycle = 0;
+  longint progress = 0;
+  bit     quiet = 1'b0;
+  bit     result_forbidden = 1'b0;
+  // power-up holds rst_n until ring_rst_n has been low for 4 ring_clk cycles, as the power-up rule requires
+  int     clk_reset_request = 32;
+  int     clk_reset_left = 0;
+  int     ring_reset_request = 8;
+  int     ring_reset_left = 0;
+  int     ring_reset_edges = 0;
+  bit     beat_taken = 1'b0;
+  bit     commit_offered = 1'b0;
+  longint beats_taken = 0;
+  longint results_checked = 0;
+  longint ring_words_checked = 0;
+  longint expectations = 0;
+  event   sampled;
+
+  // previous m_axis sample for the stability checks
+  logic         previous_rst_n = 1'b0;
+  logic         previous_valid = 1'b0;
+  logic         previous_ready = 1'b0;
+  logic [255:0] previous_data = '0;
+  logic [15:0]  previous_user = '0;
+
+  // latency check
+  bit     latency_next_in = 1'b0;
+  int     latency_cycles = 0;
+  int     latency_line = 0;
+  bit     latency_armed = 1'b0;
+  bit     latency_watch = 1'b0;
+  longint latency_accept_cycle = 0;
+
+  // packet tracking for the block count of a figure
+  bit packet_open = 1'b0;
+  int packet_halfwords = 0;
+
+  // configuration as executed on the ring, used only to count blocks
+  logic ring_format = 1'b0;
+  logic committed_format = 1'b0;
+  logic previous_ring_in_valid = 1'b0;
+  logic [31:0] previous_ring_in_data = '0;
+
+  // open figures
+  longint figure_first_cycle[string];
+  longint figure_last_cycle[string];
+  longint figure_blocks[string];
+  realtime figure_first_time[string];
+  realtime figure_last_time[string];
+
+  function automatic void fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s", reason);
+      $finish;
+    end
+  endfunction
+
+  function automatic string result_fields(input logic [15:0] user);
+    return $sformatf("scale %02h slot %0d error %0d zero %0d", user[7:0], user[13:8], user[14], user[15]);
+  endfunction
+
+  function automatic string ring_fields(input logic [31:0] word);
+    return $sformatf("done %0d write %0d hop %0d address %02h data %04h",
+                     word[31], word[30], word[29:24], word[23:16], word[15:0]);
+  endfunction
+
+  // in-order comparison of results and ring words
+  function automatic void match_results();
+    result_t expected;
+    result_t seen;
+    string elements;
+    while (!finished && expected_results.size() > 0 && seen_results.size() > 0) begin
+      expected = expected_results.pop_front();
+      seen = seen_results.pop_front();
+      if (seen.user !== expected.user || seen.data !== expected.data) begin
+        elements = "";
+        for (int i = 0; i < 32; i++) begin
+          if (seen.data[8*i +: 8] !== expected.data[8*i +: 8])
+            elements = {elements, $sformatf(" %0d:%02h/%02h", i, seen.data[8*i +: 8], expected.data[8*i +: 8])};
+        end
+        $display("expected tuser %04h (%s) tdata %064h", expected.user, result_fields(expected.user), expected.data);
+        $display("got      tuser %04h (%s) tdata %064h", seen.user, result_fields(seen.user), seen.data);
+        if (elements != "")
+          $display("elements differing (index:got/expected)%s", elements);
+        fail($sformatf("OUT line %0d: result taken at cycle %0d differs", expected.line, seen.cycle));
+        return;
+      end
+      results_checked++;
+    end
+  endfunction
+
+  function automatic void match_ring();
+    ring_word_t expected;
+    ring_word_t seen;
+    while (!finished && expected_ring.size() > 0 && seen_ring.size() > 0) begin
+      expected = expected_ring.pop_front();
+      if (expected.optional && seen_ring[0].word !== expected.word)
+        continue;
+      seen = seen_ring.pop_front();
+      if (seen.word !== expected.word) begin
+        fail($sformatf("RINGOUT line %0d: got %08h (%s), expected %08h (%s)", expected.line,
+                       seen.word, ring_fields(seen.word), expected.word, ring_fields(expected.word)));
+        return;
+      end
+      ring_words_checked++;
+    end
+  endfunction
+
+  // payload halfwords of one beat, from the tkeep rules of the packet
+  function automatic int beat_halfwords(input logic [31:0] keep, input bit first, input bit last);
+    int leading;
+    int end_index;
+    bit all_null;
+    leading = 0;
+    end_index = 0;
+    all_null = 1'b1;
+    for (int h = 15; h >= 0; h--) begin
+      if (keep[2*h +: 2] != 2'b00) begin
+        all_null = 1'b0;
+        leading = h;
+      end
+    end
+    for (int h = 0; h < 16; h++) begin
+      if (keep[2*h +: 2] != 2'b00)
+        end_index = h + 1;
+    end
+    if (all_null)
+      leading = last ? 16 : 0;
+    if (first && last)
+      return (end_index > leading) ? end_index - leading : 0;
+    if (first)
+      return 16 - leading;
+    if (last)
+      return end_index;
+    return 16;
+  endfunction
+
+  // clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
+      if (clk_period_ns < 0.01)
+        fail($sformatf("period_ns %f is not usable", clk_period_ns));
+    end
+    clk_low_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
+    clk_high_ns = clk_period_ns - clk_low_ns;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // ring_clk starts at an arbitrary phase to clk
+  initial begin
+    #1.37;
+    forever begin
+      ring_clk = 1'b1;
+      #2.0;
+      ring_clk = 1'b0;
+      #2.0;
+    end
+  end
+
+  // clk side drivers: reset, input stream, output ready
+  always @(negedge clk) begin
+    if (clk_reset_request > 0) begin
+      rst_n = 1'b0;
+      clk_reset_left = clk_reset_request;
+      clk_reset_request = 0;
+    end else if (clk_reset_left > 0) begin
+      clk_reset_left--;
+      if (clk_reset_left == 0) begin
+        rst_n = 1'b1;
+        clk_monitor_on = 1'b1;
+      end
+    end
+
+    if (!rst_n) begin
+      input_queue.delete();
+      s_axis_tvalid = 1'b0;
+      beat_taken = 1'b0;
+    end else if (beat_taken || !s_axis_tvalid) begin
+      beat_taken = 1'b0;
+      if (input_queue.size() > 0 && $urandom_range(99, 0) < valid_percent) begin
+        s_axis_tuser = input_queue[0].user;
+        s_axis_tlast = input_queue[0].last;
+        s_axis_tkeep = input_queue[0].keep;
+        s_axis_tdata = input_queue[0].data;
+        s_axis_tvalid = 1'b1;
+      end else begin
+        s_axis_tvalid = 1'b0;
+      end
+    end
+
+    m_axis_tready = $urandom_range(99, 0) < ready_percent;
+  end
+
+  // clk side monitor
+  always @(posedge clk) begin
+    beat_t beat;
+    int blocks;
+    cycle++;
+
+    if (clk_monitor_on && !finished) begin
+      if (m_axis_tlast !== m_axis_tvalid)
+        fail($sformatf("m_axis_tlast %b with m_axis_tvalid %b at cycle %0d", m_axis_tlast, m_axis_tvalid, cycle));
+      if (!rst_n && s_axis_tready === 1'b1)
+        fail($sformatf("s_axis_tready high in reset at cycle %0d", cycle));
+      if (!commit_offered && s_axis_tready === 1'b1)
+        fail($sformatf("s_axis_tready high at cycle %0d before any COMMIT", cycle));
+      if (!rst_n && m_axis_tvalid === 1'b1)
+        fail($sformatf("m_axis_tvalid high in reset at cycle %0d", cycle));
+      if (rst_n && previous_rst_n && previous_valid && !previous_ready) begin
+        if (m_axis_tvalid !== 1'b1)
+          fail($sformatf("m_axis_tvalid withdrawn before the result was taken at cycle %0d", cycle));
+        else if (m_axis_tdata !== previous_data || m_axis_tuser !== previous_user)
+          fail($sformatf("m_axis_tdata or m_axis_tuser changed while stalled at cycle %0d", cycle));
+      end
+      if (quiet && m_axis_tvalid)
+        fail($sformatf("m_axis result with tuser %04h (%s) at cycle %0d, none expected",
+                       m_axis_tuser, result_fields(m_axis_tuser), cycle));
+
+      // latency of a single-block packet
+      if (latency_watch) begin
+        if (m_axis_tvalid && cycle - latency_accept_cycle != longint'(latency_cycles))
+          fail($sformatf("LATENCY line %0d: result valid %0d cycles after the last beat, expected %0d",
+                         latency_line, cycle - latency_accept_cycle, latency_cycles));
+        else if (m_axis_tvalid) begin
+          latency_watch = 1'b0;
+          $display("NOTE latency %0d cycles", latency_cycles);
+        end
+        else if (cycle - latency_accept_cycle >= longint'(latency_cycles))
+          fail($sformatf("LATENCY line %0d: no result %0d cycles after the last beat",
+                         latency_line, latency_cycles));
+      end
+
+      if (!rst_n) begin
+        packet_open = 1'b0;
+        packet_halfwords = 0;
+        latency_armed = 1'b0;
+        latency_watch = 1'b0;
+      end
+
+      // input beat taken
+      if (s_axis_tvalid && s_axis_tready && rst_n && input_queue.size() == 0)
+        fail($sformatf("input beat taken at cycle %0d with none queued", cycle));
+      if (s_axis_tvalid && s_axis_tready && rst_n && !finished) begin
+        beat = input_queue.pop_front();
+        beat_taken = 1'b1;
+        beats_taken++;
+        progress++;
+        foreach (figure_first_cycle[name]) begin
+          if (figure_first_cycle[name] < 0) begin
+            figure_first_cycle[name] = cycle;
+            figure_first_time[name] = $realtime;
+          end
+        end
+        packet_halfwords += beat_halfwords(beat.keep, !packet_open, beat.last);
+        packet_open = !beat.last;
+        if (beat.last) begin
+          blocks = committed_format ? (packet_halfwords + 63) / 64 : (packet_halfwords + 31) / 32;
+          foreach (figure_blocks[name])
+            figure_blocks[name] += longint'(blocks);
+          packet_halfwords = 0;
+        end
+        if (beat.latency_start)
+          latency_armed = 1'b1;
+        if (latency_armed && beat.last) begin
+          latency_armed = 1'b0;
+          latency_watch = 1'b1;
+          latency_accept_cycle = cycle;
+        end
+      end
+
+      // result taken
+      if (m_axis_tvalid && m_axis_tready && rst_n && !finished) begin
+        progress++;
+        foreach (figure_last_cycle[name]) begin
+          figure_last_cycle[name] = cycle;
+          figure_last_time[name] = $realtime;
+        end
+        if (result_forbidden)
+          fail($sformatf("m_axis result with tuser %04h (%s) at cycle %0d after a reset, before any OUT",
+                         m_axis_tuser, result_fields(m_axis_tuser), cycle));
+        seen_results.push_back('{user: m_axis_tuser, data: m_axis_tdata, line: 0, cycle: cycle});
+        match_results();
+      end
+    end
+
+    previous_rst_n = rst_n;
+    previous_valid = m_axis_tvalid;
+    previous_ready = m_axis_tready;
+    previous_data = m_axis_tdata;
+    previous_user = m_axis_tuser;
+
+    if (cycle >= cycle_limit)
+      fail($sformatf("watchdog: %0d cycles of clk", cycle));
+    ->sampled;
+  end
+
+  // ring driver, one queued word a cycle
+  always @(negedge ring_clk) begin
+    if (ring_reset_request > 0) begin
+      ring_rst_n = 1'b0;
+      ring_reset_left = ring_reset_request;
+      ring_reset_request = 0;
+      ring_format = 1'b0;
+    end else if (ring_reset_left > 0) begin
+      ring_reset_left--;
+      if (ring_reset_left == 0) begin
+        ring_rst_n = 1'b1;
+        ring_monitor_on = 1'b1;
+      end
+    end
+
+    if (ring_monitor_on && ring_queue.size() > 0) begin
+      if (ring_queue[0].word[31:16] == 16'h4002)
+        commit_offered = 1'b1;
+      ring_in_data = ring_queue[0].word;
+      void'(ring_queue.pop_front());
+      ring_in_valid = 1'b1;
+      progress++;
+    end else begin
+      ring_in_valid = 1'b0;
+    end
+  end
+
+  // ring monitor
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      ring_reset_edges++;
+    else
+      ring_reset_edges = 0;
+
+    if (ring_monitor_on && !finished) begin
+      // two synchronizer stages and one reset cycle have passed by the fourth edge
+      if (ring_reset_edges >= 4 && ring_out_valid === 1'b1)
+        fail($sformatf("ring_out_valid high in the %0dth cycle of ring reset", ring_reset_edges));
+      if (ring_out_valid) begin
+        progress++;
+        if (previous_ring_in_valid && !previous_ring_in_data[31] && previous_ring_in_data[30]
+            && previous_ring_in_data[29:24] == 6'd0 && ring_out_data[31]) begin
+          if (previous_ring_in_data[23:16] == 8'h00)
+            ring_format = previous_ring_in_data[0];
+          if (previous_ring_in_data[23:16] == 8'h02)
+            committed_format = ring_format;
+        end
+        seen_ring.push_back('{word: ring_out_data, line: 0, optional: 1'b0});
+        match_ring();
+      end
+    end
+
+    previous_ring_in_valid = ring_in_valid;
+    previous_ring_in_data = ring_in_data;
+  end
+
+  // record player
+  function automatic void split(input string text, ref string tokens[$]);
+    int start;
+    byte character;
+    tokens.delete();
+    start = -1;
+    for (int i = 0; i <= text.len(); i++) begin
+      character = (i < text.len()) ? text.getc(i) : 8'h20;
+      if (character == 8'h20 || character == 8'h09 || character == 8'h0a || character == 8'h0d) begin
+        if (start >= 0)
+          tokens.push_back(text.substr(start, i - 1));
+        start = -1;
+      end else if (start < 0) begin
+        start = i;
+      end
+    end
+  endfunction
+
+  function automatic string trim_end(input string text);
+    int last;
+    last = text.len() - 1;
+    while (last >= 0 && (text.getc(last) == 8'h0a || text.getc(last) == 8'h0d || text.getc(last) == 8'h20))
+      last--;
+    return last >= 0 ? text.substr(0, last) : "";
+  endfunction
+
+  function automatic bit parse_hex(input string token, input int digits, output logic [255:0] value);
+    byte character;
+    value = '0;
+    if (token.len() == 0 || token.len() > digits)
+      return 1'b0;
+    for (int i = 0; i < token.len(); i++) begin
+      character = token.getc(i);
+      if (!((character >= "0" && character <= "9") || (character >= "a" && character <= "f")
+            || (character >= "A" && character <= "F")))
+        return 1'b0;
+    end
+    return $sscanf(token, "%h", value) == 1;
+  endfunction
+
+  function automatic bit parse_count(input string token, output int value);
+    byte character;
+    value = 0;
+    if (token.len() == 0 || token.len() > 9)
+      return 1'b0;
+    for (int i = 0; i < token.len(); i++) begin
+      character = token.getc(i);
+      if (character < "0" || character > "9")
+        return 1'b0;
+    end
+    value = token.atoi();
+    return 1'b1;
+  endfunction
+
+  function automatic bit required_ring_words();
+    foreach (expected_ring[i]) begin
+      if (!expected_ring[i].optional)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit all_done();
+    return input_queue.size() == 0 && !s_axis_tvalid && ring_queue.size() == 0 && !ring_in_valid
+           && expected_results.size() == 0 && !required_ring_words()
+           && !latency_armed && !latency_watch;
+  endfunction
+
+  task automatic synchronize(input string where);
+    longint last_progress;
+    int stalled;
+    string latency_state;
+    last_progress = progress;
+    stalled = 0;
+    while (!all_done() && !finished) begin
+      @(sampled);
+      if (progress != last_progress) begin
+        last_progress = progress;
+        stalled = 0;
+      end else begin
+        stalled++;
+      end
+      latency_state = "";
+      if (latency_armed || latency_watch)
+        latency_state = ", latency check open";
+      if (stalled >= stall_limit)
+        fail($sformatf("%s: no progress for %0d cycles, %0d beats queued, %0d OUT and %0d RINGOUT expected, %0d ring words queued%s",
+                       where, stalled, input_queue.size(), expected_results.size(), expected_ring.size(),
+                       ring_queue.size(), latency_state));
+    end
+    quiet = 1'b1;
+    repeat (quiet_cycles) @(sampled);
+    quiet = 1'b0;
+    expected_ring.delete();
+    if (seen_results.size() > 0)
+      fail($sformatf("%s: m_axis result with tuser %04h (%s) taken at cycle %0d, none expected", where,
+                     seen_results[0].user, result_fields(seen_results[0].user), seen_results[0].cycle));
+    if (seen_ring.size() > 0)
+      fail($sformatf("%s: ring_out word %08h (%s), none expected", where,
+                     seen_ring[0].word, ring_fields(seen_ring[0].word)));
+  endtask
+
+  initial begin : player
+    int          file;
+    int          line_number;
+    string       line;
+    string       text;
+    string       tokens[$];
+    string       record;
+    string       where;
+    string       name;
+    logic [255:0] value[4];
+    int          count;
+    bit          parsed;
+    beat_t       beat;
+    string       figure_names[$];
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stall_cycles=%d", stall_limit));
+    void'($value$plusargs("max_cycles=%d", cycle_limit));
+    void'($urandom(seed));
+    file = 0;
+    if (test_name == "")
+      fail("no +test=NAME given");
+    else
+      file = $fopen({"tests/cases/", test_name, ".txt"}, "r");
+    if (!finished && file == 0)
+      fail({"cannot open tests/cases/", test_name, ".txt"});
+    if (!finished)
+      $display("NOTE test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period_ns);
+
+    // both synchronizers must have released before the first record, or its ring words would be lost
+    while (!finished && !(clk_monitor_on && ring_monitor_on))
+      @(sampled);
+    repeat (4) @(posedge ring_clk);
+    @(sampled);
+
+    line_number = 0;
+    while (!finished && $fgets(line, file) > 0) begin
+      line_number++;
+      text = trim_end(line);
+      split(text, tokens);
+      if (tokens.size() == 0)
+        continue;
+      record = tokens[0];
+      if (record.getc(0) == "#")
+        continue;
+      where = $sformatf("%s line %0d", record, line_number);
+      parsed = 1'b1;
+
+      case (record)
+        "IN": begin
+          parsed = tokens.size() == 5 && parse_hex(tokens[1], 2, value[0]) && parse_hex(tokens[2], 1, value[1])
+                   && parse_hex(tokens[3], 8, value[2]) && parse_hex(tokens[4], 64, value[3])
+                   && value[0] < 64 && value[1] < 2;
+          if (parsed) begin
+            beat.user = value[0][5:0];
+            beat.last = value[1][0];
+            beat.keep = value[2][31:0];
+            beat.data = value[3];
+            beat.latency_start = latency_next_in;
+            latency_next_in = 1'b0;
+            input_queue.push_back(beat);
+          end
+        end
+
+        "OUT": begin
+          parsed = tokens.size() == 3 && parse_hex(tokens[1], 4, value[0]) && parse_hex(tokens[2], 64, value[1]);
+          if (parsed) begin
+            expected_results.push_back('{user: value[0][15:0], data: value[1], line: line_number, cycle: 0});
+            expectations++;
+            result_forbidden = 1'b0;
+            match_results();
+          end
+        end
+
+        "RING": begin
+          parsed = tokens.size() == 2 && parse_hex(tokens[1], 8, value[0]);
+          if (parsed)
+            ring_queue.push_back('{word: value[0][31:0], line: line_number, optional: 1'b0});
+        end
+
+        "RINGOUT", "RINGMAY": begin
+          parsed = tokens.size() == 2 && parse_hex(tokens[1], 8, value[0]);
+          if (parsed) begin
+            expected_ring.push_back('{word: value[0][31:0], line: line_number, optional: record == "RINGMAY"});
+            expectations++;
+            match_ring();
+          end
+        end
+
+        "VALID": begin
+          parsed = tokens.size() == 2 && parse_count(tokens[1], count) && count <= 100;
+          if (parsed)
+            valid_percent = count;
+        end
+
+        "READY": begin
+          parsed = tokens.size() == 2 && parse_count(tokens[1], count) && count <= 100;
+          if (parsed)
+            ready_percent = count;
+        end
+
+        "WAIT": begin
+          parsed = tokens.size() == 2 && parse_count(tokens[1], count);
+          if (parsed)
+            repeat (count) @(sampled);
+        end
+
+        "SYNC": begin
+          parsed = tokens.size() == 1;
+          if (parsed)
+            synchronize(where);
+        end
+
+        "RESET": begin
+          parsed = tokens.size() == 3 && (tokens[1] == "c" || tokens[1] == "r" || tokens[1] == "b")
+                   && parse_count(tokens[2], count) && count > 0;
+          if (parsed) begin
+            if (tokens[1] != "r") begin
+              if (expected_results.size() > 0)
+                fail($sformatf("%s: %0d OUT still expected when the reset is played", where, expected_results.size()));
+              if (seen_results.size() > 0)
+                fail($sformatf("%s: m_axis result with tuser %04h (%s) taken at cycle %0d, none expected", where,
+                               seen_results[0].user, result_fields(seen_results[0].user), seen_results[0].cycle));
+              result_forbidden = 1'b1;
+              clk_reset_request = count;
+            end
+            if (tokens[1] != "c")
+              ring_reset_request = count;
+            @(sampled);
+            while (!finished && (clk_reset_request > 0 || clk_reset_left > 0 || ring_reset_request > 0 || ring_reset_left > 0))
+              @(sampled);
+          end
+        end
+
+        "FIGURE": begin
+          parsed = (tokens.size() == 3 && (tokens[2] == "start" || tokens[2] == "stop"))
+                   || (tokens.size() == 4 && tokens[2] == "stop" && parse_count(tokens[3], count) && count > 0);
+          name = "";
+          if (parsed)
+            name = tokens[1];
+          if (parsed && tokens.size() == 4 && figure_blocks.exists(name)) begin
+            if (figure_blocks[name] != longint'(count))
+              $display("NOTE %s: %0d blocks stated, %0d counted from tkeep", name, count, figure_blocks[name]);
+            figure_blocks[name] = longint'(count);
+          end
+          if (parsed && tokens[2] == "start") begin
+            if (figure_blocks.exists(name))
+              fail($sformatf("%s: figure %s is already open", where, name));
+            figure_first_cycle[name] = -1;
+            figure_last_cycle[name] = -1;
+            figure_blocks[name] = 0;
+            figure_first_time[name] = 0;
+            figure_last_time[name] = 0;
+          end else if (parsed) begin
+            if (!figure_blocks.exists(name))
+              fail($sformatf("%s: figure %s was never started", where, name));
+            else if (figure_first_cycle[name] < 0 || figure_last_cycle[name] < figure_first_cycle[name]
+                     || figure_blocks[name] == 0)
+              fail($sformatf("%s: figure %s measured nothing (%0d blocks)", where, name, figure_blocks[name]));
+            else begin
+              $display("FIGURE %s %0.3f", name,
+                       real'(figure_last_cycle[name] - figure_first_cycle[name]) / real'(figure_blocks[name]));
+              $display("FIGURE %s_start_ns %0.3f", name, figure_first_time[name]);
+              $display("FIGURE %s_stop_ns %0.3f", name, figure_last_time[name]);
+              $display("NOTE %s: %0d blocks in %0d cycles", name, figure_blocks[name],
+                       figure_last_cycle[name] - figure_first_cycle[name]);
+              figure_first_cycle.delete(name);
+              figure_last_cycle.delete(name);
+              figure_blocks.delete(name);
+              figure_first_time.delete(name);
+              figure_last_time.delete(name);
+            end
+          end
+        end
+
+        "LATENCY": begin
+          parsed = tokens.size() == 2 && parse_count(tokens[1], count) && count > 0;
+          if (parsed) begin
+            latency_next_in = 1'b1;
+            latency_cycles = count;
+            latency_line = line_number;
+          end
+        end
+
+        "NOTE": begin
+          if (text.len() > 5)
+            $display("NOTE %s", text.substr(5, text.len() - 1));
+          else
+            $display("NOTE");
+        end
+
+        default: begin
+          fail($sformatf("line %0d: unknown record %s", line_number, record));
+        end
+      endcase
+
+      if (!parsed)
+        fail($sformatf("%s: cannot parse '%s'", where, text));
+    end
+
+    if (file != 0)
+      $fclose(file);
+    if (!finished)
+      synchronize("end of case");
+    if (!finished && latency_next_in)
+      fail($sformatf("LATENCY line %0d: no IN record follows", latency_line));
+    foreach (figure_blocks[name])
+      figure_names.push_back(name);
+    if (!finished && figure_names.size() > 0)
+      fail($sformatf("figure %s was never stopped", figure_names[0]));
+    if (!finished && expectations == 0)
+      fail("the case expects no output, so it checks nothing");
+    if (!finished) begin
+      $display("NOTE %0d cycles, %0d beats taken, %0d results and %0d ring words checked",
+               cycle, beats_taken, results_checked, ring_words_checked);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
