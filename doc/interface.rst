@@ -188,10 +188,10 @@ nonzero hop leaves with hop decremented. A word with done clear and hop zero
 is a command for this node. If the node executes it, the word leaves with
 done set, and a read returns the register in bits 15:0 with the other bits
 unchanged. A command to an address not in the table below, or one that the
-node refuses, leaves with done clear and hop zero, so the next node does not
-execute it either: a node executes only a word that arrives with hop zero and
-done clear. Every word travels on to the end of the chain, where the ring
-master sees whether its command was executed.
+node refuses, leaves with done clear and hop 63, since the hop is decremented
+modulo 64. No later node in a chain of fewer than 64 nodes can then execute
+it. Every word travels on to the end of the chain, where the ring master sees
+whether its command was executed.
 
 A node in reset takes nothing from ``ring_in`` and keeps ``ring_out_valid``
 low, so a word that reaches it is lost. The ring master detects this by the
@@ -270,11 +270,15 @@ Registers
      - sticky: a configuration load cleared a slot with a nonzero count
 
 Bits 2 and 8 to 11 are sticky. Bit 2 lives on the ring side and clears at the
-write. Bits 8 to 11 live in the ``clk`` domain and reach STATUS through
+write, unless a load completes in the same cycle, which sets it. A load counts
+as in progress (bit 1) from the request until the acknowledge has fallen. Bits 8 to 11 live in the ``clk`` domain and reach STATUS through
 synchronizers, about three ``ring_clk`` cycles late. A write of ones to them
-starts a clear handshake, and the bits read as cleared once it has finished. A
-STATUS write that finds a clear handshake still in progress is refused and
-leaves with done clear.
+starts a clear handshake, and the bits read as cleared once it has finished.
+A write with bits 11:8 all zero starts none. A STATUS write that finds a clear
+handshake still in progress is refused and leaves with done clear. Bits 3 and
+8 to 11 come from the ``clk`` side and keep their values through a
+``ring_rst_n`` alone, so STATUS reads 0 after reset only when both domains
+were reset.
 
 Where requests meet
 -------------------

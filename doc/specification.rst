@@ -98,7 +98,8 @@ Halfword h of a beat is ``tdata[16h+15:16h]`` and is enabled by
   halfword stands anywhere other than the leading run of the first beat or
   the trailing run of the last beat, when a multi-beat packet has a first
   beat that is null throughout, or when a packet has no payload at all. A
-  packet with no payload contributes no block.
+  packet with no payload contributes no block and does not set
+  ``short_packet``.
 
 The payload is a sequence of halfwords h[0], h[1] and so on. In BF16 element
 n is h[n]. In FP32 element n is {h[2n+1], h[2n]}, so the lower halfword comes
@@ -229,11 +230,12 @@ in the port register P0.
      - Realigner rotates the last beat, aligned beat registered at the end of
        the cycle (stage A).
    * - L+1
-     - Unpack of the last row, row exponent maximum, block maximum E_in
-       updated, row written into the row buffer.
+     - Unpack of the last row, exponent maximum of its last aligned beat, row
+       written into the row buffer.
    * - L+2
-     - Scan cycle S: block state read, E computed, interlock and credit
-       check, issue. Read address of row 0 to the macros.
+     - Scan cycle S: E_in completed from the maxima of the block's aligned
+       beats, E computed with the block state, interlock and credit check,
+       issue. Read address of row 0 to the macros.
    * - L+3
      - Row 0 aligned to E. Row 0 read data registered. Read address of row 1.
    * - L+4
@@ -366,8 +368,8 @@ domain's synchronizer, because no ASAP7 scan flip-flop has a reset pin.
    * - Reset
      - Effect
    * - ``rst_n``
-     - Pipeline, row buffer, block state, output buffer, sticky status and
-       shadow are cleared. ``s_axis_tready`` stays low until the shadow has
+     - Pipeline, row buffer, block state, output buffer and sticky status are
+       cleared and the shadow is marked invalid. ``s_axis_tready`` stays low until the shadow has
        been loaded again from the holding register, so the slice resumes on
        the last committed configuration. Results not yet taken from
        ``m_axis`` are lost.
@@ -376,7 +378,9 @@ domain's synchronizer, because no ASAP7 scan flip-flop has a reset pin.
        holding register is marked invalid, and the node forwards nothing and
        drives ``ring_out_valid`` low. The ``clk`` side keeps working on its
        shadow. STATUS then shows ``committed`` clear with ``clk_ready`` set,
-       which means that the two sides differ.
+       which means that the two sides differ. A ``clk`` side without a valid
+       shadow stays unloaded, with ``s_axis_tready`` low, until the next
+       COMMIT.
 
 The minimum assertion is 4 cycles of ``clk`` for ``rst_n`` and 4 cycles of
 ``ring_clk`` for ``ring_rst_n``. These cover the two synchronizer stages and
@@ -403,8 +407,10 @@ back. ``scan_en`` is also the test enable of every clock gate, and the
 accumulator memory's read and write enables are held off while it is high.
 The RTL declares ``scan_in`` and ``scan_out`` with the outputs tied low.
 
-Clock gates cover the block-state entries, the lane and requantizer pipeline
-registers, the output buffer entries, the LFSRs and the ring registers.
+Clock gates cover the port and realigner registers, the row buffer, the
+block-state entries, the issue register, the lane and requantizer pipeline
+registers, the output buffer entries, the LFSRs, the ring registers and the
+shadow configuration.
 
 Physical plan
 -------------

@@ -273,7 +273,7 @@ module are_realign (
     stage_index <= word;
     stage_first <= word == 2'd0;
     stage_last <= block_end;
-    stage_slot <= first & ~tail ? beat_user : slot;
+    stage_slot <= (first & ~tail) ? beat_user : slot;
   end
 
   assign take = beat_take;

@@ -39,6 +39,19 @@ module are_requant (
     end
   endfunction
 
+  // OR of the bits below each bit, built as a prefix tree so that the negation stays shallow
+  function [31:0] ones_below;
+    input [30:0] value;
+    integer level;
+    integer b;
+    begin
+      ones_below = {value, 1'b0};
+      for (level = 1; level < 32; level = level * 2)
+        for (b = 31; b >= level; b = b - 1)
+          ones_below[b] = ones_below[b] | ones_below[b-level];
+    end
+  endfunction
+
   // block tracking through the lanes
   reg       add_complete;
   reg       write_complete;
@@ -108,25 +121,19 @@ module are_requant (
     capture_exponent <= block_exponent;
   end
 
-  // stage 2: magnitudes and leading zeros of the row, then the block maximum
+  // stage 2: magnitudes of the row and their OR
   wire [31:0] magnitude [0:15];
-  wire [4:0]  magnitude_zeros [0:15];
-  wire [31:0] magnitude_any [0:16];
+  wire [31:0] row_any [0:16];
 
-  assign magnitude_any[0] = 32'd0;
+  assign row_any[0] = 32'd0;
 
   generate
     for (i = 0; i < 16; i = i + 1) begin : g_magnitude
       wire [31:0] value = row_sums[32*i+31:32*i];
-      assign magnitude[i] = value[31] ? 32'd0 - value : value;
-      assign magnitude_zeros[i] = leading_zeros(magnitude[i][31:1]);
-      assign magnitude_any[i+1] = magnitude_any[i] | magnitude[i];
+      assign magnitude[i] = value ^ ({32{value[31]}} & ones_below(value[30:0]));
+      assign row_any[i+1] = row_any[i] | magnitude[i];
     end
   endgenerate
-
-  reg  [31:0] first_any;
-  wire [31:0] block_any = first_any | magnitude_any[16];
-  wire [4:0]  peak_zeros = leading_zeros(block_any[31:1]);
 
   wire measure_clock;
   wire first_any_clock;
@@ -153,19 +160,18 @@ module are_requant (
     .gated_clock(peak_clock)
   );
 
-  reg        measure_valid;
-  reg        measure_second;
+  reg         measure_valid;
+  reg         measure_second;
   reg [511:0] measure_magnitude;
-  reg [79:0]  measure_zeros;
-  reg [15:0] measure_sign;
-  reg [4:0]  measure_peak;
-  reg [4:0]  measure_low_limit;
-  reg        measure_top_exponent;
-  reg        measure_next_exponent;
-  reg        measure_zero;
-  reg        measure_error;
-  reg [5:0]  measure_slot;
-  reg [7:0]  measure_exponent;
+  reg [15:0]  measure_sign;
+  reg [31:0]  first_any;
+  reg [31:0]  second_any;
+  reg [4:0]   measure_low_limit;
+  reg         measure_top_exponent;
+  reg         measure_next_exponent;
+  reg         measure_error;
+  reg [5:0]   measure_slot;
+  reg [7:0]   measure_exponent;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -181,38 +187,39 @@ module are_requant (
     for (i = 0; i < 16; i = i + 1) begin : g_measure
       always @(posedge measure_clock) begin
         measure_magnitude[32*i+31:32*i] <= magnitude[i];
-        measure_zeros[5*i+4:5*i] <= magnitude_zeros[i];
         measure_sign[i] <= row_sums[32*i+31];
       end
     end
   endgenerate
 
+  // row 0's OR is read in row 1's stage 3, the earliest edge at which the next block replaces it
   always @(posedge first_any_clock) begin
-    first_any <= magnitude_any[16];
+    first_any <= row_any[16];
   end
 
   always @(posedge peak_clock) begin
-    measure_peak <= ~peak_zeros;
+    second_any <= row_any[16];
     measure_low_limit <= (capture_exponent < 8'd30) ? 5'd30 - capture_exponent[4:0] : 5'd0;
     measure_top_exponent <= capture_exponent == 8'd255;
     measure_next_exponent <= capture_exponent == 8'd254;
-    measure_zero <= ~|block_any;
     measure_error <= capture_error;
     measure_slot <= capture_slot;
     measure_exponent <= capture_exponent;
   end
 
-  // stage 3: 12-bit window of each element from its leading one, row 0 a cycle ahead of row 1
+  // stage 3: leading zeros and 12-bit window of each element, row 0 a cycle ahead of row 1
+  wire [4:0]  row_zeros [0:15];
   wire [11:0] row_window [0:15];
 
   generate
     for (i = 0; i < 16; i = i + 1) begin : g_window
       wire [31:0] value = measure_magnitude[32*i+31:32*i];
-      wire [4:0]  zeros = measure_zeros[5*i+4:5*i];
+      wire [4:0]  zeros = leading_zeros(value[31:1]);
       wire [26:0] shift16 = zeros[4] ? {value[15:0], 11'd0} : value[31:5];
       wire [18:0] shift8 = zeros[3] ? shift16[18:0] : shift16[26:8];
       wire [14:0] shift4 = zeros[2] ? shift8[14:0] : shift8[18:4];
       wire [12:0] shift2 = zeros[1] ? shift4[12:0] : shift4[14:2];
+      assign row_zeros[i] = zeros;
       assign row_window[i] = zeros[0] ? shift2[11:0] : shift2[12:1];
     end
   endgenerate
@@ -228,13 +235,13 @@ module are_requant (
 
   reg [191:0] first_window;
   reg [79:0]  first_zeros;
-  reg [15:0] first_sign;
+  reg [15:0]  first_sign;
 
   generate
     for (i = 0; i < 16; i = i + 1) begin : g_first
       always @(posedge first_window_clock) begin
         first_window[12*i+11:12*i] <= row_window[i];
-        first_zeros[5*i+4:5*i] <= measure_zeros[5*i+4:5*i];
+        first_zeros[5*i+4:5*i] <= row_zeros[i];
       end
     end
   endgenerate
@@ -243,22 +250,26 @@ module are_requant (
     first_sign <= measure_sign;
   end
 
-  // scale and the E4M3 exponent field of each element
+  // block scale
+  wire [31:0] block_any = first_any | second_any;
+  wire [4:0]  peak = ~leading_zeros(block_any[31:1]);
+  wire        block_zero = ~|block_any;
+
   // the clamps are decided from limits set by E alone, to keep the sum p + E - 30 off the element path
-  wire [7:0] scale_raw = {3'd0, measure_peak} + measure_exponent - 8'd30;
-  wire       scale_low = measure_peak < measure_low_limit;
-  wire       scale_high = (measure_top_exponent & (measure_peak[4:1] == 4'hF)) | (measure_next_exponent & (measure_peak == 5'd31));
+  wire [7:0] scale_raw = {3'd0, peak} + measure_exponent - 8'd30;
+  wire       scale_low = peak < measure_low_limit;
+  wire       scale_high = (measure_top_exponent & (peak[4:1] == 4'hF)) | (measure_next_exponent & (peak == 5'd31));
   wire [7:0] scale = scale_low ? 8'd0 : (scale_high ? 8'd254 : scale_raw);
 
-  // t + 7 in six bits, where t = E - 22 - X, so that the field is j + t + 7
-  wire [5:0] field_offset = scale_low ? measure_exponent[5:0] - 6'd15 :
-                            (scale_high ? measure_exponent[5:0] - 6'd13 : 6'd15 - {1'b0, measure_peak});
+  // each element keeps s = 1 - (j + t + 7), the negated E4M3 exponent field plus one,
+  // which is also its subnormal shift when positive
+  wire [5:0] subnormal_offset = scale_low ? 6'd49 - measure_exponent[5:0] :
+                                (scale_high ? 6'd47 - measure_exponent[5:0] : {1'b0, peak} + 6'd19);
 
   wire [11:0] window [0:31];
   wire [4:0]  zeros [0:31];
   wire [31:0] sign = {measure_sign, first_sign};
-  wire [3:0]  subnormal_shift [0:31];
-  wire [4:0]  exponent_field [0:31];
+  wire [5:0]  subnormal_shift [0:31];
 
   generate
     for (i = 0; i < 32; i = i + 1) begin : g_field
@@ -267,13 +278,9 @@ module are_requant (
         assign zeros[i] = first_zeros[5*i+4:5*i];
       end else begin : g_second_row
         assign window[i] = row_window[i-16];
-        assign zeros[i] = measure_zeros[5*i-76:5*i-80];
+        assign zeros[i] = row_zeros[i-16];
       end
-      wire [5:0] field = {1'b0, ~zeros[i]} + field_offset;
-      wire [5:0] below = 6'd1 - field;
-      wire       normal = ~field[5] & (field != 6'd0);
-      assign exponent_field[i] = normal ? field[4:0] : 5'd0;
-      assign subnormal_shift[i] = normal ? 4'd0 : ((below > 6'd12) ? 4'd12 : below[3:0]);
+      assign subnormal_shift[i] = {1'b0, zeros[i]} + subnormal_offset;
     end
   endgenerate
 
@@ -286,15 +293,14 @@ module are_requant (
     .gated_clock(round_clock)
   );
 
-  reg        round_valid;
+  reg         round_valid;
   reg [383:0] round_window;
-  reg [127:0] round_shift;
-  reg [159:0] round_field;
-  reg [31:0] round_sign;
-  reg [7:0]  round_scale;
-  reg        round_zero;
-  reg        round_error;
-  reg [5:0]  round_slot;
+  reg [191:0] round_shift;
+  reg [31:0]  round_sign;
+  reg [7:0]   round_scale;
+  reg         round_zero;
+  reg         round_error;
+  reg [5:0]   round_slot;
 
   always @(posedge clk) begin
     if (!reset_n)
@@ -307,16 +313,15 @@ module are_requant (
     for (i = 0; i < 32; i = i + 1) begin : g_round_stage
       always @(posedge round_clock) begin
         round_window[12*i+11:12*i] <= window[i];
-        round_shift[4*i+3:4*i] <= subnormal_shift[i];
-        round_field[5*i+4:5*i] <= exponent_field[i];
+        round_shift[6*i+5:6*i] <= subnormal_shift[i];
       end
     end
   endgenerate
 
   always @(posedge round_clock) begin
     round_sign <= sign;
-    round_scale <= measure_error ? 8'hFF : (measure_zero ? 8'd0 : scale);
-    round_zero <= measure_zero;
+    round_scale <= measure_error ? 8'hFF : (block_zero ? 8'd0 : scale);
+    round_zero <= block_zero;
     round_error <= measure_error;
     round_slot <= measure_slot;
   end
@@ -342,8 +347,11 @@ module are_requant (
 
   generate
     for (i = 0; i < 32; i = i + 1) begin : g_encode
-      wire [11:0] fraction = round_window[12*i+11:12*i] >> round_shift[4*i+3:4*i];
-      wire [7:0]  code = {round_field[5*i+4:5*i] & {5{fraction[11]}}, fraction[10:8]};
+      wire [11:0] window_bits = round_window[12*i+11:12*i];
+      wire [5:0]  shift = round_shift[6*i+5:6*i];
+      wire [4:0]  field = 5'd1 - shift[4:0];
+      wire [11:0] fraction = shift[5] ? window_bits : (shift[4] ? 12'd0 : window_bits >> shift[3:0]);
+      wire [7:0]  code = {field & {5{fraction[11]}}, fraction[10:8]};
       wire        carry = draw[i] > ~fraction[7:0];
       wire [7:0]  rounded = code + {7'd0, carry};
       wire [6:0]  saturated = (rounded > 8'd126) ? 7'd126 : rounded[6:0];
