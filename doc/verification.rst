@@ -22,7 +22,9 @@ only.
 The model works at transaction level. ``Slice.packet`` takes the beats of one
 packet and returns the results that complete, in order. ``RingNode.word``
 returns the word that leaves the node for one word taken from ``ring_in`` and
-applies its effect on the registers. A COMMIT or a status clear leaves a
+applies its effect on the registers. A word that the node does not execute
+leaves with its hop decremented modulo 64, so a refused command or one to an
+unknown address leaves with hop 63. A COMMIT or a status clear leaves a
 transfer pending in the model until ``settle`` is called, which stands for the
 handshake running to its end. The cases are built so that the slice's own
 timing, which the specification leaves free, cannot change what the model
@@ -57,6 +59,9 @@ hand from the specification and with properties against exact arithmetic:
        the floor for a draw of 0, and the largest lands in [256, 448]
    * - random contributions
      - the sum stays within 2 units a peer of the exact sum
+   * - unknown addresses, COMMIT during a load, STATUS write during a clear
+     - the word leaves with done clear and hop 63, and passes the next 63
+       nodes of a chain without being executed
 
 Case files
 ----------
@@ -114,8 +119,10 @@ is the number that ``stop`` gives.
 
 The cases rely on these testbench rules:
 
-* Both resets are applied at power-up, and the first record is played after
-  both have been released.
+* At power-up ``ring_rst_n`` is held for 8 ``ring_clk`` cycles and ``rst_n``
+  for 32 ``clk`` cycles, both from the start, so ``rst_n`` is released after
+  ``ring_rst_n`` has been low for 4 ``ring_clk`` cycles. The first record is
+  played after both have been released.
 * Records are played in zero time, except ``WAIT``, ``SYNC`` and ``RESET``,
   and ``RESET`` returns after the release. ``OUT`` records follow the ``IN``
   records of the packet that completes them, ahead of any ``WAIT``, ``SYNC``
@@ -171,11 +178,20 @@ therefore keeps every checked outcome independent of it:
 * A ring reset during a load leaves either configuration in the ``clk``
   domain, so after it no traffic is sent until a fresh COMMIT has loaded, and
   all slots are empty at that time.
-* With both resets asserted, the ``clk`` side leaves reset first and can
-  reload the old holding register before the synchronized ring reset marks it
-  invalid. A case then either loads a new configuration before any traffic,
-  or keeps the committed configuration equal to the one committed after the
-  reset and counts the LFSR states as unknown until one more load.
+* With both resets asserted for 4 cycles, the ``clk`` side leaves reset
+  first and can reload the old holding register before the synchronized ring
+  reset marks it invalid. A case then either loads a new configuration before
+  any traffic, or keeps the committed configuration equal to the one
+  committed after the reset and counts the LFSR states as unknown until one
+  more load. ``RESET b 32`` keeps the power-up order instead, because
+  ``ring_rst_n`` has then been low for 4 ``ring_clk`` cycles when ``rst_n``
+  is released. The ``clk`` side stays unloaded, and beats offered after it
+  wait for the next COMMIT.
+* Words meant to meet a load or a clear handshake are driven in the
+  ``ring_clk`` cycles right after the word that starts it. Its acknowledge
+  passes a two-stage synchronizer in each direction, so a load sets
+  ``loaded`` no earlier than the third cycle after its COMMIT, and either
+  handshake is still in progress four cycles after it started.
 * A status clear against new errors is checked with errors that go on for
   more than 100 cycles after the clear, so the bit ends set.
 
@@ -235,17 +251,22 @@ approximate.
      - 3,800
    * - ``resets``
      - Beats offered before the first load, each reset alone in mid-traffic
-       at 4 cycles with the first access as it ends, both together, ``rst_n``
-       at each of 40 successive cycles after a COMMIT, ``ring_rst_n`` at
-       every other cycle of 25, both at 5 points, and ``rst_n`` and
-       ``ring_rst_n`` during a status clear.
-     - 31,000
+       at 4 cycles with the first access as it ends, the reload after every
+       ``clk`` reset, ``nan_inf`` kept through a ring reset, both together,
+       both in the power-up order with a ring reset alone behind them,
+       ``rst_n`` at each of 40 successive cycles after a COMMIT,
+       ``ring_rst_n`` at every other cycle of 25, both at 5 points, and
+       ``rst_n`` and ``ring_rst_n`` during a status clear.
+     - 31,700
    * - ``ring``
      - Hop counts 1 to 63, done words with every field, unknown addresses,
        register field widths, STATUS read-only bits, COMMIT refused during a
-       load, status clears against new errors and a refused STATUS write, a
-       ring reset while words pass, commands lost in a node in reset.
-     - 3,600
+       load, STATUS writes during a load (``loaded`` cleared and set again by
+       the load, no clear handshake without bits 11 to 8, then one started
+       and a STATUS write refused), status clears against new errors and a
+       refused STATUS write, a ring reset while words pass, commands lost in
+       a node in reset.
+     - 3,900
    * - ``latency``
      - Single-peer blocks into an empty pipeline in BF16 at offsets 0 and 7
        and FP32 at offsets 0, 1, 5 and 15, each checked with ``LATENCY 12``.
@@ -254,12 +275,35 @@ approximate.
      - ``tkeep`` pairs 01 and 10, null halfwords inside the payload, a null
        first beat, a null last beat, empty packets, each followed by a good
        packet at another offset, in both formats, with STATUS checked.
-     - 2,100
+       Empty packets alone set ``keep_error`` without ``short_packet``.
+     - 2,300
 
 ``bad_result`` is not a run. It holds one block of ones whose expected
 result has one bit inverted, and the testbench must end it with
-``BENCH FAIL``. Together the eleven runs simulate about 55,000 ``clk``
+``BENCH FAIL``. Together the eleven runs simulate about 56,000 ``clk``
 cycles, which Verilator runs in under one second.
+
+Handshake branches
+~~~~~~~~~~~~~~~~~~
+
+The ring node's refusals and the crossings are reached by these runs, and each
+outcome is checked at ``ring_out``, in STATUS or in the results that follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Runs
+   * - COMMIT refused while a load is in progress
+     - ``ring``
+   * - STATUS write refused while a clear is in progress
+     - ``ring`` (twice)
+   * - STATUS write with bits 11 to 8 zero, no clear started
+     - ``ring``
+   * - Reload of the holding register after a ``clk`` reset
+     - ``resets``, after every ``clk`` reset
+   * - Clear handshake
+     - ``offsets``, ``values``, ``config``, ``resets``, ``ring``, ``keep``
 
 Review findings and cases
 -------------------------
@@ -319,6 +363,23 @@ Review findings and cases
    * - ``tlast`` on every result
      - every run
 
+Known mutant survivors
+----------------------
+
+No input sequence makes these mutants visible at the ports:
+
+* ``are_lane``, ``exponent_gap[8]`` stuck at 0. The realigner passes a zero,
+  subnormal, NaN or Inf element with exponent 0, and E is the maximum of the
+  slot's exponent and every element exponent of the block, so E - e never
+  borrows. None of the eleven runs shows a borrow.
+* ``are_scan``, ``lock_pick`` stuck at 0 or 1. An interlock entry matches
+  only while its counter is 3 or 2, in the two cycles after its issue, and
+  issues are at least two cycles apart. At most one entry can match in any
+  cycle, and it is the one written by the latest issue, which a single entry
+  also holds. The hazard is therefore the same in every cycle, and a search
+  over every reachable state of the interlock, with the head slot and the
+  issue request free, finds no difference. The second entry is redundant.
+
 Running
 -------
 
@@ -337,29 +398,10 @@ Open points
 
 The model takes these readings where the specification leaves a choice:
 
-* The elements of an error block are computed with the scale of the formula,
-  and only the scale field reads 0xFF. An error block whose sums are all
-  zero carries both the error and the zero flag.
-* A packet without payload sets ``keep_error`` and not ``short_packet``. The
-  cases do not depend on this, because ``short_packet`` is already set
-  where an empty packet is checked.
 * A last beat that is null throughout, in a packet of several beats, carries
   no payload and is no ``keep_error``, since its null halfwords all stand in
   the trailing run of the last beat.
-* The halfwords of a null first beat in a packet of several beats are payload
-  with their ``tdata``.
 * An FP32 payload with an odd number of halfwords is a short packet even when
   its elements fill the block.
-* The reload after a ``clk`` reset is a load, so it sets ``loaded``.
-* A ring reset leaves bits 8 to 11 of STATUS as the ``clk`` domain holds
-  them. The cases keep them clear across ring resets.
-* A read of COMMIT is executed and returns 0.
-* A load is in progress until the acknowledge has fallen, so a COMMIT three
-  ``ring_clk`` cycles after an executed one is refused, and a STATUS read in
-  the cycle after a COMMIT shows ``load_pending``.
-* A STATUS write with no ones in bits 8 to 11 starts no clear handshake.
-* The ring side's reset is synchronized on assertion, so at power-up the
-  ``clk`` side leaves reset before the holding register is marked invalid.
-  ``s_axis_tready`` then stays low only if the ring side's request register
-  cannot be seen high before its own reset. This matters for runs from random
-  register states.
+* The reload after a ``clk`` reset is a load, so it sets ``loaded``. The
+  ``resets`` run depends on this.

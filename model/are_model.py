@@ -25,6 +25,8 @@ SEED0 = 0x10
 
 DONE = 1 << 31
 WRITE = 1 << 30
+HOPS = 64
+HOP_MASK = (HOPS - 1) << 24
 
 STATUS_COMMITTED = 1 << 0
 STATUS_LOAD_PENDING = 1 << 1
@@ -354,7 +356,7 @@ class Slice:
 # ring_clk domain
 
 def ring_word(address, data=0, write=False, hop=0, done=False):
-    return ((DONE if done else 0) | (WRITE if write else 0) | ((hop & 0x3F) << 24)
+    return ((DONE if done else 0) | (WRITE if write else 0) | ((hop % HOPS) << 24)
             | ((address & 0xFF) << 16) | (data & 0xFFFF))
 
 
@@ -433,17 +435,20 @@ class RingNode:
         """Return the word that leaves the node for one word taken from ring_in."""
         if word & DONE:
             return word
-        hop = (word >> 24) & 0x3F
-        if hop:
-            return (word & ~(0x3F << 24)) | ((hop - 1) << 24)
-        address = (word >> 16) & 0xFF
-        if word & WRITE:
-            executed = self.write(address, word & 0xFFFF)
-            return word | DONE if executed else word
-        value = self.read(address)
-        if value is None:
-            return word
-        return (word & ~0xFFFF) | DONE | value
+        hop = (word & HOP_MASK) >> 24
+        if hop == 0:
+            address = (word >> 16) & 0xFF
+            if word & WRITE:
+                if self.write(address, word & 0xFFFF):
+                    return word | DONE
+            else:
+                value = self.read(address)
+                if value is not None:
+                    return (word & ~0xFFFF) | DONE | value
+
+        # passed on or not executed: the hop counts down modulo 64, so a command refused
+        # here leaves with hop 63 and no later node of a shorter chain executes it
+        return (word & ~HOP_MASK) | (((hop - 1) % HOPS) << 24)
 
     def settle(self):
         """Finish the transfers in progress: the clk side loads, status clears complete."""

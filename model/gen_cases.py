@@ -191,7 +191,8 @@ class Case:
         assert expect != "strict" or not self.ring_guard, "strict ring word right after a ring reset"
         self.ring_guard = max(0, self.ring_guard - 1)
         if expect == "lost":
-            self.ring_lost |= {word, word | m.DONE, word & ~(0x3F << 24)}
+            passed = (word & ~m.HOP_MASK) | ((((word & m.HOP_MASK) >> 24) - 1) % m.HOPS << 24)
+            self.ring_lost |= {word, word | m.DONE, passed}
             return None
         out = self.model.ring(word)
         assert out not in self.ring_lost and out not in self.ring_may, "ring words not told apart"
@@ -774,9 +775,10 @@ def resets():
     case.commit()
     assert len(case.packet([gradient_block(rng, m.FP32, 120) for _ in range(2)], 50, 3)) == 2
 
-    case.note("ring reset alone during traffic, first ring words as it ends")
+    case.note("ring reset alone during traffic keeps nan_inf, first ring words as it ends")
     case.configure(m.BF16, 1)
     case.clear_status()
+    case.packet([[0x7FC0] + [ONE_BF16] * 31], 1)
     case.packet([gradient_block(rng, m.BF16, 120) for _ in range(40)], 8, 2)
     case.wait(20)
     case.reset("r", 4)
@@ -785,7 +787,7 @@ def resets():
     case.read(m.PEERS)
     case.read(m.FORMAT)
     case.packet([gradient_block(rng, m.BF16, 120) for _ in range(4)], 8, 2)
-    case.status(m.STATUS_CLK_READY)
+    case.status(m.STATUS_CLK_READY | m.STATUS_NAN_INF)
 
     # with both resets the clk side can reload the old holding register before the ring side has
     # taken its reset, so a case either loads a new configuration before any traffic, or keeps
@@ -809,6 +811,19 @@ def resets():
                            m.Config(m.BF16, 1))
     case.wait(RING_SETTLE)
     case.configure(m.BF16, 1)
+    case.status(SETTLED)
+
+    # rst_n held for 32 cycles is released after the ring side has marked the holding register
+    # invalid, so the clk side stays unloaded, through a ring reset alone too, until the next COMMIT
+    case.note("both resets in the power-up order, beats offered as they end wait for the next COMMIT")
+    case.configure(m.FP32, 2, random_seeds(rng))
+    case.reset("b", 32)
+    waiting = case.queue(case.beats([gradient_block(rng, m.BF16, 120) for _ in range(4)], 0, 6, fmt=m.BF16))
+    case.wait(RING_SETTLE)
+    case.reset("r", 4)
+    case.wait(RING_SETTLE)
+    assert case.read(m.STATUS) & 0xFFFF == 0
+    case.configure(m.BF16, 1, random_seeds(rng), queued=[waiting])
     case.status(SETTLED)
 
     case.note("clk reset at every cycle of a configuration transfer")
@@ -935,6 +950,18 @@ def ring():
     case.read(m.FORMAT)
     case.commit()
     assert len(case.packet([gradient_block(rng, m.BF16, 120) for _ in range(2)], 5, 1)) == 2
+    case.status(SETTLED)
+
+    # the load ends at least three ring_clk cycles after its COMMIT, so it sets loaded after the clear
+    case.note("STATUS writes during a load: loaded clears at once, a write without bits 11 to 8 starts no clear")
+    case.write(m.COMMIT, rng.randrange(1 << 16))
+    assert case.write(m.STATUS, m.STATUS_LOADED) & m.DONE
+    assert case.read(m.STATUS) & 0xFFFF == m.STATUS_COMMITTED | m.STATUS_LOAD_PENDING | m.STATUS_CLK_READY
+    assert case.write(m.STATUS, m.STATUS_NAN_INF) & m.DONE
+    assert not case.write(m.STATUS, m.STATUS_CLK_STICKY | m.STATUS_LOADED) & m.DONE
+    case.sync()
+    case.wait(COMMIT_WAIT)
+    case.model.settle()
     case.status(SETTLED)
 
     case.note("status clear against new errors")
@@ -1065,12 +1092,13 @@ def keep():
         case.status(SETTLED & ~m.STATUS_LOADED | m.STATUS_KEEP_ERROR | m.STATUS_SHORT_PACKET)
         case.clear_status()
 
-        case.note("%s empty packets" % name)
-        case.halfword_packet(halfwords_of(gradient_block(rng, fmt, 120), fmt)[:7], 12, 2)
+        case.note("%s empty packets, then a short packet" % name)
         case.send([pairs_beat(13, 1, [0] * 16, data())])
         case.send([pairs_beat(14, 1, [0] * 16, [0] * 16)])
         good(fmt)
         case.send([pairs_beat(15, 1, [0] * 16, data())])
+        case.status(SETTLED & ~m.STATUS_LOADED | m.STATUS_KEEP_ERROR)
+        case.halfword_packet(halfwords_of(gradient_block(rng, fmt, 120), fmt)[:7], 12, 2)
         case.status(SETTLED & ~m.STATUS_LOADED | m.STATUS_KEEP_ERROR | m.STATUS_SHORT_PACKET)
         case.clear_status()
     return case

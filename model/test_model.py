@@ -271,10 +271,33 @@ class Ring(unittest.TestCase):
         self.assertEqual(model.ring(passing), passing)
         self.assertEqual(model.ring(m.ring_word(m.FORMAT, 1, write=True, hop=3)),
                          m.ring_word(m.FORMAT, 1, write=True, hop=2))
-        self.assertEqual(model.ring(m.ring_word(0x04, 0x55, write=True)), m.ring_word(0x04, 0x55, write=True))
+        self.assertEqual(model.ring(m.ring_word(0x04, 0x55, write=True)), m.ring_word(0x04, 0x55, write=True, hop=63))
         self.assertEqual(model.ring(m.ring_word(m.FORMAT, 0xFFFF, write=True)),
                          m.ring_word(m.FORMAT, 0xFFFF, write=True, done=True))
         self.assertEqual(model.ring(m.ring_word(m.FORMAT, 0x1234)), m.ring_word(m.FORMAT, 1, done=True))
+
+    def test_refused_words(self):
+        # a command that is not executed leaves with done clear and hop 63
+        model = m.Model()
+        for word in (m.ring_word(0x04, 0x55, write=True), m.ring_word(0xFF, 0x1234), m.ring_word(0x20, 7)):
+            self.assertEqual(model.ring(word), word | m.HOP_MASK)
+        commit = m.ring_word(m.COMMIT, 0x9999, write=True)
+        self.assertEqual(model.ring(commit), commit | m.DONE)
+        self.assertEqual(model.ring(commit), m.ring_word(m.COMMIT, 0x9999, write=True, hop=63))
+        clear = m.ring_word(m.STATUS, m.STATUS_NAN_INF, write=True)
+        self.assertEqual(model.ring(clear), clear | m.DONE)
+        self.assertEqual(model.ring(clear), m.ring_word(m.STATUS, m.STATUS_NAN_INF, write=True, hop=63))
+
+    def test_refused_word_passes_a_full_chain(self):
+        # the first node refuses the COMMIT, and the 63 behind it only count the hop down to zero
+        chain = [m.Model() for _ in range(m.HOPS)]
+        chain[0].ring(m.ring_word(m.COMMIT, 0, write=True))
+        word = m.ring_word(m.COMMIT, 0, write=True)
+        for model in chain:
+            word = model.ring(word)
+        self.assertEqual(word, m.ring_word(m.COMMIT, 0, write=True, hop=0))
+        self.assertTrue(all(model.node.holding is None for model in chain[1:]))
+        self.assertEqual(chain[1].ring(word), word | m.DONE)
 
     def test_commit_and_load(self):
         model = m.Model()

@@ -168,7 +168,7 @@ module are_ring_node (
 
   // outgoing word
   wire        out_done = in_done | execute;
-  wire [5:0]  out_hop = (in_done | for_node) ? in_hop : in_hop - 6'd1;
+  wire [5:0]  out_hop = out_done ? in_hop : in_hop - 6'd1;
   wire [15:0] out_data = (execute & !in_write) ? read_value : in_data;
 
   reg [31:0] out_word;
