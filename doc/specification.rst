@@ -237,10 +237,10 @@ in the port register P0.
        beats, E computed with the block state, interlock and credit check,
        issue. Read address of row 0 to the macros.
    * - L+3
-     - Row 0 aligned to E. Row 0 read data registered. Read address of row 1.
+     - Row 0 aligned to E. Row 0 read data shifted by the exponent increase
+       and registered. Read address of row 1.
    * - L+4
-     - Row 0 stored sum shifted and added. Row 1 aligned, read data
-       registered.
+     - Row 0 added. Row 1 aligned, its read data shifted and registered.
    * - L+5
      - Row 0 written. Row 1 added.
    * - L+6

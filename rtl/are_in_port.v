@@ -21,34 +21,27 @@ module are_in_port (
   output wire         idle
 );
 
-  // halfword flags
-  // beat_trail marks the halfwords up to the last one that is not null on a last
-  // beat, and every halfword on other beats, so the realigner masks with it directly
-  wire [15:0] incoming_null;
-  wire [15:0] incoming_suffix;
-  wire [15:0] incoming_pair_bad;
-
-  genvar h;
-  generate
-    for (h = 0; h < 16; h = h + 1) begin : g_halfword
-      assign incoming_null[h] = ~(s_axis_tkeep[2*h] | s_axis_tkeep[2*h+1]);
-      assign incoming_pair_bad[h] = s_axis_tkeep[2*h] ^ s_axis_tkeep[2*h+1];
-      if (h == 15) begin : g_top
-        assign incoming_suffix[h] = ~incoming_null[h];
-      end else begin : g_lower
-        assign incoming_suffix[h] = ~incoming_null[h] | incoming_suffix[h+1];
-      end
+  // OR of each bit with the bits above it, built as a prefix tree
+  function [15:0] ones_above;
+    input [15:0] value;
+    integer span;
+    integer b;
+    begin
+      ones_above = value;
+      for (span = 1; span < 16; span = span * 2)
+        for (b = 0; b < 16 - span; b = b + 1)
+          ones_above[b] = ones_above[b] | ones_above[b+span];
     end
-  endgenerate
+  endfunction
 
-  localparam WIDTH = 256 + 16 + 16 + 1 + 6 + 1;
+  // the port register takes the stream with only the skid mux ahead of it, and the
+  // halfword flags are decoded from its tkeep
+  localparam WIDTH = 256 + 32 + 6 + 1;
 
   wire [WIDTH-1:0] incoming = {
     s_axis_tlast,
     s_axis_tuser,
-    |incoming_pair_bad,
-    incoming_suffix | {16{~s_axis_tlast}},
-    incoming_null,
+    s_axis_tkeep,
     s_axis_tdata
   };
 
@@ -108,14 +101,30 @@ module are_in_port (
     skid_beat <= incoming;
   end
 
+  // halfword flags
+  // beat_trail marks the halfwords up to the last one that is not null on a last
+  // beat, and every halfword on other beats, so the realigner masks with it directly
+  wire [31:0] port_keep = port_beat[287:256];
+  wire        port_last = port_beat[294];
+  wire [15:0] port_null;
+  wire [15:0] port_pair_bad;
+
+  genvar h;
+  generate
+    for (h = 0; h < 16; h = h + 1) begin : g_halfword
+      assign port_null[h] = ~(port_keep[2*h] | port_keep[2*h+1]);
+      assign port_pair_bad[h] = port_keep[2*h] ^ port_keep[2*h+1];
+    end
+  endgenerate
+
   assign s_axis_tready = ready;
   assign beat_valid = port_valid;
   assign beat_data = port_beat[255:0];
-  assign beat_null = port_beat[271:256];
-  assign beat_trail = port_beat[287:272];
-  assign beat_pair_error = port_beat[288];
-  assign beat_user = port_beat[294:289];
-  assign beat_last = port_beat[295];
+  assign beat_null = port_null;
+  assign beat_trail = ones_above(~port_null) | {16{~port_last}};
+  assign beat_pair_error = |port_pair_bad;
+  assign beat_user = port_beat[293:288];
+  assign beat_last = port_last;
   assign idle = ~(port_valid | skid_valid | ready);
 
 endmodule

@@ -24,6 +24,11 @@ module are_lane (
   wire [22:0] aligned = {issue_sig, 7'b0} >> exponent_gap[4:0];
   wire [22:0] magnitude = beyond_guard ? 23'd0 : aligned;
 
+  // stored-sum shift
+  // done here, where the read data arrive early, to leave only the adder in the add stage
+  wire [31:0] shifted = $signed(read_data) >>> issue_shift;
+  wire [31:0] base = issue_fresh ? 32'd0 : shifted;
+
   wire align_clock;
 
   are_clock_gate u_align_gate (
@@ -36,9 +41,7 @@ module are_lane (
   reg        add_valid;
   reg [22:0] add_magnitude;
   reg        add_sign;
-  reg [31:0] add_stored;
-  reg [4:0]  add_shift;
-  reg        add_fresh;
+  reg [31:0] add_base;
   reg        add_row;
   reg [5:0]  add_slot;
 
@@ -52,19 +55,15 @@ module are_lane (
   always @(posedge align_clock) begin
     add_magnitude <= magnitude;
     add_sign <= issue_sign;
-    add_stored <= read_data;
-    add_shift <= issue_shift;
-    add_fresh <= issue_fresh;
+    add_base <= base;
     add_row <= issue_row;
     add_slot <= issue_slot;
   end
 
   // add
   // the contribution is negated as its ones' complement plus a carry into the adder
-  wire [31:0] shifted = $signed(add_stored) >>> add_shift;
-  wire [31:0] base = add_fresh ? 32'd0 : shifted;
   wire [31:0] addend = {9'd0, add_magnitude} ^ {32{add_sign}};
-  wire [31:0] total = base + addend + {31'd0, add_sign};
+  wire [31:0] total = add_base + addend + {31'd0, add_sign};
 
   wire add_clock;
 

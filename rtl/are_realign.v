@@ -25,16 +25,31 @@ module are_realign (
   output wire         idle
 );
 
+  // OR of each bit with the bits below it, built as a prefix tree
+  function [15:0] ones_below;
+    input [15:0] value;
+    integer span;
+    integer b;
+    begin
+      ones_below = value;
+      for (span = 1; span < 16; span = span * 2)
+        for (b = 15; b >= span; b = b - 1)
+          ones_below[b] = ones_below[b] | ones_below[b-span];
+    end
+  endfunction
+
   reg         in_packet;
   reg         tail;
   reg         tail_flush;
   reg [3:0]   offset;
   reg         offset_zero;
+  reg [15:0]  from_offset;
   reg [1:0]   word;
   reg [5:0]   slot;
   reg         space;
   reg [1:0]   outstanding;
   reg [255:0] held;
+  reg [15:0]  held_keep;
   reg [15:0]  held_zero;
   reg [15:0]  held_ones;
 
@@ -46,25 +61,27 @@ module are_realign (
   wire go = space | (word != 2'd0);
 
   // first beat
+  // the start offset is the position of the lowest halfword that is not null, 0 when
+  // the beat is null throughout
   wire        first = ~in_packet;
   wire        all_null = &beat_null;
-  reg  [3:0]  lead;
+  wire [15:0] prefix = ones_below(~beat_null);
+  wire [15:0] lowest = prefix & ~{prefix[14:0], 1'b0};
+  wire [3:0]  start_offset;
 
-  integer k;
-  always @(*) begin
-    lead = 4'd0;
-    for (k = 15; k >= 0; k = k - 1) begin
-      if (!beat_null[k])
-        lead = k[3:0];
-    end
-  end
+  assign start_offset[0] = |(lowest & 16'haaaa);
+  assign start_offset[1] = |(lowest & 16'hcccc);
+  assign start_offset[2] = |(lowest & 16'hf0f0);
+  assign start_offset[3] = |(lowest & 16'hff00);
 
-  wire [3:0] start_offset = all_null ? 4'd0 : lead;
-  wire       empty_packet = all_null & beat_last;
+  wire start_zero = ~beat_null[0] | all_null;
+  wire empty_packet = all_null & beat_last;
 
   // payload at or beyond the offset on a last beat needs one more word from the held beat
-  wire trail_at_offset = beat_trail[offset];
-  wire trail_below_offset = beat_trail[offset - 4'd1];
+  // from_offset marks the halfwords at or above the offset and is only read at a nonzero
+  // offset, so both tests are a masked OR of the null flags rather than a mux of beat_trail
+  wire trail_at_offset = ~beat_last | (|(~beat_null & from_offset));
+  wire trail_below_offset = ~beat_last | (|(~beat_null & {1'b1, from_offset[15:1]}));
 
   // step
   wire beat_take = beat_valid & ~tail & go;
@@ -76,9 +93,9 @@ module are_realign (
 
   always @(*) begin
     if (first) begin
-      beat_emit = ~empty_packet & (start_offset == 4'd0);
-      beat_flush = ~empty_packet & (start_offset != 4'd0);
-      beat_partial = ~beat_trail[15] | (start_offset != 4'd0);
+      beat_emit = ~empty_packet & start_zero;
+      beat_flush = ~empty_packet & ~start_zero;
+      beat_partial = ~beat_trail[15] | ~start_zero;
     end else if (offset_zero) begin
       beat_emit = beat_trail[0];
       beat_flush = 1'b0;
@@ -101,34 +118,45 @@ module are_realign (
   // halfword rotation across two beats
   // bits 14:7 of a halfword are the exponent field in both formats (the upper halfword
   // in fp32), so its zero and all-ones flags are taken before the rotation and rotated
-  // with the data, which keeps them off the exponent maximum in the next stage
-  wire [255:0] keep_mask;
-  wire [15:0]  keep = beat_trail & {16{~tail}};
-  wire [15:0]  incoming_zero;
-  wire [15:0]  incoming_ones;
+  // with the data, which keeps them off the exponent maximum in the next stage. The
+  // keep flags are rotated beside the data and applied after the rotation, to keep the
+  // tkeep decode off the wide data path.
+  wire [15:0] keep = beat_trail & {16{~tail}};
+  wire [15:0] incoming_zero;
+  wire [15:0] incoming_ones;
 
   genvar h;
   generate
-    for (h = 0; h < 16; h = h + 1) begin : g_mask
-      assign keep_mask[16*h+15:16*h] = {16{keep[h]}};
-      assign incoming_zero[h] = ~keep[h] | (beat_data[16*h+14:16*h+7] == 8'h00);
-      assign incoming_ones[h] = keep[h] & (beat_data[16*h+14:16*h+7] == 8'hff);
+    for (h = 0; h < 16; h = h + 1) begin : g_flags
+      assign incoming_zero[h] = beat_data[16*h+14:16*h+7] == 8'h00;
+      assign incoming_ones[h] = beat_data[16*h+14:16*h+7] == 8'hff;
     end
   endgenerate
 
-  wire [255:0] incoming = beat_data & keep_mask;
-  wire [511:0] joined = {incoming, held};
+  wire [511:0] joined = {beat_data, held};
   wire [255:0] rotated = joined[{1'b0, offset, 4'b0} +: 256];
-  wire [255:0] aligned = offset_zero ? incoming : rotated;
+  wire [255:0] aligned = offset_zero ? beat_data : rotated;
   wire         fill = tail & ~tail_flush;
-  wire [255:0] next_word = fill ? 256'd0 : aligned;
 
+  wire [31:0] joined_keep = {keep, held_keep};
   wire [31:0] joined_zero = {incoming_zero, held_zero};
   wire [31:0] joined_ones = {incoming_ones, held_ones};
+  wire [15:0] rotated_keep = joined_keep[{1'b0, offset} +: 16];
   wire [15:0] rotated_zero = joined_zero[{1'b0, offset} +: 16];
   wire [15:0] rotated_ones = joined_ones[{1'b0, offset} +: 16];
-  wire [15:0] next_zero = fill ? 16'hffff : (offset_zero ? incoming_zero : rotated_zero);
-  wire [15:0] next_ones = fill ? 16'h0000 : (offset_zero ? incoming_ones : rotated_ones);
+  wire [15:0] aligned_keep = offset_zero ? keep : rotated_keep;
+  wire [15:0] aligned_zero = offset_zero ? incoming_zero : rotated_zero;
+  wire [15:0] aligned_ones = offset_zero ? incoming_ones : rotated_ones;
+  wire [15:0] next_keep = aligned_keep & {16{~fill}};
+  wire [15:0] next_zero = ~next_keep | aligned_zero;
+  wire [15:0] next_ones = next_keep & aligned_ones;
+  wire [255:0] next_word;
+
+  generate
+    for (h = 0; h < 16; h = h + 1) begin : g_mask
+      assign next_word[16*h+15:16*h] = aligned[16*h+15:16*h] & {16{next_keep[h]}};
+    end
+  endgenerate
 
   // lane exponents
   // lane i takes halfword i in bf16 and the upper halfword of element i mod 8 in fp32,
@@ -150,18 +178,6 @@ module are_realign (
   endgenerate
 
   // tkeep checks
-  wire [15:0] prefix;
-
-  generate
-    for (h = 0; h < 16; h = h + 1) begin : g_prefix
-      if (h == 0) begin : g_bottom
-        assign prefix[h] = ~beat_null[h];
-      end else begin : g_upper
-        assign prefix[h] = ~beat_null[h] | prefix[h-1];
-      end
-    end
-  endgenerate
-
   wire [15:0] null_allowed = ({16{first}} & ~prefix) | ~beat_trail;
   wire        keep_bad = beat_pair_error | (|(beat_null & ~null_allowed)) | (first & all_null);
 
@@ -187,13 +203,13 @@ module are_realign (
             offset_zero <= 1'b1;
           end else if (first) begin
             offset <= start_offset;
-            offset_zero <= start_offset == 4'd0;
+            offset_zero <= start_zero;
           end
         end else begin
           in_packet <= 1'b1;
           if (first) begin
             offset <= start_offset;
-            offset_zero <= start_offset == 4'd0;
+            offset_zero <= start_zero;
           end
         end
       end else if (tail_emit) begin
@@ -227,8 +243,22 @@ module are_realign (
     .gated_clock(held_clock)
   );
 
+  wire offset_clock;
+
+  are_clock_gate u_offset_gate (
+    .clk        (clk),
+    .enable     (beat_take & first),
+    .test_enable(scan_en),
+    .gated_clock(offset_clock)
+  );
+
+  always @(posedge offset_clock) begin
+    from_offset <= prefix;
+  end
+
   always @(posedge held_clock) begin
-    held <= incoming;
+    held <= beat_data;
+    held_keep <= keep;
     held_zero <= incoming_zero;
     held_ones <= incoming_ones;
   end

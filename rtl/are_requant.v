@@ -52,6 +52,28 @@ module are_requant (
     end
   endfunction
 
+  // position of the most significant one, 0 for a value of 0 or 1, taken from a prefix
+  // OR so that the block scale does not wait on a chain of halving steps
+  function [4:0] top_one;
+    input [31:0] value;
+    reg   [31:0] above;
+    reg   [31:0] first;
+    integer span;
+    integer b;
+    begin
+      above = value;
+      for (span = 1; span < 32; span = span * 2)
+        for (b = 0; b < 32 - span; b = b + 1)
+          above[b] = above[b] | above[b+span];
+      first = above & ~{1'b0, above[31:1]};
+      top_one[0] = |(first & 32'haaaaaaaa);
+      top_one[1] = |(first & 32'hcccccccc);
+      top_one[2] = |(first & 32'hf0f0f0f0);
+      top_one[3] = |(first & 32'hff00ff00);
+      top_one[4] = |(first & 32'hffff0000);
+    end
+  endfunction
+
   // block tracking through the lanes
   reg       add_complete;
   reg       write_complete;
@@ -86,7 +108,20 @@ module are_requant (
     block_exponent <= issue_exponent;
   end
 
-  // stage 1: the sums of one row, row 0 in its write stage and row 1 a cycle later
+  // stage 1: magnitudes of one row, row 0 in its write stage and row 1 a cycle later
+  // the sums come straight from the lanes' registers, so the absolute value is taken
+  // here, where only the transport from the lanes precedes it
+  wire [511:0] sum_magnitude;
+  wire [15:0]  sum_sign;
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_magnitude
+      wire [31:0] value = sums[32*i+31:32*i];
+      assign sum_magnitude[32*i+31:32*i] = value ^ ({32{value[31]}} & ones_below(value[30:0]));
+      assign sum_sign[i] = value[31];
+    end
+  endgenerate
+
   wire capture = sum_valid & write_complete;
   wire capture_clock;
 
@@ -97,7 +132,8 @@ module are_requant (
     .gated_clock(capture_clock)
   );
 
-  reg [511:0] row_sums;
+  reg [511:0] row_magnitude;
+  reg [15:0]  row_sign;
   reg         row_valid;
   reg         row_second;
   reg         capture_error;
@@ -115,23 +151,39 @@ module are_requant (
   end
 
   always @(posedge capture_clock) begin
-    row_sums <= sums;
+    row_magnitude <= sum_magnitude;
+    row_sign <= sum_sign;
     capture_error <= block_error;
     capture_slot <= block_slot;
     capture_exponent <= block_exponent;
   end
 
-  // stage 2: magnitudes of the row and their OR
-  wire [31:0] magnitude [0:15];
-  wire [31:0] row_any [0:16];
+  // stage 2: OR of the row, leading zeros and 12-bit window of each element
+  wire [31:0] row_any;
+  wire [4:0]  row_zeros [0:15];
+  wire [11:0] row_window [0:15];
 
-  assign row_any[0] = 32'd0;
+  genvar b;
+  generate
+    for (b = 0; b < 32; b = b + 1) begin : g_any
+      wire [15:0] column;
+      for (i = 0; i < 16; i = i + 1) begin : g_element
+        assign column[i] = row_magnitude[32*i+b];
+      end
+      assign row_any[b] = |column;
+    end
+  endgenerate
 
   generate
-    for (i = 0; i < 16; i = i + 1) begin : g_magnitude
-      wire [31:0] value = row_sums[32*i+31:32*i];
-      assign magnitude[i] = value ^ ({32{value[31]}} & ones_below(value[30:0]));
-      assign row_any[i+1] = row_any[i] | magnitude[i];
+    for (i = 0; i < 16; i = i + 1) begin : g_window
+      wire [31:0] value = row_magnitude[32*i+31:32*i];
+      wire [4:0]  zeros = leading_zeros(value[31:1]);
+      wire [26:0] shift16 = zeros[4] ? {value[15:0], 11'd0} : value[31:5];
+      wire [18:0] shift8 = zeros[3] ? shift16[18:0] : shift16[26:8];
+      wire [14:0] shift4 = zeros[2] ? shift8[14:0] : shift8[18:4];
+      wire [12:0] shift2 = zeros[1] ? shift4[12:0] : shift4[14:2];
+      assign row_zeros[i] = zeros;
+      assign row_window[i] = zeros[0] ? shift2[11:0] : shift2[12:1];
     end
   endgenerate
 
@@ -162,11 +214,13 @@ module are_requant (
 
   reg         measure_valid;
   reg         measure_second;
-  reg [511:0] measure_magnitude;
+  reg [191:0] measure_window;
+  reg [79:0]  measure_zeros;
   reg [15:0]  measure_sign;
   reg [31:0]  first_any;
   reg [31:0]  second_any;
-  reg [4:0]   measure_low_limit;
+  reg [31:0]  measure_low_mask;
+  reg         measure_low_clamp;
   reg         measure_top_exponent;
   reg         measure_next_exponent;
   reg         measure_error;
@@ -186,20 +240,25 @@ module are_requant (
   generate
     for (i = 0; i < 16; i = i + 1) begin : g_measure
       always @(posedge measure_clock) begin
-        measure_magnitude[32*i+31:32*i] <= magnitude[i];
-        measure_sign[i] <= row_sums[32*i+31];
+        measure_window[12*i+11:12*i] <= row_window[i];
+        measure_zeros[5*i+4:5*i] <= row_zeros[i];
       end
     end
   endgenerate
 
+  always @(posedge measure_clock) begin
+    measure_sign <= row_sign;
+  end
+
   // row 0's OR is read in row 1's stage 3, the earliest edge at which the next block replaces it
   always @(posedge first_any_clock) begin
-    first_any <= row_any[16];
+    first_any <= row_any;
   end
 
   always @(posedge peak_clock) begin
-    second_any <= row_any[16];
-    measure_low_limit <= (capture_exponent < 8'd30) ? 5'd30 - capture_exponent[4:0] : 5'd0;
+    second_any <= row_any;
+    measure_low_mask <= 32'hffffffff << (5'd30 - capture_exponent[4:0]);
+    measure_low_clamp <= capture_exponent < 8'd30;
     measure_top_exponent <= capture_exponent == 8'd255;
     measure_next_exponent <= capture_exponent == 8'd254;
     measure_error <= capture_error;
@@ -207,23 +266,7 @@ module are_requant (
     measure_exponent <= capture_exponent;
   end
 
-  // stage 3: leading zeros and 12-bit window of each element, row 0 a cycle ahead of row 1
-  wire [4:0]  row_zeros [0:15];
-  wire [11:0] row_window [0:15];
-
-  generate
-    for (i = 0; i < 16; i = i + 1) begin : g_window
-      wire [31:0] value = measure_magnitude[32*i+31:32*i];
-      wire [4:0]  zeros = leading_zeros(value[31:1]);
-      wire [26:0] shift16 = zeros[4] ? {value[15:0], 11'd0} : value[31:5];
-      wire [18:0] shift8 = zeros[3] ? shift16[18:0] : shift16[26:8];
-      wire [14:0] shift4 = zeros[2] ? shift8[14:0] : shift8[18:4];
-      wire [12:0] shift2 = zeros[1] ? shift4[12:0] : shift4[14:2];
-      assign row_zeros[i] = zeros;
-      assign row_window[i] = zeros[0] ? shift2[11:0] : shift2[12:1];
-    end
-  endgenerate
-
+  // stage 3: scale and subnormal shifts, with row 0's windows held a cycle for row 1
   wire first_window_clock;
 
   are_clock_gate u_first_window_gate (
@@ -240,8 +283,8 @@ module are_requant (
   generate
     for (i = 0; i < 16; i = i + 1) begin : g_first
       always @(posedge first_window_clock) begin
-        first_window[12*i+11:12*i] <= row_window[i];
-        first_zeros[5*i+4:5*i] <= row_zeros[i];
+        first_window[12*i+11:12*i] <= measure_window[12*i+11:12*i];
+        first_zeros[5*i+4:5*i] <= measure_zeros[5*i+4:5*i];
       end
     end
   endgenerate
@@ -252,13 +295,14 @@ module are_requant (
 
   // block scale
   wire [31:0] block_any = first_any | second_any;
-  wire [4:0]  peak = ~leading_zeros(block_any[31:1]);
+  wire [4:0]  peak = top_one(block_any);
   wire        block_zero = ~|block_any;
 
-  // the clamps are decided from limits set by E alone, to keep the sum p + E - 30 off the element path
+  // the clamps are decided from the OR itself against limits set by E alone, to keep
+  // both p and the sum p + E - 30 off the element path
   wire [7:0] scale_raw = {3'd0, peak} + measure_exponent - 8'd30;
-  wire       scale_low = peak < measure_low_limit;
-  wire       scale_high = (measure_top_exponent & (peak[4:1] == 4'hF)) | (measure_next_exponent & (peak == 5'd31));
+  wire       scale_low = measure_low_clamp & ~|(block_any & measure_low_mask);
+  wire       scale_high = (measure_top_exponent & (|block_any[31:30])) | (measure_next_exponent & block_any[31]);
   wire [7:0] scale = scale_low ? 8'd0 : (scale_high ? 8'd254 : scale_raw);
 
   // each element keeps s = 1 - (j + t + 7), the negated E4M3 exponent field plus one,
@@ -277,8 +321,8 @@ module are_requant (
         assign window[i] = first_window[12*i+11:12*i];
         assign zeros[i] = first_zeros[5*i+4:5*i];
       end else begin : g_second_row
-        assign window[i] = row_window[i-16];
-        assign zeros[i] = row_zeros[i-16];
+        assign window[i] = measure_window[12*(i-16)+11:12*(i-16)];
+        assign zeros[i] = measure_zeros[5*(i-16)+4:5*(i-16)];
       end
       assign subnormal_shift[i] = {1'b0, zeros[i]} + subnormal_offset;
     end
@@ -353,9 +397,16 @@ module are_requant (
       wire [11:0] fraction = shift[5] ? window_bits : (shift[4] ? 12'd0 : window_bits >> shift[3:0]);
       wire [7:0]  code = {field & {5{fraction[11]}}, fraction[10:8]};
       wire        carry = draw[i] > ~fraction[7:0];
-      wire [7:0]  rounded = code + {7'd0, carry};
-      wire [6:0]  saturated = (rounded > 8'd126) ? 7'd126 : rounded[6:0];
-      assign encoded[8*i+7:8*i] = (saturated == 7'd0) ? 8'd0 : {round_sign[i], saturated};
+
+      // both outcomes of the rounding are encoded while the carry is compared. The code
+      // stays below 144 (a binade of at most 10 under the high clamp), so a raised code
+      // neither wraps nor reads as zero.
+      wire [7:0]  code_up = code + 8'd1;
+      wire [6:0]  kept = (code > 8'd126) ? 7'd126 : code[6:0];
+      wire [6:0]  raised = (code_up > 8'd126) ? 7'd126 : code_up[6:0];
+      wire [7:0]  kept_code = (kept == 7'd0) ? 8'd0 : {round_sign[i], kept};
+      wire [7:0]  raised_code = {round_sign[i], raised};
+      assign encoded[8*i+7:8*i] = carry ? raised_code : kept_code;
     end
   endgenerate
 

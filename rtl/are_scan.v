@@ -41,6 +41,7 @@ module are_scan (
   // three entries of two rows, each row in two halves so that an fp32 word fills one half
   reg  [1:0] write_entry;
   reg  [1:0] head;
+  reg  [2:0] head_select;
   reg  [2:0] entry_full;
   wire [5:0] entry_slot [0:2];
   wire [7:0] entry_earlier [0:2];
@@ -115,13 +116,14 @@ module are_scan (
   reg  [7:0] prior_count;
   reg        prior_occupied;
   reg        prior_complete;
-  reg        prior_complete_after;
   reg        prior_error;
 
-  wire       head_full = entry_full[head];
-  wire [7:0] head_earlier = entry_earlier[head];
-  wire [7:0] head_latest = entry_latest[head];
-  wire       head_error = entry_error[head];
+  // head_select is a one-hot copy of head with few loads, so that the exponent and the
+  // issue do not wait on the buffered head that selects the stored rows
+  wire       head_full = |(head_select & entry_full);
+  wire [7:0] head_earlier = ({8{head_select[0]}} & entry_earlier[0]) | ({8{head_select[1]}} & entry_earlier[1]) | ({8{head_select[2]}} & entry_earlier[2]);
+  wire [7:0] head_latest = ({8{head_select[0]}} & entry_latest[0]) | ({8{head_select[1]}} & entry_latest[1]) | ({8{head_select[2]}} & entry_latest[2]);
+  wire       head_error = |(head_select & entry_error);
 
   wire issue = head_full & ~second_phase & ~hazard & (~prior_complete | credit_available);
 
@@ -143,6 +145,7 @@ module are_scan (
   // block state
   wire       single_peer = cfg_peers_minus_one == 7'd0;
   wire [7:0] peers_less_two = {1'b0, cfg_peers_minus_one} - 8'd1;
+  wire       prior_complete_after = single_peer | (prior_count >= peers_less_two);
   wire [7:0] state_exponent;
   wire [7:0] state_count;
   wire       state_error;
@@ -221,6 +224,7 @@ module are_scan (
     if (!reset_n) begin
       write_entry <= 2'd0;
       head <= 2'd0;
+      head_select <= 3'b001;
       entry_full <= 3'd0;
       second_phase <= 1'b0;
       hazard <= 1'b0;
@@ -233,6 +237,8 @@ module are_scan (
       if (row_valid & row_last)
         write_entry <= (write_entry == 2'd2) ? 2'd0 : write_entry + 2'd1;
       head <= head_next;
+      if (issue)
+        head_select <= {head_select[1:0], head_select[2]};
       for (n = 0; n < 3; n = n + 1) begin
         if (row_valid & row_last & (write_entry == n[1:0]))
           entry_full[n] <= 1'b1;
@@ -256,7 +262,6 @@ module are_scan (
     head_slot <= head_slot_next;
     prior_exponent <= state_exponent & {8{state_occupied}};
     prior_count <= state_count;
-    prior_complete_after <= single_peer | (state_count >= peers_less_two);
     prior_error <= state_error;
   end
 

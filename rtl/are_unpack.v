@@ -50,46 +50,34 @@ module are_unpack (
   assign row_exp = word_exponent;
 
   // word exponent maximum
-  // each level compares all pairs at once and ORs the winners, so ties need no
-  // priority and the depth is two comparators rather than four
-  wire [7:0] group_max [0:3];
+  // every pair of lanes is compared once and a tie goes to the lower lane, so exactly
+  // one lane wins and the maximum is one level of comparators ahead of an AND-OR select
+  wire [255:0] order;
+  wire [127:0] picked;
+  wire [7:0]   word_max;
 
-  genvar g, a, b;
+  genvar a, b;
   generate
-    for (g = 0; g < 4; g = g + 1) begin : g_group
-      wire [7:0] picked [0:3];
-      for (a = 0; a < 4; a = a + 1) begin : g_candidate
-        wire [3:0] beats;
-        for (b = 0; b < 4; b = b + 1) begin : g_rival
-          if (a == b) begin : g_self
-            assign beats[b] = 1'b1;
-          end else begin : g_other
-            assign beats[b] = lane_exp[4*g+a] >= lane_exp[4*g+b];
-          end
-        end
-        assign picked[a] = {8{&beats}} & lane_exp[4*g+a];
-      end
-      assign group_max[g] = picked[0] | picked[1] | picked[2] | picked[3];
-    end
-  endgenerate
-
-  wire [7:0] chosen [0:3];
-
-  generate
-    for (a = 0; a < 4; a = a + 1) begin : g_final
-      wire [3:0] beats;
-      for (b = 0; b < 4; b = b + 1) begin : g_rival
+    for (a = 0; a < 16; a = a + 1) begin : g_candidate
+      for (b = a; b < 16; b = b + 1) begin : g_rival
         if (a == b) begin : g_self
-          assign beats[b] = 1'b1;
+          assign order[16*a+b] = 1'b1;
         end else begin : g_other
-          assign beats[b] = group_max[a] >= group_max[b];
+          assign order[16*a+b] = lane_exp[a] >= lane_exp[b];
+          assign order[16*b+a] = ~order[16*a+b];
         end
       end
-      assign chosen[a] = {8{&beats}} & group_max[a];
+      assign picked[8*a+7:8*a] = {8{&order[16*a+15:16*a]}} & lane_exp[a];
+    end
+
+    for (b = 0; b < 8; b = b + 1) begin : g_bit
+      wire [15:0] column;
+      for (a = 0; a < 16; a = a + 1) begin : g_lane
+        assign column[a] = picked[8*a+b];
+      end
+      assign word_max[b] = |column;
     end
   endgenerate
-
-  wire [7:0] word_max = chosen[0] | chosen[1] | chosen[2] | chosen[3];
 
   // block exponent
   // the newest word's maximum goes to the row buffer alone, and the scan takes the
