@@ -4,9 +4,9 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-BUILD := $(CURDIR)/build/flow
+BUILD ?= $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results/asap7/are_slice/base
-LOGS := $(BUILD)/logs/asap7/are_slice/base
+REPORTS := $(BUILD)/reports/asap7/are_slice/base
 STAMPS := $(BUILD)/stamps
 CHECKS := $(BUILD)/checks
 
@@ -21,24 +21,44 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 # stage stamps, named by a hash of their inputs' content and of the stage before
 hash = $(shell { cat $(1) /dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/are_slice.func.sdc flow/config.mk flow/setup.tcl
-FLOORPLAN_INPUTS := flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
-GLOBAL_PLACE_INPUTS := $(wildcard flow/place.tcl)
-PLACE_INPUTS :=
-SYNTH_HASH := $(call hash,$(SYNTH_INPUTS),$(FLOW_HOME) $(DONT_USE_CELLS) $(PLACED_AREA_UM2))
-FLOORPLAN_HASH := $(call hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
+FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+GLOBAL_PLACE_INPUTS := flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := flow/place.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_macros.tcl flow/cts.tcl
+GLOBAL_ROUTE_INPUTS := flow/route.mk flow/global_route.tcl
+ROUTE_INPUTS := flow/route.mk
+FINAL_INPUTS := flow/route.mk
+ECO_INPUTS := flow/eco.tcl constraints/are_slice.shift.sdc
+SYNTH_HASH := $(call hash,$(SYNTH_INPUTS),$(FLOW_HOME) $(DONT_USE_CELLS))
+FLOORPLAN_HASH := $(call hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(PLACED_AREA_UM2))
 GLOBAL_PLACE_HASH := $(call hash,$(GLOBAL_PLACE_INPUTS),$(FLOORPLAN_HASH))
 PLACE_HASH := $(call hash,$(PLACE_INPUTS),$(GLOBAL_PLACE_HASH))
+CTS_HASH := $(call hash,$(CTS_INPUTS),$(PLACE_HASH))
+GLOBAL_ROUTE_HASH := $(call hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
+ROUTE_HASH := $(call hash,$(ROUTE_INPUTS),$(GLOBAL_ROUTE_HASH))
+FINAL_HASH := $(call hash,$(FINAL_INPUTS),$(ROUTE_HASH))
+ECO_HASH := $(call hash,$(ECO_INPUTS),$(FINAL_HASH))
 
-.PHONY: synth floorplan global-place place ci-flow check-floorplan check-floorplan-case report-place clean
+# A stage removes its own stamp and those of the stages after it.
+STAGES := synth floorplan global_place place cts global_route route final eco
+clear_stamps = rm -f $(foreach stage,$(wordlist $(1),9,$(STAGES)),$(STAMPS)/$(stage).*)
+
+.PHONY: ci synth floorplan global-place place cts global-route route final eco signoff views
+.PHONY: report-place report-cts report-global-route report-final ci-flow check-floorplan check-floorplan-case check-flow-case clean
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 global-place: $(STAMPS)/global_place.$(GLOBAL_PLACE_HASH)
 place: $(STAMPS)/place.$(PLACE_HASH)
+cts: $(STAMPS)/cts.$(CTS_HASH)
+global-route: $(STAMPS)/global_route.$(GLOBAL_ROUTE_HASH)
+route: $(STAMPS)/route.$(ROUTE_HASH)
+final: $(STAMPS)/final.$(FINAL_HASH)
+eco: $(STAMPS)/eco.$(ECO_HASH)
 
 # synthesis
 $(STAMPS)/synth.$(SYNTH_HASH):
 	@test -f rtl/are_slice.v || { echo "rtl/are_slice.v is missing"; exit 1; }
-	rm -f $(STAMPS)/*
+	$(call clear_stamps,1)
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(call ORFS_RUN,flow/synth_report.tcl) | grep -A6 '^synthesized cells' > $(BUILD)/synth_cells.txt
 	cat $(BUILD)/synth_cells.txt
@@ -46,35 +66,124 @@ $(STAMPS)/synth.$(SYNTH_HASH):
 
 # floorplan, macros, pins, scan swap, taps and grid
 $(STAMPS)/floorplan.$(FLOORPLAN_HASH): | $(STAMPS)/synth.$(SYNTH_HASH)
-	rm -f $(STAMPS)/floorplan.* $(STAMPS)/global_place.* $(STAMPS)/place.*
+	$(call clear_stamps,2)
 	$(ORFS) do-floorplan
 	touch $@
 
 # global placement, with pins already fixed
 $(STAMPS)/global_place.$(GLOBAL_PLACE_HASH): | $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
-	rm -f $(STAMPS)/global_place.* $(STAMPS)/place.*
+	$(call clear_stamps,3)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 # repair and legal placement
 $(STAMPS)/place.$(PLACE_HASH): | $(STAMPS)/global_place.$(GLOBAL_PLACE_HASH)
-	rm -f $(STAMPS)/place.*
+	$(call clear_stamps,4)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(MAKE) --no-print-directory report-place
+	CHECK_DB=$(RESULTS)/3_place.odb CHECK_LEGAL=1 CHECK_CHAINS=required $(call ORFS_RUN,scripts/check_floorplan.tcl,_place)
 	touch $@
+
+# clock tree, macro clock buffers and repair after the tree
+$(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/place.$(PLACE_HASH)
+	$(call clear_stamps,5)
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $(REPORTS)/4_cts_clock.txt $(BUILD)/cts_clock.txt
+	touch $@
+
+# global route, judged before detailed route
+$(STAMPS)/global_route.$(GLOBAL_ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
+	$(call clear_stamps,6)
+	$(ORFS) do-5_1_grt
+	touch $@
+	$(MAKE) --no-print-directory report-global-route
+
+# detailed route with antenna repair, then filler cells
+$(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/global_route.$(GLOBAL_ROUTE_HASH)
+	$(call clear_stamps,7)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# final database, extraction and GDS; the ECO starts from a copy of them
+$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
+	$(call clear_stamps,8)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	for suffix in odb sdc gds spef; do cp $(RESULTS)/6_final.$$suffix $(RESULTS)/6_routed.$$suffix; done
+	touch $@
+	$(MAKE) --no-print-directory report-final
+
+# last setup and hold repairs on the routed database, streamed again
+$(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/final.$(FINAL_HASH)
+	$(call clear_stamps,9)
+	$(call ORFS_RUN,flow/eco.tcl)
+	$(ORFS) do-gds
+	touch $@
+	$(MAKE) --no-print-directory report-final
+
+report-cts:
+	cat $(BUILD)/cts_clock.txt
+
+report-global-route:
+	cp $(REPORTS)/5_global_route.txt $(BUILD)/global_route_timing.txt
+	grep -h "overflow" $(BUILD)/logs/asap7/are_slice/base/5_1_grt.log | tail -3 >> $(BUILD)/global_route_timing.txt
+	cat $(BUILD)/global_route_timing.txt
+
+report-final:
+	REPORT_MODE=func $(call ORFS_RUN,flow/report_timing.tcl,_func)
+	REPORT_MODE=shift $(call ORFS_RUN,flow/report_timing.tcl,_shift)
+	IMAGE=$(BUILD)/final.png IMAGE_DB=6_final.odb $(call ORFS_RUN,flow/image.tcl,_final)
+
+# hand-off views: GDS, abstract, Liberty for each corner, netlist, parasitics, constraints
+VIEWS := $(CURDIR)/build/views
+views: eco
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' constraints/are_slice.func.sdc > $(VIEWS)/are_slice.sdc
+	for corner in slow fast; do \
+	  VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(call ORFS_RUN,flow/views.tcl,_$$corner) || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/are_slice.gds
+
+# Sign-off rebuilds every stage to GDS, the ECO included, then runs the sign-off command and
+# the project's own scripts. A script that is missing fails the target like one that fails.
+SIGNOFF_SCRIPTS := scripts/scan_shift.sh scripts/clock_report.tcl scripts/four_state.sh scripts/check_floorplan.tcl
+signoff: eco
+	@failed=""; \
+	signoff run signoff/are_slice.toml || failed="$$failed signoff"; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  if [ ! -f $$script ]; then echo "$$script is missing"; failed="$$failed $$script"; fi; \
+	done; \
+	if [ -f scripts/scan_shift.sh ]; then scripts/scan_shift.sh || failed="$$failed scan_shift"; fi; \
+	if [ -f scripts/four_state.sh ]; then scripts/four_state.sh || failed="$$failed four_state"; fi; \
+	if [ -f scripts/clock_report.tcl ]; then \
+	  CHECK_DB=$(RESULTS)/6_final.odb $(call ORFS_RUN,scripts/clock_report.tcl) || failed="$$failed clock_report"; \
+	fi; \
+	if [ -f scripts/check_floorplan.tcl ]; then \
+	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_LEGAL=1 CHECK_CHAINS=required $(call ORFS_RUN,scripts/check_floorplan.tcl,_final) \
+	    || failed="$$failed check_floorplan"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: passed"
 
 report-place:
 	$(call ORFS_RUN,flow/report_place.tcl)
-	QT_QPA_PLATFORM=offscreen IMAGE=$(BUILD)/place.png $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image OPENROAD_CMD="openroad -gui -no_init -exit"
+	IMAGE=$(BUILD)/place.png $(call ORFS_RUN,flow/image.tcl)
 
 # checks held in CI: constraints, macros, supplies, then the floorplan targets
-ci-flow: global-place check-floorplan check-floorplan-case
+ci-flow: global-place check-floorplan check-floorplan-case check-flow-case
 	CHECK_MODE=func $(call ORFS_RUN,flow/ci_checks.tcl,_func)
 	CHECK_MODE=shift $(call ORFS_RUN,flow/ci_checks.tcl,_shift)
 	@echo "ci-flow: passed"
 
+# A constraint file that names a missing port and leaves outputs free must fail the flow checks.
+check-flow-case: global-place
+	mkdir -p $(CHECKS)
+	! CHECK_MODE=func CHECK_SDC=$(CURDIR)/tests/cases/bad_constraints.sdc $(call ORFS_RUN,flow/ci_checks.tcl,_case) > $(CHECKS)/bad_constraints.log 2>&1
+	grep -q "FAIL .*bad_constraints.sdc names objects that do not exist" $(CHECKS)/bad_constraints.log
+	grep -q "FAIL check_setup in func is not clean" $(CHECKS)/bad_constraints.log
+	@echo "check-flow-case: the planted faults were found"
+
 check-floorplan: global-place
-	CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_CHAINS=absent $(call ORFS_RUN,scripts/check_floorplan.tcl)
+	CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_CHAINS=required $(call ORFS_RUN,scripts/check_floorplan.tcl)
 
 # The planted case must fail, and fail for the faults that were planted.
 check-floorplan-case: global-place
@@ -87,3 +196,7 @@ check-floorplan-case: global-place
 
 clean:
 	rm -rf $(BUILD)
+
+# checks of every landing: model, cases, bench, coverage, mutants, four-state run, flow to global placement, early sign-off
+ci:
+	scripts/ci.sh

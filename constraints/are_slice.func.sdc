@@ -65,12 +65,16 @@ set_output_delay {*}$ring_outside -max 1800 [get_ports {ring_out_data[*] ring_ou
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # resets
+# Each reset gets an arrival at its clock's edge, so that the bounds below are timed.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # rst_n asserts asynchronously into its synchronizer and gates s_axis_tready and
-# m_axis_tvalid at once; one clk period bounds that path and the recovery path.
+# m_axis_tvalid at once. One clk period bounds that path and the recovery path.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 853
 # Removal on an asynchronous reset input has no clock to be checked against.
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n is synchronized in both domains; one clk period bounds it into either one.
+# ring_rst_n enters a plain two-stage synchronizer on ring_clk, which takes both its edges.
+# One clk period bounds the wire to the first stage.
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 853
 # Removal on an asynchronous reset input has no clock to be checked against.
 set_false_path -hold -from [get_ports ring_rst_n]

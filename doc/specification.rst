@@ -183,7 +183,9 @@ the OR of all a_i (0 to 31).
 
 * Scale. X = min(max(p + E - 30, 0), 254). This is the OCP MX rule: the
   largest element's exponent less 8, the largest E4M3 exponent, biased by
-  127. A block whose sums are all zero has X = 0 and sets the zero flag. A
+  127. Since every sum is below 2^30 in magnitude, p + E - 30 never exceeds
+  253 and the upper bound of the clamp does not bind. A block whose sums are
+  all zero has X = 0 and sets the zero flag. A
   block with its error flag set is sent with the scale field 0xFF and the
   error flag, and its elements are computed as below.
 * Element i has the value q_i = A_i x 2^t with t = E - 22 - X.

@@ -54,6 +54,10 @@ hand from the specification and with properties against exact arithmetic:
      - stored sum shifted by 10, sum 2^22 + 2^12, scale 129
    * - -1.0 then 2^40
      - shift limited to 31 leaves -1
+   * - 2^-99 and its negation beside 2^-120, from two peers
+     - sum 2 at E = 28, p + E - 30 = -1, scale clamped to 0, element 128 (0x70)
+   * - largest FP32 value of both signs from 128 peers
+     - sums of 2^30 - 2^14 in magnitude, scale 253, every element saturates
    * - random sums and draws
      - every element is one of the two E4M3 neighbours of the exact value,
        the floor for a draw of 0, and the largest lands in [256, 448]
@@ -228,9 +232,13 @@ approximate.
      - Exponent growth and decay between peers, stored-sum shifts of 30, 31
        and 35 over negative sums, element distances 22 and 23, NaN, signalling
        NaN and both infinities, subnormals, signed zeros, exact and near
-       cancellation, saturation, exponents 1 and 254, peer counts 1, 4 and
-       128.
-     - 3,000
+       cancellation, saturation, exponents 1 and 254, peer counts 1, 3, 4,
+       65 and 128. The scale clamp at 0 is met at block exponents 25 to 32
+       with the largest sum at every bit from 0 up to p + E - 30 = 3, in both
+       formats, and by sums that are a single power of two from 2^0 to 2^29
+       at exponents 28 to 30. At E = 254 the largest sums lead at bits 29 and
+       28 (scales 253 and 252), with saturation of both signs.
+     - 7,100
    * - ``backpressure``
      - ``READY`` 0 while 32 blocks complete, random ``READY`` and ``VALID``
        from 10% to 100%, ``READY`` toggled in stretches of 1 to 150 cycles,
@@ -280,8 +288,8 @@ approximate.
 
 ``bad_result`` is not a run. It holds one block of ones whose expected
 result has one bit inverted, and the testbench must end it with
-``BENCH FAIL``. Together the eleven runs simulate about 56,000 ``clk``
-cycles, which Verilator runs in under one second.
+``BENCH FAIL``. Together the eleven runs simulate about 60,000 ``clk``
+cycles, which Verilator runs in about one second.
 
 Handshake branches
 ~~~~~~~~~~~~~~~~~~
@@ -379,6 +387,12 @@ No input sequence makes these mutants visible at the ports:
   also holds. The hazard is therefore the same in every cycle, and a search
   over every reachable state of the interlock, with the head slot and the
   issue request free, finds no difference. The second entry is redundant.
+
+The high clamp of the scale cannot be reached either, so the two branches of
+``are_requant`` that select scale 254 stay uncovered. A contribution is below
+2^23 in magnitude and a block completes after at most 128 of them, so every
+sum is below 2^30 and p is at most 29. With E at most 254, p + E - 30 is at
+most 253, which ``values`` reaches with 128 peers at E = 254.
 
 Running
 -------

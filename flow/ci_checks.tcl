@@ -1,3 +1,5 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set failures {}
 
@@ -5,6 +7,9 @@ set failures {}
 read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 set sdc [file dirname $::env(SDC_FILE)]/are_slice.$::env(CHECK_MODE).sdc
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+}
 sta::redirect_string_begin
 read_sdc $sdc
 set messages [sta::redirect_string_end]
@@ -15,6 +20,14 @@ if {[regexp {not found} $messages]} {
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+# OpenSTA passes no clock through an ICG whose SE is held at 1, which leaves every gated
+# register untimed in shift. This check holds scan_en at the flops' SE pins instead, and
+# times the gates' SE from a port arrival at the clock edge.
+if {$::env(CHECK_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  set_input_delay -clock clk 0 [get_ports scan_en]
+}
 sta::redirect_string_begin
 check_setup -verbose
 set messages [sta::redirect_string_end]
@@ -52,27 +65,14 @@ foreach inst $macros {
     lappend failures "[$inst getName] is [$inst getPlacementStatus], not fixed"
   }
   foreach other $macros {
-    if {$other ne $inst && [$box overlaps [$other getBBox]] && [[$box intersect [$other getBBox]] area] > 0} {
+    set far [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$far xMax] && [$far xMin] < [$box xMax] && [$box yMin] < [$far yMax] && [$far yMin] < [$box yMax]} {
       lappend failures "[$inst getName] overlaps [$other getName]"
     }
   }
 }
 
-# Before legalization only the macros, taps and endcaps are legal; check_placement runs on them alone.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && ![regexp {^TAPCELL} [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus NONE
-  }
-}
-sta::redirect_string_begin
-set illegal [catch {check_placement -verbose} result]
-set messages [sta::redirect_string_end]
-puts $messages
-if {$illegal} {
-  lappend failures "check_placement: $result"
-}
-
-# supplies: every supply pin on its net, every net one connected grid
+# supply pins, each on its net
 set floating 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -83,6 +83,21 @@ foreach inst [$block getInsts] {
 }
 if {$floating} {
   lappend failures "$floating supply pins on no net"
+}
+
+# Before legalization only the macros, taps and endcaps are legal and on the rails, so
+# check_placement and the grid check run on them alone, in this session's copy.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![regexp {^TAPCELL} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+sta::redirect_string_begin
+set illegal [catch {check_placement -verbose} result]
+set messages [sta::redirect_string_end]
+puts $messages
+if {$illegal} {
+  lappend failures "check_placement: $result"
 }
 foreach supply {VDD VSS} {
   if {[catch {check_power_grid -net $supply} result]} {

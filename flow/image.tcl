@@ -1,8 +1,12 @@
-read_db $::env(RESULTS_DIR)/3_place.odb
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Layers/M1" visible false
-gui::set_display_controls "Misc/Pins" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.1 $::env(IMAGE)
+set database 3_place.odb
+if {[info exists ::env(IMAGE_DB)]} {
+  set database $::env(IMAGE_DB)
+}
+read_db $::env(RESULTS_DIR)/$database
+
+# cells, macros and edge pins, without the grid
+set options {}
+foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Nets/Power Nets/Ground} {
+  lappend options -display_option [list $control false]
+}
+save_image -resolution 0.15 {*}$options $::env(IMAGE)

@@ -21,10 +21,10 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
   utl::error FLW 902 "expected banks 0 to 7, found [lsort -integer [dict keys $banks]]"
 }
 
-# Each edge holds two back-to-back pairs with their pins facing outward, so every pin
-# edge looks onto its own lanes; the channel between the pairs takes the lanes of the
-# two inner banks. Bank k holds lanes 2k and 2k+1: banks 0 to 3 go south, 4 to 7 north,
-# in bank order from west to east.
+# Each edge holds two back-to-back pairs with their pins facing outward, so that every
+# pin edge looks onto its own lanes. The channel between the pairs takes the lanes of the
+# two inner banks. Bank k holds lanes 2k and 2k+1. Banks 0 to 3 go south and 4 to 7
+# north, in bank order from west to east.
 set master [[dict get $banks 0] getMaster]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]

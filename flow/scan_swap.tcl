@@ -10,7 +10,7 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Each plain flip-flop becomes a scan flip-flop of the same name, clock edge and
-# connections. SE goes to scan_en; SI takes the flop's own QN until the chains are
+# connections. SE goes to scan_en, and SI takes the flop's own QN until the chains are
 # stitched after global placement. The reset synchronizers (DFFASRHQN) have no scan
 # twin and stay as they are.
 set swapped 0

@@ -1,6 +1,6 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The platform estimates clock wires at 51 ohm/um; the tree is routed on M5 and above.
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed on M5 and above.
 set_wire_rc -clock -layer M5
 
 # M8 and M9 carry only the supply straps, but the platform leaves them without resistance.

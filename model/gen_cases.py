@@ -514,8 +514,190 @@ def values_table(rng, fmt):
     return table
 
 
+def low_clamp_blocks(rng, fmt, exponent, top, shifted, variant):
+    """Three contributions to one slot whose sums lead at bit top at the block exponent.
+
+    One lane is cancelled at the block exponent, so E stays there while every sum is small.
+    With shifted set the small elements come first and reach E through the stored-sum shift."""
+    word = lambda sign, e, fraction=0.0: make_element(fmt, sign, e, fraction)
+    sign_bit = 0x8000 if fmt == m.BF16 else 0x80000000
+    low = exponent - 22 + top
+    lanes = rng.sample(range(m.BLOCK), m.BLOCK)
+
+    # leading lane
+    if variant == "positive":
+        largest = word(0, low, rng.random())
+    elif variant == "power":
+        largest = word(1, low)
+    elif variant == "rounded":
+        # a negative sum one binade down rounds to -2^top in the stored-sum shift
+        largest = word(1, low - 1, 1.0 - 2.0 ** -23)
+    else:
+        largest = word(1, low, rng.random())
+
+    small = {}
+    for lane in lanes[2:]:
+        if rng.random() < 0.75:
+            small[lane] = word(rng.randrange(2), rng.randrange(max(1, low - 12), low), rng.random())
+
+    cancel = word(rng.randrange(2), exponent, rng.random())
+    peers = [[0] * m.BLOCK for _ in range(3)]
+    if shifted:
+        peers[0][lanes[1]] = largest
+        for lane, value in small.items():
+            peers[0][lane] = value
+        peers[1][lanes[0]] = cancel
+        peers[2][lanes[0]] = cancel ^ sign_bit
+    else:
+        peers[0][lanes[0]] = cancel
+        peers[1][lanes[0]] = cancel ^ sign_bit
+        peers[2][lanes[1]] = largest
+        for number, (lane, value) in enumerate(sorted(small.items())):
+            peers[1 + number % 2][lane] = value
+    return peers
+
+
+def single_bit_blocks(rng, fmt, exponent, top, shifted):
+    """Three contributions to one slot whose sums are all 0 or plus or minus 2^top, top 0 to 23."""
+    word = lambda sign, e, fraction=0.0: make_element(fmt, sign, e, fraction)
+    sign_bit = 0x8000 if fmt == m.BF16 else 0x80000000
+    lanes = rng.sample(range(m.BLOCK), m.BLOCK)
+    peers = [[0] * m.BLOCK for _ in range(3)]
+    if top == 23:
+        for lane in lanes[:rng.randrange(1, 12)]:
+            peers[0][lane] = peers[1][lane] = word(rng.randrange(2), exponent)
+        return peers
+
+    cancel = word(rng.randrange(2), exponent, rng.random())
+    carrier = 0 if shifted else 2
+    if shifted:
+        peers[1][lanes[0]] = cancel
+        peers[2][lanes[0]] = cancel ^ sign_bit
+    else:
+        peers[0][lanes[0]] = cancel
+        peers[1][lanes[0]] = cancel ^ sign_bit
+    count = rng.randrange(1, 10)
+    for lane in lanes[1:1 + count]:
+        peers[carrier][lane] = word(rng.randrange(2), exponent - 22 + top)
+
+    # halves from two peers add up to the same power of two
+    if top:
+        for lane in lanes[1 + count:rng.randrange(2 + count, 16)]:
+            half = word(rng.randrange(2), exponent - 23 + top)
+            peers[0][lane] = peers[2][lane] = half
+    return peers
+
+
+def low_clamp(case, fmt):
+    """Block exponents 25 to 32 with the largest sum at every bit that puts p + E - 30 at 3 or below,
+    then sums of a single bit at E = 30 in BF16 and 29 in FP32."""
+    rng = case.rng
+    sweep = [(exponent, top) for exponent in range(25, 33) for top in range(0, 34 - exponent)]
+    slots = []
+    turns = {True: 0, False: 0}
+    for exponent, top in sweep:
+        shifted = (exponent + top + fmt) % 2 == 0
+        variants = ("positive", "power", "rounded") if shifted else ("positive", "negative")
+        variant = variants[turns[shifted] % len(variants)]
+        turns[shifted] += 1
+
+        # the largest BF16 significand one binade down shifts to 255 at bit 8
+        if variant == "rounded" and fmt == m.BF16 and top >= 8:
+            variant = "power"
+        slots.append(low_clamp_blocks(rng, fmt, exponent, top, shifted, variant))
+    single = [(30 - fmt, top) for top in range(24)]
+    single_slots = [single_bit_blocks(rng, fmt, exponent, top, top % 2 == 1) for exponent, top in single]
+
+    for plan, blocks in ((sweep, slots), (single, single_slots)):
+        for peer, offset in enumerate((0, 7, 13)):
+            results = case.packet([contributions[peer] for contributions in blocks], 0, offset)
+        assert len(results) == len(plan)
+        for result, (exponent, top) in zip(results, plan):
+            magnitudes = [abs(value) for value in case.model.slice.slots[result.slot].sums]
+            assert max(magnitudes).bit_length() - 1 == top, (exponent, top, magnitudes)
+            assert blocks is slots or set(magnitudes) <= {0, 1 << top}, (exponent, top, magnitudes)
+            assert not result.zero and result.scale == max(top + exponent - 30, 0), (exponent, top, result)
+
+
+def power_lane(fmt, exponent, top, kind, sign, peers):
+    """Elements by peer whose contributions add up to exactly sign x 2^top, top 23 to 29."""
+    word = lambda e, fraction=0.0: make_element(fmt, sign, e, fraction)
+    doubling = top - 22
+    elements = [0] * peers
+    if kind == "whole":
+        for peer in range(1 << doubling):
+            elements[peer] = word(exponent)
+    elif kind == "half":
+        for peer in range(2 << doubling):
+            elements[peer] = word(exponent - 1)
+    elif kind == "cancel":
+        for peer in range((1 << doubling) + 8):
+            elements[peer] = make_element(fmt, sign ^ (peer in (1, 3, 5, 7)), exponent, 0.0)
+    elif kind == "zero":
+        for peer in range(8):
+            elements[peer] = make_element(fmt, peer % 2, exponent, 1.0 - 2.0 ** -23)
+    else:
+        # largest significands, then one power of two for the remainder
+        largest = make_element(fmt, sign, exponent, 1.0 - 2.0 ** -23)
+        count = 1 << (doubling - 1)
+        remainder = (1 << top) - count * m.contribution(0, *m.unpack(largest, fmt)[1:3], exponent)
+        assert remainder > 0 and remainder & (remainder - 1) == 0
+        for peer in range(count):
+            elements[peer] = largest
+        elements[count] = word(exponent - 22 + remainder.bit_length() - 1)
+    return elements
+
+
+def high_bit_blocks(fmt, plan, peers):
+    """Blocks of plan (exponent, top) whose sums are all 0 or plus or minus 2^top, by peer."""
+    kinds = ("full", "whole", "half", "cancel", "zero")
+    blocks = []
+    for exponent, top in plan:
+        lanes = []
+        for lane in range(m.BLOCK):
+            kind = "full" if lane == 0 else kinds[lane % len(kinds)]
+            if top - 22 > {"full": 7, "whole": 6, "half": 5, "cancel": 5, "zero": 7}[kind]:
+                kind = "full"
+            lanes.append(power_lane(fmt, exponent, top, kind, int(lane % 3 == 1), peers))
+        blocks.append([[lanes[lane][peer] for lane in range(m.BLOCK)] for peer in range(peers)])
+    return blocks
+
+
+def top_blocks(rng, fmt, peer, peers):
+    """One peer's share of two blocks at E = 254, leading at bit 29 (scale 253) and bit 28 (scale 252).
+
+    Sums stay below 2^30, so p + E - 30 cannot pass 253. A lane is given as the number of peers
+    that send to it, their signs and their fraction, and the other lanes take small random values."""
+    word = lambda sign, e, fraction=0.0: make_element(fmt, sign, e, fraction)
+    full = 1.0 - 2.0 ** -23
+
+    def sign_of(rule, count):
+        if rule == "alt":
+            return peer % 2
+        if rule == "tail":
+            return int(peer >= count - 28)
+        return int(rule == "-")
+
+    top = [(peers, "+", full), (peers, "-", full), (peers, "+", 0.0), (peers, "-", 0.0),
+           (65, "+", full), (64, "-", full), (min(113, peers), "+", full), (min(112, peers), "-", full),
+           (peers, "alt", full), (peers, "tail", full), (peers, "alt", 0.5)]
+    below = [(64, "+", full), (57, "-", full), (56, "+", full), (64, "-", 0.0), (33, "+", 0.0),
+             (64, "alt", full), (64, "tail", full), (60, "+", 0.25)]
+
+    blocks = []
+    for lanes, lowest in ((top, 232), (below, 200)):
+        block = []
+        for count, rule, fraction in lanes:
+            block.append(word(sign_of(rule, count), 254, fraction) if peer < count else 0)
+        while len(block) < m.BLOCK:
+            block.append(word(rng.randrange(2), rng.randrange(lowest, 248), rng.random()))
+        blocks.append(block)
+    return blocks
+
+
 def values():
-    case = Case("values", 104, "exponent growth, special values, cancellation, saturation, peer counts 1 and 128")
+    case = Case("values", 104, "exponent growth, special values, cancellation, saturation, scale clamps, "
+                               "peer counts 1, 3, 4, 65 and 128")
     rng = case.rng
     for fmt in (m.BF16, m.FP32):
         name = ("BF16", "FP32")[fmt]
@@ -542,9 +724,35 @@ def values():
     for peer in range(128):
         largest = [word(0, 254, 0.99)] * m.BLOCK
         mixed = gradient_block(rng, m.BF16, 110 + peer % 20)
-        results = case.packet([largest, mixed], 30, peer % 16)
-        assert (len(results) == 2) == (peer == 127)
-    assert results[0].scale == 253
+        results = case.packet([largest, mixed] + top_blocks(rng, m.BF16, peer, 128), 30, peer % 16)
+        assert (len(results) == 4) == (peer == 127)
+    assert [r.scale for r in results[::2]] == [253, 253]
+    assert results[2].codes[:2] == [0x7E, 0xFE] and results[2].codes[6] == 0x7E
+    assert results[3].scale == 252 and results[3].codes[:2] == [0x7E, 0xFE]
+
+    for fmt in (m.BF16, m.FP32):
+        case.note("%s scale clamped at 0, block exponents 25 to 32" % ("BF16", "FP32")[fmt])
+        case.configure(fmt, 3)
+        low_clamp(case, fmt)
+
+    case.note("BF16 65 peers, sums of a single bit from 2^24 to 2^29 at exponents 28 to 30")
+    case.configure(m.BF16, 65)
+    plan = [(30, top) for top in range(24, 30)] + [(29, 29), (28, 29)]
+    blocks = high_bit_blocks(m.BF16, plan, 65)
+    for peer in range(65):
+        results = case.packet([block[peer] for block in blocks], 20, (5 * peer) % 16)
+    assert len(results) == len(plan)
+    for result, (exponent, top) in zip(results, plan):
+        magnitudes = {abs(value) for value in case.model.slice.slots[result.slot].sums}
+        assert magnitudes == {0, 1 << top} and result.scale == top + exponent - 30, (exponent, top, magnitudes)
+
+    case.note("FP32 65 peers at exponent 254")
+    case.configure(m.FP32, 65)
+    for peer in range(65):
+        results = case.packet(top_blocks(rng, m.FP32, peer, 65), 63, (3 * peer) % 16)
+        assert (len(results) == 2) == (peer == 64)
+    assert [r.scale for r in results] == [253, 252]
+    assert results[1].codes[:2] == [0x7E, 0xFE]
     case.status(SETTLED | m.STATUS_NAN_INF)
     return case
 

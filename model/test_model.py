@@ -153,6 +153,27 @@ class Requantize(unittest.TestCase):
         self.assertEqual(results[0].scale, 0)
         self.assertEqual(results[0].codes, [0x40] * 32)
 
+    def test_scale_clamps_after_cancellation(self):
+        # 2^-99 and its negation keep E = 28 while 2^-120 leaves the sum 2, so p + E - 30 = -1
+        slice_model = m.Slice()
+        slice_model.load(m.Config(m.BF16, 2))
+        self.assertEqual(slice_model.packet(bf16_beats([0x0E00, 0x0380] + [0] * 30)), [])
+        results = slice_model.packet(bf16_beats([0x8E00] + [0] * 31))
+        self.assertEqual(slice_model.slots[0].sums[:2], [0, 2])
+        self.assertEqual(results[0].tuser, 0x0000)
+        self.assertEqual(results[0].codes, [0x00, 0x70] + [0x00] * 30)
+
+    def test_scale_stays_below_the_high_clamp(self):
+        # 128 peers of the largest FP32 value sum to 2^30 - 2^14, so the scale stops at 253
+        slice_model = m.Slice()
+        slice_model.load(m.Config(m.FP32, 128))
+        halfwords = [0xFFFF, 0x7F7F] * 16 + [0xFFFF, 0xFF7F] * 16
+        for _ in range(128):
+            results = slice_model.packet(bf16_beats(halfwords))
+        self.assertEqual(slice_model.slots[0].sums[15:17], [(1 << 30) - (1 << 14), -(1 << 30) + (1 << 14)])
+        self.assertEqual(results[0].scale, 253)
+        self.assertEqual(results[0].codes, [0x7E] * 16 + [0xFE] * 16)
+
 
 def e4m3_value(code):
     exponent = (code >> 3) & 0xF

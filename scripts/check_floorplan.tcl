@@ -76,25 +76,60 @@ foreach inst $macros {
   }
   verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] fixed "$name is [$inst getPlacementStatus]"
 }
+foreach edge {south north} {
+  set left $core_right
+  set right $core_left
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set on_south [expr {[$box yMin] == [$core yMin]}]
+    if {($edge eq "south") == $on_south} {
+      set left [expr {min($left, [um [$box xMin]])}]
+      set right [expr {max($right, [um [$box xMax]])}]
+    }
+  }
+  set offset [expr {($left + $right - $core_left - $core_right) / 2.0}]
+  verdict [expr {abs($offset) <= 1.0}] position [format "%s macro row from %.2f to %.2f um, %.2f um off the middle of x" $edge $left $right $offset]
+}
 
-# keep-outs: no cell within the halo of a macro, macros abut or leave a 14 um channel
+# keep-outs: a hard blockage and no row over each macro's halo, and once cells are
+# legal (CHECK_LEGAL=1), no cell in it; macros abut or leave a 14 um channel
+set legal [expr {[info exists ::env(CHECK_LEGAL)] && $::env(CHECK_LEGAL)}]
 foreach macro $macros {
   set box [$macro getBBox]
   set left [expr {[um [$box xMin]] - $halo_x}]
   set right [expr {[um [$box xMax]] + $halo_x}]
-  set bottom [expr {[um [$box yMin]] - $halo_y}]
-  set top [expr {[um [$box yMax]] + $halo_y}]
-  set intruders 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-      continue
-    }
-    set cell [$inst getBBox]
-    if {[um [$cell xMax]] > $left && [um [$cell xMin]] < $right && [um [$cell yMax]] > $bottom && [um [$cell yMin]] < $top} {
-      incr intruders
+  set bottom [expr {max([um [$box yMin]] - $halo_y, $core_bottom)}]
+  set top [expr {min([um [$box yMax]] + $halo_y, $core_top)}]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {![$blockage isSoft] && [um [$area xMin]] <= $left + 0.001 && [um [$area xMax]] >= $right - 0.001 \
+        && [um [$area yMin]] <= $bottom + 0.001 && [um [$area yMax]] >= $top - 0.001} {
+      set covered 1
     }
   }
-  verdict [expr {$intruders == 0}] keepout "[$macro getName]: $intruders cells within the $halo_x x $halo_y um halo"
+  verdict $covered keepout "[$macro getName]: hard placement blockage over the $halo_x x $halo_y um halo"
+  set rows 0
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[um [$area xMax]] > $left + 0.001 && [um [$area xMin]] < $right - 0.001 && [um [$area yMax]] > $bottom + 0.001 && [um [$area yMin]] < $top - 0.001} {
+      incr rows
+    }
+  }
+  verdict [expr {$rows == 0}] keepout "[$macro getName]: $rows rows reach into the halo"
+  if {$legal} {
+    set intruders 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[um [$cell xMax]] > $left + 0.001 && [um [$cell xMin]] < $right - 0.001 && [um [$cell yMax]] > $bottom + 0.001 && [um [$cell yMin]] < $top - 0.001} {
+        incr intruders
+      }
+    }
+    verdict [expr {$intruders == 0}] keepout "[$macro getName]: $intruders cells in the halo"
+  }
   set nearest ""
   foreach other $macros {
     set far [$other getBBox]
@@ -242,21 +277,22 @@ foreach inst [$block getInsts] {
 verdict [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] scan "[llength $scan_flops] scan flip-flops, $plain_flops flip-flops without scan"
 
 # Walks back from a scan output to its scan input through flops (SI), buffers and lockup
-# latches, and returns the number of flops on the chain, or an error text.
-proc chain_length {chain} {
+# latches (D), and returns the flops and latches in shift order, or fails with a text.
+proc chain_walk {chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set flops 0
+  set stages {}
+  set seen [dict create]
   while {1} {
     if {$net eq "NULL"} {
-      return "chain $chain is open"
+      error "chain $chain is open"
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         if {[$bterm getName] eq "scan_in\[$chain\]"} {
-          return $flops
+          return [lreverse $stages]
         }
-        return "chain $chain starts at [$bterm getName]"
+        error "chain $chain starts at [$bterm getName]"
       }
     }
     set driver ""
@@ -266,51 +302,158 @@ proc chain_length {chain} {
       }
     }
     if {$driver eq ""} {
-      return "chain $chain has an undriven net [$net getName]"
+      error "chain $chain has an undriven net [$net getName]"
     }
     set inst [$driver getInst]
+    if {[dict exists $seen $inst]} {
+      error "chain $chain loops at [$inst getName]"
+    }
+    dict set seen $inst 1
     set master [[$inst getMaster] getName]
     if {[regexp {^SDF} $master]} {
-      incr flops
+      lappend stages $inst
       set net [[$inst findITerm SI] getNet]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^DLL} $master]} {
+      lappend stages $inst
       set net [[$inst findITerm D] getNet]
     } else {
-      return "chain $chain passes through $master [$inst getName]"
-    }
-    if {$flops > [llength $::scan_flops_all]} {
-      return "chain $chain loops"
+      error "chain $chain passes through $master [$inst getName]"
     }
   }
 }
 
-set ::scan_flops_all $scan_flops
+# The clock port behind a clock pin, through clock gates and buffers.
+proc clock_tree {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return "unknown ($master [$driver getName])"
+    }
+  }
+  return "unknown"
+}
+
+proc synchronizer_flop {name} {
+  return [regexp {^u_(ring_)?reset_sync\.} $name]
+}
+
+proc first_stage {name} {
+  return [regexp {_sync\.stage1(\\?\[\d+\\?\])?\$} $name]
+}
+
+# The instance that drives a scan flop's SI, looking through buffers.
+proc scan_source {inst} {
+  set net [[$inst findITerm SI] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return port
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 switch $::env(CHECK_CHAINS) {
   absent {
     set stitched 0
     foreach inst $scan_flops {
-      if {[[$inst findITerm SI] getNet] ne [[$inst findITerm QN] getNet]} {
+      if {[scan_source $inst] ne $inst} {
         incr stitched
       }
     }
-    verdict [expr {$stitched == 0}] chains "not stitched yet: $stitched of [llength $scan_flops] scan inputs are off their own QN"
+    verdict [expr {$stitched == 0}] chains "not stitched yet: $stitched of [llength $scan_flops] scan inputs come from another flop or a port"
   }
   required {
     set lengths {}
+    set on_chain [dict create]
     for {set chain 0} {$chain < 12} {incr chain} {
-      set length [chain_length $chain]
-      if {![string is integer $length]} {
-        verdict 0 chains $length
-        set length 0
+      if {[catch {chain_walk $chain} stages]} {
+        verdict 0 chains $stages
+        lappend lengths 0
+        continue
       }
-      lappend lengths $length
+      set flops 0
+      set changes 0
+      set previous ""
+      set latch ""
+      foreach inst $stages {
+        set name [$inst getName]
+        set tree [clock_tree $inst]
+        if {[string match DLL* [[$inst getMaster] getName]]} {
+          if {$previous eq "" || $tree ne [lindex $previous 1]} {
+            verdict 0 lockup "$name on chain $chain is not clocked from the tree of the stage before it"
+          } elseif {[first_stage [[lindex $previous 0] getName]]} {
+            verdict 0 lockup "$name on chain $chain follows the synchronizer first stage [[lindex $previous 0] getName]"
+          }
+          set latch $inst
+          continue
+        }
+        incr flops
+        if {[dict exists $on_chain $name]} {
+          verdict 0 chains "$name is on chain [dict get $on_chain $name] and on chain $chain"
+        }
+        dict set on_chain $name $chain
+        if {[synchronizer_flop $name]} {
+          verdict 0 synchronizer "$name is on chain $chain"
+        }
+        if {$previous ne "" && $tree ne [lindex $previous 1]} {
+          incr changes
+          if {$latch eq ""} {
+            verdict 0 lockup "chain $chain passes from [lindex $previous 1] to $tree at $name without a lockup latch"
+          }
+        }
+        set latch ""
+        set previous [list $inst $tree]
+      }
+      verdict [expr {$changes <= 1}] trees "chain $chain changes clock tree $changes times"
+      if {$previous ne "" && [first_stage [[lindex $previous 0] getName]]} {
+        verdict 0 ending "chain $chain ends on the synchronizer first stage [[lindex $previous 0] getName]"
+      }
+      lappend lengths $flops
+    }
+    set expected 0
+    set missing {}
+    foreach inst $scan_flops {
+      if {![synchronizer_flop [$inst getName]]} {
+        incr expected
+        if {![dict exists $on_chain [$inst getName]]} {
+          lappend missing [$inst getName]
+        }
+      }
     }
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
-    set total [tcl::mathop::+ {*}$lengths]
-    verdict [expr {$total == [llength $scan_flops]}] chains "$total of [llength $scan_flops] scan flip-flops on the 12 chains"
+    verdict [expr {[llength $missing] == 0}] chains "[expr {$expected - [llength $missing]}] of $expected scan flip-flops on the 12 chains, synchronizers aside[expr {[llength $missing] ? ", first missing [lindex $missing 0]" : ""}]"
     verdict [expr {$longest > 0 && ($longest - $shortest) <= 0.05 * $longest}] balance "chain lengths $lengths (within 5%)"
   }
   default {

@@ -1,0 +1,2 @@
+# supply pins of the buffers that placement added
+global_connect

@@ -1,0 +1,51 @@
+#!/bin/bash
+# Checks of every landing. Each step passes or fails on its own, and the run fails if any failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "== $name: FAILED"
+  fi
+}
+
+cases_current() {
+  python3 model/gen_cases.py >/dev/null && git diff --exit-code --stat -- tests/cases
+}
+
+signoff_function() {
+  signoff run signoff/are_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+}
+
+bad_four_state() {
+  scripts/four_state.sh --bad
+}
+
+signoff_early() {
+  signoff run signoff/are_slice.toml --early build/flow/results/asap7/are_slice/base/3_3_place_gp.odb \
+    --out build/signoff/ci_early
+}
+
+step model python3 model/test_model.py
+step cases cases_current
+step function signoff_function
+step four_state scripts/four_state.sh
+step four_state_bad bad_four_state
+step flow make ci-flow
+step early signoff_early
+
+echo "ci:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
