@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Timing is at the
+slow corner in ``func`` with 5% derates and 26 ps setup uncertainty, hold at
+the fast corner with 8 ps. Before the clock tree, clocks are ideal. Area is
+standard cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - ed93b44
+     - synthesis, placement
+     - -136.3
+     - -13.4
+     - -12.0
+     - not run
+     - not run
+     - 12,117
+     - ``01_first_placement.rst``
+   * - 2
+     - d0ba684
+     - synthesis, placement
+     - +3.2
+     - 0.0
+     - -12.1
+     - not run
+     - not run
+     - 11,570
+     - ``02_placement_closed.rst``
