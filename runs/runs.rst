@@ -37,5 +37,5 @@ standard cells, taps and macros.
      - -12.1
      - not run
      - not run
-     - 11,570
+     - 11,624
      - ``02_placement_closed.rst``
