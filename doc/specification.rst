@@ -414,6 +414,61 @@ block-state entries, the issue register, the lane and requantizer pipeline
 registers, the output buffer entries, the LFSRs, the ring registers and the
 shadow configuration.
 
+Ports and neighbours
+--------------------
+
+The port budgets are the limits of this specification, in ``func``, counted
+from the mean clock arrival at the port registers, since the neighbouring
+blocks balance their trees to the same 350 ps insertion. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Driver or load
+     - Reason
+   * - ``s_axis_*`` inputs
+     - 340 ps input delay
+     - ``BUFx4_ASAP7_75t_L``
+     - the receive transport abuts the west edge
+   * - ``s_axis_tready``
+     - 340 ps output delay
+     - 4 fF
+     - short wire into the transport's skid logic
+   * - ``m_axis_*`` outputs
+     - 425 ps output delay
+     - 12 fF
+     - the transmit scheduler lies about 50 um east
+   * - ``m_axis_tready``
+     - 425 ps input delay
+     - ``BUFx4_ASAP7_75t_L``
+     - transmit scheduler register
+   * - ``ring_in_*``
+     - 1.8 ns input delay on ``ring_clk``
+     - ``BUFx4_ASAP7_75t_L``
+     - register of the previous node
+   * - ``ring_out_*``
+     - 1.8 ns output delay on ``ring_clk``
+     - 20 fF
+     - about 100 um of wire to the next slice
+   * - ``clk``, ``ring_clk``
+     - none
+     - ``BUFx8_ASAP7_75t_L``
+     - the chip clock tree ends in a large buffer
+   * - ``rst_n``, ``ring_rst_n``, ``scan_en``
+     - asynchronous or static
+     - ``BUFx2_ASAP7_75t_L``
+     - reset controller and tester
+   * - ``scan_in``, ``scan_out``
+     - 425 ps in ``func``, 3.0 ns in ``shift``
+     - ``BUFx2_ASAP7_75t_L``, 10 fF
+     - chip test multiplexer
+
+In ``shift`` both clocks run at 10 ns and the stream and ring ports keep their
+``func`` budgets. ``rst_n`` and ``ring_rst_n`` are bounded by one ``clk``
+period from the port to their synchronizers.
+
 Physical plan
 -------------
 
