@@ -1,0 +1,65 @@
+# Lilyturf-ARE allreduce engine slice
+
+`are_slice` is the allreduce engine slice of an AI training NIC: a flat hard
+macro in the ASAP7 PDK that sums block-floating-point contributions (BF16 or
+FP32) from up to 128 peers and returns each finished 32-element block as
+MXFP8, one E8M0 scale and 32 E4M3 elements with stochastic rounding. It runs
+at 1171.875 MHz (853 ps at SS), has 16 accumulate lanes whose sums sit in
+eight `fakeregfile_128x64` macros, and is configured over a register ring on
+its own 250 MHz clock.
+
+![placed are_slice](doc/images/placed.png)
+
+The picture shows the placed design of run 2: the input stream enters on the
+west edge, the results leave on the east edge, and the accumulator macros
+stand in back-to-back pairs on the north and south edges.
+
+**Status: not signed off.** No full sign-off run has passed yet. Open items are
+listed in `signoff/pending` and below.
+
+## Targets and results
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Clock `clk` at SS, 5% OCV | 853 ps | placed, ideal clocks: WNS +3.2 ps, TNS 0 | run 2, d0ba684 |
+| Hold at FF | 0 ps | not yet repaired (-12.1 ps before the tree) | run 2, d0ba684 |
+| BF16 throughput | 3 cycles a block | 2.022 | bench `workload_bf16`, e22d4b1 |
+| FP32 throughput | 5 cycles a block | 4.031 | bench `workload_fp32`, e22d4b1 |
+| Port register to last accumulator write | 12 cycles | 10 (FP32, odd offset), held by the bench's latency check | bench `latency` |
+| Placed cells (estimate 52,000) | ceiling 104,000 | 60,487 plus 3,426 taps | run 2, d0ba684 |
+| Utilization | 46% | 48.7% of the trial core; outline fixed at RTL freeze | run 2 |
+| Clock insertion delay at SS | 350 ps | not yet built | |
+| SLVT share | 25% of cells | 7.1% placed | run 2 |
+| Scan | 12 chains within 5% | flops swapped, not yet stitched | |
+| Static IR drop | 2% a rail | not yet run | |
+| Coverage | 90% lines and branches | 100% lines, 99.2% branches | signoff coverage, e22d4b1 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | signoff mutants, e22d4b1 |
+
+## Use
+
+The project needs the tools of the ASAP7 kit installed with OpenROAD-flow-scripts
+(`$FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3, and the
+`signoff` command, which is the project's sign-off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model self-checks, generated cases up to date, `signoff` lock, design, bench, coverage and mutants, the four-state run, the flow through global placement with its constraint and floorplan checks, and `signoff --early` on the placed database |
+| `make place` | synthesis, floorplan, scan flop swap, power grid and placement into `build/flow` |
+| `make signoff` | the whole flow to GDS and the full sign-off run with the project's own checks |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/views` |
+| `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
+
+## Contents
+
+| Path | Contents |
+|---|---|
+| `doc/` | specification, interface, verification plan, design review |
+| `rtl/` | Verilog of the slice, one module a file |
+| `tb/` | testbench, memory model, four-state bench, cell models for own simulations |
+| `model/` | Python reference model, case generator and its self-checks |
+| `tests/cases/` | generated bench cases and the bad inputs that the project's checks must reject |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/`, `Makefile` | the flow by stage on OpenROAD-flow-scripts |
+| `scripts/` | the project's own checks and the CI script |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | table of runs and a record of each run that decided something |
