@@ -207,12 +207,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach point $points {
     lassign $point inst x y tree
     if {$previous ne "" && [lindex $previous 3] ne $tree} {
-      set name "scan_lockup_$chain"
       if {$lockups > 0} {
         utl::error FLW 949 "chain $chain changes clock tree more than once"
       }
+      set name "scan_lockup_$chain"
       set latch [odb::dbInst_create $block $latch_master $name]
-      set output [odb::dbNet_create $block "${name}_q"]
+      set output [odb::dbNet_create $block "${name}_output"]
       [$latch findITerm CLK] connect [[[lindex $previous 0] findITerm CLK] getNet]
       [$latch findITerm D] connect $source
       [$latch findITerm Q] connect $output
@@ -234,7 +234,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   set target [$scan_out getNet]
+  if {$target eq "NULL"} {
+    set target [odb::dbNet_create $block "scan_out\[$chain\]"]
+    $scan_out connect $target
+  }
   foreach iterm [$target getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
     set tie [$iterm getInst]
     $iterm disconnect
     if {[string match TIE* [[$tie getMaster] getName]]} {
@@ -258,6 +265,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set wire [expr {$wire + abs(([$pin xMin] + [$pin xMax]) / 2.0 / $dbu - [lindex $from 0]) \
     + abs(([$pin yMin] + [$pin yMax]) / 2.0 / $dbu - [lindex $from 1])}]
 
+  # Every stage inverts, so at parity 1 scan_out shows the complement of the bit shifted in.
   set parity [expr {$stage % 2}]
   puts $file "chain $chain flops $stage lockups $lockups parity $parity"
   puts $file [join $lines "\n"]

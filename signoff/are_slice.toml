@@ -108,3 +108,8 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
 load_ff = 10
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the ring_clk tree to the clk tree"
