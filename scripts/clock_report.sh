@@ -12,6 +12,11 @@ if [ -n "${CLOCK_REPORT_ENV:-}" ]; then
   source "$CLOCK_REPORT_ENV"
   set +a
 fi
+for name in CLOCK_REPORT_SDC_FUNC CLOCK_REPORT_SDC_SHIFT CLOCK_REPORT_SPEF; do
+  if [ -n "${!name:-}" ]; then
+    export "$name=$(realpath -m "${!name}")"
+  fi
+done
 database=${1:-${CLOCK_REPORT_DB:-build/flow/results/asap7/are_slice/base/6_final.odb}}
 export CLOCK_REPORT_DB=$(realpath -m "$database")
 work=$root/build/clock_report/$(basename "$CLOCK_REPORT_DB" .odb)${CLOCK_REPORT_TAG:+_$CLOCK_REPORT_TAG}

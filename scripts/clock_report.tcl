@@ -125,15 +125,19 @@ if {$built} {
 sta::worst_slack_cmd max
 
 # clock tree pins and the limit on their slew
+# The outputs of the tree's dummy loads (clkload) drive no net and are left out.
 set clock_pins {}
-foreach pin [get_pins -hierarchical *] {
-  if {[sta::is_clock $pin]} {
-    lappend clock_pins $pin
-  }
-}
 set clock_nets {}
-foreach pin $clock_pins {
-  dict set clock_nets [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
+set open_outputs 0
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} {
+    incr open_outputs
+    continue
+  }
+  lappend clock_pins $pin
+  dict set clock_nets [get_full_name $net] $net
 }
 set sdc_written [file join [file dirname $rows_file] $mode.written.sdc]
 write_sdc $sdc_written
@@ -146,13 +150,42 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 if {$sdc_limit ne ""} {
-  set limit_source "SDC set_max_transition -clock_path"
+  set limit_source "SDC set_max_transition -clock_path $sdc_limit ps"
 } else {
   set limit_source "Liberty max_transition"
 }
-puts "clock report: [llength $clock_pins] clock tree pins on [dict size $clock_nets] nets, limit from $limit_source"
+puts "clock report: [llength $clock_pins] clock tree pins on [dict size $clock_nets] nets ($open_outputs unconnected outputs left out), limit from $limit_source"
+
+# The macros' Liberty gives only default_max_transition, which the timer leaves off
+# their input pins, so it is read from the file of the corner.
+proc library_default {corner cell} {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    if {[file tail $library] ne "$cell.lib"} continue
+    set channel [open $library]
+    set text [read $channel]
+    close $channel
+    if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> value]} {
+      return ""
+    }
+    set scale 1.0
+    if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
+      set scale 1000.0
+    }
+    return [expr {$value * $scale}]
+  }
+  return ""
+}
 
 # slew at each corner, with the limit that the timer applies to each pin
+set sink_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set sink_pins [get_full_name $pin] 1
+}
+foreach pin [get_pins -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *]] {
+  if {[get_property $pin lib_pin_name] in {rclk wclk}} {
+    dict set sink_pins [get_full_name $pin] 1
+  }
+}
 foreach corner [expr {$built ? {slow fast} : {}}] {
   set checked {}
   dict for {name net} $clock_nets {
@@ -166,10 +199,12 @@ foreach corner [expr {$built ? {slow fast} : {}}] {
   set scene [list [sta::find_scene $corner]]
   set worst_slew 0.0
   set worst_pin ""
+  set worst_sink_slew 0.0
+  set worst_sink ""
   set worst_margin ""
   set margin_pin ""
   set over {}
-  set unchecked 0
+  set unchecked {}
   foreach pin $clock_pins {
     set name [get_full_name $pin]
     set slew 0.0
@@ -182,11 +217,19 @@ foreach corner [expr {$built ? {slow fast} : {}}] {
       set worst_slew $slew
       set worst_pin $name
     }
-    if {![dict exists $checked $name]} {
-      incr unchecked
-      continue
+    if {[dict exists $sink_pins $name] && $slew > $worst_sink_slew} {
+      set worst_sink_slew $slew
+      set worst_sink $name
     }
-    set limit [lindex [dict get $checked $name] 0]
+    if {[dict exists $checked $name]} {
+      set limit [lindex [dict get $checked $name] 0]
+    } else {
+      set limit [library_default $corner [get_property [get_cells -of_objects $pin] ref_name]]
+      if {$limit eq ""} {
+        lappend unchecked $name
+        continue
+      }
+    }
     if {$sdc_limit ne ""} {
       set limit [expr {min($limit, $sdc_limit)}]
     }
@@ -203,8 +246,14 @@ foreach corner [expr {$built ? {slow fast} : {}}] {
     continue
   }
   puts "clock report: $mode $corner worst slew [format %.1f $worst_slew] ps at $worst_pin"
+  puts "clock report: $mode $corner worst slew at a register or macro clock pin [format %.1f $worst_sink_slew] ps at $worst_sink"
   puts "clock report: $mode $corner least margin [format %.1f $worst_margin] ps at $margin_pin"
-  puts "clock report: $mode $corner $unchecked clock pins carry no limit of their own and are held to their driver's"
+  foreach name $unchecked {
+    puts "clock report: $mode $corner no slew limit at $name"
+  }
+  if {[llength $unchecked]} {
+    lappend failures "[llength $unchecked] clock pins without a slew limit in $mode at $corner"
+  }
   foreach name [lrange $over 0 9] {
     puts "clock report: $mode $corner slew over the limit at $name"
   }
@@ -310,6 +359,13 @@ if {$mode eq "func"} {
     lappend failures "$macro_pins macro clock pins found, not 16"
   }
 
+  if {!$built} {
+    lappend failures "insertion delay not measured: no clock tree, ideal clocks"
+    row "insertion delay clk, min / mean / max (ps)" func slow "not measured (ideal)" $insertion_limit FAIL
+    row "insertion delay ring_clk, min / mean / max (ps)" func slow "not measured (ideal)" - report
+    finish
+  }
+
   # The 5% derates are taken off for the figure, since they margin the checks and not the tree.
   set derated {}
   foreach clock {clk ring_clk} {
@@ -351,9 +407,6 @@ if {$mode eq "func"} {
     set figure "[format %.1f $low] / [format %.1f $mean] / [format %.1f $high]"
     if {$clock ne "clk"} {
       row "insertion delay $clock, min / mean / max (ps)" func slow $figure - report
-    } elseif {!$built} {
-      lappend failures "insertion delay not measured: no clock tree, ideal clocks"
-      row "insertion delay clk, min / mean / max (ps)" func slow "$figure (ideal)" $insertion_limit "FAIL (ideal)"
     } elseif {$high > $insertion_limit} {
       lappend failures "clk insertion delay [format %.1f $high] ps over $insertion_limit ps"
       row "insertion delay clk, min / mean / max (ps)" func slow $figure $insertion_limit FAIL
