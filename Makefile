@@ -25,10 +25,10 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/scan_sw
 GLOBAL_PLACE_INPUTS := flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := flow/place.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_macros.tcl flow/cts.tcl
-GLOBAL_ROUTE_INPUTS := flow/route.mk flow/global_route.tcl
-ROUTE_INPUTS := flow/route.mk
-FINAL_INPUTS := flow/route.mk
-ECO_INPUTS := flow/eco.tcl constraints/are_slice.shift.sdc
+GLOBAL_ROUTE_INPUTS := flow/route.mk flow/global_route.tcl flow/report_global_route.tcl
+ROUTE_INPUTS :=
+FINAL_INPUTS :=
+ECO_INPUTS := flow/eco.tcl
 SYNTH_HASH := $(call hash,$(SYNTH_INPUTS),$(FLOW_HOME) $(DONT_USE_CELLS))
 FLOORPLAN_HASH := $(call hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(PLACED_AREA_UM2))
 GLOBAL_PLACE_HASH := $(call hash,$(GLOBAL_PLACE_INPUTS),$(FLOORPLAN_HASH))
@@ -145,17 +145,19 @@ views: eco
 
 # Sign-off rebuilds every stage to GDS, the ECO included, then runs the sign-off command and
 # the project's own scripts. A script that is missing fails the target like one that fails.
-SIGNOFF_SCRIPTS := scripts/scan_shift.sh scripts/clock_report.tcl scripts/four_state.sh scripts/check_floorplan.tcl
+SIGNOFF_SCRIPTS := scripts/scan_shift.sh scripts/clock_report.sh scripts/clock_report.tcl scripts/four_state.sh scripts/check_floorplan.tcl
 signoff: eco
 	@failed=""; \
 	signoff run signoff/are_slice.toml || failed="$$failed signoff"; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  if [ ! -f $$script ]; then echo "$$script is missing"; failed="$$failed $$script"; fi; \
 	done; \
-	if [ -f scripts/scan_shift.sh ]; then scripts/scan_shift.sh || failed="$$failed scan_shift"; fi; \
+	if [ -f scripts/scan_shift.sh ]; then \
+	  scripts/scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt || failed="$$failed scan_shift"; \
+	fi; \
 	if [ -f scripts/four_state.sh ]; then scripts/four_state.sh || failed="$$failed four_state"; fi; \
-	if [ -f scripts/clock_report.tcl ]; then \
-	  CHECK_DB=$(RESULTS)/6_final.odb $(call ORFS_RUN,scripts/clock_report.tcl) || failed="$$failed clock_report"; \
+	if [ -f scripts/clock_report.sh ] && [ -f scripts/clock_report.tcl ]; then \
+	  scripts/clock_report.sh $(RESULTS)/6_final.odb || failed="$$failed clock_report"; \
 	fi; \
 	if [ -f scripts/check_floorplan.tcl ]; then \
 	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_LEGAL=1 CHECK_CHAINS=required $(call ORFS_RUN,scripts/check_floorplan.tcl,_final) \

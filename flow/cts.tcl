@@ -22,33 +22,29 @@ while {[llength $nets]} {
   }
 }
 
-# leaf buffers: those that drive register clock pins
-set leaves {}
-foreach inst $tree {
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-      continue
-    }
-    foreach sink [[$output getNet] getITerms] {
-      if {[regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} {
-        lappend leaves $inst
-        break
-      }
+# register arrivals at SS, and the target for the macros: their mean
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
     }
   }
 }
-set leaves [lsort -unique $leaves]
-if {![llength $leaves]} {
-  utl::error FLW 932 "no leaf buffer of the register tree was found below [$root getName]"
-}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-# Each macro gets a buffer beside its clock pins, in parallel with the nearest leaf
-# buffer, so that it is clocked with the registers around it.
+# Each macro gets a buffer of its own beside its clock pins, driven from a nearby buffer of
+# the ungated tree that brings its clock close to the registers' mean arrival. The extra
+# stage is taken as 20 ps, and each micron of distance costs as much as 1 ps of error.
 set macros [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry name pin
   dict lappend macros $name $pin
 }
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 dict for {name pins} $macros {
   set inst [$block findInst $name]
   set box [$inst getBBox]
@@ -62,39 +58,43 @@ dict for {name pins} $macros {
     set x [expr {[$box xMax] + $gap}]
   }
 
-  set nearest ""
+  set chosen ""
   set best 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
+  foreach candidate $tree {
+    set output [get_pins -of_objects [get_cells [$candidate getName]] -filter "direction == output"]
+    set arrival [get_property $output arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [$candidate getLocation] candidate_x candidate_y
+    set distance [expr {(abs($candidate_x - $x) + abs($candidate_y - $pin_y)) / double($dbu)}]
+    set error [expr {abs($arrival + 20 - $target) + $distance}]
+    if {$chosen eq "" || $error < $best} {
+      set chosen $candidate
+      set best $error
+      set chosen_arrival $arrival
+      set chosen_distance $distance
     }
   }
-  set input_net ""
-  foreach iterm [$nearest getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input_net [$iterm getNet]
+  set source_net ""
+  foreach iterm [$chosen getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source_net [$iterm getNet]
     }
   }
 
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "${name}_clock_buffer"]
+  set buffer [odb::dbInst_create $block $master "${name}_clock_buffer"]
   set net [odb::dbNet_create $block "${name}_clock"]
   $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $input_net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $net
   foreach pin $pins {
     [$inst findITerm $pin] connect $net
   }
-  $buffer setLocation $x [expr {$pin_y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s beside %s, %.1f um away" $name [$input_net getName] [$nearest getName] [expr {$best / double($dbu)}]]
+  puts [format "cts: %s from %s (%.0f ps, %.0f um away), register mean %.0f ps" \
+    $name [$source_net getName] $chosen_arrival $chosen_distance $target]
 }
 global_connect
 

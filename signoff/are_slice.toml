@@ -1,5 +1,6 @@
 include = "signoff/are_slice.limits.toml"
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/are_slice/base/1_2_yosys.v"
@@ -113,3 +114,37 @@ load_ff = 10
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the ring_clk tree to the clk tree"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_cfg_cdc.load_request", "u_ring_node.u_cfg_cdc.clear_request"]
+reason = "ring-side load and clear requests enter the two-stage synchronizers u_load_request_sync and u_clear_request_sync on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_cfg_cdc.load_ack", "u_ring_node.u_cfg_cdc.clear_ack", "u_ring_node.u_cfg_cdc.shadow_valid", "u_ring_node.u_cfg_cdc.sticky"]
+reason = "clk-side acknowledges, shadow valid and sticky status enter the two-stage synchronizers u_load_ack_sync, u_clear_ack_sync, u_ready_sync and u_status_sync on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_cfg_cdc.holding_format", "u_ring_node.u_cfg_cdc.holding_peers_minus_one", "u_ring_node.u_cfg_cdc.holding_seeds"]
+to = ["u_ring_node.u_cfg_cdc.shadow_format", "u_ring_node.u_cfg_cdc.shadow_peers_minus_one", "u_ring_node.u_cfg_cdc.shadow_seeds"]
+reason = "the holding register stays stable from request to acknowledge, and the shadow loads from it on the synchronized load request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_cfg_cdc.clear_mask"]
+to = ["u_ring_node.u_cfg_cdc.sticky"]
+reason = "the clear mask stays stable from request to acknowledge, and is applied on the synchronized clear request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously into u_reset_sync and is released on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "ring_rst_n enters the two-stage synchronizer u_ring_reset_sync on ring_clk"
