@@ -4,12 +4,17 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 12
 set main_tree clk
 
-# clock tree of a clock pin, through clock gates and buffers
+# clock tree of a clock pin, through clock gates and buffers, and its leaf: the net of
+# the nearest clock gate, or the root port's net for an ungated flop
 proc scan_clock_root {net} {
   set start $net
+  set leaf ""
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      if {$leaf eq ""} {
+        set leaf [$net getName]
+      }
+      return [list [$bterm getName] $leaf]
     }
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -22,6 +27,9 @@ proc scan_clock_root {net} {
     }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
+      if {$leaf eq ""} {
+        set leaf [$net getName]
+      }
       set net [[$driver findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set net [[$driver findITerm A] getNet]
@@ -33,8 +41,9 @@ proc scan_clock_root {net} {
 }
 
 # Orders points {inst x y ...} along vertical bands, up the first, down the next, so that
-# a region is entered at its south-west corner and left at its south-east corner.
-proc scan_serpentine {points} {
+# a region is entered at its south-west corner and left at its south-east corner, or
+# entered at the north-west and left at the north-east when downward is set.
+proc scan_serpentine {points {downward 0}} {
   if {[llength $points] < 2} {
     return $points
   }
@@ -52,17 +61,67 @@ proc scan_serpentine {points} {
   foreach point $points {
     lassign $point inst x y
     set index [expr {min($bands - 1, int(($x - $left) / $width * $bands))}]
-    set along [expr {$index % 2 ? $height - ($y - $bottom) : $y - $bottom}]
+    set along [expr {($index + $downward) % 2 ? $height - ($y - $bottom) : $y - $bottom}]
     lappend keyed [list [expr {$index * 2.0 * $height + $along}] $point]
   }
   return [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
+}
+
+# Orders groups of points {inst x y tree leaf} as whole units, the units along the serpentine
+# by their medians. The flops of a unit follow its own serpentine, turned and reversed so
+# that it starts closest to where the unit before it ended; a unit listed in fixed keeps its
+# order and may only be reversed.
+proc scan_order_units {units {fixed {}}} {
+  set centres {}
+  dict for {name members} $units {
+    set xs [lsort -real [lmap point $members {lindex $point 1}]]
+    set ys [lsort -real [lmap point $members {lindex $point 2}]]
+    set middle [expr {[llength $members] / 2}]
+    lappend centres [list $name [lindex $xs $middle] [lindex $ys $middle]]
+  }
+  set ordered {}
+  set end ""
+  foreach centre [scan_serpentine $centres] {
+    set name [lindex $centre 0]
+    set members [dict get $units $name]
+    if {$name in $fixed} {
+      set paths [list $members]
+    } else {
+      set paths [list [scan_serpentine $members 0] [scan_serpentine $members 1]]
+    }
+    set best ""
+    foreach path $paths {
+      foreach candidate [list $path [lreverse $path]] {
+        set first [lindex $candidate 0]
+        set cost 0.0
+        if {$end ne ""} {
+          set cost [expr {abs([lindex $first 1] - [lindex $end 0]) + abs([lindex $first 2] - [lindex $end 1])}]
+        }
+        if {$best eq "" || $cost < $best} {
+          set best $cost
+          set chosen $candidate
+        }
+      }
+    }
+    lappend ordered {*}$chosen
+    set end [lrange [lindex $chosen end] 1 2]
+  }
+  return $ordered
+}
+
+proc scan_order_leaves {flops} {
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [lindex $flop 4] $flop
+  }
+  return [scan_order_units $leaves]
 }
 
 proc scan_first_stage {name} {
   return [regexp {_sync\.stage1(\\?\[\d+\\?\])?\$} $name]
 }
 
-# scan flip-flops and their clock trees
+# scan flip-flops, their clock trees and clock-gate leaves
 set flops {}
 set held {}
 set roots [dict create]
@@ -84,7 +143,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [dict get $roots $clock]]
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] {*}[dict get $roots $clock]]
 }
 set total [llength $flops]
 if {$total < $chain_count} {
@@ -97,8 +156,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend sizes [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
 }
 
-# Flops of the other trees fill chains of their own, so that each chain changes tree
-# once at most. The last of them is topped up with main-tree flops nearest its median.
+# Consecutive flops on different clock-gate leaves can see most of the tree's skew, which
+# cost thousands of hold buffers on scan inputs. Every leaf is therefore kept together.
 set domains [dict create]
 foreach flop $flops {
   dict lappend domains [lindex $flop 3] $flop
@@ -106,45 +165,73 @@ foreach flop $flops {
 if {![dict exists $domains $main_tree]} {
   utl::error FLW 945 "no scan flip-flop is clocked from $main_tree"
 }
-set free [dict get $domains $main_tree]
+
+# Each other tree fills whole chains of its own, and its rest becomes one unit among the
+# main tree's leaves, so that each chain changes tree once at most.
 set chains {}
+set units [dict create]
+foreach flop [dict get $domains $main_tree] {
+  dict lappend units [lindex $flop 4] $flop
+}
+set blocks {}
 foreach tree [lsort [dict keys $domains]] {
   if {$tree eq $main_tree} {
     continue
   }
-  set ordered [scan_serpentine [dict get $domains $tree]]
-  while {[llength $ordered] > 0} {
+  set ordered [scan_order_leaves [dict get $domains $tree]]
+  while {[llength $sizes] > 0 && [llength $ordered] >= [lindex $sizes 0]} {
     set size [lindex $sizes 0]
     set sizes [lrange $sizes 1 end]
-    set part [lrange $ordered 0 $size-1]
+    lappend chains [lrange $ordered 0 $size-1]
     set ordered [lrange $ordered $size end]
-    set missing [expr {$size - [llength $part]}]
-    if {$missing > 0} {
-      set xs [lsort -real [lmap point $part {lindex $point 1}]]
-      set ys [lsort -real [lmap point $part {lindex $point 2}]]
-      set centre_x [lindex $xs [expr {[llength $xs] / 2}]]
-      set centre_y [lindex $ys [expr {[llength $ys] / 2}]]
-      set keyed {}
-      foreach point $free {
-        lappend keyed [list [expr {hypot([lindex $point 1] - $centre_x, [lindex $point 2] - $centre_y)}] $point]
-      }
-      set keyed [lsort -real -index 0 $keyed]
-      set nearest [lmap entry [lrange $keyed 0 $missing-1] {lindex $entry 1}]
-      set free [lmap entry [lrange $keyed $missing end] {lindex $entry 1}]
-      set part [concat $part [scan_serpentine $nearest]]
-    }
-    lappend chains $part
+  }
+  if {[llength $ordered] > 0} {
+    dict set units "tree $tree" $ordered
+    lappend blocks "tree $tree"
   }
 }
-if {[llength $sizes] == 0 && [llength $free] > 0} {
+if {[llength $blocks] > [llength $sizes]} {
   utl::error FLW 946 "the flops of the other clock trees fill every chain"
 }
 
-# the rest in strips of x
-set free [lsort -real -index 1 $free]
+# one order for the main tree, with the other trees' units left out and their places noted
+set main {}
+set anchors {}
+set runs [dict create]
+foreach point [scan_order_units $units $blocks] {
+  set tree [lindex $point 3]
+  if {$tree eq $main_tree} {
+    lappend main $point
+    continue
+  }
+  if {![dict exists $runs $tree]} {
+    lappend anchors [list [llength $main] $tree]
+  }
+  dict lappend runs $tree $point
+}
+
+# The main order is cut into chains. A chain whose share of it reaches an anchor takes
+# that unit at its start or end, whichever lies closer to the anchor.
+set cursor 0
+set left [llength $sizes]
 foreach size $sizes {
-  lappend chains [scan_serpentine [lrange $free 0 $size-1]]
-  set free [lrange $free $size end]
+  if {[llength $anchors] > 0 && ([lindex $anchors 0 0] < $cursor + $size || [llength $anchors] == $left)} {
+    lassign [lindex $anchors 0] anchor tree
+    set anchors [lrange $anchors 1 end]
+    set unit [dict get $runs $tree]
+    set count [expr {$size - [llength $unit]}]
+    set part [lrange $main $cursor [expr {$cursor + $count - 1}]]
+    if {$anchor - $cursor <= $cursor + $count - $anchor} {
+      lappend chains [concat $unit $part]
+    } else {
+      lappend chains [concat $part $unit]
+    }
+    incr cursor $count
+  } else {
+    lappend chains [lrange $main $cursor [expr {$cursor + $size - 1}]]
+    incr cursor $size
+  }
+  incr left -1
 }
 
 # chain numbers follow x, like the scan pins
@@ -184,6 +271,11 @@ set chains $fixed
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report {}
+
+# A long hop loads the functional output of the flop that launches it, which cost placed
+# paths up to 60 ps. Such a hop is driven through a buffer beside that flop.
+set hop_limit 15.0
+set hop_buffers 0
 set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set points [lindex $chains $chain]
@@ -201,11 +293,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set from [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]]
   set wire 0.0
   set lockups 0
+  set changes 0
   set previous ""
   set lines {}
   set stage 0
   foreach point $points {
-    lassign $point inst x y tree
+    lassign $point inst x y tree leaf
+    if {$previous ne "" && [lindex $previous 4] ne $leaf} {
+      incr changes
+    }
     if {$previous ne "" && [lindex $previous 3] ne $tree} {
       if {$lockups > 0} {
         utl::error FLW 949 "chain $chain changes clock tree more than once"
@@ -222,11 +318,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set source $output
       incr lockups
     }
+    set hop [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+    if {$previous ne "" && $source eq [[[lindex $previous 0] findITerm QN] getNet] && $hop > $hop_limit} {
+      set name "scan_hop_${chain}_$stage"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set output [odb::dbNet_create $block "${name}_output"]
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation {*}[[lindex $previous 0] getLocation]
+      $buffer setPlacementStatus PLACED
+      set source $output
+      incr hop_buffers
+    }
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $source
     set source [[$inst findITerm QN] getNet]
-    set wire [expr {$wire + abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+    set wire [expr {$wire + $hop}]
     set from [list $x $y]
     lappend lines "$chain $stage flop $tree [$inst getName]"
     set previous $point
@@ -269,8 +377,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set parity [expr {$stage % 2}]
   puts $file "chain $chain flops $stage lockups $lockups parity $parity"
   puts $file [join $lines "\n"]
-  lappend report [format "scan chain %2d: %4d flops, %d lockup latch, parity %d, %.0f um between stages" \
-    $chain $stage $lockups $parity $wire]
+  lappend report [format "scan chain %2d: %4d flops, %d lockup latch, parity %d, %.0f um between stages, %d clock-gate changes" \
+    $chain $stage $lockups $parity $wire $changes]
 }
 close $file
 
@@ -284,4 +392,4 @@ foreach inst $held {
 
 global_connect
 puts [join $report "\n"]
-puts "scan stitch: $total flip-flops on $chain_count chains, [llength $held] synchronizer flip-flops left off"
+puts "scan stitch: $total flip-flops on $chain_count chains, $hop_buffers hop buffers, [llength $held] synchronizer flip-flops left off"
