@@ -60,10 +60,3 @@ set_input_delay {*}$ring_outside -max 1800 [get_ports {ring_in_data[*] ring_in_v
 set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
 set_output_delay {*}$ring_outside -max 1800 [get_ports {ring_out_data[*] ring_out_valid}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
-
-# crossings between clk and ring_clk
-# While scan_en is high every flip-flop captures SI, so the functional crossings into D
-# carry nothing. Only the chains cross between the trees, through SI and the lockup latches,
-# and they keep their hold checks.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk] -through [get_pins -hierarchical */D]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk] -through [get_pins -hierarchical */D]
