@@ -39,3 +39,13 @@ standard cells, taps and macros.
      - not run
      - 11,624
      - ``02_placement_closed.rst``
+   * - 3
+     - d0ba684
+     - clock tree, global route, detailed route started
+     - -6.4 (global route)
+     - -0.013
+     - +4.6 at FF (func), -8.1 at FF (shift)
+     - 0
+     - 2,524 after the second router pass
+     - 12,542
+     - ``03_first_pass_to_route.rst``
