@@ -14,26 +14,30 @@ The picture shows the placed design of run 2: the input stream enters on the
 west edge, the results leave on the east edge, and the accumulator macros
 stand in back-to-back pairs on the north and south edges.
 
-**Status: not signed off.** No full sign-off run has passed yet. Open items are
-listed in `signoff/pending` and below.
+**Status: not signed off.** The first pass has reached detailed routing, and
+no full sign-off run has been made. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock `clk` at SS, 5% OCV | 853 ps | placed, ideal clocks: WNS +3.2 ps, TNS 0 | run 2, d0ba684 |
-| Hold at FF | 0 ps | not yet repaired (-12.1 ps before the tree) | run 2, d0ba684 |
-| BF16 throughput | 3 cycles a block | 2.022 | bench `workload_bf16`, e22d4b1 |
-| FP32 throughput | 5 cycles a block | 4.031 | bench `workload_fp32`, e22d4b1 |
+| Clock `clk` at SS, 5% OCV | 853 ps | placed, ideal clocks: WNS +3.2 ps; global route: WNS -6.4 ps, TNS -13 ps | runs 2 and 3, d0ba684 |
+| Hold at FF | 0 ps | global route: +4.6 ps in `func`, -8.1 ps in `shift` | run 3 |
+| BF16 throughput | 3 cycles a block | 2.022 | bench `workload_bf16` |
+| FP32 throughput | 5 cycles a block | 4.031 | bench `workload_fp32` |
 | Port register to last accumulator write | 12 cycles | 10 (FP32, odd offset), held by the bench's latency check | bench `latency` |
-| Placed cells (estimate 52,000) | ceiling 104,000 | 60,487 plus 3,426 taps | run 2, d0ba684 |
-| Utilization | 46% | 48.7% of the trial core; outline fixed at RTL freeze | run 2 |
-| Clock insertion delay at SS | 350 ps | not yet built | |
-| SLVT share | 25% of cells | 7.1% placed | run 2 |
-| Scan | 12 chains within 5% | flops swapped, not yet stitched | |
+| Clock insertion delay at SS | 350 ps | 320.5 ps (clock tree, placement parasitics) | run 3, `scripts/clock_report.sh` |
+| SLVT share | 25% of cells | 8.96% | run 3, `scripts/clock_report.sh` |
+| Placed cells (estimate 52,000) | ceiling 104,000 | 60,487 placed; 69,786 after the tree and repair | runs 2 and 3 |
+| Utilization | 46% | 48.7% placed, 53% after hold repair; outline fixed at RTL freeze | runs 2 and 3 |
+| Scan | 12 chains within 5% | 12 chains of 1,032 and 1,033 flops, one lockup latch; shift simulation passes on the placed netlist | run 3 |
+| Routing | no overflow, no DRC | global route 0 overflow; detailed route not finished (2,524 markers after two passes) | run 3 |
 | Static IR drop | 2% a rail | not yet run | |
-| Coverage | 90% lines and branches | 100% lines, 99.2% branches | signoff coverage, e22d4b1 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | signoff mutants, e22d4b1 |
+| Coverage | 90% lines and branches | 100% lines, 99.2% branches | `signoff --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | `signoff --only mutants` |
+
+Run records are in `runs/`. The RTL is not frozen yet, and the outline is still
+the trial one (187.49 x 133.92 um die).
 
 ## Use
 
