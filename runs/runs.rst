@@ -41,11 +41,11 @@ standard cells, taps and macros.
      - ``02_placement_closed.rst``
    * - 3
      - d0ba684
-     - clock tree, global route, detailed route started
-     - -6.4 (global route)
-     - -0.013
-     - +4.6 at FF (func), -8.1 at FF (shift)
+     - GDS, first full sign-off run
+     - -13.7
+     - -0.033
+     - -1.6 at FF (func), -48.9 (shift)
      - 0
-     - 2,524 after the second router pass
+     - 0 (router); no deck marker beyond stock rules
      - 12,542
-     - ``03_first_pass_to_route.rst``
+     - ``03_first_full_pass.rst``

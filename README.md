@@ -8,36 +8,41 @@ at 1171.875 MHz (853 ps at SS), has 16 accumulate lanes whose sums sit in
 eight `fakeregfile_128x64` macros, and is configured over a register ring on
 its own 250 MHz clock.
 
-![placed are_slice](doc/images/placed.png)
+![routed are_slice](doc/images/routed.png)
 
-The picture shows the placed design of run 2: the input stream enters on the
-west edge, the results leave on the east edge, and the accumulator macros
+The picture shows the routed design of run 3. The input stream enters on the
+west edge and the results leave on the east edge. The accumulator macros
 stand in back-to-back pairs on the north and south edges.
 
-**Status: not signed off.** The first pass has reached detailed routing, and
-no full sign-off run has been made. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The first full pass reached GDS. Its sign-off run
+(run 3) passed 24 checks, including routing, DRC, LVS, equivalence and
+gate-level simulation. It missed on slack, electrical, clocks, IR drop, rtl and
+record. Each miss stands in `signoff/pending` with its figure. The ECO stage
+has not been run yet.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 5% OCV | 853 ps | placed, ideal clocks: WNS +3.2 ps; global route: WNS -6.4 ps, TNS -13 ps | runs 2 and 3, d0ba684 |
-| Hold at FF | 0 ps | global route: +4.6 ps in `func`, -8.1 ps in `shift` | run 3 |
+| Setup at SS, 5% OCV, 853 ps | 0 ps | -13.7 ps func (6 endpoints); placed with ideal clocks +3.2 ps | runs 3 and 2 |
+| Hold at FF | 0 ps | -1.6 ps func (5 endpoints), -48.9 ps shift (265 endpoints) | run 3 |
 | BF16 throughput | 3 cycles a block | 2.022 | bench `workload_bf16` |
 | FP32 throughput | 5 cycles a block | 4.031 | bench `workload_fp32` |
 | Port register to last accumulator write | 12 cycles | 10 (FP32, odd offset), held by the bench's latency check | bench `latency` |
-| Clock insertion delay at SS | 350 ps | 320.5 ps (clock tree, placement parasitics) | run 3, `scripts/clock_report.sh` |
-| SLVT share | 25% of cells | 8.96% | run 3, `scripts/clock_report.sh` |
-| Placed cells (estimate 52,000) | ceiling 104,000 | 60,487 placed; 69,786 after the tree and repair | runs 2 and 3 |
-| Utilization | 46% | 48.7% placed, 53% after hold repair; outline fixed at RTL freeze | runs 2 and 3 |
-| Scan | 12 chains within 5% | 12 chains of 1,032 and 1,033 flops, one lockup latch; shift simulation passes on the placed netlist | run 3 |
-| Routing | no overflow, no DRC | global route 0 overflow; detailed route not finished (2,524 markers after two passes) | run 3 |
-| Static IR drop | 2% a rail | not yet run | |
-| Coverage | 90% lines and branches | 100% lines, 99.2% branches | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | `signoff --only mutants` |
+| Clock insertion delay at SS | 350 ps | 313.7 ps max, 270.6 ps mean (placement parasitics) | run 3, `scripts/clock_report.sh` |
+| SLVT share | 25% of cells | 8.9% | run 3, `scripts/clock_report.sh` |
+| Static IR drop, macros at 1.5 mW | 2% a rail | 3.26% VDD, 3.39% VSS | run 3, signoff ir |
+| Power on the BF16 workload | | 89.8 mW | run 3, signoff power |
+| Cells (estimate 52,000) | ceiling 104,000 | 61,265 synthesized; 69,786 placed after the tree and repair | run 3 |
+| Utilization | 46% | 53% of the trial core | run 3 |
+| Scan | 12 chains within 5% | 12 chains of 1,032 and 1,033 flops, one lockup latch; shift simulation passes on the final netlist | run 3 |
+| Routing and DRC | none | 0 router markers; no deck marker beyond stock rules; LVS clean | run 3, signoff |
+| Coverage | 90% lines and branches | 100% lines, 99.2% branches | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | signoff mutants |
 
-Run records are in `runs/`. The RTL is not frozen yet, and the outline is still
-the trial one (187.49 x 133.92 um die).
+Run records are in `runs/`. All run 3 figures come from RTL commit d0ba684.
+The RTL is not frozen yet. The outline is still the trial one, a die of
+187.49 x 133.92 um.
 
 ## Use
 
