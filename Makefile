@@ -145,10 +145,11 @@ views: eco
 
 # Sign-off rebuilds every stage to GDS, the ECO included, then runs the sign-off command and
 # the project's own scripts. A script that is missing fails the target like one that fails.
+SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := scripts/scan_shift.sh scripts/clock_report.sh scripts/clock_report.tcl scripts/four_state.sh scripts/check_floorplan.tcl
 signoff: eco
 	@failed=""; \
-	signoff run signoff/are_slice.toml || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_ARGS) signoff/are_slice.toml || failed="$$failed signoff"; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  if [ ! -f $$script ]; then echo "$$script is missing"; failed="$$failed $$script"; fi; \
 	done; \

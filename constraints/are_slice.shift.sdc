@@ -60,3 +60,19 @@ set_input_delay {*}$ring_outside -max 1800 [get_ports {ring_in_data[*] ring_in_v
 set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
 set_output_delay {*}$ring_outside -max 1800 [get_ports {ring_out_data[*] ring_out_valid}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+# crossings between clk and ring_clk
+# While scan_en is high every chained flip-flop captures SI, so the functional crossings
+# into D pins carry no data, and their hold is not checked. The chains pass from one tree
+# to the other through SI and the lockup latches, and those paths keep their hold checks.
+proc crossing_data_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -data_pins] {
+    if {[string match */D [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set_false_path -hold -from [get_clocks ring_clk] -to [crossing_data_pins clk]
+set_false_path -hold -from [get_clocks clk] -to [crossing_data_pins ring_clk]

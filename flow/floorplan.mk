@@ -1,13 +1,17 @@
-# PLACED_AREA_UM2 is the placed area of standard cells, taps and macros. The core is
-# sized from it for 46% utilization and the die made 1.4 times as wide as tall. The core
-# edges lie on multiples of 2.16 um, where rows and M4 tracks meet, so that macros flush
-# with them have their pins on track.
-export PLACED_AREA_UM2 ?= 10750
+# PLACED_AREA_UM2 is the placed area of standard cells, taps and macros, here from the first
+# full pass (runs/03_first_full_pass.rst). The core is sized from it for 46% utilization and
+# the die made 1.4 times as wide as tall. The core edges lie on multiples of 2.16 um, where
+# rows and M4 tracks meet, so that macros flush with them have their pins on track. Of the
+# two heights on that grid next to the exact one, the one nearer 46% is taken.
+export PLACED_AREA_UM2 ?= 12542
 export CORE_UTIL_TARGET = 0.46
 export DIE_ASPECT = 1.4
 CORE_MARGIN_UM = 2.16
-CORE_HEIGHT := $(shell awk -v a=$(PLACED_AREA_UM2) -v u=$(CORE_UTIL_TARGET) -v r=$(DIE_ASPECT) \
-  'BEGIN { printf "%.3f", int(sqrt(a / u / r) / 2.16 + 0.5) * 2.16 }')
+CORE_HEIGHT := $(shell awk -v a=$(PLACED_AREA_UM2) -v u=$(CORE_UTIL_TARGET) -v r=$(DIE_ASPECT) -v m=$(CORE_MARGIN_UM) ' \
+  function utilization(h,  w) { w = int((h + 2 * m) * r / 0.216 + 0.5) * 0.216 - 2 * m; return a / (w * h) } \
+  BEGIN { n = int(sqrt(a / u / r) / 2.16); low = n * 2.16; high = (n + 1) * 2.16; \
+    d_low = utilization(low) - u; d_high = u - utilization(high); \
+    printf "%.3f", (d_low < 0 ? -d_low : d_low) <= (d_high < 0 ? -d_high : d_high) ? low : high }')
 DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.3f", $(CORE_HEIGHT) + 2 * $(CORE_MARGIN_UM) }')
 DIE_WIDTH := $(shell awk 'BEGIN { printf "%.3f", int($(DIE_HEIGHT) * $(DIE_ASPECT) / 0.216 + 0.5) * 0.216 }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)

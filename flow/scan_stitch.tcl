@@ -291,6 +291,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set pin [lindex [[lindex [$scan_in getBPins] 0] getBoxes] 0]
   set from [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]]
+
+  # port buffer beside the pin, inside the core
+  set core [$block getCoreArea]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set output [odb::dbNet_create $block "scan_in_buffer_${chain}_output"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  set buffer_x [expr {min(max(round([lindex $from 0] * $dbu), [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set buffer_y [expr {min(max(round([lindex $from 1] * $dbu), [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  set source $output
   set wire 0.0
   set lockups 0
   set changes 0

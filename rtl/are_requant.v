@@ -219,7 +219,7 @@ module are_requant (
   reg [15:0]  measure_sign;
   reg [31:0]  first_any;
   reg [31:0]  second_any;
-  reg [31:0]  measure_low_mask;
+  reg [30:0]  measure_low_mask;
   reg         measure_low_clamp;
   reg         measure_top_exponent;
   reg         measure_next_exponent;
@@ -257,7 +257,7 @@ module are_requant (
 
   always @(posedge peak_clock) begin
     second_any <= row_any;
-    measure_low_mask <= 32'hffffffff << (5'd30 - capture_exponent[4:0]);
+    measure_low_mask <= 31'h7fffffff << (5'd30 - capture_exponent[4:0]);
     measure_low_clamp <= capture_exponent < 8'd30;
     measure_top_exponent <= capture_exponent == 8'd255;
     measure_next_exponent <= capture_exponent == 8'd254;
@@ -301,7 +301,8 @@ module are_requant (
   // the clamps are decided from the OR itself against limits set by E alone, to keep
   // both p and the sum p + E - 30 off the element path
   wire [7:0] scale_raw = {3'd0, peak} + measure_exponent - 8'd30;
-  wire       scale_low = measure_low_clamp & ~|(block_any & measure_low_mask);
+  // bit 31 of the mask is set for every exponent, so it is not stored
+  wire       scale_low = measure_low_clamp & ~|(block_any & {1'b1, measure_low_mask});
   wire       scale_high = (measure_top_exponent & (|block_any[31:30])) | (measure_next_exponent & block_any[31]);
   wire [7:0] scale = scale_low ? 8'd0 : (scale_high ? 8'd254 : scale_raw);
 
