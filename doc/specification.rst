@@ -474,7 +474,28 @@ Physical plan
 
 The outline is a rectangle 1.4 times as wide as tall, sized for 46%
 utilization (standard cells and taps, without fill or decap, plus macros,
-over the core). The input stream enters on the west edge and the realigner
+over the core). It was fixed at RTL freeze from the placed area of the first
+full pass, 12,542 um2 (standard cells 10,195, taps 100, macros 2,247). The
+core edges lie on the 2.16 um grid where rows and M4 tracks meet, and of the
+two grid heights next to the exact one the nearer to 46% is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 199.584
+     - 142.560
+     - 28,453
+   * - Core
+     - 195.264
+     - 138.240
+     - 26,993
+
+The input stream enters on the west edge and the realigner
 and unpack sit in the west third. The scan, block state and exponent
 broadcast sit in the centre. The macros of banks 0 to 3 (lanes 0 to 7) are
 placed on the south edge and those of banks 4 to 7 (lanes 8 to 15) on the

@@ -1,10 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
+read_db $::env(RESULTS_DIR)/6_final.odb
 
 # One corner a session, so that each view holds only its own corner's delays.
 set corner $::env(VIEW_CORNER)
@@ -16,7 +12,6 @@ if {$corner eq "slow"} {
 foreach library $libraries {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The view's constraints have no set_driving_cell, since a timing model would count the
 # driver into every arc.
