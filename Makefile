@@ -125,7 +125,7 @@ report-cts:
 
 report-global-route:
 	cp $(REPORTS)/5_global_route.txt $(BUILD)/global_route_timing.txt
-	grep -h "overflow" $(BUILD)/logs/asap7/are_slice/base/5_1_grt.log | tail -3 >> $(BUILD)/global_route_timing.txt
+	grep -h -i "overflow" $(BUILD)/logs/asap7/are_slice/base/5_1_grt.log | tail -3 >> $(BUILD)/global_route_timing.txt
 	cat $(BUILD)/global_route_timing.txt
 
 report-final:
