@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # port buffers
@@ -132,7 +133,21 @@ foreach inst [$block getInsts] {
     lappend moved $inst
   }
 }
+# New cells keep a site clear on each side, so that the pins of the routed cells beside
+# them keep their access points.
+set added {}
+foreach inst $moved {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+}
 detailed_placement
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells $added] -left 0 -right 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -157,7 +172,46 @@ dict for {name net} $nets {
 }
 puts "eco: [llength $moved] cells new or resized, [dict size $nets] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+
+# The router can stop on a pin of an untouched net that a new neighbour left without an
+# access point (DRT-1231). Such a net loses its wires and the route runs again.
+proc eco_detailed_route {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: attempt $attempt stopped at $pin, net [$net getName] is routed again"
+    }
+  }
+}
+eco_detailed_route
+
+# antennas
+if {[repair_antennas]} {
+  eco_detailed_route
+}
+check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
