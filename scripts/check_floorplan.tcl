@@ -237,13 +237,20 @@ verdict $ordered order "s_axis_tdata halfwords south to north"
 set top_layer [[$block getTech] findLayer M7]
 verdict [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] layers "flow routes signals up to $::env(MAX_ROUTING_LAYER) (expected M7)"
 set high_wires 0
+set paths [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
-      incr high_wires
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
+        incr high_wires
+      }
     }
   }
 }
