@@ -74,20 +74,23 @@ their ``+test`` argument (``doc/verification.rst``).
        plan put the ring node, 95 pins and the clock root.
      - moderate
      - South pins and the ring node sit clear of the macro row.
-     - floorplan check, layout picture
+     - floorplan check (``south`` passed in run 4 at placement and on the
+       final database), layout picture of run 4
    * - DR-9
      - SDFH clock-to-QN and setup with OCV on unshared clock branches leave
        a 715 ps stage 58 ps short.
      - moderate
      - Stages sized to about 650 ps.
-     - placed timing at SS with scan flip-flops and OCV (``runs/``)
+     - placed timing at SS with scan flip-flops and OCV (``runs/``); run 4
+       sign-off setup at SS is -14.7 ps on 11 endpoints before the ECO, still open
    * - DR-10
      - An LVT tree of about 300 ps plus a clock gate reaches 330 to 362 ps,
        against the 350 ps limit.
      - moderate
      - SLVT tree buffers within the 25% share, gates sized with their
        subtrees, macro clock pins on their own buffer.
-     - insertion delay script and SLVT share on the routed design
+     - insertion delay script and SLVT share on the routed design: run 4
+       gave 299.6 ps max at SS with extracted parasitics and 10.8% SLVT
    * - DR-11
      - The ring has no ready, so a command through a node in reset is lost
        without a sign to the master.

@@ -466,7 +466,9 @@ blocks balance their trees to the same 350 ps insertion. Minimum delays are 0.
      - chip test multiplexer
 
 In ``shift`` both clocks run at 10 ns and the stream and ring ports keep their
-``func`` budgets. ``rst_n`` and ``ring_rst_n`` are bounded by one ``clk``
+``func`` budgets. The chains cross between the trees only through the lockup
+latch, which is timed. The functional crossings into D pins are not checked
+for hold in ``shift``, because no D pin is captured while ``scan_en`` is high. ``rst_n`` and ``ring_rst_n`` are bounded by one ``clk``
 period from the port to their synchronizers.
 
 Physical plan

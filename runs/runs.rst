@@ -49,3 +49,13 @@ standard cells, taps and macros.
      - 0 (router); no deck marker beyond stock rules
      - 12,542
      - ``03_first_full_pass.rst``
+   * - 4
+     - 8625bf3
+     - GDS, sign-off before the ECO stage
+     - -14.7
+     - -0.107
+     - -2.5 at FF, -10.1 at SS (both modes, at ``scan_in[7]``)
+     - 0
+     - 0 (router); no deck marker beyond stock rules
+     - 12,217
+     - ``04_frozen_pass.rst``

@@ -10,39 +10,50 @@ its own 250 MHz clock.
 
 ![routed are_slice](doc/images/routed.png)
 
-The picture shows the routed design of run 3. The input stream enters on the
+The picture shows the routed design of run 4. The input stream enters on the
 west edge and the results leave on the east edge. The accumulator macros
 stand in back-to-back pairs on the north and south edges.
 
-**Status: not signed off.** The first full pass reached GDS. Its sign-off run
-(run 3) passed 24 checks, including routing, DRC, LVS, equivalence and
-gate-level simulation. It missed on slack, electrical, clocks, IR drop, rtl and
-record. Each miss stands in `signoff/pending` with its figure. The ECO stage
-has not been run yet.
+**Status: not signed off.** Run 4 rebuilt the frozen RTL from a clean
+checkout to GDS within the 46% outline. Its sign-off run on the routed
+database passed 21 checks, among them routing, DRC, LVS, equivalence, rtl,
+gate-level simulation, IR drop and clocks. It missed on slack (setup
+-14.7 ps, hold -10.1 ps at a scan input), electrical (one pin at 323 ps
+slew against 320) and crossings (scan chain 7 ends on a `ring_clk` flop).
+Each miss stands in `signoff/pending` with its figure. The ECO stage for the
+slack and slew misses was still routing when these figures were taken, so
+`make signoff` had not completed.
+
+**RTL freeze.** The RTL is frozen at commit 8625bf3. After freeze an RTL
+change needs a reason from a report, a review or a failing test. The outline
+was fixed at freeze from the placed area of run 3: a die of 199.584 x
+142.56 um (28,453 um2) with a core of 195.264 x 138.24 um.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+All figures are from run 4 (RTL 8625bf3, flow commit 423b08a), sign-off on
+the routed database before the ECO stage, unless a row says otherwise.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 853 ps | 0 ps | -13.7 ps func (6 endpoints); placed with ideal clocks +3.2 ps | runs 3 and 2 |
-| Hold at FF | 0 ps | -1.6 ps func (5 endpoints), -48.9 ps shift (265 endpoints) | run 3 |
+| Setup at SS, 5% OCV, 853 ps | 0 ps | -14.7 ps func (11 endpoints); global route +0.7 ps | signoff slack; runs/04 |
+| Hold at SS, TT and FF, both modes | 0 ps | -10.1 ps SS, -3.3 ps TT, -2.5 ps FF, all at `scan_in[7]` | signoff slack |
 | BF16 throughput | 3 cycles a block | 2.022 | bench `workload_bf16` |
 | FP32 throughput | 5 cycles a block | 4.031 | bench `workload_fp32` |
 | Port register to last accumulator write | 12 cycles | 10 (FP32, odd offset), held by the bench's latency check | bench `latency` |
-| Clock insertion delay at SS | 350 ps | 313.7 ps max, 270.6 ps mean (placement parasitics) | run 3, `scripts/clock_report.sh` |
-| SLVT share | 25% of cells | 8.9% | run 3, `scripts/clock_report.sh` |
-| Static IR drop, macros at 1.5 mW | 2% a rail | 3.26% VDD, 3.39% VSS | run 3, signoff ir |
-| Power on the BF16 workload | | 89.8 mW | run 3, signoff power |
-| Cells (estimate 52,000) | ceiling 104,000 | 61,265 synthesized; 69,786 placed after the tree and repair | run 3 |
-| Utilization | 46% | 53% of the trial core | run 3 |
-| Scan | 12 chains within 5% | 12 chains of 1,032 and 1,033 flops, one lockup latch; shift simulation passes on the final netlist | run 3 |
-| Routing and DRC | none | 0 router markers; no deck marker beyond stock rules; LVS clean | run 3, signoff |
+| Clock insertion delay at SS | 350 ps | 299.6 ps max, 258.0 ps mean (extracted) | `scripts/clock_report.sh` |
+| Clock-pin slew at TT | 60 ps | 41.6 ps | signoff clocks |
+| SLVT share | 25% of cells | 10.8% | `scripts/clock_report.sh` |
+| Static IR drop, macros at Liberty power plus 1.5 mW | 2% a rail | 1.08% VDD, 1.12% VSS | signoff ir |
+| Power on the BF16 workload | | 89.6 mW (macros 63.6 mW, an estimate) | signoff power |
+| Cells (estimate 52,000) | ceiling 104,000 | 61,447 synthesized; 65,203 placed without taps and fill | signoff size, placement |
+| Utilization | 46% | 45.3% | signoff placement, `scripts/check_floorplan.tcl` |
+| Scan | 12 chains within 5% | 12 chains of 1,032 and 1,033 flops, one lockup latch; shift simulation passes on the final netlist | `scripts/scan_shift.sh` |
+| Routing and DRC | none | 0 router markers; no deck marker beyond stock rules; LVS clean | signoff routing, drc, lvs |
 | Coverage | 90% lines and branches | 100% lines, 99.2% branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | signoff mutants |
 
-Run records are in `runs/`. All run 3 figures come from RTL commit d0ba684.
-The RTL is not frozen yet. The outline is still the trial one, a die of
-187.49 x 133.92 um.
+Run records are in `runs/`, with the table of all runs in `runs/runs.rst`.
 
 ## Use
 
