@@ -128,17 +128,20 @@ and a D pin, neither on a net that the ECO had changed::
     [ERROR DRT-1231] Pin u_realign.held_keep\[2\]$_DFF_P_/SE does not have access point
     [ERROR DRT-1231] Pin u_ring_node.g_seed\[2\].seed\[5\]$_DFF_P_/D does not have access point
 
-The third and last attempt was still routing when the figures below were
-taken. Each attempt takes 30 to 45 minutes at 28 GB, because the router
-passes over the whole die. The padding of one site that the new cells got
-does not keep the router's pin access intact, and a sturdier remedy is open:
-rerouting the nets of every cell next to a new one, or an ECO that keeps to
-threshold-voltage swaps, which need no routing.
+The third and last attempt did not converge. Its passes left 2,144, 1,827
+and 1,821 markers, against 15,202, 2,056 and 1,232 in the stage's full route,
+and it was stopped in its fourth pass. Each attempt took 30 to 45 minutes at
+28 GB, because the router passes over the whole die. The padding of one site
+that the new cells got does not keep the router's pin access intact, and the
+route around the 125 hold buffers does not settle. A sturdier ECO is open:
+rerouting every net of the cells next to a new one, fewer hold buffers (the
+5 ps margin found 127 endpoints where sign-off sees 10), or an ECO that keeps
+to threshold-voltage swaps and sizes of one footprint, which need no routing.
 
 Sign-off on the routed database
 -------------------------------
 
-Since the ECO stage had not finished, ``signoff run signoff/are_slice.toml -j
+Since the ECO stage gave no database, ``signoff run signoff/are_slice.toml -j
 4 --record`` was run on the final database of the same build
 (``build/signoff/pre_eco``). It passed design, bench, coverage, mutants,
 gatesim, size, equiv, rtl (now that the constant register is gone),
@@ -147,7 +150,13 @@ parasitics, clocks, sdc, constrained, exceptions and goals. Its failures on
 rtl, ir, clocks and record came only from the run 3 rows in
 ``signoff/pending``, under which nothing failed any more. The figures went
 to ``runs/signoff.csv``. A second run with the new ``signoff/pending``
-followed (``build/signoff/pre_eco2``).
+(``build/signoff/pre_eco2``) ended with::
+
+    SIGNOFF OPEN are_slice (not signed off): 25 passed; open: crossings, slack, electrical;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Lock was not applicable because the clone had no copy of the locked limits
+beside it. The record check passed against ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +258,6 @@ On the final database and netlist of this build, before the ECO:
 What was not done
 -----------------
 
-* The ECO stage had not finished, so ``make signoff`` had not completed and
-  its sign-off run on the ECO database had not started.
+* The ECO stage was stopped, so ``make signoff`` did not complete, and no
+  sign-off ran on an ECO database.
 * The hand-off views were not built from this layout.

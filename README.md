@@ -21,8 +21,8 @@ gate-level simulation, IR drop and clocks. It missed on slack (setup
 -14.7 ps, hold -10.1 ps at a scan input), electrical (one pin at 323 ps
 slew against 320) and crossings (scan chain 7 ends on a `ring_clk` flop).
 Each miss stands in `signoff/pending` with its figure. The ECO stage for the
-slack and slew misses was still routing when these figures were taken, so
-`make signoff` had not completed.
+slack and slew misses did not converge in detailed route and was stopped, so
+`make signoff` did not complete.
 
 **RTL freeze.** The RTL is frozen at commit 8625bf3. After freeze an RTL
 change needs a reason from a report, a review or a failing test. The outline
