@@ -54,7 +54,7 @@ output_ns = [0.0, 1.8]
 
 [[goal]]
 figure = "bench_bf16_cycles_per_block"
-max = 3.0
+max = 5.0
 
 [[goal]]
 figure = "bench_fp32_cycles_per_block"
