@@ -5,7 +5,7 @@ The slice has an AXI4-Stream input on the west edge, an AXI4-Stream output on
 the east edge, and a register ring, clocks, resets and scan on the south edge.
 Both streams are on ``clk`` and reset by ``rst_n``, which is their ARESETn. The
 ring is on ``ring_clk`` and reset by ``ring_rst_n``. The arithmetic behind the
-data is given in the specification (``doc/specification.rst``).
+data is given in the Lilyturf-ARE slice specification.
 
 Ports
 -----
@@ -229,11 +229,11 @@ Registers
      - read, write 1 to clear
      - 0
      - status bits below
-   * - 0x10 to 0x1F
-     - SEED0 to SEED15
+   * - 0x10 to 0x17
+     - SEED0 to SEED7
      - read, write
      - 0
-     - LFSR seed of lane n (address 0x10 + n)
+     - bits 15:0: LFSR seed of lane n (address 0x10 + n)
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -288,9 +288,9 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - Two blocks for one slot within four cycles of scan
-     - The second waits at the scan stage until the first has written its
-       sums, then adds onto them. Results equal those of the blocks taken
+   * - Two blocks for one slot in succession
+     - The second is issued four cycles after the first at the earliest and
+       adds onto the first's sums. Results equal those of the blocks taken
        one at a time in arrival order.
    * - COMMIT while a load is in progress
      - Refused, done clear. The configuration loaded is the one copied at

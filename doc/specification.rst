@@ -5,20 +5,20 @@ The allreduce engine slice, ``are_slice``, sums block-floating-point
 contributions from up to 128 peers and returns each finished block of 32
 elements as MXFP8: one E8M0 scale and 32 E4M3 elements. Four slices sit behind
 the NIC's 800G port and each takes a quarter of a collective's gradient
-traffic, so each must sustain 200 Gb/s of BF16. That is one 32-element block
-every three cycles of ``clk`` at 1171.875 MHz (853 ps). The slice accepts a
-block every two cycles, which leaves a third of the cycles for input bubbles
-and packet overhead.
+traffic. The slice runs ``clk`` at 1171.875 MHz (853 ps) and takes a block of
+32 elements every four cycles at best, in BF16 and in FP32, which is 150 Gb/s
+of BF16. The limit is five cycles a block in both formats (120 Gb/s of BF16),
+and the NIC adds slices to reach its port rate.
 
-The slice is one flat hard macro in the ASAP7 PDK. It contains 16 accumulate
-lanes, whose 32-bit sums sit in eight two-port ``fakeregfile_128x64`` macros,
-and keeps 64 blocks (2,048 elements) resident. Configuration and status are
-reached over a daisy-chained register ring on its own clock, ``ring_clk``
+The slice is one flat hard macro in the ASAP7 PDK. It contains 8 accumulate
+lanes, each with its 32-bit sums in its own two-port ``fakeregfile_128x64``
+macro, and keeps 64 blocks (2,048 elements) resident. Configuration and status
+are reached over a daisy-chained register ring on its own clock, ``ring_clk``
 (250 MHz, asynchronous to ``clk``).
 
-Ports, registers and what is seen at them are given in the interface
-specification (``doc/interface.rst``). This document gives the arithmetic, the
-pipeline, the configuration and reset behaviour, and the physical plan.
+Ports, registers and what is seen at them are given in the Lilyturf-ARE slice
+interface. This document gives the arithmetic, the pipeline, the
+configuration and reset behaviour, and the physical plan.
 
 Data flow
 ---------
@@ -50,23 +50,24 @@ configured peer count. The finished block is requantized and sent on
        subnormal flush, NaN and Inf detection, row exponent maximum.
    * - Exponent scan
      - ``are_scan``
-     - Row buffer, block exponent, scan cycle, interlock, output credits,
-       accumulator read port, issue of rows to the lanes.
+     - Row buffer, block exponent, scan cycle, issue spacing, output
+       credits, accumulator read port, issue of four rows a block to the
+       lanes.
    * - Block state
      - ``are_block_state``
      - 64 entries of exponent (8 bits), count (8 bits) and error (1 bit) in
-       flip-flops.
+       flip-flops, one read and one write a cycle.
    * - Lane
-     - ``are_lane`` (16)
+     - ``are_lane`` (8)
      - Alignment with 7 guard bits, stored-sum shift, 32-bit add.
    * - Accumulator memory
      - ``are_acc_ram`` (8)
-     - Wrapper around ``fakeregfile_128x64``. Bank k holds lanes 2k and 2k+1.
+     - Wrapper around ``fakeregfile_128x64``. Macro k holds lane k alone.
    * - Requantizer
      - ``are_requant``
      - Largest magnitude, E8M0 scale, stochastic rounding, E4M3 encoding.
    * - LFSR
-     - ``are_lfsr`` (16)
+     - ``are_lfsr`` (8)
      - One 16-bit LFSR a lane, seeded at each configuration load.
    * - Output buffer
      - ``are_out_fifo``
@@ -104,8 +105,9 @@ Halfword h of a beat is ``tdata[16h+15:16h]`` and is enabled by
 The payload is a sequence of halfwords h[0], h[1] and so on. In BF16 element
 n is h[n]. In FP32 element n is {h[2n+1], h[2n]}, so the lower halfword comes
 first. Block b of the packet holds elements 32b to 32b+31 and goes to slot
-(tuser + b) mod 64. Row r of a block (r = 0 or 1) holds its elements 16r to
-16r+15, and lane i takes element 16r+i.
+(tuser + b) mod 64. A block is four rows of 8 elements. Row r (0 to 3) holds
+elements 8r to 8r+7 of the block, and lane i takes element 8r+i. Once the
+halfwords are aligned, a BF16 beat carries two rows and an FP32 beat one.
 
 A packet whose payload does not fill its last block is a short packet. The
 missing halfwords are taken as zero, the block is accumulated as usual, and
@@ -143,7 +145,9 @@ Accumulation
 
 Each slot holds in flip-flops an exponent E_s, a count C (0 to 128) and an
 error flag, and in the accumulator memory one 32-bit two's-complement sum for
-each of its 32 elements. A slot with C = 0 is empty, and its exponent and sums
+each of its 32 elements. The sum of element 8r+i of slot s is kept by lane i
+in its macro, in word 2s + (r div 2), in bits 31:0 for even r and bits 63:32
+for odd r. A slot with C = 0 is empty, and its exponent and sums
 are not used.
 
 When a block for a slot is scanned, its block exponent is
@@ -178,7 +182,7 @@ Requantization
 --------------
 
 A completed block has 32 sums A_0 to A_31, its exponent E and its error
-flag. Let a_i = |A_i| and let p be the position of the most significant one in
+flag. Let a_i = \|A_i\| and let p be the position of the most significant one in
 the OR of all a_i (0 to 31).
 
 * Scale. X = min(max(p + E - 30, 0), 254). This is the OCP MX rule: the
@@ -190,7 +194,7 @@ the OR of all a_i (0 to 31).
   error flag, and its elements are computed as below.
 * Element i has the value q_i = A_i x 2^t with t = E - 22 - X.
 * For a_i = 0 the element is 0x00. Otherwise let j be the position of the
-  most significant one of a_i and k = j + t, the binade of |q_i|. The E4M3
+  most significant one of a_i and k = j + t, the binade of \|q_i\|. The E4M3
   LSB is 2^l with l = k - 3 for k >= -6 and l = -9 below (the subnormal
   range).
 * Rounding. r = floor(a_i x 2^(t - l + 8)) is the magnitude in units of a
@@ -200,16 +204,16 @@ the OR of all a_i (0 to 31).
 * Encoding. v is exactly representable in E4M3 and is encoded with the sign
   of A_i. A v of zero is encoded 0x00, never as negative zero.
 
-Lane i rounds element i of the block with its first draw and element i+16
-with its second.
+Lane i rounds elements i, i+8, i+16 and i+24 of the block, in that order,
+with four consecutive draws.
 
 Each lane has a 16-bit Galois LFSR that shifts right and applies the mask
 0xB400 (x^16 + x^14 + x^13 + x^11 + 1) when the bit shifted out is one. A draw
 advances the LFSR by eight steps and takes the low 8 bits of the new state.
-Every completed block takes exactly two draws in every lane, whether it is an
-error block or a zero block. At each configuration load, lane i is loaded with
-its seed, and a seed of zero is replaced by 0xACE1, since a zero state never
-leaves zero.
+Every completed block takes exactly four draws in every lane, whether it is
+an error block or a zero block. At each configuration load, lane i is loaded
+with its seed, and a seed of zero is replaced by 0xACE1, since a zero state
+never leaves zero.
 
 The output beat carries element i in ``m_axis_tdata[8i+7:8i]``, and in
 ``m_axis_tuser`` the scale (bits 7:0), the slot (bits 13:8), the error flag
@@ -221,7 +225,12 @@ Pipeline
 --------
 
 Stage names count from L, the cycle in which the block's last needed beat is
-in the port register P0.
+in the port register P0, and the scan cycle is t = L+2. Rows leave the scan
+stage one a cycle, and every issued row reads its word of the accumulator
+memory in its read cycle and writes its half of that word two cycles later.
+This holds for a fresh block (C = 0), whose read data are taken as zero, as
+for every other, so the memory sees the same pattern of accesses for every
+block.
 
 .. list-table:: Schedule of one block
    :header-rows: 1
@@ -232,64 +241,104 @@ in the port register P0.
      - Realigner rotates the last beat, aligned beat registered at the end of
        the cycle (stage A).
    * - L+1
-     - Unpack of the last row, exponent maximum of its last aligned beat, row
-       written into the row buffer.
-   * - L+2
-     - Scan cycle S: E_in completed from the maxima of the block's aligned
-       beats, E computed with the block state, interlock and credit check,
-       issue. Read address of row 0 to the macros.
-   * - L+3
-     - Row 0 aligned to E. Row 0 read data shifted by the exponent increase
-       and registered. Read address of row 1.
-   * - L+4
-     - Row 0 added. Row 1 aligned, its read data shifted and registered.
-   * - L+5
-     - Row 0 written. Row 1 added.
-   * - L+6
-     - Row 1 written.
+     - Unpack of the last rows, exponent maximum of each row, rows written
+       into the row buffer.
+   * - t = L+2
+     - Scan cycle: E_in from the maxima of the block's four rows, E computed
+       with the block state, block state read, updated and written, credit
+       check, issue. Read address of row 0.
+   * - t+1
+     - Row 0 aligned to E. Row 0 read data shifted right arithmetically by
+       min(E - E_s, 31), or taken as zero when C = 0. Both registered. Read
+       address of row 1.
+   * - t+2
+     - Row 0 added. The sum drives the write port of the macro and the
+       requantizer input, and is written at the end of the cycle. Row 1
+       aligned and its read data shifted. Read address of row 2.
+   * - t+3
+     - Row 1 added and written. Row 2 aligned and shifted. Read address of
+       row 3.
+   * - t+4
+     - Row 2 added and written. Row 3 aligned and shifted. Earliest scan
+       cycle of the next block.
+   * - t+5
+     - Row 3 added and written.
 
-.. list-table:: Cycles from the first port register of a block to its last accumulator write
+The adder output goes to the macro without a register, because the macro
+registers its write inputs. The lane is placed beside its macro's pin edge, so
+the add, the short wire and the macro's write setup fit in one cycle, while
+the read-data cycle carries the macro's clock-to-data delay and the stored-sum
+shift.
+
+The accumulate span of a block runs from the cycle in which its first beat is
+in P0 to the cycle of its last accumulator write (row 3, at t+5 = L+7). It
+counts the whole block, not each element, for a block whose beats arrive in
+consecutive cycles and which is issued in its first possible scan cycle. A
+block that shares a beat with its neighbour counts that beat.
+
+.. list-table:: Accumulate span
    :header-rows: 1
 
    * - Format and offset
      - Beats
-     - Cycles
+     - First beat in P0
+     - Span (cycles)
    * - BF16, offset 0
      - 2
-     - 7
+     - L-1
+     - 8
    * - BF16, offset 1 to 15
      - 3
-     - 8
+     - L-2
+     - 9
    * - FP32, offset 0
      - 4
-     - 9
+     - L-3
+     - 10
    * - FP32, offset 1 to 15
      - 5
-     - 10
+     - L-4
+     - 11
 
-The block-state read-after-write window is sized to a limit of 12 cycles, so
-at most two transport stages can be added to the accumulate path for wire.
+The block-state read-after-write window is sized to a span of at most 12
+cycles, the limit of this specification, so one register stage can still be
+added ahead of the scan stage for wire.
 
-The scan stage issues at most one block every two cycles, because the two
-rows of a block use the memory read port in the scan cycle and the next. A
-block is issued when both of its rows are in the row buffer, it does not hit
-the interlock, and, when it will complete, a credit of the output buffer is
-free. A block waiting at the scan stage holds the row buffer, and the input
-port stops once the row buffer is full, so backpressure from ``m_axis_tready``
-reaches ``s_axis_tready`` through the row buffer and never stops a block that
-has been issued.
+Issue spacing
+~~~~~~~~~~~~~
 
-Interlock
-~~~~~~~~~
+There is no bypass from the accumulator write back to the read. Two rules keep
+every sum correct:
 
-There is no bypass from the accumulator write back to the read. Each issued
-block enters the interlock with its slot and a down-counter loaded with 3,
-which is decremented every cycle until it reaches zero. A block whose slot
-matches an entry with a nonzero counter waits at the scan stage. A block to
-the same slot can therefore be scanned four cycles after the last one, when
-its row 0 read follows the previous row 1 write. The wait depends on time
-alone, never on later issues, so the interlock cannot deadlock. Two entries
-are enough, because blocks issue at most every two cycles.
+1. A row of a slot is read only in a cycle after the previous block of that
+   slot wrote it.
+2. No word is read and written in the same cycle.
+
+The memory is read only for issued rows, so every read is followed two cycles
+later by the write of the same row, and a block that waits at the scan stage
+reads nothing.
+
+A block scanned at t reads word 2s at t and t+1 (rows 0 and 1) and word 2s+1
+at t+2 and t+3 (rows 2 and 3), and writes word 2s at t+2 and t+3 and word
+2s+1 at t+4 and t+5. The lanes take one row a cycle, so the scan stage issues
+at most one block every four cycles, and the next scan cycle is t+4 at the
+earliest. A block of the same slot scanned at t' >= t+4 reads row r at t'+r,
+after the write of that row at t+2+r. It reads word 2s no earlier than t+4,
+after the last write of that word at t+3, and word 2s+1 no earlier than t+6,
+after the last write of that word at t+5. Within one block the reads of word
+2s+1 meet the writes of word 2s. Blocks of other slots use other words. The
+four-cycle spacing therefore keeps both rules in every case, blocks of one
+slot can follow each other at four cycles a block, and no interlock is built.
+If a register stage is ever added between the read and the write of a row,
+the rules no longer follow from the spacing, and a time-based interlock (a
+slot and a down-counter for each block in flight) is needed.
+
+A block is issued when all four of its rows are in the row buffer, at least
+four cycles have passed since the last issue, and, when it will complete, a
+credit of the output buffer is free. A block waiting at the scan stage holds
+the row buffer, and the input port stops once the row buffer is full, so
+backpressure from ``m_axis_tready`` reaches ``s_axis_tready`` through the row
+buffer and never stops a block that has been issued.
 
 Output credits
 ~~~~~~~~~~~~~~
@@ -302,25 +351,28 @@ credit.
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The requantizer has four register stages after the lanes' sum registers, and
-an entry written into an empty output buffer at the end of one cycle is valid
-on ``m_axis`` in the next. With an empty pipeline, a single-peer block whose
-last beat is accepted at cycle c is in P0 at c+1 (L), its row 1 sum is in the
-sum register at L+6, and its result is valid on ``m_axis`` at L+11, that is
-cycle c+12, in BF16 and FP32 alike. The bench holds the slice to this figure,
-which also bounds the accumulate path.
+The requantizer registers each row's sums at its input. It folds the
+magnitudes of each row into a running OR and holds rows 0 to 2 in a three-row
+buffer until row 3 has arrived, then runs four register stages. An entry
+written into an empty output buffer at the end of one cycle is valid on
+``m_axis`` in the next. With an empty pipeline, a single-peer block whose last
+beat is accepted at cycle c is in P0 at c+1 (L), its row 3 sum is in the
+requantizer input register at L+8, and its result is valid on ``m_axis`` at
+L+13, that is cycle c+14, in BF16 and FP32 alike. The result is valid six
+cycles after the block's last accumulator write.
 
-The sustained rate is one block every two cycles in BF16, where a block is
-two beats, and one block every four cycles in FP32, where it is four. A packet
-at a nonzero offset adds one beat. The bench measures the rate as cycles from
-the first accepted beat to the last result, divided by the number of blocks
-contributed, and reports it as ``bf16_cycles_per_block`` and
-``fp32_cycles_per_block``. The limits are three and five.
+The sustained rate is one block every four cycles in BF16, where a block is
+two beats, and in FP32, where it is four. A packet at a nonzero offset adds
+one beat, so one-block FP32 packets at a nonzero offset take five cycles a
+block. The bench measures the rate as cycles from the first accepted beat to
+the last result, divided by the number of blocks contributed, and reports it
+as ``bf16_cycles_per_block`` and ``fp32_cycles_per_block``. The limits are
+five and five.
 
 Configuration
 -------------
 
-The ring registers (format, peer count and 16 seeds) are written one at a
+The ring registers (format, peer count and 8 seeds) are written one at a
 time over the ring. They take effect in two steps, so that a configuration
 that is still being written never reaches the accumulator:
 
@@ -475,37 +527,28 @@ period from the port to their synchronizers.
 Physical plan
 -------------
 
-The outline is a rectangle 1.4 times as wide as tall, sized for 46%
-utilization (standard cells and taps, without fill or decap, plus macros,
-over the core). It was fixed at RTL freeze from the placed area of the first
-full pass, 12,542 um2 (standard cells 10,195, taps 100, macros 2,247). The
-core edges lie on the 2.16 um grid where rows and M4 tracks meet, and of the
-two grid heights next to the exact one the nearer to 46% is taken.
+The outline is a rectangle 1.4 times as wide as tall, sized at RTL freeze
+from a placement for 46% utilization (standard cells and taps, without fill
+or decap, plus macros, over the core). The core edges lie on the 2.16 um grid
+where rows and M4 tracks meet, and of the two grid heights next to the exact
+one the nearer to 46% is taken.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Outline
-     - Width (um)
-     - Height (um)
-     - Area (um2)
-   * - Die
-     - 199.584
-     - 142.560
-     - 28,453
-   * - Core
-     - 195.264
-     - 138.240
-     - 26,993
-
-The input stream enters on the west edge and the realigner
+The input stream enters on the west edge, and the port register, realigner
 and unpack sit in the west third. The scan, block state and exponent
-broadcast sit in the centre. The macros of banks 0 to 3 (lanes 0 to 7) are
-placed on the south edge and those of banks 4 to 7 (lanes 8 to 15) on the
-north edge, in the middle of x, flush with the core edge, and turned so that
-their pins face their lanes. The requantizer and the output buffer sit in the
-east third beside the output pins. Ring, scan, clock and reset pins sit on
-the south edge clear of the macro row.
+broadcast registers sit in the centre. The macros stand flush with the core
+edge in the middle of x, those of lanes 0 to 3 on the south edge and those of
+lanes 4 to 7 on the north edge, in lane order from west to east. A macro has
+all its pins on one edge (its M4 left edge in R0). The four macros of an edge
+form two back-to-back pairs, each macro turned by R0 or MY so that its pin
+edge faces away from its partner, and lane k is placed beside the pin edge of
+macro k. The channel between the two pairs therefore holds one lane a macro,
+the lanes of the two inner macros with the memory pins that face them, and
+the lanes of the outer macros sit beyond the pairs. A row beside a macro gets
+no tap when it is shorter than 14 um, so macros abut or leave at least that
+much. The requantizer and the output buffer sit in the east third beside the
+output pins, which are ordered by lane from south to north with the four
+elements of each lane together. Ring, scan, clock and reset pins sit on the
+south edge clear of the macro row.
 
 Signals are routed on M1 to M7. The grid has M1 and M2 rails, M5 and M6
 straps over the macros' M4 supply pins, and M7, M8 and M9 straps to the block
@@ -523,14 +566,15 @@ Unit boundaries
 
 The units meet at the signals below, all on ``clk`` unless named otherwise.
 ``reset_n`` is the output of the domain's synchronizer and resets every
-register synchronously. Element i of a row bus is at bits 8i+7:8i of an
-exponent bus, 16i+15:16i of a significand or seed bus, and i of a sign bus.
+register synchronously. Element i of a row bus, or lane i, is at bits
+8i+7:8i of an exponent bus, 16i+15:16i of a significand or seed bus, and i of
+a sign bus.
 
 Issue of rows to the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``are_scan`` drives these from registers. Row 0 of a block issued in scan
-cycle S is presented in S+1 and row 1 in S+2.
+``are_scan`` drives these from registers. Row r of a block issued in scan
+cycle t is presented in t+1+r.
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +586,7 @@ cycle S is presented in S+1 and row 1 in S+2.
      - 1
      - a row is in the lanes' align stage
    * - ``issue_row``
-     - 1
+     - 2
      - row index
    * - ``issue_slot``
      - 6
@@ -563,35 +607,43 @@ cycle S is presented in S+1 and row 1 in S+2.
      - 1
      - error flag of the slot including this block
    * - ``issue_sign``
-     - 16
+     - 8
      - element signs
    * - ``issue_exp``
-     - 128
+     - 64
      - element exponents e
    * - ``issue_sig``
-     - 256
+     - 128
      - element significands m, zero for flushed and erroneous elements
 
-The memory read port is driven by ``are_scan`` from its scan-stage state:
-``acc_read_enable`` and ``acc_read_address`` (7 bits, slot x 2 + row) in S
-for row 0 and in S+1 for row 1. A read that is not followed by an issue is
-harmless, so the read may be presented while the head block waits.
+The memory read port of every macro is driven by ``are_scan``:
+``acc_read_enable`` and ``acc_read_address`` (7 bits, slot x 2 + (r div 2))
+in t+r for row r. The enable is high only in the read cycles of issued rows,
+so in the scan cycle it follows the issue decision.
 
 Lanes, memory and requantizer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lane i takes bits 32(i mod 2)+31:32(i mod 2) of bank i/2. Its stages are align
-(S+1 for row 0), add (S+2) and write (S+3), and its sum register is valid in
-the write stage, when it drives the bank's write port. Bank k is written at
-address slot x 2 + row with all 64 mask bits set, from the sums of lanes 2k
-and 2k+1. The requantizer takes a completing block's row 0 sums in their
-write stage, holds them, and starts when row 1 is in its write stage.
+Lane i is connected to macro i (instance ``g_bank[i].u_acc_ram``) alone and
+takes bits 31:0 of its read data for an even row and bits 63:32 for an odd
+row. For row r of a block scanned at t, its stages are align (t+1+r), in
+which the element is aligned and the read data are shifted, both into
+registers, and add (t+2+r). In the add stage the adder output drives the
+macro's write port without a register: ``write_enable``, ``write_address``
+(slot x 2 + (r div 2)), ``write_data`` (the 32-bit sum in both halves) and
+``write_mask`` (all ones on bits 31:0 for an even row or on bits 63:32 for an
+odd row, and all zeros on the other half). The same adder output goes to the
+requantizer, which registers it at its input. The requantizer takes a
+completing block's rows as they are added, holds rows 0 to 2, and starts when
+row 3 is in its input register.
 
 ``are_acc_ram`` has the ports ``clk``, ``scan_en``, ``read_enable``,
 ``read_address`` (7), ``read_data`` (64), ``write_enable``,
-``write_address`` (7) and ``write_data`` (64). Read data appear after the
+``write_address`` (7), ``write_data`` (64) and ``write_mask`` (64). A write
+changes only the bits whose mask bit is set. Read data appear after the
 rising edge that samples the read address and hold until the next read. A
-read and a write of one address at the same edge return the old data.
+read and a write of one address at the same edge return the old data, which
+the schedule never relies on.
 
 Configuration, drain and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -616,7 +668,8 @@ status signals.
      - 7 bits, peer count less one
    * - ``cfg_seeds``
      - out
-     - 256 bits, seeds as written (zero not yet replaced)
+     - 128 bits, seeds as written (zero not yet replaced), seed of lane i in
+       bits 16i+15:16i
    * - ``cfg_load``
      - out
      - one-cycle pulse in the first cycle that shows the new shadow. Slots are

@@ -15,8 +15,9 @@ Reference model
 unpack, the ``tkeep`` rules with start offset and zero fill, the block state,
 accumulation with 7 guard bits and truncation, the stored-sum shift, completion
 at a count that reaches or passes the peer count, requantization with the E8M0
-scale, stochastic rounding, saturation and E4M3 encoding, and the 16 Galois
-LFSRs with seed load and zero replacement. It uses the Python standard library
+scale, stochastic rounding, saturation and E4M3 encoding, and the 8 Galois
+LFSRs with seed load and zero replacement, lane i rounding elements i, i+8,
+i+16 and i+24 with four consecutive draws. It uses the Python standard library
 only.
 
 The model works at transaction level. ``Slice.packet`` takes the beats of one
@@ -48,6 +49,14 @@ hand from the specification and with properties against exact arithmetic:
      - first draw 0x68, period 65535, never zero
    * - seed 0
      - loads 0xACE1
+   * - 1.0625 throughout, eight different seeds, three blocks
+     - element 8r+i rounds up exactly when draw r of lane i (counting from the
+       block's first) is 0x80 or more
+   * - a zero block and an error block
+     - each advances every LFSR by four draws
+   * - SEED7 and addresses 0x18 and 0x1F
+     - SEED7 at 0x17 loads lane 7, 0x18 and 0x1F leave with done clear and
+       hop 63, and a configuration of 16 seeds is refused
    * - 1.9921875 beside 1.0
      - 510 saturates to 448 (0x7E, 0xFE negative) for any draw
    * - 1.0 then 2^10 from two peers
@@ -101,25 +110,27 @@ are separated by one space, and hex fields carry no prefix.
    * - ``RESET <c|r|b> <cycles>``
      - assert ``rst_n``, ``ring_rst_n`` or both for this many cycles of
        their own clocks, then release
-   * - ``FIGURE <name> start``, ``FIGURE <name> stop <blocks>``
-     - bracket a throughput figure over the stated number of blocks
+   * - ``FIGURE <name> start``, ``FIGURE <name> stop <blocks> [<limit>]``
+     - bracket a throughput figure over the stated number of blocks, with an
+       optional upper limit in cycles a block
    * - ``LATENCY <cycles>``
      - the next ``IN`` starts a single-block packet whose result must be
        valid exactly this many cycles after its last beat is accepted
    * - ``NOTE <text>``
      - printed by the testbench
 
-``RINGMAY`` and the block count of ``FIGURE ... stop`` extend the format
-shared by the generator and the testbench. A word seen at ``ring_out`` is
-compared with the expected words in order: leading ``RINGMAY`` words that
-differ from it are dropped as lost, and it must then equal the next expected
-word. ``RINGMAY`` words still unmatched at a ``SYNC`` are dropped. A word that
+``RINGMAY``, the block count of ``FIGURE ... stop`` and its limit extend the
+format shared by the generator and the testbench. A word seen at
+``ring_out`` is compared with the expected words in order: leading
+``RINGMAY`` words that differ from it are dropped as lost, and it must then
+equal the next expected word. ``RINGMAY`` words still unmatched at a ``SYNC`` are dropped. A word that
 must be lost has no expected word at all, so seeing it fails the run. The
 generator checks that the words of such a stretch can be told apart.
 
 ``FIGURE`` reports cycles from the first beat accepted after ``start`` to the
 last result taken before ``stop``, divided by the blocks contributed, which
-is the number that ``stop`` gives.
+is the number that ``stop`` gives. When ``stop`` carries a limit (a decimal
+number), a figure above it fails the run.
 
 The cases rely on these testbench rules:
 
@@ -139,18 +150,46 @@ The cases rely on these testbench rules:
 * ``m_axis_tlast`` is compared with ``m_axis_tvalid`` at every ``clk`` edge of
   every run.
 
-Latency
-~~~~~~~
+Latency and accumulate span
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification puts the result of a single-peer block into an empty
-pipeline on ``m_axis`` at L+11, where L is the cycle in which its last beat
+pipeline on ``m_axis`` at L+13, where L is the cycle in which its last beat
 sits in the port register, and L = c+1 for a last beat accepted in cycle c.
 The beat is accepted at the rising edge that ends cycle c, the port register
-holds it in cycle c+1, and the result is first valid in cycle c+12. A
+holds it in cycle c+1, and the result is first valid in cycle c+14. A
 testbench that samples at rising edges sees the acceptance at one edge and
-``m_axis_tvalid`` first high exactly 12 edges later, so the cases write
-``LATENCY 12``. This holds for both formats and every offset, because L
+``m_axis_tvalid`` first high exactly 14 edges later, so the cases write
+``LATENCY 14``. This holds for both formats and every offset, because L
 counts from the last beat.
+
+The accumulate span is checked over the whole block, from the cycle in which
+its first beat is in the port register to the cycle of its last accumulator
+write. The testbench takes the first of these cycles at the port, one cycle
+after the first beat is accepted, and the last from its model of the
+accumulator macros, which sees every write. It prints the span of every
+``LATENCY`` block and fails a span above 12, the specification's limit, or a
+last write in any cycle other than L+7. With the beats accepted in
+consecutive cycles the spans are those of the specification's table. The
+exact latency check also catches a stage added anywhere between the port
+register and the result.
+
+Accumulator rules
+~~~~~~~~~~~~~~~~~
+
+The testbench's model of ``fakeregfile_128x64`` asserts the two accumulator
+rules of the specification on every macro access, in every run, outside the
+resets. Under the specification's schedule an issued block reads each of its
+two words in two successive cycles c and c+1 and writes the low half of that
+word at c+2 and the high half at c+3. The model therefore checks that:
+
+* a read at c is followed by a read of the same word at c+1,
+* the word's low half is written at c+2 and its high half at c+3, each with
+  the write mask on that half alone,
+* no other read of the word falls in cycles c to c+3, so a row is read only
+  after the previous block of its slot wrote it, and no word is read and
+  written in one cycle,
+* every write belongs to such a pair of reads.
 
 Case construction
 ~~~~~~~~~~~~~~~~~
@@ -203,7 +242,8 @@ Runs
 ----
 
 The testbench runs eleven cases, each with ``+test=NAME``. Cycle counts are
-approximate.
+the generator's estimates, with the beats at one a cycle and the issue at one
+block every four cycles.
 
 .. list-table::
    :header-rows: 1
@@ -217,17 +257,17 @@ approximate.
        ring, Gaussian values around exponents 101 to 138, ``READY`` and
        ``VALID`` 100. ``FIGURE bf16_cycles_per_block`` over 1,024 blocks.
        This run gives the activity for power.
-     - 2,400
+     - 4,300
    * - ``workload_fp32``
      - One chunk of 64 blocks from 8 peers in FP32 at offsets 0, 2, 5, 8,
        11 and 15. ``FIGURE fp32_cycles_per_block`` over 512 blocks.
-     - 2,400
+     - 2,300
    * - ``offsets``
      - All 16 start offsets in both formats with packets of one to three
        blocks, blocks that share a beat, short packets of 1 to 125
        halfwords (odd counts in FP32), two peers at different offsets on one
        slot. Null halfwords carry random data, NaN and Inf patterns.
-     - 2,200
+     - 2,300
    * - ``values``
      - Exponent growth and decay between peers, stored-sum shifts of 30, 31
        and 35 over negative sums, element distances 22 and 23, NaN, signalling
@@ -238,25 +278,29 @@ approximate.
        formats, and by sums that are a single power of two from 2^0 to 2^29
        at exponents 28 to 30. At E = 254 the largest sums lead at bits 29 and
        28 (scales 253 and 252), with saturation of both signs.
-     - 7,100
+     - 9,600
    * - ``backpressure``
      - ``READY`` 0 while 32 blocks complete, random ``READY`` and ``VALID``
        from 10% to 100%, ``READY`` toggled in stretches of 1 to 150 cycles,
        the same in FP32.
-     - 2,500
-   * - ``interlock``
-     - One-block packets to one slot from 8 peers in turn, two slots in
-       alternation, 4-block packets from 4 peers to slots 0 to 3 and 62 to 1,
-       a packet at slot 62 behind a full chunk, FP32 one-block packets to one
-       slot. Each prints its cycles a block.
-     - 1,500
+     - 2,300
+   * - ``same_slot``
+     - One-block BF16 packets to one slot from 8 peers in turn, at offset 0
+       and at nonzero offsets, two slots in alternation, 4-block packets from
+       4 peers to slots 0 to 3 and 62 to 1 and to the overlapping runs that
+       start at slots 30 to 33, a packet at slot 62 behind a full chunk, and
+       FP32 one-block packets to one slot at offsets 0 and 5. Each part prints
+       its cycles a block, and every part but FP32 at offset 5 is held to 5.
+       At that offset an FP32 block takes five beats, so the input alone sets
+       five cycles a block and the figure is reported only.
+     - 2,300
    * - ``config``
      - Peer count 8 to 4 over a slot at count 6, peer count 4 to 3 over a slot
        at count 3, a load that meets a streaming FP32 packet with a BF16
        packet behind it, register writes without COMMIT, five seed loads
        (random, all zero, all 0xACE1, three zero lanes, the same lanes at
        0xACE1) with equal results where the seeds are equivalent.
-     - 3,800
+     - 3,900
    * - ``resets``
      - Beats offered before the first load, each reset alone in mid-traffic
        at 4 cycles with the first access as it ends, the reload after every
@@ -265,20 +309,23 @@ approximate.
        ``rst_n`` at each of 40 successive cycles after a COMMIT,
        ``ring_rst_n`` at every other cycle of 25, both at 5 points, and
        ``rst_n`` and ``ring_rst_n`` during a status clear.
-     - 31,700
+     - 34,000
    * - ``ring``
-     - Hop counts 1 to 63, done words with every field, unknown addresses,
-       register field widths, STATUS read-only bits, COMMIT refused during a
+     - Hop counts 1 to 63, done words with every field, unknown addresses
+       (0x18 and 0x1F among them), SEED0 to SEED7 and the other register
+       field widths, STATUS read-only bits, COMMIT refused during a
        load, STATUS writes during a load (``loaded`` cleared and set again by
        the load, no clear handshake without bits 11 to 8, then one started
        and a STATUS write refused), status clears against new errors and a
        refused STATUS write, a ring reset while words pass, commands lost in
        a node in reset.
-     - 3,900
+     - 4,200
    * - ``latency``
-     - Single-peer blocks into an empty pipeline in BF16 at offsets 0 and 7
-       and FP32 at offsets 0, 1, 5 and 15, each checked with ``LATENCY 12``.
-     - 800
+     - Single-peer one-block packets, each alone in an empty pipeline, in
+       BF16 at offsets 0, 1, 7, 8 and 14 and in FP32 at offsets 0, 1, 2, 5,
+       8 and 15, each checked with ``LATENCY 14`` and its accumulate span
+       held at 12.
+     - 1,100
    * - ``keep``
      - ``tkeep`` pairs 01 and 10, null halfwords inside the payload, a null
        first beat, a null last beat, empty packets, each followed by a good
@@ -288,8 +335,8 @@ approximate.
 
 ``bad_result`` is not a run. It holds one block of ones whose expected
 result has one bit inverted, and the testbench must end it with
-``BENCH FAIL``. Together the eleven runs simulate about 60,000 ``clk``
-cycles, which Verilator runs in about one second.
+``BENCH FAIL``. Together the eleven runs come to about 69,000 ``clk``
+cycles by the same estimate.
 
 Handshake branches
 ~~~~~~~~~~~~~~~~~~
@@ -322,11 +369,12 @@ Review findings and cases
    * - Finding
      - Covered by
    * - DR-1 interlock deadlock
-     - ``interlock``: one slot from successive peers, 4-block packets from 4
-       peers, slot 62 behind a full chunk, each with its figure
+     - ``same_slot``: one slot from successive peers, 4-block packets from 4
+       peers, slot 62 behind a full chunk, each with its figure. No
+       interlock is built.
    * - DR-2 accumulate path over 12 cycles
-     - ``latency``: exact latency 12 for FP32 at offsets 1, 5 and 15, which
-       fixes the path from port register to the last write
+     - ``latency``: exact latency 14 and the span over the whole block for
+       FP32 at offsets 1, 2, 5, 8 and 15
    * - DR-3 lane count
      - first synthesis report (no bench case)
    * - DR-4 load during accumulation
@@ -349,6 +397,15 @@ Review findings and cases
        right after its release are seen executed or not at all
    * - DR-12 zero seed
      - ``config`` seed loads, ``model/test_model.py``
+   * - R3-1 four-row schedule at the 12-cycle limit
+     - ``latency``: exact latency 14 and the accumulate span of every block,
+       BF16 and FP32 at offset 0 and at odd and even nonzero offsets, held at
+       12
+   * - R3-2 interlock slows same-slot traffic
+     - ``same_slot``: one-block packets to one slot from successive peers,
+       held to 5 cycles a block and matched with the model, and the macro
+       model's assertion of both accumulator rules on every access in every
+       run
 
 .. list-table::
    :header-rows: 1
@@ -371,25 +428,11 @@ Review findings and cases
    * - ``tlast`` on every result
      - every run
 
-Known mutant survivors
-----------------------
+Unreachable branches
+--------------------
 
-No input sequence makes these mutants visible at the ports:
-
-* ``are_lane``, ``exponent_gap[8]`` stuck at 0. The realigner passes a zero,
-  subnormal, NaN or Inf element with exponent 0, and E is the maximum of the
-  slot's exponent and every element exponent of the block, so E - e never
-  borrows. None of the eleven runs shows a borrow.
-* ``are_scan``, ``lock_pick`` stuck at 0 or 1. An interlock entry matches
-  only while its counter is 3 or 2, in the two cycles after its issue, and
-  issues are at least two cycles apart. At most one entry can match in any
-  cycle, and it is the one written by the latest issue, which a single entry
-  also holds. The hazard is therefore the same in every cycle, and a search
-  over every reachable state of the interlock, with the head slot and the
-  issue request free, finds no difference. The second entry is redundant.
-
-The high clamp of the scale cannot be reached either, so the two branches of
-``are_requant`` that select scale 254 stay uncovered. A contribution is below
+The high clamp of the scale cannot be reached, so the code in
+``are_requant`` that selects scale 254 stays uncovered. A contribution is below
 2^23 in magnitude and a block completes after at most 128 of them, so every
 sum is below 2^30 and p is at most 29. With E at most 254, p + E - 30 is at
 most 253, which ``values`` reaches with 128 peers at E = 254.

@@ -2,8 +2,9 @@ BF16 = 0
 FP32 = 1
 
 SLOTS = 64
-LANES = 16
+LANES = 8
 BLOCK = 32
+ROWS = BLOCK // LANES
 HALFWORDS = 16
 
 GUARD_BITS = 7
@@ -244,6 +245,8 @@ class Config:
         self.fmt = fmt
         self.peers = peers
         self.seeds = tuple(seeds) if seeds is not None else (0,) * LANES
+        if len(self.seeds) != LANES:
+            raise ValueError("one seed a lane")
 
     def __eq__(self, other):
         if not isinstance(other, Config):
@@ -322,8 +325,8 @@ class Slice:
             self.slots[slot_index].sums = sums
             draws = [0] * BLOCK
             for lane, lfsr in enumerate(self.lfsrs):
-                draws[lane] = lfsr.draw()
-                draws[lane + LANES] = lfsr.draw()
+                for row in range(ROWS):
+                    draws[LANES * row + lane] = lfsr.draw()
             scale, zero, codes = requantize(sums, exponent, error, draws)
             return Result(slot_index, scale, error, zero, codes)
 

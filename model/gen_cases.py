@@ -16,7 +16,13 @@ STATUS_WAIT = 60
 CLEAR_WAIT = 120
 
 # clk cycles from the cycle that accepts the last beat to the first cycle with the result valid
-LATENCY = 12
+LATENCY = 14
+
+# cycles a block that the same_slot figures may not pass
+SAME_SLOT_LIMIT = 5
+
+# the scan stage issues at most one block in this many cycles
+ISSUE_CYCLES = 4
 
 # a ring node may still be in reset for this long after ring_rst_n is released
 RING_SETTLE = 24
@@ -110,6 +116,7 @@ class Case:
         self.counts = {"IN": 0, "OUT": 0, "RING": 0}
         self.cycles = 0.0
         self.pending_beats = 0
+        self.pending_blocks = 0
         self.pending_ring = 0
         self.valid_percent = 100
         self.outs_at_sync = 0
@@ -146,6 +153,7 @@ class Case:
             self.transfer_busy = False
         self.cycles += cycles
         self.pending_beats = max(0, self.pending_beats - cycles)
+        self.pending_blocks = max(0, self.pending_blocks - cycles / ISSUE_CYCLES)
         self.pending_ring = max(0, self.pending_ring - cycles)
 
     def sync(self):
@@ -154,8 +162,9 @@ class Case:
         self.ring_may = []
         self.ring_lost = set()
         rate = max(self.valid_percent, 10) / 100.0
-        self.cycles += max(self.pending_beats / rate, self.pending_ring) + 40
+        self.cycles += max(self.pending_beats / rate, self.pending_blocks * ISSUE_CYCLES, self.pending_ring) + 40
         self.pending_beats = 0
+        self.pending_blocks = 0
         self.pending_ring = 0
         self.outs_at_sync = self.counts["OUT"]
 
@@ -176,6 +185,7 @@ class Case:
             self.model.reset_clk()
             self.status_unknown = False
             self.pending_beats = 0
+            self.pending_blocks = 0
         if which == "c":
             self.model.settle()
             self.config_unknown = False
@@ -299,6 +309,9 @@ class Case:
             self.emit("IN", "%02x" % beat.tuser, beat.tlast, "%08x" % beat.tkeep, "%064x" % beat.tdata)
         self.counts["IN"] += len(beats)
         self.pending_beats += len(beats)
+        fmt = self.model.slice.config.fmt if self.model.slice.ready else m.BF16
+        payload = len(m.parse_packet(beats).halfwords)
+        self.pending_blocks += -(-payload // (m.BLOCK if fmt == m.BF16 else 2 * m.BLOCK))
         self.traffic = True
         return beats
 
@@ -327,11 +340,13 @@ class Case:
     def halfword_packet(self, halfwords, slot, offset=0):
         return self.send(make_beats(self.rng, halfwords, slot, offset))
 
-    def figure(self, name, action, blocks=None):
-        if blocks is None:
-            self.emit("FIGURE", name, action)
-        else:
-            self.emit("FIGURE", name, action, blocks)
+    def figure(self, name, action, blocks=None, limit=None):
+        fields = [name, action]
+        if blocks is not None:
+            fields.append(blocks)
+        if limit is not None:
+            fields.append(limit)
+        self.emit("FIGURE", *fields)
 
     def start(self, fmt, peers, seeds=None):
         self.valid(100)
@@ -810,18 +825,26 @@ def backpressure():
     return case
 
 
-def interlock():
-    case = Case("interlock", 106, "blocks to one slot in quick succession, and the wrap behind a full chunk")
+def same_slot():
+    case = Case("same_slot", 106, "blocks to one slot in quick succession, and the wrap behind a full chunk")
     rng = case.rng
     case.start(m.BF16, 8)
 
     case.note("one-block packets to one slot from eight peers in turn")
-    case.figure("interlock_one_slot", "start")
-    for slot in (7, 40, 63):
+    case.figure("same_slot_one_slot", "start")
+    for slot in (7, 40, 63, 0):
         for peer in range(8):
             case.packet([gradient_block(rng, m.BF16, 115 + peer)], slot)
     case.sync()
-    case.figure("interlock_one_slot", "stop", 24)
+    case.figure("same_slot_one_slot", "stop", 32, SAME_SLOT_LIMIT)
+
+    case.note("one-block packets to one slot at nonzero offsets")
+    case.figure("same_slot_offsets", "start")
+    for slot in (21, 22, 21, 22):
+        for peer in range(8):
+            case.packet([gradient_block(rng, m.BF16, 112 + 2 * peer)], slot, (3 + 7 * peer) % 16)
+    case.sync()
+    case.figure("same_slot_offsets", "stop", 32, SAME_SLOT_LIMIT)
 
     case.note("two slots in alternation")
     for peer in range(8):
@@ -829,32 +852,44 @@ def interlock():
             case.packet([gradient_block(rng, m.BF16, 120)], slot)
     case.sync()
 
-    case.note("four-block packets from four peers to slots 0 to 3 and 62 to 1")
+    case.note("four-block packets from four peers to slots 0 to 3 and 62 to 1, then to overlapping runs")
     case.configure(m.BF16, 4)
-    case.figure("interlock_four_peers", "start")
+    case.figure("same_slot_four_peers", "start")
     for first in (0, 62):
         for peer in range(4):
             case.packet([gradient_block(rng, m.BF16, rng.randrange(110, 130)) for _ in range(4)], first)
+    for peer in range(4):
+        case.packet([gradient_block(rng, m.BF16, rng.randrange(110, 130)) for _ in range(4)], 30 + peer)
+    for peer in range(4):
+        case.packet([gradient_block(rng, m.BF16, rng.randrange(110, 130)) for _ in range(4)], 33 - peer)
     case.sync()
-    case.figure("interlock_four_peers", "stop", 32)
+    case.figure("same_slot_four_peers", "stop", 64, SAME_SLOT_LIMIT)
 
     case.note("a packet from slot 62 behind a full chunk")
     case.configure(m.BF16, 2)
-    case.figure("interlock_wrap", "start")
+    case.figure("same_slot_wrap", "start")
     case.packet([gradient_block(rng, m.BF16, 120) for _ in range(64)], 0)
     case.packet([gradient_block(rng, m.BF16, 121) for _ in range(4)], 62)
     case.packet([gradient_block(rng, m.BF16, 122) for _ in range(60)], 2)
     case.sync()
-    case.figure("interlock_wrap", "stop", 128)
+    case.figure("same_slot_wrap", "stop", 128, SAME_SLOT_LIMIT)
 
-    case.note("FP32 one-block packets to one slot at offsets 0 and 5")
+    case.note("FP32 one-block packets to one slot")
     case.configure(m.FP32, 8)
-    case.figure("interlock_fp32_one_slot", "start")
-    for offset in (0, 5):
+    case.figure("same_slot_fp32_one_slot", "start")
+    for slot in (33, 34, 33, 34):
         for peer in range(8):
-            case.packet([gradient_block(rng, m.FP32, 115 + peer)], 33, offset)
+            case.packet([gradient_block(rng, m.FP32, 115 + peer)], slot)
     case.sync()
-    case.figure("interlock_fp32_one_slot", "stop", 16)
+    case.figure("same_slot_fp32_one_slot", "stop", 32, SAME_SLOT_LIMIT)
+
+    # five beats a block at a nonzero offset set the rate, so this figure is reported and not held
+    case.note("FP32 one-block packets to one slot at offset 5")
+    case.figure("same_slot_fp32_offset", "start")
+    for peer in range(16):
+        case.packet([gradient_block(rng, m.FP32, 115 + peer % 8)], 33, 5)
+    case.sync()
+    case.figure("same_slot_fp32_offset", "stop", 16)
     return case
 
 
@@ -919,11 +954,11 @@ def config():
     case.note("seed loads give bit-exact draws")
     blocks = [gradient_block(rng, m.BF16, 120 + number) for number in range(4)]
     runs = []
-    seed_sets = [random_seeds(rng), [0] * 16, [0xACE1] * 16]
+    seed_sets = [random_seeds(rng), [0] * m.LANES, [0xACE1] * m.LANES]
     mixed = random_seeds(rng)
-    for lane in (0, 5, 15):
+    for lane in (0, 5, 7):
         mixed[lane] = 0
-    seed_sets += [mixed, [0xACE1 if lane in (0, 5, 15) else seed for lane, seed in enumerate(mixed)]]
+    seed_sets += [mixed, [0xACE1 if lane in (0, 5, 7) else seed for lane, seed in enumerate(mixed)]]
     for seeds in seed_sets:
         case.configure(m.BF16, 1, seeds)
         runs.append([(r.tuser, r.tdata) for r in case.packet(blocks, 20, 4)])
@@ -1038,7 +1073,7 @@ def resets():
     for wait in range(8, 48):
         fmt = wait % 2
         case.write(m.FORMAT, fmt)
-        case.write(m.SEED0 + wait % 16, rng.randrange(1 << 16))
+        case.write(m.SEED0 + wait % m.LANES, rng.randrange(1 << 16))
         case.sync()
         case.write(m.COMMIT, rng.randrange(1 << 16))
         case.wait(wait)
@@ -1127,7 +1162,7 @@ def ring():
     case.status(SETTLED)
 
     case.note("unknown addresses leave with done clear")
-    for address in (0x04, 0x05, 0x0F, 0x20, 0x2F, 0x7F, 0x80, 0xFF):
+    for address in (0x04, 0x05, 0x0F, 0x18, 0x1F, 0x20, 0x2F, 0x7F, 0x80, 0xFF):
         case.write(address, rng.randrange(1 << 16))
         case.read(address)
 
@@ -1235,12 +1270,14 @@ def ring():
 
 
 def latency():
-    case = Case("latency", 110, "single-peer blocks into an empty pipeline, result valid 12 cycles after the last beat")
+    case = Case("latency", 110, "single-peer single blocks, each into an empty pipeline, "
+                                "result valid %d cycles after the last beat" % LATENCY)
     rng = case.rng
-    for fmt, offsets in ((m.BF16, (0, 0, 7)), (m.FP32, (5, 1, 0, 15))):
+    for fmt, offsets in ((m.BF16, (0, 7, 8, 0, 1, 14)), (m.FP32, (0, 5, 2, 0, 15, 8, 1))):
         case.start(fmt, 1)
         for offset in offsets:
             case.sync()
+            case.note("%s offset %d" % (("BF16", "FP32")[fmt], offset))
             case.emit("LATENCY", LATENCY)
             case.packet([gradient_block(rng, fmt, 120)], rng.randrange(m.SLOTS), offset)
         case.sync()
@@ -1324,7 +1361,7 @@ def bad_result():
     return case
 
 
-CASES = [workload_bf16, workload_fp32, offsets, values, backpressure, interlock, config, resets, ring, latency,
+CASES = [workload_bf16, workload_fp32, offsets, values, backpressure, same_slot, config, resets, ring, latency,
          keep, bad_result]
 
 

@@ -102,16 +102,46 @@ class Requantize(unittest.TestCase):
         self.assertEqual(results[0].codes[1:], [0x78] * 31)
 
         # seed 1 reaches 0x0168 after eight steps, so the draw 0x68 rounds down
-        seeds = [0x0001] + [0] * 15
+        seeds = [0x0001] + [0] * (m.LANES - 1)
         results = single_peer(seeds=seeds).packet(bf16_beats(elements))
         self.assertEqual(m.Lfsr(1).draw(), 0x68)
         self.assertEqual(results[0].codes[0], 0x78)
+
+    def test_lane_draw_order(self):
+        # 1.0625 scales to 272 everywhere, so each element rounds up exactly when its draw is 0x80 or more
+        seeds = [0x1234, 0xBEEF, 0x0001, 0x8000, 0x5A5A, 0xFFFF, 0x0F0F, 0x7001]
+        slice_model = single_peer(seeds=seeds)
+        lfsrs = [m.Lfsr(seed) for seed in seeds]
+        for _ in range(3):
+            results = slice_model.packet(bf16_beats([0x3F88] * 32))
+            expected = [0] * 32
+            for lane, lfsr in enumerate(lfsrs):
+                for row in range(4):
+                    expected[8 * row + lane] = 0x79 if lfsr.draw() >= 0x80 else 0x78
+            self.assertEqual(results[0].codes, expected)
+
+    def test_four_draws_for_every_block(self):
+        # zero and error blocks advance every lane by four draws too
+        seeds = list(range(1, m.LANES + 1))
+        slice_model = single_peer(seeds=seeds)
+        slice_model.packet(bf16_beats([0] * 32))
+        slice_model.packet(bf16_beats([0x7F80] * 32))
+        for lane, seed in enumerate(seeds):
+            lfsr = m.Lfsr(seed)
+            for _ in range(8):
+                lfsr.draw()
+            self.assertEqual(slice_model.lfsrs[lane].state, lfsr.state)
+
+    def test_seed_count(self):
+        self.assertEqual(m.LANES, 8)
+        with self.assertRaises(ValueError):
+            m.Config(m.BF16, 1, [0] * 16)
 
     def test_saturation(self):
         # 1.9921875 scales to 510, above 448 whatever the draw
         elements = [0x3FFF, 0xBFFF] + [ONE_BF16] * 30
         for seed in (1, 0x1234, 0xFFFF):
-            results = single_peer(seeds=[seed] * 16).packet(bf16_beats(elements))
+            results = single_peer(seeds=[seed] * m.LANES).packet(bf16_beats(elements))
             self.assertEqual(results[0].codes[:2], [0x7E, 0xFE])
             self.assertEqual(results[0].scale, 119)
 
@@ -300,7 +330,8 @@ class Ring(unittest.TestCase):
     def test_refused_words(self):
         # a command that is not executed leaves with done clear and hop 63
         model = m.Model()
-        for word in (m.ring_word(0x04, 0x55, write=True), m.ring_word(0xFF, 0x1234), m.ring_word(0x20, 7)):
+        for word in (m.ring_word(0x04, 0x55, write=True), m.ring_word(0xFF, 0x1234), m.ring_word(0x20, 7),
+                     m.ring_word(0x18, 0x99, write=True), m.ring_word(0x1F, 3)):
             self.assertEqual(model.ring(word), word | m.HOP_MASK)
         commit = m.ring_word(m.COMMIT, 0x9999, write=True)
         self.assertEqual(model.ring(commit), commit | m.DONE)
@@ -319,6 +350,15 @@ class Ring(unittest.TestCase):
         self.assertEqual(word, m.ring_word(m.COMMIT, 0, write=True, hop=0))
         self.assertTrue(all(model.node.holding is None for model in chain[1:]))
         self.assertEqual(chain[1].ring(word), word | m.DONE)
+
+    def test_seed_registers(self):
+        model = m.Model()
+        model.ring(m.ring_word(m.SEED0 + 7, 0xBEEF, write=True))
+        self.assertEqual(model.ring(m.ring_word(m.SEED0 + 7)), m.ring_word(m.SEED0 + 7, 0xBEEF, done=True))
+        model.ring(m.ring_word(m.COMMIT, 0, write=True))
+        model.settle()
+        self.assertEqual(model.slice.config.seeds, (0,) * 7 + (0xBEEF,))
+        self.assertEqual(model.slice.lfsrs[7].state, 0xBEEF)
 
     def test_commit_and_load(self):
         model = m.Model()
