@@ -1,9 +1,11 @@
-# PLACED_AREA_UM2 is the placed area of standard cells, taps and macros, here from the first
-# full pass (runs/03_first_full_pass.rst). The core is sized from it for 46% utilization and
-# the die made 1.4 times as wide as tall. The core edges lie on multiples of 2.16 um, where
-# rows and M4 tracks meet, so that macros flush with them have their pins on track. Of the
-# two heights on that grid next to the exact one, the one nearer 46% is taken.
-export PLACED_AREA_UM2 ?= 12542
+# PLACED_AREA_UM2 is the area of standard cells, taps and macros that the core is sized
+# for, at 46% utilization, with the die 1.4 times as wide as tall. The trial figure is the
+# first eight-lane synthesis (8,701 um2 of cells and macros) grown by what scan, repair,
+# taps, the tree and hold repair added in the last 16-lane pass (13.5%). The core edges
+# lie on multiples of 2.16 um, where rows and M4 tracks meet, so that macros flush with
+# them have their pins on track. Of the two heights on that grid next to the exact one,
+# the one nearer 46% is taken.
+export PLACED_AREA_UM2 ?= 9880
 export CORE_UTIL_TARGET = 0.46
 export DIE_ASPECT = 1.4
 CORE_MARGIN_UM = 2.16
@@ -24,9 +26,11 @@ export TIE_SEPARATION = 3
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-# The channel between the two macro pairs of an edge holds the lanes of two banks and
-# the 420 memory pins that face it.
-export MACRO_CHANNEL_UM = 40
+# The channel between the two macro pairs of an edge holds one lane beside each inner
+# macro and the 420 memory pins that face it. A lane is about 1,200 cells (170 um2), some
+# 8 um of width at 60% density beside the 33.6 um pin edge, so two lanes and their pin
+# access take 20 um, above the 14 um that rows need for a tap.
+export MACRO_CHANNEL_UM = 20
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

@@ -6,7 +6,8 @@ module are_acc_ram (
   output wire [63:0] read_data,
   input  wire        write_enable,
   input  wire [6:0]  write_address,
-  input  wire [63:0] write_data
+  input  wire [63:0] write_data,
+  input  wire [63:0] write_mask
 );
 
   // enables held off in scan shift so that the chains never disturb the sums
@@ -18,7 +19,7 @@ module are_acc_ram (
     .raddr_in (read_address),
     .waddr_in (write_address),
     .wdata_in (write_data),
-    .wmask_in ({64{1'b1}}),
+    .wmask_in (write_mask),
     .rdata_out(read_data)
   );
 

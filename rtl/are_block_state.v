@@ -5,22 +5,23 @@ module are_block_state (
   input  wire [6:0] cfg_peers_minus_one,
   input  wire [5:0] read_slot,
   output wire [7:0] read_exponent,
-  output wire [7:0] read_count,
+  output wire [6:0] read_count,
   output wire       read_error,
   output wire       read_occupied,
   output wire       read_complete,
   input  wire       write_enable,
   input  wire [5:0] write_slot,
   input  wire [7:0] write_exponent,
-  input  wire [7:0] write_count,
+  input  wire [6:0] write_count,
   input  wire       write_error,
   input  wire       write_complete,
   input  wire       clear,
   output wire       occupied
 );
 
+  // a slot that reaches its peer count is emptied, so a stored count stays below 128
   wire [7:0] entry_exponent [0:63];
-  wire [7:0] entry_count [0:63];
+  wire [6:0] entry_count [0:63];
   wire [63:0] entry_error;
   wire [63:0] entry_occupied;
   wire [63:0] entry_complete;
@@ -35,7 +36,7 @@ module are_block_state (
   generate
     for (s = 0; s < 64; s = s + 1) begin : g_entry
       reg [7:0] exponent;
-      reg [7:0] count;
+      reg [6:0] count;
       reg       error;
       reg       complete;
       wire      entry_clock;
@@ -49,7 +50,7 @@ module are_block_state (
 
       always @(posedge entry_clock) begin
         if (wipe) begin
-          count <= 8'd0;
+          count <= 7'd0;
           error <= 1'b0;
         end else begin
           count <= write_count;

@@ -9,7 +9,7 @@ module are_cfg_cdc (
   input  wire         commit,
   input  wire         ring_format,
   input  wire [6:0]   ring_peers_minus_one,
-  input  wire [255:0] ring_seeds,
+  input  wire [127:0] ring_seeds,
   input  wire         status_clear,
   input  wire [3:0]   status_clear_mask,
   output wire         committed,
@@ -23,7 +23,7 @@ module are_cfg_cdc (
   output wire         cfg_valid,
   output wire         cfg_format,
   output wire [6:0]   cfg_peers_minus_one,
-  output wire [255:0] cfg_seeds,
+  output wire [127:0] cfg_seeds,
   output wire         cfg_load,
   output wire         load_hold,
   input  wire         drained,
@@ -40,7 +40,7 @@ module are_cfg_cdc (
   wire        holding_clock;
   reg         holding_format;
   reg [6:0]   holding_peers_minus_one;
-  reg [255:0] holding_seeds;
+  reg [127:0] holding_seeds;
 
   are_clock_gate u_holding_gate (
     .clk        (ring_clk),
@@ -163,7 +163,7 @@ module are_cfg_cdc (
 
   // shadow seeds
   wire        shadow_clock;
-  reg [255:0] shadow_seeds;
+  reg [127:0] shadow_seeds;
 
   are_clock_gate u_shadow_gate (
     .clk        (clk),

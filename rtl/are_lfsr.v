@@ -4,8 +4,7 @@ module are_lfsr (
   input  wire        load,
   input  wire        step,
   input  wire [15:0] seed,
-  output wire [7:0]  draw_first,
-  output wire [7:0]  draw_second
+  output wire [31:0] draws
 );
 
   function [15:0] advance;
@@ -22,6 +21,8 @@ module are_lfsr (
 
   wire [15:0] after_first = advance(state);
   wire [15:0] after_second = advance(after_first);
+  wire [15:0] after_third = advance(after_second);
+  wire [15:0] after_fourth = advance(after_third);
 
   wire update_clock;
 
@@ -37,10 +38,9 @@ module are_lfsr (
     if (load)
       state <= (seed == 16'd0) ? 16'hACE1 : seed;
     else
-      state <= after_second;
+      state <= after_fourth;
   end
 
-  assign draw_first = after_first[7:0];
-  assign draw_second = after_second[7:0];
+  assign draws = {after_fourth[7:0], after_third[7:0], after_second[7:0], after_first[7:0]};
 
 endmodule

@@ -158,14 +158,14 @@ module are_realign (
     end
   endgenerate
 
-  // lane exponents
-  // lane i takes halfword i in bf16 and the upper halfword of element i mod 8 in fp32,
-  // and the exponent is zero for a flushed, NaN or Inf element
+  // element exponents
+  // position h takes halfword h in bf16 and the upper halfword of element h mod 8 in
+  // fp32, and the exponent is zero for a flushed, NaN or Inf element
   wire [127:0] next_exponent;
   wire [15:0]  next_special;
 
   generate
-    for (h = 0; h < 16; h = h + 1) begin : g_lane
+    for (h = 0; h < 16; h = h + 1) begin : g_position
       localparam UPPER = 2 * (h % 8) + 1;
 
       wire [7:0] field = cfg_format ? next_word[16*UPPER+14:16*UPPER+7] : next_word[16*h+14:16*h+7];

@@ -3,23 +3,24 @@ module are_requant (
   input  wire         reset_n,
   input  wire         scan_en,
   input  wire         issue_valid,
-  input  wire         issue_row,
+  input  wire [1:0]   issue_row,
   input  wire         issue_complete,
   input  wire         issue_error,
   input  wire [5:0]   issue_slot,
   input  wire [7:0]   issue_exponent,
-  input  wire [511:0] sums,
-  input  wire         sum_valid,
-  input  wire         sum_row,
+  // bit 30 of a completed sum repeats its sign
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [255:0] sums,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  wire         cfg_load,
-  input  wire [255:0] cfg_seeds,
+  input  wire [127:0] cfg_seeds,
   output wire         result_valid,
   output wire [255:0] result_data,
   output wire [15:0]  result_user,
   output wire         idle
 );
 
-  genvar i;
+  genvar i, r;
 
   // bit 0 never moves the count, since a value of 0 or 1 counts 31 zeros
   function [4:0] leading_zeros;
@@ -40,14 +41,14 @@ module are_requant (
   endfunction
 
   // OR of the bits below each bit, built as a prefix tree so that the negation stays shallow
-  function [31:0] ones_below;
-    input [30:0] value;
+  function [29:0] ones_below;
+    input [28:0] value;
     integer level;
     integer b;
     begin
       ones_below = {value, 1'b0};
-      for (level = 1; level < 32; level = level * 2)
-        for (b = 31; b >= level; b = b - 1)
+      for (level = 1; level < 30; level = level * 2)
+        for (b = 29; b >= level; b = b - 1)
           ones_below[b] = ones_below[b] | ones_below[b-level];
     end
   endfunction
@@ -76,7 +77,7 @@ module are_requant (
 
   // block tracking through the lanes
   reg       add_complete;
-  reg       write_complete;
+  reg [1:0] add_row;
   reg       block_error;
   reg [5:0] block_slot;
   reg [7:0] block_exponent;
@@ -85,98 +86,120 @@ module are_requant (
 
   are_clock_gate u_block_gate (
     .clk        (clk),
-    .enable     (issue_valid & issue_complete & issue_row),
+    .enable     (issue_valid & issue_complete & (issue_row == 2'd3)),
     .test_enable(scan_en),
     .gated_clock(block_clock)
   );
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       add_complete <= 1'b0;
-      write_complete <= 1'b0;
-    end else begin
+    else
       add_complete <= issue_valid & issue_complete;
-      write_complete <= add_complete;
-    end
+    add_row <= issue_row;
   end
 
-  // taken at the align stage of row 1 and read two cycles later at its write stage,
-  // which is no later than the edge at which the next completing block replaces it
+  // taken at the align stage of row 3 and read three cycles later, when row 3 enters
+  // stage 2, which is no later than the edge at which the next completing block replaces it
   always @(posedge block_clock) begin
     block_error <= issue_error;
     block_slot <= issue_slot;
     block_exponent <= issue_exponent;
   end
 
-  // stage 1: magnitudes of one row, row 0 in its write stage and row 1 a cycle later
-  // the sums come straight from the lanes' registers, so the absolute value is taken
-  // here, where only the transport from the lanes precedes it
-  wire [511:0] sum_magnitude;
-  wire [15:0]  sum_sign;
+  // input register
+  // a completed sum stays below 2^30 in magnitude, so bit 30 is not kept
+  wire input_clock;
+
+  are_clock_gate u_input_gate (
+    .clk        (clk),
+    .enable     (add_complete),
+    .test_enable(scan_en),
+    .gated_clock(input_clock)
+  );
+
+  reg         input_valid;
+  reg [1:0]   input_row;
+  reg [7:0]   input_sign;
+  reg [239:0] input_value;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      input_valid <= 1'b0;
+    else
+      input_valid <= add_complete;
+  end
+
+  always @(posedge input_clock) begin
+    input_row <= add_row;
+  end
 
   generate
-    for (i = 0; i < 16; i = i + 1) begin : g_magnitude
-      wire [31:0] value = sums[32*i+31:32*i];
-      assign sum_magnitude[32*i+31:32*i] = value ^ ({32{value[31]}} & ones_below(value[30:0]));
-      assign sum_sign[i] = value[31];
+    for (i = 0; i < 8; i = i + 1) begin : g_input
+      always @(posedge input_clock) begin
+        input_sign[i] <= sums[32*i+31];
+        input_value[30*i+29:30*i] <= sums[32*i+29:32*i];
+      end
     end
   endgenerate
 
-  wire capture = sum_valid & write_complete;
+  // stage 1: magnitudes of one row
+  wire [239:0] sum_magnitude;
+
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_magnitude
+      wire [29:0] value = input_value[30*i+29:30*i];
+      assign sum_magnitude[30*i+29:30*i] = value ^ ({30{input_sign[i]}} & ones_below(value[28:0]));
+    end
+  endgenerate
+
   wire capture_clock;
 
   are_clock_gate u_capture_gate (
     .clk        (clk),
-    .enable     (capture),
+    .enable     (input_valid),
     .test_enable(scan_en),
     .gated_clock(capture_clock)
   );
 
-  reg [511:0] row_magnitude;
-  reg [15:0]  row_sign;
+  reg [239:0] row_magnitude;
+  reg [7:0]   row_sign;
+  reg [1:0]   row_index;
   reg         row_valid;
-  reg         row_second;
-  reg         capture_error;
-  reg [5:0]   capture_slot;
-  reg [7:0]   capture_exponent;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       row_valid <= 1'b0;
-      row_second <= 1'b0;
-    end else begin
-      row_valid <= capture;
-      row_second <= capture & sum_row;
-    end
+    else
+      row_valid <= input_valid;
   end
 
   always @(posedge capture_clock) begin
     row_magnitude <= sum_magnitude;
-    row_sign <= sum_sign;
-    capture_error <= block_error;
-    capture_slot <= block_slot;
-    capture_exponent <= block_exponent;
+    row_sign <= input_sign;
+    row_index <= input_row;
   end
 
-  // stage 2: OR of the row, leading zeros and 12-bit window of each element
-  wire [31:0] row_any;
-  wire [4:0]  row_zeros [0:15];
-  wire [11:0] row_window [0:15];
+  // stage 2: OR of the row into the block's running OR, leading zeros and 12-bit
+  // window of each element
+  wire [29:0] row_any;
+  wire [4:0]  row_zeros [0:7];
+  wire [11:0] row_window [0:7];
 
   genvar b;
   generate
-    for (b = 0; b < 32; b = b + 1) begin : g_any
-      wire [15:0] column;
-      for (i = 0; i < 16; i = i + 1) begin : g_element
-        assign column[i] = row_magnitude[32*i+b];
+    for (b = 0; b < 30; b = b + 1) begin : g_any
+      wire [7:0] column;
+      for (i = 0; i < 8; i = i + 1) begin : g_element
+        assign column[i] = row_magnitude[30*i+b];
       end
       assign row_any[b] = |column;
     end
   endgenerate
 
   generate
-    for (i = 0; i < 16; i = i + 1) begin : g_window
-      wire [31:0] value = row_magnitude[32*i+31:32*i];
+    for (i = 0; i < 8; i = i + 1) begin : g_window
+      wire [31:0] value = {2'b00, row_magnitude[30*i+29:30*i]};
       wire [4:0]  zeros = leading_zeros(value[31:1]);
       wire [26:0] shift16 = zeros[4] ? {value[15:0], 11'd0} : value[31:5];
       wire [18:0] shift8 = zeros[3] ? shift16[18:0] : shift16[26:8];
@@ -188,7 +211,6 @@ module are_requant (
   endgenerate
 
   wire measure_clock;
-  wire first_any_clock;
   wire peak_clock;
 
   are_clock_gate u_measure_gate (
@@ -198,47 +220,38 @@ module are_requant (
     .gated_clock(measure_clock)
   );
 
-  are_clock_gate u_first_any_gate (
-    .clk        (clk),
-    .enable     (row_valid & ~row_second),
-    .test_enable(scan_en),
-    .gated_clock(first_any_clock)
-  );
-
   are_clock_gate u_peak_gate (
     .clk        (clk),
-    .enable     (row_second),
+    .enable     (row_valid & (row_index == 2'd3)),
     .test_enable(scan_en),
     .gated_clock(peak_clock)
   );
 
-  reg         measure_valid;
-  reg         measure_second;
-  reg [191:0] measure_window;
-  reg [79:0]  measure_zeros;
-  reg [15:0]  measure_sign;
-  reg [31:0]  first_any;
-  reg [31:0]  second_any;
-  reg [30:0]  measure_low_mask;
-  reg         measure_low_clamp;
-  reg         measure_top_exponent;
-  reg         measure_next_exponent;
-  reg         measure_error;
-  reg [5:0]   measure_slot;
-  reg [7:0]   measure_exponent;
+  reg        measure_valid;
+  reg        measure_last;
+  reg [1:0]  measure_row;
+  reg [95:0] measure_window;
+  reg [39:0] measure_zeros;
+  reg [7:0]  measure_sign;
+  reg [29:0] block_any;
+  reg [29:0] measure_low_mask;
+  reg        measure_low_clamp;
+  reg        measure_error;
+  reg [5:0]  measure_slot;
+  reg [7:0]  measure_exponent;
 
   always @(posedge clk) begin
     if (!reset_n) begin
       measure_valid <= 1'b0;
-      measure_second <= 1'b0;
+      measure_last <= 1'b0;
     end else begin
       measure_valid <= row_valid;
-      measure_second <= row_second;
+      measure_last <= row_valid & (row_index == 2'd3);
     end
   end
 
   generate
-    for (i = 0; i < 16; i = i + 1) begin : g_measure
+    for (i = 0; i < 8; i = i + 1) begin : g_measure
       always @(posedge measure_clock) begin
         measure_window[12*i+11:12*i] <= row_window[i];
         measure_zeros[5*i+4:5*i] <= row_zeros[i];
@@ -248,82 +261,80 @@ module are_requant (
 
   always @(posedge measure_clock) begin
     measure_sign <= row_sign;
-  end
-
-  // row 0's OR is read in row 1's stage 3, the earliest edge at which the next block replaces it
-  always @(posedge first_any_clock) begin
-    first_any <= row_any;
+    measure_row <= row_index;
+    block_any <= row_any | (block_any & {30{row_index != 2'd0}});
   end
 
   always @(posedge peak_clock) begin
-    second_any <= row_any;
-    measure_low_mask <= 31'h7fffffff << (5'd30 - capture_exponent[4:0]);
-    measure_low_clamp <= capture_exponent < 8'd30;
-    measure_top_exponent <= capture_exponent == 8'd255;
-    measure_next_exponent <= capture_exponent == 8'd254;
-    measure_error <= capture_error;
-    measure_slot <= capture_slot;
-    measure_exponent <= capture_exponent;
+    measure_low_mask <= 30'h3fffffff << (5'd30 - block_exponent[4:0]);
+    measure_low_clamp <= block_exponent < 8'd30;
+    measure_error <= block_error;
+    measure_slot <= block_slot;
+    measure_exponent <= block_exponent;
   end
 
-  // stage 3: scale and subnormal shifts, with row 0's windows held a cycle for row 1
-  wire first_window_clock;
-
-  are_clock_gate u_first_window_gate (
-    .clk        (clk),
-    .enable     (measure_valid & ~measure_second),
-    .test_enable(scan_en),
-    .gated_clock(first_window_clock)
-  );
-
-  reg [191:0] first_window;
-  reg [79:0]  first_zeros;
-  reg [15:0]  first_sign;
+  // rows 0 to 2 wait here for the block's scale
+  wire [95:0] held_window [0:2];
+  wire [39:0] held_zeros [0:2];
+  wire [7:0]  held_sign [0:2];
 
   generate
-    for (i = 0; i < 16; i = i + 1) begin : g_first
-      always @(posedge first_window_clock) begin
-        first_window[12*i+11:12*i] <= measure_window[12*i+11:12*i];
-        first_zeros[5*i+4:5*i] <= measure_zeros[5*i+4:5*i];
+    for (r = 0; r < 3; r = r + 1) begin : g_held
+      reg [95:0] window;
+      reg [39:0] zeros;
+      reg [7:0]  sign;
+      wire       held_clock;
+
+      are_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (measure_valid & (measure_row == r)),
+        .test_enable(scan_en),
+        .gated_clock(held_clock)
+      );
+
+      always @(posedge held_clock) begin
+        window <= measure_window;
+        zeros <= measure_zeros;
+        sign <= measure_sign;
       end
+
+      assign held_window[r] = window;
+      assign held_zeros[r] = zeros;
+      assign held_sign[r] = sign;
     end
   endgenerate
 
-  always @(posedge first_window_clock) begin
-    first_sign <= measure_sign;
-  end
+  // stage 3: scale and subnormal shifts, once row 3 is measured
+  wire [4:0] peak = top_one({2'b00, block_any});
+  wire       block_zero = ~|block_any;
 
-  // block scale
-  wire [31:0] block_any = first_any | second_any;
-  wire [4:0]  peak = top_one(block_any);
-  wire        block_zero = ~|block_any;
-
-  // the clamps are decided from the OR itself against limits set by E alone, to keep
-  // both p and the sum p + E - 30 off the element path
+  // The clamp is decided from the OR itself against a limit set by E alone, to keep
+  // both p and the sum p + E - 30 off the element path. A sum below 2^30 puts p + E - 30
+  // at 253 or less, so only the lower clamp can bind.
   wire [7:0] scale_raw = {3'd0, peak} + measure_exponent - 8'd30;
-  // bit 31 of the mask is set for every exponent, so it is not stored
-  wire       scale_low = measure_low_clamp & ~|(block_any & {1'b1, measure_low_mask});
-  wire       scale_high = (measure_top_exponent & (|block_any[31:30])) | (measure_next_exponent & block_any[31]);
-  wire [7:0] scale = scale_low ? 8'd0 : (scale_high ? 8'd254 : scale_raw);
+  wire       scale_low = measure_low_clamp & ~|(block_any & measure_low_mask);
+  wire [7:0] scale = scale_low ? 8'd0 : scale_raw;
 
   // each element keeps s = 1 - (j + t + 7), the negated E4M3 exponent field plus one,
   // which is also its subnormal shift when positive
-  wire [5:0] subnormal_offset = scale_low ? 6'd49 - measure_exponent[5:0] :
-                                (scale_high ? 6'd47 - measure_exponent[5:0] : {1'b0, peak} + 6'd19);
+  wire [5:0] subnormal_offset = scale_low ? 6'd49 - measure_exponent[5:0] : {1'b0, peak} + 6'd19;
 
   wire [11:0] window [0:31];
   wire [4:0]  zeros [0:31];
-  wire [31:0] sign = {measure_sign, first_sign};
+  wire [31:0] sign = {measure_sign, held_sign[2], held_sign[1], held_sign[0]};
   wire [5:0]  subnormal_shift [0:31];
 
   generate
     for (i = 0; i < 32; i = i + 1) begin : g_field
-      if (i < 16) begin : g_first_row
-        assign window[i] = first_window[12*i+11:12*i];
-        assign zeros[i] = first_zeros[5*i+4:5*i];
-      end else begin : g_second_row
-        assign window[i] = measure_window[12*(i-16)+11:12*(i-16)];
-        assign zeros[i] = measure_zeros[5*(i-16)+4:5*(i-16)];
+      localparam ROW = i / 8;
+      localparam LANE = i % 8;
+
+      if (ROW < 3) begin : g_held_row
+        assign window[i] = held_window[ROW][12*LANE+11:12*LANE];
+        assign zeros[i] = held_zeros[ROW][5*LANE+4:5*LANE];
+      end else begin : g_last_row
+        assign window[i] = measure_window[12*LANE+11:12*LANE];
+        assign zeros[i] = measure_zeros[5*LANE+4:5*LANE];
       end
       assign subnormal_shift[i] = {1'b0, zeros[i]} + subnormal_offset;
     end
@@ -333,7 +344,7 @@ module are_requant (
 
   are_clock_gate u_round_gate (
     .clk        (clk),
-    .enable     (measure_second),
+    .enable     (measure_last),
     .test_enable(scan_en),
     .gated_clock(round_clock)
   );
@@ -351,7 +362,7 @@ module are_requant (
     if (!reset_n)
       round_valid <= 1'b0;
     else
-      round_valid <= measure_second;
+      round_valid <= measure_last;
   end
 
   generate
@@ -372,19 +383,25 @@ module are_requant (
   end
 
   // stage 4: stochastic rounding and encoding
+  // lane i rounds elements i, i+8, i+16 and i+24 with four consecutive draws
   wire [7:0] draw [0:31];
 
   generate
-    for (i = 0; i < 16; i = i + 1) begin : g_lfsr
+    for (i = 0; i < 8; i = i + 1) begin : g_lfsr
+      wire [31:0] draws;
+
       are_lfsr u_lfsr (
-        .clk        (clk),
-        .scan_en    (scan_en),
-        .load       (cfg_load),
-        .step       (round_valid),
-        .seed       (cfg_seeds[16*i+15:16*i]),
-        .draw_first (draw[i]),
-        .draw_second(draw[i+16])
+        .clk    (clk),
+        .scan_en(scan_en),
+        .load   (cfg_load),
+        .step   (round_valid),
+        .seed   (cfg_seeds[16*i+15:16*i]),
+        .draws  (draws)
       );
+
+      for (r = 0; r < 4; r = r + 1) begin : g_draw
+        assign draw[8*r+i] = draws[8*r+7:8*r];
+      end
     end
   endgenerate
 
@@ -400,7 +417,7 @@ module are_requant (
       wire        carry = draw[i] > ~fraction[7:0];
 
       // both outcomes of the rounding are encoded while the carry is compared. The code
-      // stays below 144 (a binade of at most 10 under the high clamp), so a raised code
+      // is at most 127, since the largest element lies in binade 8, so a raised code
       // neither wraps nor reads as zero.
       wire [7:0]  code_up = code + 8'd1;
       wire [6:0]  kept = (code > 8'd126) ? 7'd126 : code[6:0];
@@ -439,6 +456,6 @@ module are_requant (
   assign result_valid = output_valid;
   assign result_data = output_data;
   assign result_user = output_user;
-  assign idle = ~(add_complete | write_complete | row_valid | measure_valid | round_valid | output_valid);
+  assign idle = ~(add_complete | input_valid | row_valid | measure_valid | round_valid | output_valid);
 
 endmodule

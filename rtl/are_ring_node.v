@@ -11,7 +11,7 @@ module are_ring_node (
   output wire         cfg_valid,
   output wire         cfg_format,
   output wire [6:0]   cfg_peers_minus_one,
-  output wire [255:0] cfg_seeds,
+  output wire [127:0] cfg_seeds,
   output wire         cfg_load,
   output wire         load_hold,
   input  wire         drained,
@@ -33,7 +33,7 @@ module are_ring_node (
   wire address_peers = in_address == 8'h01;
   wire address_commit = in_address == 8'h02;
   wire address_status = in_address == 8'h03;
-  wire address_seed = in_address[7:4] == 4'h1;
+  wire address_seed = in_address[7:3] == 5'b00010;
   wire address_known = address_format | address_peers | address_commit | address_status | address_seed;
 
   // execution
@@ -72,18 +72,18 @@ module are_ring_node (
   // seeds
   // Each seed clock runs for its write and throughout reset, so the reset value
   // is taken through the same data input.
-  wire [255:0] seeds;
+  wire [127:0] seeds;
   wire [15:0]  seed_input = in_data & {16{ring_reset_n}};
 
   genvar n;
   generate
-    for (n = 0; n < 16; n = n + 1) begin : g_seed
+    for (n = 0; n < 8; n = n + 1) begin : g_seed
       wire       seed_clock;
       reg [15:0] seed;
 
       are_clock_gate u_gate (
         .clk        (ring_clk),
-        .enable     (!ring_reset_n | (write & address_seed & (in_address[3:0] == n))),
+        .enable     (!ring_reset_n | (write & address_seed & (in_address[2:0] == n))),
         .test_enable(scan_en),
         .gated_clock(seed_clock)
       );
@@ -148,7 +148,7 @@ module are_ring_node (
 
   // read data
   wire [15:0] status_value = {4'd0, status, 4'd0, clk_ready, loaded, load_pending, committed};
-  wire [15:0] seed_value = seeds[16*in_address[3:0] +: 16];
+  wire [15:0] seed_value = seeds[16*in_address[2:0] +: 16];
 
   reg [15:0] read_value;
 

@@ -1,6 +1,4 @@
-module are_slice #(
-  parameter LANES = 16
-) (
+module are_slice (
   input  wire [255:0] s_axis_tdata,
   input  wire [31:0]  s_axis_tkeep,
   input  wire [5:0]   s_axis_tuser,
@@ -27,6 +25,8 @@ module are_slice #(
   output wire [11:0]  scan_out
 );
 
+  localparam LANES = 8;
+
   // resets
   wire reset_n;
   wire ring_reset_n;
@@ -49,7 +49,7 @@ module are_slice #(
   wire         cfg_valid;
   wire         cfg_format;
   wire [6:0]   cfg_peers_minus_one;
-  wire [255:0] cfg_seeds;
+  wire [127:0] cfg_seeds;
   wire         cfg_load;
   wire         load_hold;
   wire         drained;
@@ -157,68 +157,63 @@ module are_slice #(
 
   // unpack
   wire         row_valid;
-  wire         row_index;
-  wire [1:0]   row_half;
+  wire [3:0]   row_write;
   wire         row_last;
   wire [5:0]   row_slot;
   wire [15:0]  row_sign;
   wire [127:0] row_exp;
   wire [255:0] row_sig;
-  wire [7:0]   exponent_earlier;
-  wire [7:0]   exponent_latest;
+  wire [15:0]  row_max;
   wire         block_error;
 
   are_unpack u_unpack (
-    .clk             (clk),
-    .reset_n         (reset_n),
-    .scan_en         (scan_en),
-    .cfg_format      (cfg_format),
-    .word_valid      (word_valid),
-    .word_data       (word_data),
-    .word_exponent   (word_exponent),
-    .word_special    (word_special),
-    .word_index      (word_index),
-    .word_first      (word_first),
-    .word_last       (word_last),
-    .word_slot       (word_slot),
-    .row_valid       (row_valid),
-    .row_index       (row_index),
-    .row_half        (row_half),
-    .row_last        (row_last),
-    .row_slot        (row_slot),
-    .row_sign        (row_sign),
-    .row_exp         (row_exp),
-    .row_sig         (row_sig),
-    .exponent_earlier(exponent_earlier),
-    .exponent_latest (exponent_latest),
-    .block_error     (block_error),
-    .event_nan_inf   (event_nan_inf)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .cfg_format   (cfg_format),
+    .word_valid   (word_valid),
+    .word_data    (word_data),
+    .word_exponent(word_exponent),
+    .word_special (word_special),
+    .word_index   (word_index),
+    .word_first   (word_first),
+    .word_last    (word_last),
+    .word_slot    (word_slot),
+    .row_valid    (row_valid),
+    .row_write    (row_write),
+    .row_last     (row_last),
+    .row_slot     (row_slot),
+    .row_sign     (row_sign),
+    .row_exp      (row_exp),
+    .row_sig      (row_sig),
+    .row_max      (row_max),
+    .block_error  (block_error),
+    .event_nan_inf(event_nan_inf)
   );
 
   // exponent scan
   wire         issue_valid;
-  wire         issue_row;
+  wire [1:0]   issue_row;
   wire [5:0]   issue_slot;
   wire [7:0]   issue_exponent;
   wire [4:0]   issue_shift;
   wire         issue_fresh;
   wire         issue_complete;
   wire         issue_error;
-  wire [15:0]  issue_sign;
-  wire [127:0] issue_exp;
-  wire [255:0] issue_sig;
+  wire [7:0]   issue_sign;
+  wire [63:0]  issue_exp;
+  wire [127:0] issue_sig;
   wire         acc_read_enable;
   wire [6:0]   acc_read_address;
   wire         credit_return;
   wire         scan_idle;
 
   wire [31:0]  lane_sum [0:LANES-1];
-  // odd lanes write with their even neighbour, so their valid and row go unread
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [LANES-1:0] lane_sum_valid;
-  wire [LANES-1:0] lane_sum_row;
-  /* verilator lint_on UNUSEDSIGNAL */
-  wire [5:0]   lane_sum_slot [0:LANES-1];
+  wire [63:0]  lane_read_data [0:LANES-1];
+  wire [63:0]  lane_write_data [0:LANES-1];
+  wire [63:0]  lane_write_mask [0:LANES-1];
+  wire [6:0]   lane_write_address [0:LANES-1];
+  wire [LANES-1:0] lane_write_enable;
 
   are_scan u_scan (
     .clk                (clk),
@@ -227,18 +222,16 @@ module are_slice #(
     .cfg_peers_minus_one(cfg_peers_minus_one),
     .cfg_load           (cfg_load),
     .row_valid          (row_valid),
-    .row_index          (row_index),
-    .row_half           (row_half),
+    .row_write          (row_write),
     .row_last           (row_last),
     .row_slot           (row_slot),
     .row_sign           (row_sign),
     .row_exp            (row_exp),
     .row_sig            (row_sig),
-    .exponent_earlier   (exponent_earlier),
-    .exponent_latest    (exponent_latest),
+    .row_max            (row_max),
     .block_error        (block_error),
     .credit_return      (credit_return),
-    .lane_write_valid   (lane_sum_valid[0]),
+    .lane_add_valid     (lane_write_enable[0]),
     .issue_valid        (issue_valid),
     .issue_row          (issue_row),
     .issue_slot         (issue_slot),
@@ -257,21 +250,20 @@ module are_slice #(
     .idle               (scan_idle)
   );
 
-  // accumulator memory
-  wire [63:0] bank_read_data [0:LANES/2-1];
-
+  // accumulator memory, lane k alone in macro k
   genvar k;
   generate
-    for (k = 0; k < LANES / 2; k = k + 1) begin : g_bank
+    for (k = 0; k < LANES; k = k + 1) begin : g_bank
       are_acc_ram u_acc_ram (
         .clk          (clk),
         .scan_en      (scan_en),
         .read_enable  (acc_read_enable),
         .read_address (acc_read_address),
-        .read_data    (bank_read_data[k]),
-        .write_enable (lane_sum_valid[2*k]),
-        .write_address({lane_sum_slot[2*k], lane_sum_row[2*k]}),
-        .write_data   ({lane_sum[2*k+1], lane_sum[2*k]})
+        .read_data    (lane_read_data[k]),
+        .write_enable (lane_write_enable[k]),
+        .write_address(lane_write_address[k]),
+        .write_data   (lane_write_data[k]),
+        .write_mask   (lane_write_mask[k])
       );
     end
   endgenerate
@@ -295,11 +287,12 @@ module are_slice #(
         .issue_sign    (issue_sign[i]),
         .issue_exp     (issue_exp[8*i+7:8*i]),
         .issue_sig     (issue_sig[16*i+15:16*i]),
-        .read_data     (bank_read_data[i/2][32*(i%2)+31:32*(i%2)]),
+        .read_data     (lane_read_data[i]),
         .sum           (lane_sum[i]),
-        .sum_valid     (lane_sum_valid[i]),
-        .sum_row       (lane_sum_row[i]),
-        .sum_slot      (lane_sum_slot[i])
+        .write_enable  (lane_write_enable[i]),
+        .write_address (lane_write_address[i]),
+        .write_data    (lane_write_data[i]),
+        .write_mask    (lane_write_mask[i])
       );
 
       assign sums[32*i+31:32*i] = lane_sum[i];
@@ -325,8 +318,6 @@ module are_slice #(
     .issue_slot    (issue_slot),
     .issue_exponent(issue_exponent),
     .sums          (sums),
-    .sum_valid     (lane_sum_valid[0]),
-    .sum_row       (lane_sum_row[0]),
     .cfg_load      (cfg_load),
     .cfg_seeds     (cfg_seeds),
     .result_valid  (result_valid),

@@ -12,23 +12,21 @@ module are_unpack (
   input  wire         word_last,
   input  wire [5:0]   word_slot,
   output wire         row_valid,
-  output wire         row_index,
-  output wire [1:0]   row_half,
+  output wire [3:0]   row_write,
   output wire         row_last,
   output wire [5:0]   row_slot,
   output wire [15:0]  row_sign,
   output wire [127:0] row_exp,
   output wire [255:0] row_sig,
-  output wire [7:0]   exponent_earlier,
-  output wire [7:0]   exponent_latest,
+  output wire [15:0]  row_max,
   output wire         block_error,
   output wire         event_nan_inf
 );
 
   // elements
-  // in fp32 a word holds eight elements, which lanes 0 to 7 and 8 to 15 both unpack,
-  // so the half written into the row buffer picks them up without a shift
-  wire [7:0] lane_exp [0:15];
+  // positions 0 to 7 form the even row and 8 to 15 the odd row. An fp32 word holds one
+  // row, which both halves unpack, so the row buffer takes either half without a shift.
+  wire [7:0] position_exp [0:15];
 
   genvar i;
   generate
@@ -41,7 +39,7 @@ module are_unpack (
       wire [7:0] lower = cfg_format ? word_data[16*LOWER+15:16*LOWER+8] : 8'd0;
       wire       normal = |word_exponent[8*i+7:8*i];
 
-      assign lane_exp[i] = word_exponent[8*i+7:8*i];
+      assign position_exp[i] = word_exponent[8*i+7:8*i];
       assign row_sign[i] = sign & normal;
       assign row_sig[16*i+15:16*i] = {normal, upper & {7{normal}}, lower & {8{normal}}};
     end
@@ -49,61 +47,54 @@ module are_unpack (
 
   assign row_exp = word_exponent;
 
-  // word exponent maximum
-  // every pair of lanes is compared once and a tie goes to the lower lane, so exactly
-  // one lane wins and the maximum is one level of comparators ahead of an AND-OR select
-  wire [255:0] order;
-  wire [127:0] picked;
-  wire [7:0]   word_max;
-
-  genvar a, b;
+  // row exponent maxima
+  // every pair of elements in a row is compared once and a tie goes to the lower one, so
+  // exactly one element wins and the maximum is one level of comparators ahead of an
+  // AND-OR select
+  genvar h, a, b;
   generate
-    for (a = 0; a < 16; a = a + 1) begin : g_candidate
-      for (b = a; b < 16; b = b + 1) begin : g_rival
-        if (a == b) begin : g_self
-          assign order[16*a+b] = 1'b1;
-        end else begin : g_other
-          assign order[16*a+b] = lane_exp[a] >= lane_exp[b];
-          assign order[16*b+a] = ~order[16*a+b];
-        end
-      end
-      assign picked[8*a+7:8*a] = {8{&order[16*a+15:16*a]}} & lane_exp[a];
-    end
+    for (h = 0; h < 2; h = h + 1) begin : g_row
+      wire [63:0] order;
+      wire [63:0] picked;
 
-    for (b = 0; b < 8; b = b + 1) begin : g_bit
-      wire [15:0] column;
-      for (a = 0; a < 16; a = a + 1) begin : g_lane
-        assign column[a] = picked[8*a+b];
+      for (a = 0; a < 8; a = a + 1) begin : g_candidate
+        for (b = a; b < 8; b = b + 1) begin : g_rival
+          if (a == b) begin : g_self
+            assign order[8*a+b] = 1'b1;
+          end else begin : g_other
+            assign order[8*a+b] = position_exp[8*h+a] >= position_exp[8*h+b];
+            assign order[8*b+a] = ~order[8*a+b];
+          end
+        end
+        assign picked[8*a+7:8*a] = {8{&order[8*a+7:8*a]}} & position_exp[8*h+a];
       end
-      assign word_max[b] = |column;
+
+      for (b = 0; b < 8; b = b + 1) begin : g_bit
+        wire [7:0] column;
+        for (a = 0; a < 8; a = a + 1) begin : g_element
+          assign column[a] = picked[8*a+b];
+        end
+        assign row_max[8*h+b] = |column;
+      end
     end
   endgenerate
 
-  // block exponent
-  // the newest word's maximum goes to the row buffer alone, and the scan takes the
-  // larger of it and the maximum of the block's earlier words, which is folded here
-  // one word late from registers
-  reg  [7:0] folded_max;
-  reg  [7:0] previous_max;
-  reg        running_error;
-  reg        nan_inf;
+  // block error and status
+  reg running_error;
+  reg nan_inf;
 
-  wire [7:0] earlier = (previous_max > folded_max) ? previous_max : folded_max;
-  wire [7:0] earlier_max = word_first ? 8'd0 : earlier;
-  wire       word_error = (|word_special) | (~word_first & running_error);
+  wire word_error = (|word_special) | (~word_first & running_error);
 
-  wire fold_clock;
+  wire error_clock;
 
-  are_clock_gate u_fold_gate (
+  are_clock_gate u_error_gate (
     .clk        (clk),
     .enable     (word_valid),
     .test_enable(scan_en),
-    .gated_clock(fold_clock)
+    .gated_clock(error_clock)
   );
 
-  always @(posedge fold_clock) begin
-    folded_max <= earlier_max;
-    previous_max <= word_max;
+  always @(posedge error_clock) begin
     running_error <= word_error;
   end
 
@@ -114,13 +105,14 @@ module are_unpack (
       nan_inf <= word_valid & (|word_special);
   end
 
+  // rows written: two a bf16 word, one an fp32 word
+  wire [3:0] bf16_write = word_index[0] ? 4'b1100 : 4'b0011;
+  wire [3:0] fp32_write = 4'b0001 << word_index;
+
   assign row_valid = word_valid;
-  assign row_index = cfg_format ? word_index[1] : word_index[0];
-  assign row_half = cfg_format ? {word_index[0], ~word_index[0]} : 2'b11;
+  assign row_write = cfg_format ? fp32_write : bf16_write;
   assign row_last = word_last;
   assign row_slot = word_slot;
-  assign exponent_earlier = earlier_max;
-  assign exponent_latest = word_max;
   assign block_error = word_error;
   assign event_nan_inf = nan_inf;
 
