@@ -43,7 +43,7 @@ ECO_HASH := $(call hash,$(ECO_INPUTS),$(FINAL_HASH))
 STAGES := synth floorplan global_place place cts global_route route final eco
 clear_stamps = rm -f $(foreach stage,$(wordlist $(1),9,$(STAGES)),$(STAMPS)/$(stage).*)
 
-.PHONY: ci synth floorplan global-place place cts global-route route final eco signoff views
+.PHONY: ci synth units floorplan global-place place cts global-route route final eco signoff views
 .PHONY: report-place report-cts report-global-route report-final ci-flow check-floorplan check-floorplan-case check-chains-case check-routed-case check-flow-case clean
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -63,6 +63,18 @@ $(STAMPS)/synth.$(SYNTH_HASH):
 	$(call ORFS_RUN,flow/synth_report.tcl) | grep -A6 '^synthesized cells' > $(BUILD)/synth_cells.txt
 	cat $(BUILD)/synth_cells.txt
 	mkdir -p $(STAMPS) && touch $@
+
+# Cells by unit come from a synthesis of their own that keeps each unit's module whole,
+# since flat synthesis names most cells by number. Its total runs a little above the
+# flat one, which loses the optimization across unit boundaries.
+UNITS := $(CURDIR)/build/units
+UNIT_MODULES := are_in_port are_realign are_unpack are_scan are_block_state are_lane are_acc_ram \
+  are_requant are_lfsr are_out_fifo are_ring_node
+units:
+	$(ORFS) WORK_HOME=$(UNITS) SYNTH_KEEP_MODULES='$(UNIT_MODULES)' do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) WORK_HOME=$(UNITS) run RUN_SCRIPT=$(CURDIR)/flow/unit_report.tcl RUN_LOG_NAME_STEM=unit_report \
+	  | sed -n '/^unit /,/^total /p' > $(UNITS)/unit_cells.txt
+	cat $(UNITS)/unit_cells.txt
 
 # floorplan, macros, pins, scan swap, taps and grid
 $(STAMPS)/floorplan.$(FLOORPLAN_HASH): | $(STAMPS)/synth.$(SYNTH_HASH)

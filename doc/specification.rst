@@ -55,8 +55,9 @@ configured peer count. The finished block is requantized and sent on
        lanes.
    * - Block state
      - ``are_block_state``
-     - 64 entries of exponent (8 bits), count (8 bits) and error (1 bit) in
-       flip-flops, one read and one write a cycle.
+     - 64 entries of exponent (8 bits), count (7 bits) and error (1 bit) in
+       flip-flops, one read and one write a cycle. A slot that reaches its peer
+       count is emptied, so a stored count never exceeds 127.
    * - Lane
      - ``are_lane`` (8)
      - Alignment with 7 guard bits, stored-sum shift, 32-bit add.
@@ -143,7 +144,7 @@ takes no part in the exponent maximum. The value of an element is
 Accumulation
 ------------
 
-Each slot holds in flip-flops an exponent E_s, a count C (0 to 128) and an
+Each slot holds in flip-flops an exponent E_s, a count C (0 to 127) and an
 error flag, and in the accumulator memory one 32-bit two's-complement sum for
 each of its 32 elements. The sum of element 8r+i of slot s is kept by lane i
 in its macro, in word 2s + (r div 2), in bits 31:0 for even r and bits 63:32

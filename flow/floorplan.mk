@@ -1,11 +1,11 @@
 # PLACED_AREA_UM2 is the area of standard cells, taps and macros that the core is sized
 # for, at 46% utilization, with the die 1.4 times as wide as tall. The trial figure is the
-# first eight-lane synthesis (8,701 um2 of cells and macros) grown by what scan, repair,
-# taps, the tree and hold repair added in the last 16-lane pass (13.5%). The core edges
-# lie on multiples of 2.16 um, where rows and M4 tracks meet, so that macros flush with
-# them have their pins on track. Of the two heights on that grid next to the exact one,
-# the one nearer 46% is taken.
-export PLACED_AREA_UM2 ?= 9880
+# first eight-lane placement (9,554 um2, runs/06_eight_lanes.rst) grown by 5.3%, which is
+# what the tree and hold repair added between placement and the final database in the
+# last 16-lane pass. The core edges lie on multiples of 2.16 um, where rows and M4 tracks
+# meet, so that macros flush with them have their pins on track. Of the two heights on
+# that grid next to the exact one, the one nearer 46% is taken.
+export PLACED_AREA_UM2 ?= 10061
 export CORE_UTIL_TARGET = 0.46
 export DIE_ASPECT = 1.4
 CORE_MARGIN_UM = 2.16

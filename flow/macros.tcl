@@ -22,9 +22,9 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
 }
 
 # Each edge holds two back-to-back pairs with their pins facing outward, so that every
-# pin edge looks onto its own lanes. The channel between the pairs takes the lanes of the
-# two inner banks. Bank k holds lanes 2k and 2k+1. Banks 0 to 3 go south and 4 to 7
-# north, in bank order from west to east.
+# pin edge looks onto its own lane. Macro k holds lane k alone. The channel between the
+# pairs takes the lanes of the two inner macros. Macros 0 to 3 go south and 4 to 7 north,
+# in lane order from west to east.
 set master [[dict get $banks 0] getMaster]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]

@@ -48,18 +48,19 @@ for {set halfword 0} {$halfword < 16} {incr halfword} {
 }
 place_edge $west west M4 $core_bottom $core_top
 
-# Lane i rounds elements i and i+16, and lanes 0 to 7 sit on the south macros, so the
-# output bytes go south to north in lane order with both elements of a lane together.
-# The scale and handshake sit between lanes 7 and 8, where the magnitude tree ends.
+# Lane i rounds elements i, i+8, i+16 and i+24, and lanes 0 to 3 sit on the south
+# macros, so the output bytes go south to north in lane order with the four elements of a
+# lane together. The scale and handshake sit between lanes 3 and 4, where the magnitude
+# tree ends.
 set east {}
-for {set lane 0} {$lane < 16} {incr lane} {
-  if {$lane == 8} {
+for {set lane 0} {$lane < 8} {incr lane} {
+  if {$lane == 4} {
     for {set bit 0} {$bit < 16} {incr bit} {
       lappend east "m_axis_tuser\[$bit\]"
     }
     lappend east m_axis_tlast m_axis_tvalid m_axis_tready
   }
-  foreach element [list $lane [expr {$lane + 16}]] {
+  foreach element [list $lane [expr {$lane + 8}] [expr {$lane + 16}] [expr {$lane + 24}]] {
     for {set bit [expr {8 * $element}]} {$bit < 8 * $element + 8} {incr bit} {
       lappend east "m_axis_tdata\[$bit\]"
     }

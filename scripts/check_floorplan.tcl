@@ -67,7 +67,7 @@ foreach inst $macros {
   }
   set box [$inst getBBox]
   set expected [expr {$bank % 2 ? "MY" : "R0"}]
-  verdict [expr {[$inst getOrient] eq $expected}] orientation "$name [$inst getOrient] (expected $expected, pins toward lanes [expr {2 * $bank}] and [expr {2 * $bank + 1}])"
+  verdict [expr {[$inst getOrient] eq $expected}] orientation "$name [$inst getOrient] (expected $expected, pins toward lane $bank)"
   if {$bank < 4} {
     verdict [expr {[$box yMin] == [$core yMin]}] position "$name bottom at [um [$box yMin]] um, flush with the south core edge"
     lappend south_macros $inst
@@ -212,8 +212,8 @@ verdict [expr {$misplaced == 0}] side "$misplaced ports off their edge or layer"
 # output bytes ordered south to north by lane, input halfwords by index
 set previous -1.0
 set ordered 1
-for {set lane 0} {$lane < 16} {incr lane} {
-  foreach element [list $lane [expr {$lane + 16}]] {
+for {set lane 0} {$lane < 8} {incr lane} {
+  foreach element [list $lane [expr {$lane + 8}] [expr {$lane + 16}] [expr {$lane + 24}]] {
     set y [lindex [dict get $pins "m_axis_tdata\[[expr {8 * $element}]\]"] 1]
     if {$y <= $previous} {
       set ordered 0
