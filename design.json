@@ -60,7 +60,7 @@
       "+test=offsets",
       "+test=values",
       "+test=backpressure",
-      "+test=interlock",
+      "+test=same_slot",
       "+test=config",
       "+test=resets",
       "+test=ring",

@@ -2,6 +2,10 @@
 
 module are_slice_tb;
 
+  localparam longint LANES = 8;
+  localparam longint ROWS = 4;
+  localparam longint ACCUMULATE_LIMIT = 12;
+
   // clocks and resets
   real  clk_period_ns = 0.853;
   real  clk_low_ns = 0.427;
@@ -123,6 +127,19 @@ module are_slice_tb;
   logic [255:0] previous_data = '0;
   logic [15:0]  previous_user = '0;
 
+  // accumulate span of a LATENCY block, from its first beat in P0 to its last accumulator write
+  bit     span_open = 1'b0;
+  bit     span_format = 1'b0;
+  int     span_offset = 0;
+  int     span_beats = 0;
+  int     span_halfwords = 0;
+  longint span_first_cycle = 0;
+  longint span_last_cycle = -1;
+  longint span_writes_before = 0;
+  longint span_macro_writes_before[0:15];
+  longint span_writes_after = -1;
+  longint span_longest[2] = '{-1, -1};
+
   // latency check
   bit     latency_next_in = 1'b0;
   int     latency_cycles = 0;
@@ -236,6 +253,68 @@ module are_slice_tb;
     return 16;
   endfunction
 
+  // accumulate span
+  function automatic void open_span(input beat_t beat);
+    int leading;
+    leading = 0;
+    while (leading < 16 && beat.keep[2*leading +: 2] == 2'b00)
+      leading++;
+    span_open = 1'b1;
+    span_format = committed_format;
+    span_offset = leading % 16;
+    span_beats = 0;
+    span_halfwords = 0;
+    span_first_cycle = cycle;
+    span_last_cycle = -1;
+    span_writes_before = regfile_watch::writes;
+    span_macro_writes_before = regfile_watch::writes_by_macro;
+    span_writes_after = -1;
+  endfunction
+
+  function automatic void close_span();
+    string  name;
+    longint writes;
+    longint last_write_cycle;
+    longint span;
+    int     blocks;
+    longint full_macros;
+    span_open = 1'b0;
+    name = $sformatf("LATENCY line %0d, %s at offset %0d", latency_line, span_format ? "FP32" : "BF16", span_offset);
+    blocks = span_format ? (span_halfwords + 63) / 64 : (span_halfwords + 31) / 32;
+    if (span_last_cycle < 0 || blocks != 1) begin
+      fail($sformatf("%s: %0d blocks in %0d beats, one whole packet of one block expected by cycle %0d", name, blocks,
+                     span_beats, cycle));
+      return;
+    end
+
+    // every row of the block writes its half word in each of the eight macros
+    writes = regfile_watch::writes - span_writes_before;
+    full_macros = 0;
+    for (int macro = 0; macro < 16; macro++) begin
+      if (regfile_watch::writes_by_macro[macro] - span_macro_writes_before[macro] == ROWS)
+        full_macros++;
+    end
+    if (writes != LANES * ROWS || full_macros != LANES) begin
+      fail($sformatf("%s: %0d accumulator writes by cycle %0d, %0d macros with %0d each; %0d in %0d macros expected",
+                     name, writes, cycle - 2, full_macros, ROWS, LANES * ROWS, LANES));
+      return;
+    end
+
+    // the macro samples a write at the edge that ends its cycle
+    last_write_cycle = regfile_watch::last_write_edge - 1;
+    span = last_write_cycle - span_first_cycle;
+    $display("NOTE accumulate span %s: %0d beats in P0 from cycle %0d to %0d, last accumulator write in cycle %0d, %0d cycles",
+             name, span_beats, span_first_cycle, span_last_cycle, last_write_cycle, span);
+    if (span > ACCUMULATE_LIMIT)
+      fail($sformatf("%s: accumulate span %0d cycles, over the limit of %0d", name, span, ACCUMULATE_LIMIT));
+    else if (last_write_cycle != span_last_cycle + 7)
+      fail($sformatf("%s: last accumulator write in cycle %0d, the schedule puts it at L+7 = %0d", name,
+                     last_write_cycle, span_last_cycle + 7));
+    if (span > span_longest[span_format])
+      span_longest[span_format] = span;
+    span_writes_after = regfile_watch::writes;
+  endfunction
+
   // clocks
   initial begin
     if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
@@ -293,6 +372,9 @@ module are_slice_tb;
     end
 
     m_axis_tready = $urandom_range(99, 0) < ready_percent;
+
+    regfile_watch::clock_edge = cycle + 1;
+    regfile_watch::checking = rst_n && clk_monitor_on;
   end
 
   // clk side monitor
@@ -302,6 +384,8 @@ module are_slice_tb;
     cycle++;
 
     if (clk_monitor_on && !finished) begin
+      if (regfile_watch::violation != "")
+        fail({"accumulator access ", regfile_watch::violation});
       if (m_axis_tlast !== m_axis_tvalid)
         fail($sformatf("m_axis_tlast %b with m_axis_tvalid %b at cycle %0d", m_axis_tlast, m_axis_tvalid, cycle));
       if (!rst_n && s_axis_tready === 1'b1)
@@ -328,17 +412,25 @@ module are_slice_tb;
         else if (m_axis_tvalid) begin
           latency_watch = 1'b0;
           $display("NOTE latency %0d cycles", latency_cycles);
+          if (span_writes_after >= 0 && regfile_watch::writes != span_writes_after)
+            fail($sformatf("LATENCY line %0d: %0d accumulator writes after the accumulate span closed", latency_line,
+                           regfile_watch::writes - span_writes_after));
         end
         else if (cycle - latency_accept_cycle >= longint'(latency_cycles))
           fail($sformatf("LATENCY line %0d: no result %0d cycles after the last beat",
                          latency_line, latency_cycles));
       end
 
+      // closed two edges after the macros sample a write in cycle first + 13, so one over the limit is still measured
+      if (span_open && cycle == span_first_cycle + ACCUMULATE_LIMIT + 3)
+        close_span();
+
       if (!rst_n) begin
         packet_open = 1'b0;
         packet_halfwords = 0;
         latency_armed = 1'b0;
         latency_watch = 1'b0;
+        span_open = 1'b0;
       end
 
       // input beat taken
@@ -363,8 +455,16 @@ module are_slice_tb;
             figure_blocks[name] += longint'(blocks);
           packet_halfwords = 0;
         end
-        if (beat.latency_start)
+        if (beat.latency_start) begin
           latency_armed = 1'b1;
+          open_span(beat);
+        end
+        if (span_open && span_last_cycle < 0) begin
+          span_beats++;
+          span_halfwords += beat_halfwords(beat.keep, span_beats == 1, beat.last);
+          if (beat.last)
+            span_last_cycle = cycle;
+        end
         if (latency_armed && beat.last) begin
           latency_armed = 1'b0;
           latency_watch = 1'b1;
@@ -508,6 +608,26 @@ module are_slice_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit parse_decimal(input string token, output real value);
+    byte character;
+    int  points;
+    value = 0.0;
+    points = 0;
+    if (token.len() == 0 || token.len() > 12)
+      return 1'b0;
+    for (int i = 0; i < token.len(); i++) begin
+      character = token.getc(i);
+      if (character == ".")
+        points++;
+      else if (character < "0" || character > "9")
+        return 1'b0;
+    end
+    if (points > 1 || token.getc(0) == "." || token.getc(token.len() - 1) == ".")
+      return 1'b0;
+    value = token.atoreal();
+    return 1'b1;
+  endfunction
+
   function automatic bit required_ring_words();
     foreach (expected_ring[i]) begin
       if (!expected_ring[i].optional)
@@ -519,7 +639,7 @@ module are_slice_tb;
   function automatic bit all_done();
     return input_queue.size() == 0 && !s_axis_tvalid && ring_queue.size() == 0 && !ring_in_valid
            && expected_results.size() == 0 && !required_ring_words()
-           && !latency_armed && !latency_watch;
+           && !latency_armed && !latency_watch && !span_open;
   endfunction
 
   task automatic synchronize(input string where);
@@ -537,7 +657,7 @@ module are_slice_tb;
         stalled++;
       end
       latency_state = "";
-      if (latency_armed || latency_watch)
+      if (latency_armed || latency_watch || span_open)
         latency_state = ", latency check open";
       if (stalled >= stall_limit)
         fail($sformatf("%s: no progress for %0d cycles, %0d beats queued, %0d OUT and %0d RINGOUT expected, %0d ring words queued%s",
@@ -567,6 +687,8 @@ module are_slice_tb;
     string       name;
     logic [255:0] value[4];
     int          count;
+    real         limit;
+    real         measured;
     bit          parsed;
     beat_t       beat;
     string       figure_names[$];
@@ -692,12 +814,15 @@ module are_slice_tb;
         end
 
         "FIGURE": begin
+          limit = 0.0;
           parsed = (tokens.size() == 3 && (tokens[2] == "start" || tokens[2] == "stop"))
-                   || (tokens.size() == 4 && tokens[2] == "stop" && parse_count(tokens[3], count) && count > 0);
+                   || (tokens.size() == 4 && tokens[2] == "stop" && parse_count(tokens[3], count) && count > 0)
+                   || (tokens.size() == 5 && tokens[2] == "stop" && parse_count(tokens[3], count) && count > 0
+                       && parse_decimal(tokens[4], limit) && limit > 0.0);
           name = "";
           if (parsed)
             name = tokens[1];
-          if (parsed && tokens.size() == 4 && figure_blocks.exists(name)) begin
+          if (parsed && tokens.size() >= 4 && figure_blocks.exists(name)) begin
             if (figure_blocks[name] != longint'(count))
               $display("NOTE %s: %0d blocks stated, %0d counted from tkeep", name, count, figure_blocks[name]);
             figure_blocks[name] = longint'(count);
@@ -717,12 +842,15 @@ module are_slice_tb;
                      || figure_blocks[name] == 0)
               fail($sformatf("%s: figure %s measured nothing (%0d blocks)", where, name, figure_blocks[name]));
             else begin
-              $display("FIGURE %s %0.3f", name,
-                       real'(figure_last_cycle[name] - figure_first_cycle[name]) / real'(figure_blocks[name]));
+              measured = real'(figure_last_cycle[name] - figure_first_cycle[name]) / real'(figure_blocks[name]);
+              $display("FIGURE %s %0.3f", name, measured);
               $display("FIGURE %s_start_ns %0.3f", name, figure_first_time[name]);
               $display("FIGURE %s_stop_ns %0.3f", name, figure_last_time[name]);
               $display("NOTE %s: %0d blocks in %0d cycles", name, figure_blocks[name],
                        figure_last_cycle[name] - figure_first_cycle[name]);
+              if (limit > 0.0 && measured > limit)
+                fail($sformatf("%s: figure %s is %0.3f cycles a block, over its limit of %0.3f", where, name, measured,
+                               limit));
               figure_first_cycle.delete(name);
               figure_last_cycle.delete(name);
               figure_blocks.delete(name);
@@ -769,6 +897,18 @@ module are_slice_tb;
       fail($sformatf("figure %s was never stopped", figure_names[0]));
     if (!finished && expectations == 0)
       fail("the case expects no output, so it checks nothing");
+    if (!finished && regfile_watch::violation != "")
+      fail({"accumulator access ", regfile_watch::violation});
+
+    // the access rules are live only if the eight macros took writes through the model
+    if (!finished && longint'(regfile_watch::macros) != LANES)
+      fail($sformatf("%0d accumulator macros found, %0d expected", regfile_watch::macros, LANES));
+    if (!finished && results_checked > 0 && regfile_watch::writes == 0)
+      fail("results checked with no accumulator write seen, so the access rules checked nothing");
+    if (!finished && span_longest[0] >= 0)
+      $display("FIGURE bf16_accumulate_cycles %0d", span_longest[0]);
+    if (!finished && span_longest[1] >= 0)
+      $display("FIGURE fp32_accumulate_cycles %0d", span_longest[1]);
     if (!finished) begin
       $display("NOTE %0d cycles, %0d beats taken, %0d results and %0d ring words checked",
                cycle, beats_taken, results_checked, ring_words_checked);

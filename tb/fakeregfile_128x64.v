@@ -1,3 +1,32 @@
+// shared with the slice bench, which turns the access rules on outside its resets
+package regfile_watch;
+  bit     checking = 1'b0;
+  longint clock_edge = 0;
+  longint writes = 0;
+  longint last_write_edge = -1;
+  int     macros = 0;
+  longint writes_by_macro [0:15];
+  string  violation = "";
+
+  // Icarus, which also reads this model, takes package variables as lvalues only inside the package
+  function automatic int enrol();
+    writes_by_macro[macros % 16] = 0;
+    macros++;
+    return macros - 1;
+  endfunction
+
+  function automatic void count_write(input int macro, input longint edge_number);
+    writes++;
+    last_write_edge = edge_number;
+    writes_by_macro[macro % 16]++;
+  endfunction
+
+  function automatic void report(input string text);
+    if (violation == "")
+      violation = text;
+  endfunction
+endpackage
+
 module fakeregfile_128x64 (
   input  wire        rclk,
   input  wire        wclk,
@@ -10,6 +39,8 @@ module fakeregfile_128x64 (
   output reg  [63:0] rdata_out
 );
 
+  import regfile_watch::*;
+
   reg [63:0] memory [0:127];
 
   // a read at the edge of a write to the same word returns the old word
@@ -21,6 +52,105 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in)
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // accumulator access rules
+  // A word read at edges c and c+1 has its low half written at c+2 and its high half at c+3, and is
+  // touched at no other edge from c to c+3. Both ports are sampled at the rclk edge, because the slice
+  // clocks them together.
+  localparam [63:0] LOW_HALF = {{32{1'b0}}, {32{1'b1}}};
+  localparam [63:0] HIGH_HALF = {{32{1'b1}}, {32{1'b0}}};
+
+  string     macro_name;
+  int        macro_number;
+  longint    pair_start [0:127];
+  reg        read_due [0:3];
+  reg [6:0]  read_due_word [0:3];
+  reg        write_due [0:3];
+  reg [6:0]  write_due_word [0:3];
+  reg [63:0] write_due_mask [0:3];
+
+  initial begin
+    macro_name = $sformatf("%m");
+    macro_number = enrol();
+    for (int word = 0; word < 128; word++)
+      pair_start[word] = -8;
+    for (int index = 0; index < 4; index++) begin
+      read_due[index] = 1'b0;
+      write_due[index] = 1'b0;
+    end
+  end
+
+  function automatic string half_name(input [63:0] mask);
+    if (mask == LOW_HALF)
+      return "low half";
+    if (mask == HIGH_HALF)
+      return "high half";
+    return $sformatf("mask %016h", mask);
+  endfunction
+
+  function automatic void violate(input longint edge_number, input int word, input string text);
+    if (word < 0)
+      report($sformatf("%s cycle %0d: %s", macro_name, edge_number, text));
+    else
+      report($sformatf("%s word %0d cycle %0d: %s", macro_name, word, edge_number, text));
+  endfunction
+
+  always @(posedge rclk) begin : rules
+    longint     now;
+    logic [1:0] slot;
+    int         word;
+    now = clock_edge;
+    slot = now[1:0];
+
+    if (!checking) begin
+      for (int index = 0; index < 4; index++) begin
+        read_due[index] = 1'b0;
+        write_due[index] = 1'b0;
+      end
+    end else begin
+      // reads
+      if (read_due[slot]) begin
+        if (ren_in !== 1'b1)
+          violate(now, int'(read_due_word[slot]), "second read of the pair missing");
+        else if (raddr_in !== read_due_word[slot])
+          violate(now, int'(read_due_word[slot]),
+                  $sformatf("word %0d read where the second read of the pair is due", raddr_in));
+        read_due[slot] = 1'b0;
+      end else if (ren_in === 1'b1) begin
+        word = int'(raddr_in);
+        if (now <= pair_start[word] + 3)
+          violate(now, word, $sformatf("read inside the window of the pair read at cycle %0d", pair_start[word]));
+        pair_start[word] = now;
+        read_due[slot + 2'd1] = 1'b1;
+        read_due_word[slot + 2'd1] = raddr_in;
+        write_due[slot + 2'd2] = 1'b1;
+        write_due_word[slot + 2'd2] = raddr_in;
+        write_due_mask[slot + 2'd2] = LOW_HALF;
+        write_due[slot + 2'd3] = 1'b1;
+        write_due_word[slot + 2'd3] = raddr_in;
+        write_due_mask[slot + 2'd3] = HIGH_HALF;
+      end else if (ren_in !== 1'b0) begin
+        violate(now, -1, "read enable unknown");
+      end
+
+      // writes
+      if (write_due[slot]) begin
+        if (wen_in !== 1'b1)
+          violate(now, int'(write_due_word[slot]), {"write of the ", half_name(write_due_mask[slot]), " missing"});
+        else if (waddr_in !== write_due_word[slot] || wmask_in !== write_due_mask[slot])
+          violate(now, int'(write_due_word[slot]), $sformatf("word %0d %s written where the %s is due",
+                  waddr_in, half_name(wmask_in), half_name(write_due_mask[slot])));
+        write_due[slot] = 1'b0;
+      end else if (wen_in === 1'b1) begin
+        violate(now, int'(waddr_in), {half_name(wmask_in), " written without a read pair two cycles before"});
+      end else if (wen_in !== 1'b0) begin
+        violate(now, -1, "write enable unknown");
+      end
+
+      if (wen_in === 1'b1)
+        count_write(macro_number, now);
+    end
   end
 
 endmodule
