@@ -418,7 +418,8 @@ an arbitrary time. All other registers are reset synchronously from their
 domain's synchronizer, because no ASAP7 scan flip-flop has a reset pin.
 
 The accumulator memories see no read and no write from the second rising edge
-of ``clk`` after the synchronizer output falls until it rises again. The first
+of ``clk`` after the synchronizer output falls up to and including the edge at
+which it rises again. The first
 edge can still complete an access that was set up in the cycle before, which
 is harmless, because the reset empties every slot.
 

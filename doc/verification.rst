@@ -107,9 +107,10 @@ are separated by one space, and hex fields carry no prefix.
    * - ``SYNC``
      - wait until every queued beat and word has been driven and every
        ``OUT`` and ``RINGOUT`` has been seen, then 20 quiet ``clk`` cycles
-   * - ``RESET <c|r|b> <cycles>``
+   * - ``RESET <c|r|b> <cycles> [busy]``
      - assert ``rst_n``, ``ring_rst_n`` or both for this many cycles of
-       their own clocks, then release
+       their own clocks, then release. With ``busy`` the reset must meet
+       rows in the lanes (see Accumulator macro checks).
    * - ``FIGURE <name> start``, ``FIGURE <name> stop <blocks> [<limit>]``
      - bracket a throughput figure over the stated number of blocks, with an
        optional upper limit in cycles a block
@@ -119,8 +120,9 @@ are separated by one space, and hex fields carry no prefix.
    * - ``NOTE <text>``
      - printed by the testbench
 
-``RINGMAY``, the block count of ``FIGURE ... stop`` and its limit extend the
-format shared by the generator and the testbench. A word seen at
+``RINGMAY``, the block count of ``FIGURE ... stop`` and its limit, and
+``busy`` on ``RESET`` extend the format shared by the generator and the
+testbench. A word seen at
 ``ring_out`` is compared with the expected words in order: leading
 ``RINGMAY`` words that differ from it are dropped as lost, and it must then
 equal the next expected word. ``RINGMAY`` words still unmatched at a ``SYNC`` are dropped. A word that
@@ -129,8 +131,15 @@ generator checks that the words of such a stretch can be told apart.
 
 ``FIGURE`` reports cycles from the first beat accepted after ``start`` to the
 last result taken before ``stop``, divided by the blocks contributed, which
-is the number that ``stop`` gives. When ``stop`` carries a limit (a decimal
-number), a figure above it fails the run.
+is the number that ``stop`` gives. The testbench prints it as
+``FIGURE <name> <value>``, followed by the simulation times of the first beat
+and the last result as ``<name>_start_ns`` and ``<name>_stop_ns``.
+
+The limit on ``stop`` is optional and is a decimal number of cycles a block.
+A figure above it fails the run, while a figure without a limit is only
+reported. In ``same_slot`` every part but FP32 at offset 5 carries the
+specification's limit of 5. The two workload figures carry none in their
+cases, because sign-off holds them to 5 as goals.
 
 The cases rely on these testbench rules:
 
@@ -174,14 +183,44 @@ consecutive cycles the spans are those of the specification's table. The
 exact latency check also catches a stage added anywhere between the port
 register and the result.
 
-Accumulator rules
-~~~~~~~~~~~~~~~~~
+Each span is printed on a line of its own:
 
-The testbench's model of ``fakeregfile_128x64`` asserts the two accumulator
-rules of the specification on every macro access, in every run, outside the
-resets. Under the specification's schedule an issued block reads each of its
-two words in two successive cycles c and c+1 and writes the low half of that
-word at c+2 and the high half at c+3. The model therefore checks that:
+.. code-block:: text
+
+   NOTE accumulate span LATENCY line 108, FP32 at offset 5: 5 beats in P0 from
+   cycle 750 to 754, last accumulator write in cycle 761, 11 cycles
+
+At the end of the run the longest span in each format is printed as
+``FIGURE bf16_accumulate_cycles`` and ``FIGURE fp32_accumulate_cycles``. The
+span is also held to one whole packet of one block: exactly four writes in
+each of the eight macros between the first beat and the close of the span,
+and none after it up to the result.
+
+.. list-table:: Accumulate spans of the ``latency`` run
+   :header-rows: 1
+
+   * - Format and offset
+     - Span (cycles)
+   * - BF16, offset 0
+     - 8
+   * - BF16, offsets 1, 7, 8 and 14
+     - 9
+   * - FP32, offset 0
+     - 10
+   * - FP32, offsets 1, 2, 5, 8 and 15
+     - 11
+   * - ``bf16_accumulate_cycles``, ``fp32_accumulate_cycles``
+     - 9, 11
+
+Accumulator macro checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench's model of ``fakeregfile_128x64`` (``tb/fakeregfile_128x64.v``)
+checks the ports of each of the eight macros at every rising edge of ``clk``,
+in every run. Outside the resets it asserts the two accumulator rules of the
+specification. Under the specification's schedule an issued block reads each
+of its two words in two successive cycles c and c+1 and writes the low half of
+that word at c+2 and the high half at c+3. The model therefore checks that:
 
 * a read at c is followed by a read of the same word at c+1,
 * the word's low half is written at c+2 and its high half at c+3, each with
@@ -190,6 +229,27 @@ word at c+2 and the high half at c+3. The model therefore checks that:
   after the previous block of its slot wrote it, and no word is read and
   written in one cycle,
 * every write belongs to such a pair of reads.
+
+A run fails unless the model finds exactly eight macros and, when results
+were checked, sees writes, so the checks cannot pass by seeing nothing.
+
+The reset check follows the specification's rule that the memories see no
+access from the second rising edge of ``clk`` after the ``rst_n``
+synchronizer output falls until it rises again. The testbench takes this
+window from the ``rst_n`` port alone. The synchronizer output falls with
+``rst_n`` and rises at the second rising edge after ``rst_n`` is released, so
+the window runs from the second edge after ``rst_n`` falls to the second
+edge after it rises, both included. At every edge in it, read and write
+enable must both be 0 at every macro. The power-up reset is checked in the
+same way.
+
+The check shows a fault only if the reset meets rows in the lanes. A row read
+at the last edge before ``rst_n`` falls is in its align stage at the first
+edge of the reset and would be written at the second. The testbench prints
+every ``rst_n`` reset with the note "with rows in flight" when some macro was
+read at that edge, and fails a ``RESET ... busy`` that was not. In the
+``resets`` run 7 of the 63 ``rst_n`` resets after power-up meet rows in
+flight, and all 7 are marked ``busy``.
 
 Case construction
 ~~~~~~~~~~~~~~~~~
@@ -273,12 +333,12 @@ block every four cycles.
        and 35 over negative sums, element distances 22 and 23, NaN, signalling
        NaN and both infinities, subnormals, signed zeros, exact and near
        cancellation, saturation, exponents 1 and 254, peer counts 1, 3, 4,
-       65 and 128. The scale clamp at 0 is met at block exponents 25 to 32
+       65 and 128. The scale clamp at 0 is met at block exponents 22 to 32
        with the largest sum at every bit from 0 up to p + E - 30 = 3, in both
        formats, and by sums that are a single power of two from 2^0 to 2^29
        at exponents 28 to 30. At E = 254 the largest sums lead at bits 29 and
        28 (scales 253 and 252), with saturation of both signs.
-     - 9,600
+     - 10,400
    * - ``backpressure``
      - ``READY`` 0 while 32 blocks complete, random ``READY`` and ``VALID``
        from 10% to 100%, ``READY`` toggled in stretches of 1 to 150 cycles,
@@ -306,10 +366,12 @@ block every four cycles.
        at 4 cycles with the first access as it ends, the reload after every
        ``clk`` reset, ``nan_inf`` kept through a ring reset, both together,
        both in the power-up order with a ring reset alone behind them,
+       ``rst_n`` in a stream of BF16 blocks at four successive cycles, so
+       that each row of a block is in the align stage as it falls,
        ``rst_n`` at each of 40 successive cycles after a COMMIT,
        ``ring_rst_n`` at every other cycle of 25, both at 5 points, and
        ``rst_n`` and ``ring_rst_n`` during a status clear.
-     - 34,000
+     - 35,000
    * - ``ring``
      - Hop counts 1 to 63, done words with every field, unknown addresses
        (0x18 and 0x1F among them), SEED0 to SEED7 and the other register
@@ -335,7 +397,7 @@ block every four cycles.
 
 ``bad_result`` is not a run. It holds one block of ones whose expected
 result has one bit inverted, and the testbench must end it with
-``BENCH FAIL``. Together the eleven runs come to about 69,000 ``clk``
+``BENCH FAIL``. Together the eleven runs come to about 71,000 ``clk``
 cycles by the same estimate.
 
 Handshake branches

@@ -168,8 +168,10 @@ class Case:
         self.pending_ring = 0
         self.outs_at_sync = self.counts["OUT"]
 
-    def reset(self, which, cycles):
-        self.emit("RESET", which, cycles)
+    def reset(self, which, cycles, busy=False):
+        """busy states that rows are in the lanes as rst_n falls, which the bench checks at the macros."""
+        assert not busy or which in "cb"
+        self.emit("RESET", which, cycles, *(["busy"] if busy else []))
         self.transfer_busy = True
         self.holding_before_reset = self.model.node.holding
         if which in "rb":
@@ -547,12 +549,15 @@ def low_clamp_blocks(rng, fmt, exponent, top, shifted, variant):
     elif variant == "rounded":
         # a negative sum one binade down rounds to -2^top in the stored-sum shift
         largest = word(1, low - 1, 1.0 - 2.0 ** -23)
+    elif variant == "difference":
+        # at E = 22 a sum of one unit comes only as 3 - 2 from two peers at exponent 1
+        largest = word(0, 1, 0.5)
     else:
         largest = word(1, low, rng.random())
 
     small = {}
     for lane in lanes[2:]:
-        if rng.random() < 0.75:
+        if low > 1 and rng.random() < 0.75:
             small[lane] = word(rng.randrange(2), rng.randrange(max(1, low - 12), low), rng.random())
 
     cancel = word(rng.randrange(2), exponent, rng.random())
@@ -569,6 +574,9 @@ def low_clamp_blocks(rng, fmt, exponent, top, shifted, variant):
         peers[2][lanes[1]] = largest
         for number, (lane, value) in enumerate(sorted(small.items())):
             peers[1 + number % 2][lane] = value
+    if variant == "difference":
+        peers[1][lanes[1]] = largest
+        peers[2][lanes[1]] = word(1, 1)
     return peers
 
 
@@ -603,34 +611,47 @@ def single_bit_blocks(rng, fmt, exponent, top, shifted):
     return peers
 
 
-def low_clamp(case, fmt):
-    """Block exponents 25 to 32 with the largest sum at every bit that puts p + E - 30 at 3 or below,
-    then sums of a single bit at E = 30 in BF16 and 29 in FP32."""
-    rng = case.rng
-    sweep = [(exponent, top) for exponent in range(25, 33) for top in range(0, 34 - exponent)]
-    slots = []
+def clamp_sweep(rng, fmt, exponents):
+    """Blocks at each exponent with the largest sum at every bit that puts p + E - 30 at 3 or below."""
+    plan = [(exponent, top) for exponent in exponents for top in range(0, 34 - exponent)]
+    blocks = []
     turns = {True: 0, False: 0}
-    for exponent, top in sweep:
-        shifted = (exponent + top + fmt) % 2 == 0
+    for exponent, top in plan:
+        low = exponent - 22 + top
+        shifted = (exponent + top + fmt) % 2 == 0 and low > 0
         variants = ("positive", "power", "rounded") if shifted else ("positive", "negative")
         variant = variants[turns[shifted] % len(variants)]
         turns[shifted] += 1
 
-        # the largest BF16 significand one binade down shifts to 255 at bit 8
-        if variant == "rounded" and fmt == m.BF16 and top >= 8:
+        # the largest BF16 significand one binade down shifts to 255 at bit 8, and below exponent 1
+        # that binade is flushed
+        if variant == "rounded" and ((fmt == m.BF16 and top >= 8) or low < 2):
             variant = "power"
-        slots.append(low_clamp_blocks(rng, fmt, exponent, top, shifted, variant))
+        if low == 0:
+            variant = "difference"
+        blocks.append(low_clamp_blocks(rng, fmt, exponent, top, shifted, variant))
+    return plan, blocks
+
+
+def low_clamp(case, fmt):
+    """Block exponents 25 to 32 and then 22 to 24 with the largest sum at every bit that puts p + E - 30
+    at 3 or below, between them sums of a single bit at E = 30 in BF16 and 29 in FP32."""
+    rng = case.rng
+    sweep, slots = clamp_sweep(rng, fmt, range(25, 33))
     single = [(30 - fmt, top) for top in range(24)]
     single_slots = [single_bit_blocks(rng, fmt, exponent, top, top % 2 == 1) for exponent, top in single]
 
-    for plan, blocks in ((sweep, slots), (single, single_slots)):
+    # a packet holds at most 64 blocks, so exponents 22 to 24 go in packets of their own
+    near, near_slots = clamp_sweep(rng, fmt, range(22, 25))
+
+    for plan, blocks in ((sweep, slots), (single, single_slots), (near, near_slots)):
         for peer, offset in enumerate((0, 7, 13)):
             results = case.packet([contributions[peer] for contributions in blocks], 0, offset)
         assert len(results) == len(plan)
         for result, (exponent, top) in zip(results, plan):
             magnitudes = [abs(value) for value in case.model.slice.slots[result.slot].sums]
             assert max(magnitudes).bit_length() - 1 == top, (exponent, top, magnitudes)
-            assert blocks is slots or set(magnitudes) <= {0, 1 << top}, (exponent, top, magnitudes)
+            assert blocks is not single_slots or set(magnitudes) <= {0, 1 << top}, (exponent, top, magnitudes)
             assert not result.zero and result.scale == max(top + exponent - 30, 0), (exponent, top, result)
 
 
@@ -746,7 +767,7 @@ def values():
     assert results[3].scale == 252 and results[3].codes[:2] == [0x7E, 0xFE]
 
     for fmt in (m.BF16, m.FP32):
-        case.note("%s scale clamped at 0, block exponents 25 to 32" % ("BF16", "FP32")[fmt])
+        case.note("%s scale clamped at 0, block exponents 22 to 32" % ("BF16", "FP32")[fmt])
         case.configure(fmt, 3)
         low_clamp(case, fmt)
 
@@ -987,7 +1008,7 @@ def resets():
     case.clear_status()
     case.queue(case.beats([gradient_block(rng, m.BF16, 125) for _ in range(64)], 0))
     case.wait(40)
-    case.reset("c", 4)
+    case.reset("c", 4, busy=True)
     for peer in range(2):
         results = case.packet([gradient_block(rng, m.BF16, 118) for _ in range(16)], 0, 5 + peer)
     assert len(results) == 16
@@ -999,10 +1020,22 @@ def resets():
         case.packet([gradient_block(rng, m.FP32, 120) for _ in range(4)], 30, peer)
     case.queue(case.beats([gradient_block(rng, m.FP32, 120) for _ in range(4)], 30, 9))
     case.wait(12)
-    case.reset("c", 4)
+    case.reset("c", 4, busy=True)
     for peer in range(4):
         results = case.packet([gradient_block(rng, m.FP32, 121) for _ in range(4)], 30, 2 * peer + 1)
     assert len(results) == 4
+
+    # a block of BF16 at offset 0 every four cycles keeps a row in every lane stage, and four
+    # successive start points put each row of the block in the align stage as rst_n falls
+    case.note("clk reset with each row of a block in the lanes")
+    case.configure(m.BF16, 2)
+    for phase in range(4):
+        case.queue(case.beats([gradient_block(rng, m.BF16, 120) for _ in range(32)], 16 * phase))
+        case.wait(40 + phase)
+        case.reset("c", 4, busy=True)
+        case.sync()
+        case.wait(COMMIT_WAIT)
+    assert len(case.packet([gradient_block(rng, m.BF16, 120) for _ in range(4)], 0, 3)) == 0
 
     case.note("clk reset after a FORMAT write, before PEERS and COMMIT")
     case.configure(m.BF16, 2, random_seeds(rng))
@@ -1039,7 +1072,7 @@ def resets():
     case.configure(m.BF16, 2, random_seeds(rng))
     case.queue(case.beats([gradient_block(rng, m.BF16, 120) for _ in range(30)], 0))
     case.wait(25)
-    case.reset("b", 4)
+    case.reset("b", 4, busy=True)
     for address in (m.FORMAT, m.PEERS, m.SEED0, m.SEED0 + 1):
         case.read(address, expect="may")
     case.wait(RING_SETTLE)

@@ -120,6 +120,13 @@ module are_slice_tb;
   longint expectations = 0;
   event   sampled;
 
+  // clk edges since rst_n fell and since it rose, for the reset window of the accumulator macros
+  int     clk_reset_edges = 0;
+  int     clk_release_edges = 2;
+  bit     clk_reset_busy = 1'b0;
+  int     clk_resets = 0;
+  int     clk_resets_in_flight = 0;
+
   // previous m_axis sample for the stability checks
   logic         previous_rst_n = 1'b0;
   logic         previous_valid = 1'b0;
@@ -315,6 +322,26 @@ module are_slice_tb;
     span_writes_after = regfile_watch::writes;
   endfunction
 
+  // A read at the last edge before rst_n falls puts its row in the lanes at the first edge of the
+  // reset, so the reset window then shows whether the lanes drop it.
+  function automatic void reset_met_rows();
+    bit in_flight;
+    in_flight = regfile_watch::last_read_edge == cycle;
+    if (!clk_monitor_on)
+      return;
+    clk_resets++;
+    if (in_flight) begin
+      clk_resets_in_flight++;
+      $display("NOTE rst_n asserted in cycle %0d with rows in flight", cycle);
+    end else begin
+      $display("NOTE rst_n asserted in cycle %0d", cycle);
+    end
+    if (clk_reset_busy && !in_flight)
+      fail($sformatf("rst_n asserted in cycle %0d with no accumulator read at the edge before, rows in flight expected",
+                     cycle));
+    clk_reset_busy = 1'b0;
+  endfunction
+
   // clocks
   initial begin
     if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
@@ -342,15 +369,23 @@ module are_slice_tb;
 
   // clk side drivers: reset, input stream, output ready
   always @(negedge clk) begin
+    if (!rst_n)
+      clk_reset_edges++;
+    else if (clk_release_edges < 2)
+      clk_release_edges++;
+
     if (clk_reset_request > 0) begin
       rst_n = 1'b0;
       clk_reset_left = clk_reset_request;
       clk_reset_request = 0;
+      clk_reset_edges = 0;
+      reset_met_rows();
     end else if (clk_reset_left > 0) begin
       clk_reset_left--;
       if (clk_reset_left == 0) begin
         rst_n = 1'b1;
         clk_monitor_on = 1'b1;
+        clk_release_edges = 0;
       end
     end
 
@@ -375,6 +410,7 @@ module are_slice_tb;
 
     regfile_watch::clock_edge = cycle + 1;
     regfile_watch::checking = rst_n && clk_monitor_on;
+    regfile_watch::reset_window = rst_n ? clk_release_edges < 2 : clk_reset_edges >= 1;
   end
 
   // clk side monitor
@@ -793,9 +829,11 @@ module are_slice_tb;
         end
 
         "RESET": begin
-          parsed = tokens.size() == 3 && (tokens[1] == "c" || tokens[1] == "r" || tokens[1] == "b")
+          parsed = (tokens.size() == 3 || (tokens.size() == 4 && tokens[3] == "busy" && tokens[1] != "r"))
+                   && (tokens[1] == "c" || tokens[1] == "r" || tokens[1] == "b")
                    && parse_count(tokens[2], count) && count > 0;
           if (parsed) begin
+            clk_reset_busy = tokens.size() == 4;
             if (tokens[1] != "r") begin
               if (expected_results.size() > 0)
                 fail($sformatf("%s: %0d OUT still expected when the reset is played", where, expected_results.size()));
@@ -912,6 +950,8 @@ module are_slice_tb;
     if (!finished) begin
       $display("NOTE %0d cycles, %0d beats taken, %0d results and %0d ring words checked",
                cycle, beats_taken, results_checked, ring_words_checked);
+      if (clk_resets > 0)
+        $display("NOTE %0d rst_n resets after power-up, %0d with rows in flight", clk_resets, clk_resets_in_flight);
       $display("BENCH PASS");
       $finish;
     end

@@ -1,9 +1,11 @@
-// shared with the slice bench, which turns the access rules on outside its resets
+// shared with the slice bench, which turns the access rules on outside its resets and the reset window inside them
 package regfile_watch;
   bit     checking = 1'b0;
   longint clock_edge = 0;
   longint writes = 0;
   longint last_write_edge = -1;
+  longint last_read_edge = -1;
+  bit     reset_window = 1'b0;
   int     macros = 0;
   longint writes_by_macro [0:15];
   string  violation = "";
@@ -19,6 +21,10 @@ package regfile_watch;
     writes++;
     last_write_edge = edge_number;
     writes_by_macro[macro % 16]++;
+  endfunction
+
+  function automatic void count_read(input longint edge_number);
+    last_read_edge = edge_number;
   endfunction
 
   function automatic void report(input string text);
@@ -102,6 +108,14 @@ module fakeregfile_128x64 (
     int         word;
     now = clock_edge;
     slot = now[1:0];
+
+    if (ren_in === 1'b1)
+      count_read(now);
+
+    // The bench opens the window at the second edge after rst_n falls and closes it after the edge at
+    // which the synchronizer output rises, the second after rst_n is released.
+    if (reset_window && (ren_in !== 1'b0 || wen_in !== 1'b0))
+      violate(now, -1, $sformatf("read enable %b and write enable %b in reset", ren_in, wen_in));
 
     if (!checking) begin
       for (int index = 0; index < 4; index++) begin
