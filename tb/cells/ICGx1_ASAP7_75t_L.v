@@ -7,10 +7,11 @@ module ICGx1_ASAP7_75t_L (
 
   reg enable_latched;
 
-  // transparent while the clock is low
+  // Transparent while the clock is low. A blocking assignment, since with a nonblocking
+  // one Verilator let registers on the gated clock see their drivers' new values.
   always @(CLK or ENA or SE) begin
     if (!CLK)
-      enable_latched <= ENA | SE;
+      enable_latched = ENA | SE;
   end
 
   assign GCLK = CLK & enable_latched;
