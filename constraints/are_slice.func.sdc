@@ -61,6 +61,16 @@ if {[info exists ::env(FLOW_SCAN_EN_FREE)] && $::env(FLOW_SCAN_EN_FREE)} {
   # routed extraction, and a scan input drives one SI through one buffer. The flow repairs
   # its hold against an arrival 30 ps earlier; sign-off keeps the budget above.
   set_input_delay {*}$clk_outside -min -30 [get_ports scan_in[*]]
+  # Flow only: the stream inputs reach their port registers through one or two buffers,
+  # and run 5 missed hold there by 0.1 ps at FF once routed (s_axis_tdata[57]). The flow
+  # repairs them against an arrival 5 ps earlier, since each picosecond costs about a
+  # hundred hold buffers across the stream inputs.
+  set_input_delay {*}$clk_outside -min -5 $stream_inputs
+  set_input_delay {*}$clk_outside -min -5 [get_ports m_axis_tready]
+  # Flow only: repair splits nets of more than 64 loads before routing. Run 5 routed a
+  # BUFx10 with 94 loads to 323.9 ps of slew at FF, over the 320 ps limit. A limit of 32
+  # met 598 nets of that placement, and its untimed buffering cost 438 ps of setup.
+  set_max_fanout 64 [current_design]
 }
 
 # ring, ring_clk

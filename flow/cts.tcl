@@ -1,6 +1,272 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Gated branches
+# The tree builder hangs the clock gates on a tree of their own, as if they were macros, and
+# evens the branches out with whole delay buffers from its own estimate. In run 5 the means
+# of the branches lay 65 ps apart at SS, and the ungated registers came 21 ps after the gated
+# ones. Each branch root (a gate, the root buffer of the ungated registers or a macro's
+# buffer) is brought toward the mean of all registers a step at a time: a late one takes its
+# clock from ahead of the trunk buffer that drives it, an early one gets a buffer in front.
+# Trunk buffers left without a load are removed.
+proc clock_role {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match clkload* [$inst getName]]} {
+    return dummy
+  }
+  if {[regexp {^ICG} $master] || [string match clkbuf_regs_* [$inst getName]]
+      || [string match *_clock_buffer [$inst getName]]} {
+    return root
+  }
+  if {[regexp {^BUF} $master]} {
+    return buffer
+  }
+  if {[regexp {^(SDF|DFF|DLL|DHL)} $master] || [[$inst getMaster] isBlock]} {
+    return register
+  }
+  return other
+}
+
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc clock_arrival {iterm} {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+# trunk buffers and branch roots below a clock port; a macro's buffer may hang on the tree
+# of the ungated registers
+proc clock_trunk {net} {
+  set buffers {}
+  set roots {}
+  set nets [list [list $net 1]]
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net trunk
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [clock_output $inst]
+      switch [clock_role $inst] {
+        buffer {
+          if {$output ne "NULL"} {
+            if {$trunk} {
+              lappend buffers $inst
+            }
+            lappend nets [list $output $trunk]
+          }
+        }
+        root {
+          if {$trunk || [string match *_clock_buffer [$inst getName]]} {
+            lappend roots $iterm
+          }
+          if {[string match clkbuf_regs_* [$inst getName]] && $output ne "NULL"} {
+            lappend nets [list $output 0]
+          }
+        }
+      }
+    }
+  }
+  return [list $buffers $roots]
+}
+
+# register clock pins below a branch root, nested gates included
+proc clock_registers {inst} {
+  set found {}
+  set nets [list [clock_output $inst]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match *_clock_buffer [$inst getName]]} {
+        continue
+      }
+      switch [clock_role $inst] {
+        buffer - root {
+          lappend nets [clock_output $inst]
+        }
+        register {
+          lappend found $iterm
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc real_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [clock_role [$iterm getInst]] ne "dummy"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc balance_branches {port_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+  lassign [clock_trunk $port_net] buffers roots
+  if {[llength $roots] < 2} {
+    return
+  }
+
+  # registers of each branch, every nth when there are many
+  set registers [dict create]
+  foreach iterm $roots {
+    set pins [clock_registers [$iterm getInst]]
+    set step [expr {max(1, [llength $pins] / 32)}]
+    set sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+      lappend sample [lindex $pins $index]
+    }
+    dict set registers [$iterm getName] $sample
+  }
+  estimate_parasitics -placement
+  set weights 0
+  set sum 0.0
+  foreach iterm $roots {
+    set pins [clock_registers [$iterm getInst]]
+    foreach pin [dict get $registers [$iterm getName]] {
+      set sum [expr {$sum + [clock_arrival $pin] * [llength $pins]}]
+    }
+    incr weights [expr {[llength [dict get $registers [$iterm getName]]] * [llength $pins]}]
+  }
+  if {!$weights} {
+    return
+  }
+  set target [expr {$sum / $weights}]
+
+  set added 0
+  foreach round {1 2 3 4 5 6} {
+    if {$round > 1} {
+      estimate_parasitics -placement
+    }
+    lassign [clock_trunk $port_net] buffers roots
+    set steps {}
+    foreach inst $buffers {
+      if {[string match clock_balance_* [$inst getName]]} {
+        lappend steps [expr {[clock_arrival [$inst findITerm Y]] - [clock_arrival [$inst findITerm A]]}]
+      }
+    }
+    set delay 15.0
+    if {[llength $steps]} {
+      set delay [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+    }
+
+    # errors of every branch before any change, largest first
+    set worst 0.0
+    set off 0
+    set errors {}
+    foreach iterm $roots {
+      set pins [dict get $registers [$iterm getName]]
+      set driver [[$iterm getNet] getFirstOutput]
+      if {![llength $pins] || $driver eq "NULL"} {
+        continue
+      }
+      set sum 0.0
+      foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin]}]
+      }
+      set error [expr {$sum / [llength $pins] - $target}]
+      set worst [expr {max($worst, abs($error))}]
+      if {abs($error) > 10.0} {
+        incr off
+      }
+      set step ""
+      set input [[$driver getInst] findITerm A]
+      if {[clock_role [$driver getInst]] eq "buffer" && $input ne "NULL"} {
+        set step [expr {[clock_arrival $driver] - [clock_arrival $input]}]
+      }
+      lappend errors [list [expr {abs($error)}] $error $iterm $step]
+    }
+
+    set changed 0
+    set touched [dict create]
+    foreach entry [lsort -real -decreasing -index 0 $errors] {
+      lassign $entry size error iterm step
+      set net [$iterm getNet]
+      set driver_inst [[$net getFirstOutput] getInst]
+
+      # Roots on one net change its load for each other, so two of them change in a round.
+      if {[dict exists $touched [$net getName]] && [dict get $touched [$net getName]] >= 2} {
+        continue
+      }
+
+      # late: take the clock from ahead of the trunk buffer that drives the root
+      if {$error > 5.0 && $step ne "" && abs($error - $step) < $error - 2.0} {
+        set input_net [[$driver_inst findITerm A] getNet]
+        if {[real_loads $input_net] < 12} {
+          dict incr touched [$net getName]
+          dict incr touched [$input_net getName]
+          $iterm disconnect
+          $iterm connect $input_net
+          incr changed
+        }
+      }
+
+      # early: one more buffer right ahead of the root
+      if {$error < -5.0 && abs($error + $delay) < -$error - 2.0} {
+        dict incr touched [$net getName]
+        set name "clock_balance_[$port_net getName]_[incr added]"
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        $output setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $iterm connect $output
+        lassign [[$iterm getInst] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr changed
+      }
+    }
+    puts [format "cts: %s balance round %d, %d branches, %d more than 10 ps off %.1f ps, worst %.1f ps, %d changed" \
+      [$port_net getName] $round [llength $roots] $off $target $worst $changed]
+    if {!$changed} {
+      break
+    }
+
+    # trunk buffers left without a load
+    set removed 1
+    while {$removed} {
+      set removed 0
+      foreach inst [lindex [clock_trunk $port_net] 0] {
+        set output [clock_output $inst]
+        if {[real_loads $output]} {
+          continue
+        }
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal]} {
+            odb::dbInst_destroy [$load getInst]
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+      }
+    }
+  }
+}
+
+
 # buffers of the ungated register tree, from the clock net of the macros
 set root [$block findNet [lindex $::macro_clock_pins 0 2]]
 set tree {}
@@ -13,7 +279,9 @@ while {[llength $nets]} {
     if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
       continue
     }
-    lappend tree $inst
+    if {![string match clock_balance_* [$inst getName]]} {
+      lappend tree $inst
+    }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lappend nets [$output getNet]
@@ -96,6 +364,16 @@ dict for {name pins} $macros {
   puts [format "cts: %s from %s (%.0f ps, %.0f um away), register mean %.0f ps" \
     $name [$source_net getName] $chosen_arrival $chosen_distance $target]
 }
+
+# branches, the macros' own buffers among them
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port_net [$block findNet [get_full_name $source]]
+    if {$port_net ne "NULL"} {
+      balance_branches $port_net
+    }
+  }
+}
 global_connect
 
 # Port budgets count from the built tree, so the constraints are read again.
@@ -112,8 +390,11 @@ foreach corner {slow fast} {
   puts $channel [format "mean clk arrival at %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
 }
 close $channel
-report_clock_skew -digits 1 >> $report
-report_clock_latency -digits 1 >> $report
+# one corner at a time, since with both the minimum comes from FF and the maximum from SS
+foreach corner {slow fast} {
+  report_clock_skew -scenes $corner -digits 1 >> $report
+  report_clock_latency -scenes $corner -digits 1 >> $report
+}
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -digits 1 >> $report
