@@ -28,7 +28,7 @@ CTS_INPUTS := flow/cts.mk flow/cts_macros.tcl flow/cts.tcl
 GLOBAL_ROUTE_INPUTS := flow/route.mk flow/global_route.tcl flow/report_global_route.tcl
 ROUTE_INPUTS :=
 FINAL_INPUTS :=
-ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_final.tcl
+ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_final.tcl
 SYNTH_HASH := $(call hash,$(SYNTH_INPUTS),$(FLOW_HOME) $(DONT_USE_CELLS))
 FLOORPLAN_HASH := $(call hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(PLACED_AREA_UM2))
 GLOBAL_PLACE_HASH := $(call hash,$(GLOBAL_PLACE_INPUTS),$(FLOORPLAN_HASH))
@@ -124,8 +124,9 @@ $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 	touch $@
 	$(MAKE) --no-print-directory report-final
 
-# last setup and hold repairs on the routed database by threshold-voltage swaps: planned in
-# a timing session, applied to the database alone, then written out and streamed again
+# last repairs on the routed database: threshold-voltage swaps first, then buffers and larger
+# drivers where swaps cannot close a miss, planned in a timing session, applied and routed in
+# sessions of their own, then written out and streamed again
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/final.$(FINAL_HASH)
 	$(call clear_stamps,9)
 	$(call ORFS_RUN,flow/eco.tcl)

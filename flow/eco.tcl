@@ -1,11 +1,7 @@
-# ECO on the routed database, first of three steps: plans the swaps in a timing session and
-# writes them to eco_swaps.txt. flow/eco_apply.tcl applies them to the routed database, and
-# flow/eco_final.tcl writes the final netlist, parasitics and timing.
-#
-# The stage only swaps cells to another threshold voltage, which keeps each cell's footprint
-# and pins, and so every wire. Buffers and resizing need a detailed route on the routed
-# database: on run 4 the router stopped on pins that no change had touched (DRT-1231), and
-# with 15 new cells and 122 nets cleared it still reached 643 markers in its first pass.
+# ECO on the routed database, first of three steps: plans threshold-voltage swaps, then the
+# buffers and larger drivers that swaps cannot replace, in a timing session, and writes them to
+# eco_changes.txt. flow/eco_apply.tcl applies them to the routed database and routes what they
+# touched, and flow/eco_final.tcl writes the final netlist, parasitics and timing.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -195,26 +191,183 @@ proc eco_stem {master} {
   return $stem
 }
 
-# the swaps, one line each: instance and new master
-set file [open $::env(RESULTS_DIR)/eco_swaps.txt w]
+# swaps, one line each: instance and new master
+set changes [open $::env(RESULTS_DIR)/eco_changes.txt w]
 set swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![dict exists $before $name]} {
-    error "eco: $name was added, and the stage only swaps cells"
+    error "eco: $name was added by a swap step"
   }
   if {[dict get $before $name] ne $master} {
     if {[eco_stem [dict get $before $name]] ne [eco_stem $master]} {
       error "eco: $name went from [dict get $before $name] to $master, which is no threshold-voltage swap"
     }
-    puts $file "$name $master"
+    puts $changes [list swap $name $master]
     incr swaps
   }
 }
-close $file
 if {[llength [$block getInsts]] != [dict size $before]} {
-  error "eco: the number of cells changed"
+  error "eco: the number of cells changed in the swap steps"
 }
+flush $changes
 puts "eco: $swaps swaps planned"
+eco_slacks "swapped"
+
+# The flow's constraints take the hold budgets of the scan and stream inputs early, for repair
+# before routing. New cells are judged on the routed tree against sign-off's budgets, so that
+# no buffer goes in for those allowances alone. The ports follow the flow-only part of the
+# constraints.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[*] s_axis_tdata[*] s_axis_tkeep[*]
+  s_axis_tuser[*] s_axis_tlast s_axis_tvalid m_axis_tready}]
+
+# Names are written as the database spells them, with escaped brackets, and each line is a
+# Tcl list so that they read back unchanged. Locations are in microns.
+proc eco_db_pin {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    return [get_full_name $pin]
+  }
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc eco_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc eco_insert {changes master pins location name} {
+  insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+    -buffer_name $name -net_name ${name}_net
+  set names {}
+  foreach pin $pins {
+    lappend names [eco_db_pin $pin]
+  }
+  puts $changes [list buffer $name $master {*}[lmap value $location {format %.3f $value}] ${name}_net {*}$names]
+}
+
+# Hold: an endpoint still short of the margin gets a BUFx2_ASAP7_75t_R, the slowest buffer
+# allowed, in front of it, up to three in a row. It must have 40 ps of setup slack to spare
+# beyond setup_keep, about one such buffer at SS.
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_buffers 0
+set hold_left 0
+set ends {}
+foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+  -endpoint_path_count 1 -sort_by_slack] {
+  lappend ends [get_full_name [get_property [lindex [get_property $end points] end] pin]]
+}
+foreach name $ends {
+  set pin [get_pins -quiet $name]
+  for {set count 0} {$pin ne "" && $count < 3} {incr count} {
+    if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < $setup_keep + 40} {
+      break
+    }
+    eco_insert $changes $hold_buffer $pin [eco_location $pin] eco_hold_[incr hold_buffers]
+  }
+  set slack [expr {$pin eq "" ? "" : [get_property $pin slack_min]}]
+  if {$slack eq "" || $slack < $hold_margin} {
+    puts "eco: hold at $name stays below the margin ([expr {$slack eq "" ? "a port" : [format %.1f $slack]}])"
+    incr hold_left
+  } elseif {[get_property $pin slack_max] < $setup_keep} {
+    error "eco: the hold buffers at $name leave [format %.1f [get_property $pin slack_max]] ps of setup"
+  }
+}
+puts "eco: $hold_buffers hold buffers, $hold_left endpoints left"
+
+# a larger drive of the same cell and flavour, barred sizes left out
+proc eco_larger {master} {
+  if {![regexp {^(.*x)([0-9]+)(f?)(_ASAP7_75t_(R|L|SL))$} $master -> stem drive strong suffix]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[regexp "^[string map {. \\.} $stem](\[0-9\]+)f?$suffix\$" $name -> other]
+          && $other > $drive && ($best eq "" || $other < $best_drive)
+          && [llength [get_lib_cells -quiet */$name]]} {
+        set best $name
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+
+# Slew: a net still above 95% of the limit is split or its driver resized, since either costs
+# a route. A driver whose own output is slow goes to a larger drive. Otherwise the wire is to
+# blame: its loads above 75% of the limit move behind BUFx4f buffers of the driver's flavour, at
+# most 24 loads each, placed at the middle of their loads along the longer side.
+set slew_splits 0
+set slew_resizes 0
+foreach net [get_nets *] {
+  set driver ""
+  set far {}
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } elseif {$slew ne ""} {
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > 0.75 * $slew_limit} {
+        lappend far [list $pin {*}[eco_location $pin]]
+      }
+    }
+  }
+  if {$worst <= 0.95 * $slew_limit} {
+    continue
+  }
+  set name [get_full_name $net]
+  if {$driver eq ""} {
+    puts "eco: $name reaches [format %.1f $worst] ps from a port"
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {[get_property $driver slew_max] > 0.75 * $slew_limit} {
+    set larger [eco_larger $master]
+    if {$larger eq "" || [regexp {^(SDF|DFF|DLL|ICG)} $master]} {
+      puts "eco: $name reaches [format %.1f $worst] ps, and $master has no larger drive"
+      continue
+    }
+    replace_cell $cell $larger
+    puts $changes [list resize [[sta::sta_to_db_inst $cell] getName] $larger]
+    puts "eco: $name reaches [format %.1f $worst] ps, [get_full_name $cell] becomes $larger"
+    incr slew_resizes
+    continue
+  }
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master flavour]} {
+    puts "eco: $name reaches [format %.1f $worst] ps from $master, which has no buffer of its flavour"
+    continue
+  }
+  set xs [lmap entry $far {lindex $entry 1}]
+  set ys [lmap entry $far {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set far [lsort -real -index $axis $far]
+  set groups [expr {([llength $far] + 23) / 24}]
+  set size [expr {([llength $far] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $far]} {incr first $size} {
+    set group [lrange $far $first [expr {$first + $size - 1}]]
+    set xs [lmap entry $group {lindex $entry 1}]
+    set ys [lmap entry $group {lindex $entry 2}]
+    set location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    eco_insert $changes BUFx4f$flavour [lmap entry $group {lindex $entry 0}] $location eco_slew_[incr slew_splits]
+  }
+  puts "eco: $name reaches [format %.1f $worst] ps, [llength $far] loads split off from [get_full_name $cell]"
+}
+close $changes
+puts "eco: $slew_splits slew buffers, $slew_resizes drivers resized"
 eco_slacks "planned"
+foreach corner {slow fast} {
+  report_check_types -max_slew -violators -scenes $corner -digits 1
+}

@@ -1,21 +1,56 @@
-# ECO on the routed database, second step: applies the threshold-voltage swaps that
-# flow/eco.tcl planned. It runs in a plain OpenROAD session on the database alone, where a
-# swap leaves every wire in place, and checks that the design is still fully routed.
+# ECO on the routed database, second step: applies the changes that flow/eco.tcl planned. A
+# threshold-voltage swap keeps every wire. New and resized cells are legalized with every
+# other cell locked, the nets they touch are routed again, and flow/eco_route.tcl runs the
+# detailed router in a session of its own until it converges.
+file delete $::env(RESULTS_DIR)/6_final.odb
 read_db $::env(RESULTS_DIR)/6_routed.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
-set file [open $::env(RESULTS_DIR)/eco_swaps.txt]
-set swaps 0
+set dbu [$block getDbUnitsPerMicron]
+
+proc eco_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_apply: no instance $name"
+  }
+  return $inst
+}
+proc eco_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "eco_apply: no master $name"
+  }
+  return $master
+}
+
+# changes
+set swaps {}
+set resizes {}
+set buffers {}
+set file [open $::env(RESULTS_DIR)/eco_changes.txt]
 while {[gets $file line] >= 0} {
-  if {[llength $line] != 2} {
-    error "eco_apply: line not understood: $line"
+  switch -- [lindex $line 0] {
+    swap {
+      lappend swaps [lrange $line 1 end]
+    }
+    resize {
+      lappend resizes [lrange $line 1 end]
+    }
+    buffer {
+      lappend buffers [lrange $line 1 end]
+    }
+    default {
+      error "eco_apply: line not understood: $line"
+    }
   }
-  lassign $line name master_name
-  set inst [$block findInst $name]
-  set master [$db findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "eco_apply: no instance $name or no master $master_name"
-  }
+}
+close $file
+
+# swaps
+foreach swap $swaps {
+  lassign $swap name master_name
+  set inst [eco_inst $name]
+  set master [eco_master $master_name]
   set old [$inst getMaster]
   if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
     error "eco_apply: [$old getName] and $master_name of $name differ in size"
@@ -23,11 +58,249 @@ while {[gets $file line] >= 0} {
   if {![$inst swapMaster $master]} {
     error "eco_apply: $name cannot take $master_name"
   }
-  incr swaps
 }
-close $file
-if {![design_is_routed]} {
-  error "eco_apply: the design has unrouted nets after the swaps"
+puts "eco_apply: [llength $swaps] swaps applied"
+
+if {[llength $resizes] == 0 && [llength $buffers] == 0} {
+  if {![design_is_routed]} {
+    error "eco_apply: the design has unrouted nets after the swaps"
+  }
+  file delete $::env(RESULTS_DIR)/6_eco_placed.odb
+  write_db $::env(RESULTS_DIR)/6_final.odb
+  puts "eco_apply: design fully routed"
+  exit
 }
-write_db $::env(RESULTS_DIR)/6_final.odb
-puts "eco_apply: $swaps swaps applied, design fully routed"
+
+# The global router follows the edits from here on, and gives the new nets their guides.
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+set wired_before {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend wired_before $net
+  }
+}
+
+# resizes and buffers
+set changed {}
+foreach resize $resizes {
+  lassign $resize name master_name
+  set inst [eco_inst $name]
+  if {![$inst swapMaster [eco_master $master_name]]} {
+    error "eco_apply: $name cannot take $master_name"
+  }
+  lappend changed $inst
+}
+foreach buffer $buffers {
+  set pins [lassign $buffer name master_name x y net_name]
+  set inst [odb::dbInst_create $block [eco_master $master_name] $name]
+  set net [odb::dbNet_create $block $net_name]
+  if {$inst eq "NULL" || $net eq "NULL"} {
+    error "eco_apply: $name or $net_name exists already"
+  }
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set input ""
+  foreach pin $pins {
+    if {[regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} {
+      set term [[eco_inst $inst_name] findITerm $term]
+    } else {
+      set term [$block findBTerm $pin]
+    }
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "eco_apply: $pin of $name is not connected"
+    }
+    if {$input ne "" && [$term getNet] ne $input} {
+      error "eco_apply: the loads of $name are on different nets"
+    }
+    set input [$term getNet]
+    $term disconnect
+    $term connect $net
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } else {
+      $iterm connect $net
+    }
+  }
+  lappend changed $inst
+}
+global_connect
+
+# Every other cell is locked for legalization, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+global_route -end_incremental -allow_congestion
+
+# Nets to route again: those on the new and resized cells, those the global router cleared,
+# and signal nets whose wires on M1 or M2 cross a new or resized cell, since their wires can
+# block its pins.
+set reroute [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+set cleared 0
+foreach net $wired_before {
+  if {[$net getWire] eq "NULL" && ![dict exists $reroute [$net getName]]} {
+    dict set reroute [$net getName] $net
+    incr cleared
+  }
+}
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc eco_crossing {rect boxes reach} {
+  lassign $rect x1 y1 x2 y2
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$left - $reach < $x2 && $x1 < $right + $reach && $bottom - $reach < $y2 && $y1 < $top + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+set beside 0
+set reach [expr {20 * $dbu}]
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $reroute [$net getName]]} {
+    continue
+  }
+  set near 0
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set term_box [$term getBBox]
+    if {[eco_crossing [list [$term_box xMin] [$term_box yMin] [$term_box xMax] [$term_box yMax]] $boxes $reach]} {
+      set near 1
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  $iterator begin $wire
+  set crossing 0
+  while {!$crossing && [$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set layer [[[$shape getTechVia] getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M1 M2}} {
+        continue
+      }
+      if {[eco_crossing [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $boxes 0]} {
+        set crossing 1
+      }
+    }
+  }
+  if {$crossing} {
+    dict set reroute [$net getName] $net
+    incr beside
+  }
+}
+dict for {name net} $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getGuides]] == 0} {
+    error "eco_apply: $name has no route guides"
+  }
+}
+puts "eco_apply: [llength $changed] new or resized cells, [dict size $reroute] nets to route\
+  ($cleared cleared by the global router, $beside crossing the cells)"
+
+# Detailed route, each attempt in a session of its own. The router reruns pin access over the
+# whole die, and can stop on a pin of a net that no change touched (DRT-1231). That net loses
+# its wires too and the route starts again. Its first three passes keep every wire in place
+# and still sweep the whole die, about 17 minutes each, and on run 5's database the second
+# attempt stopped in its third pass on two other such pins. After a second stop, or one on a
+# net without wires, every signal wire goes, the guides stay, and the whole design is routed
+# again, which takes as long as the first detailed route.
+set named {}
+set cleared_all 0
+for {set attempt 1} {1} {incr attempt} {
+  write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+  file delete $::env(RESULTS_DIR)/eco_route.txt
+  flush stdout
+  set code [catch {
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      [file dirname $::env(DESIGN_CONFIG)]/eco_route.tcl >@ stdout 2>@ stderr
+  } message options]
+  set pins {}
+  if {[file exists $::env(RESULTS_DIR)/eco_route.txt]} {
+    set file [open $::env(RESULTS_DIR)/eco_route.txt]
+    set pins [split [string trim [read $file]] "\n"]
+    close $file
+  }
+  if {$code == 0} {
+    break
+  }
+  if {[llength $pins] == 0} {
+    error "eco_apply: detailed route attempt $attempt failed ([dict get $options -errorcode])"
+  }
+  if {$cleared_all} {
+    error "eco_apply: detailed route attempt $attempt stopped on pins without access points: [join $pins]"
+  }
+  set freed 0
+  foreach pin $pins {
+    set net NULL
+    if {[regexp {^PIN/(.*)$} $pin -> port]} {
+      set net [[$block findBTerm $port] getNet]
+    } elseif {[regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} {
+      set net [[[eco_inst $inst_name] findITerm $term] getNet]
+    }
+    if {$net eq "NULL"} {
+      error "eco_apply: the router named $pin, which has no net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+    lappend named [$net getName]
+  }
+  if {$attempt == 1 && $freed > 0} {
+    puts "eco_apply: attempt $attempt stopped at [join $pins], their nets routed again"
+    continue
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      if {[llength [$net getGuides]] == 0} {
+        error "eco_apply: [$net getName] has no route guides"
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  set cleared_all 1
+  puts "eco_apply: attempt $attempt stopped at [join $pins], every signal wire cleared ($count nets)"
+}
+file delete $::env(RESULTS_DIR)/6_eco_placed.odb
+puts "eco_apply: routed in $attempt attempts, [llength $named] nets named by the router"

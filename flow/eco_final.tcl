@@ -1,5 +1,5 @@
 # ECO on the routed database, third step: writes the final constraints, DEF, netlist and
-# parasitics from the swapped database and reports its slack at both corners.
+# parasitics from the changed database and reports its slack and slew at both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_routed.sdc
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
@@ -18,4 +18,7 @@ foreach corner {slow fast} {
   puts "eco: after, $corner corner"
   report_checks -path_delay max -scenes $corner -format slack_only -digits 1
   report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+}
+foreach corner {slow fast} {
+  report_check_types -max_slew -max_capacitance -violators -scenes $corner -digits 1
 }
