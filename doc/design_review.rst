@@ -1,7 +1,8 @@
 Design review
 =============
 
-The slice plan was reviewed against the requirements in two rounds. Each
+The slice plan was reviewed against the requirements in three rounds, the
+third after ``LANES`` moved to 8. Each
 finding below has a failing case that was worked through the plan. The plan was changed where a fix is named, and
 the test or run in the last column must cover it. Bench runs are named by
 their ``+test`` argument (``doc/verification.rst``).
@@ -21,25 +22,35 @@ their ``+test`` argument (``doc/verification.rst``).
        slots 0 to 3 hang the slice, as does a packet at slot 62 behind a full
        chunk.
      - serious
-     - Each interlock entry holds a slot and a down-counter that is
-       decremented every cycle, so a wait depends on time alone.
-     - bench ``interlock``
+     - Each interlock entry held a slot and a down-counter that is
+       decremented every cycle, so a wait depends on time alone. At eight
+       lanes the issue spacing keeps the accumulator rules and no interlock
+       is built (R3-2), so nothing can wait on a later issue.
+     - bench ``same_slot`` (one-block packets to one slot from successive
+       peers, 4-block packets from 4 peers, a packet at slot 62 behind a full
+       chunk)
    * - DR-2
      - With rows unpacked before the scan, FP32 at an odd offset writes its
        last row 13 cycles after its first port register, over the 12-cycle
        limit.
      - serious
      - Exponent maxima are taken as rows enter the row buffer and the read
-       address is issued in the scan cycle. The worst case is 10 cycles.
-     - bench ``latency`` (port-to-port latency of an FP32 block at an odd
-       offset, which bounds the accumulate path)
+       address is issued in the scan cycle. At eight lanes the worst case is
+       11 cycles over the whole block (R3-1).
+     - bench ``latency`` (accumulate span of every block, held at 12)
    * - DR-3
      - At 12 lanes a block is not a whole number of rows. At 8 lanes the
        bank mapping fills half the memory and BF16 misses three cycles a
        block.
      - serious
-     - ``LANES`` is 16, or 8 with its own mapping, schedule and review.
-     - first synthesis cell count and the choice in ``runs/``
+     - ``LANES`` is 16, or 8 with its own mapping, schedule and review. The
+       16-lane slice counted 62,058 cells at first synthesis, so ``LANES``
+       became 8, with lane k alone in macro k, two rows a word, four rows a
+       block and the goals at five cycles a block. The third round reviewed
+       that plan.
+     - first synthesis cell counts at 16 lanes (``runs/01_first_placement.rst``)
+       and at 8 (``runs/06_eight_lanes.rst``); bench ``workload_bf16`` and
+       ``workload_fp32``
    * - DR-4
      - A peer count lowered during accumulation is never equalled, so a slot
        never completes. A format change between the two beats of an FP32 row
@@ -162,3 +173,38 @@ their ``+test`` argument (``doc/verification.rst``).
      - Every result is a packet of one beat, with ``m_axis_tlast`` equal to
        ``m_axis_tvalid``.
      - bench, every run (monitor check)
+
+.. list-table:: Third round, eight lanes
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - FP32 at a nonzero offset spans five beats, and with the adder output
+       registered its row 3 was written 12 cycles after its first beat was in
+       the port register, at the limit with no room for a transport stage. A
+       check per element (9, then 10 cycles) would still pass with one stage
+       added, so the bench could pass while the limit failed.
+     - serious
+     - The limit is read over the whole block. The stored-sum shift moves
+       into the read-data cycle and the adder drives the macro's write port
+       directly, so the span is 11 cycles.
+     - bench ``latency``: every block's span from its first beat in the port
+       register to its last accumulator write, BF16 and FP32 at offset 0 and
+       at odd and even nonzero offsets, held at 12 and at the L+7 schedule
+       (8, 9, 10 and 11 cycles)
+   * - R3-2
+     - One-block packets from successive peers to one slot. An interlock
+       loaded with the scan-to-last-write distance issues the second block at
+       t+7 although t+4 is safe, so such traffic runs at six or seven cycles
+       a block against the limit of five.
+     - moderate
+     - The issue spacing of four cycles follows from the two accumulator
+       rules, and no interlock is built.
+     - bench ``same_slot``, held to five cycles a block and matched with the
+       model; the memory model's check of both rules on every access of the
+       eight macros, in every run

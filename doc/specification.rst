@@ -540,6 +540,28 @@ or decap, plus macros, over the core). The core edges lie on the 2.16 um grid
 where rows and M4 tracks meet, and of the two grid heights next to the exact
 one the nearer to 46% is taken.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 181.44
+     - 129.6
+     - 23,514.6
+   * - Core
+     - 177.12
+     - 125.28
+     - 22,189.6
+
+The outline was sized from 10,061 um2 of standard cells, taps and macros: the
+first eight-lane placement (9,554 um2) grown by the 5.3% that the tree and
+hold repair added up to the final database of the last 16-lane pass. The
+first full eight-lane pass came to 10,050 um2 after the tree and its repair,
+which gives the same outline.
+
 The input stream enters on the west edge, and the port register, realigner
 and unpack sit in the west third. The scan, block state and exponent
 broadcast registers sit in the centre. The macros stand flush with the core
@@ -550,7 +572,9 @@ form two back-to-back pairs, each macro turned by R0 or MY so that its pin
 edge faces away from its partner, and lane k is placed beside the pin edge of
 macro k. The channel between the two pairs therefore holds one lane a macro,
 the lanes of the two inner macros with the memory pins that face them, and
-the lanes of the outer macros sit beyond the pairs. A row beside a macro gets
+the lanes of the outer macros sit beyond the pairs. A lane is about 1,350
+cells, some 200 um2, which takes about 10 um of width at 60% density beside
+the 33.6 um pin edge, so the channel is 20 um wide. A row beside a macro gets
 no tap when it is shorter than 14 um, so macros abut or leave at least that
 much. The requantizer and the output buffer sit in the east third beside the
 output pins, which are ordered by lane from south to north with the four
@@ -567,6 +591,13 @@ within 350 ps at SS to every register and macro clock pin, to balance with
 the neighbouring blocks. The macro clock pins are disconnected before the
 tree is built and driven from their own buffer on the register tree
 afterwards.
+
+The tree builder treats the clock gates as macro sinks and gives each gate's
+registers a subtree of their own, so the branches can differ by tens of
+picoseconds. After the tree is built, the root of each branch (a gate, the
+root buffer of the ungated registers or a macro's buffer) is moved toward the
+mean register arrival at SS, a late one by taking its clock ahead of the
+trunk buffer that drives it and an early one by a buffer in front.
 
 Unit boundaries
 ---------------
