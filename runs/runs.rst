@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design. Timing is at the
+Each row is one run of the flow on the full-size design. Runs 1 to 5 built
+the 16-lane slice, and runs from 6 on the 8-lane slice. Timing is at the
 slow corner in ``func`` with 5% derates and 26 ps setup uncertainty, hold at
 the fast corner with 8 ps. Before the clock tree, clocks are ideal. Area is
 standard cells, taps and macros.
@@ -69,3 +70,13 @@ standard cells, taps and macros.
      - 0 (router); no deck marker beyond stock rules
      - 12,224
      - ``05_clean_signoff.rst``
+   * - 6
+     - 7e37683
+     - synthesis, placement on the trial outline
+     - +38.2
+     - 0.0
+     - -15.4 (ideal clocks)
+     - not run
+     - not run
+     - 9,576
+     - ``06_eight_lanes.rst``
