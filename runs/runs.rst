@@ -80,3 +80,13 @@ standard cells, taps and macros.
      - not run
      - 9,576
      - ``06_eight_lanes.rst``
+   * - 7
+     - 7e37683
+     - GDS; sign-off before the ECO stage; ECO route not converged
+     - +16.7
+     - 0.0
+     - -0.8 at FF (both modes, one scan input pin)
+     - 0
+     - 0 (router); no deck marker beyond stock rules
+     - 10,050
+     - ``07_eight_lane_pass.rst``

@@ -4,64 +4,74 @@
 macro in the ASAP7 PDK that sums block-floating-point contributions (BF16 or
 FP32) from up to 128 peers and returns each finished 32-element block as
 MXFP8, one E8M0 scale and 32 E4M3 elements with stochastic rounding. It runs
-at 1171.875 MHz (853 ps at SS), has 16 accumulate lanes whose sums sit in
-eight `fakeregfile_128x64` macros, and is configured over a register ring on
-its own 250 MHz clock.
+at 1171.875 MHz (853 ps at SS) and takes a block every four cycles in both
+formats. Its 8 accumulate lanes each keep their sums in one of eight
+`fakeregfile_128x64` macros, and it is configured over a register ring on its
+own 250 MHz clock.
 
 ![routed are_slice](doc/images/routed.png)
 
-The picture shows the routed design of run 5. The input stream enters on the
+The picture shows the routed design of run 6. The input stream enters on the
 west edge and the results leave on the east edge. The accumulator macros
-stand in back-to-back pairs on the north and south edges.
+stand in back-to-back pairs on the north and south edges, each with its lane
+beside its pin edge.
 
-**Status: not signed off.** Run 5 ran `make signoff` to the end on a clean
-checkout: the frozen RTL rebuilt to GDS within the 46% outline, the ECO stage
-on the routed database, the sign-off run in both modes at every corner, and
-the project's own checks. Sign-off ended `SIGNOFF OPEN` with 25 checks
-passed, among them routing, DRC, LVS, crossings, equivalence, rtl, gate-level
-simulation, IR drop and clocks. Two misses stand in `signoff/pending` with
-their figures:
+**Status: not signed off.** Run 7, the first full pass of the eight-lane
+slice, built the frozen RTL to GDS on the outline below, and the sign-off run
+on its final database before the ECO stage ended `SIGNOFF OPEN` on two
+misses, which stand in `signoff/pending` with their figures:
 
-- slack: hold -0.1 ps at FF in both modes at one endpoint,
-  `s_axis_tdata[57]` to `u_in_port.skid_beat[57]`;
-- electrical: 323.9 ps of slew at FF against 320 on 16 loads of one net.
+- slack: hold -0.8 ps at FF in both modes at one endpoint, the `SI` pin of
+  `u_scan.u_block_state.g_entry[43].count[0]`;
+- clocks: clock-pin slew 69.8 ps at TT against 60 ps at 9 registers of one
+  `ring_clk` leaf, whose buffer was placed 47 um from them.
 
-The ECO stage only swaps cells to another threshold voltage, which keeps every
-wire (`runs/05_clean_signoff.rst`). Both misses need a new cell, which the
-routed database takes only with a detailed route; on run 4 that route did not
-converge.
+The ECO stage plans a hold buffer for the first. Its detailed route on the
+routed database stopped once on a pin that no change touched
+(`runs/07_eight_lane_pass.rst`) and had not converged when this was written,
+so no database after the ECO stage has been signed.
 
-**RTL freeze.** The RTL is frozen at commit 8625bf3. After freeze an RTL
-change needs a reason from a report, a review or a failing test. The outline
-was fixed at freeze from the placed area of run 3: a die of 199.584 x
-142.56 um (28,453 um2) with a core of 195.264 x 138.24 um.
+**RTL freeze.** The RTL is frozen at commit 7e37683, the eight-lane design of
+runs 6 and 7. After freeze an RTL change needs a reason from a report, a
+review or a failing test. The outline was sized from the first eight-lane
+placement and confirmed by run 7 (10,050 um2 of cells, taps and macros after
+the tree, the same outline at 46%): a die of 181.44 x 129.6 um (23,514.6 um2)
+with a core of 177.12 x 125.28 um. A goal on `die_area_um2` holds it.
+
+The 16-lane slice of runs 1 to 5 was withdrawn when `LANES` became 8. Its
+records stay in `runs/`.
 
 ## Targets and results
 
-All figures are from run 5 (RTL 8625bf3; flow to the final database at
-commit 235e825, ECO stage at fbe2024, sign-off at 45661db), on the final
-database after the ECO stage, unless a row says otherwise.
+Figures are from run 7 (RTL 7e37683, flow d82d044) on the final database
+before the ECO stage, read by `signoff run` at commit ddee6ba, unless a row
+says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 853 ps | 0 ps | +12.6 ps func; shift met | signoff slack |
-| Hold at SS, TT and FF, both modes | 0 ps | -0.1 ps at FF (1 endpoint, `s_axis_tdata[57]`); SS and TT met | signoff slack |
-| Slew | 320 ps | 323.9 ps at FF on 16 loads of `net6911` | signoff electrical |
-| BF16 throughput | 3 cycles a block | 2.022 | bench `workload_bf16` |
-| FP32 throughput | 5 cycles a block | 4.031 | bench `workload_fp32` |
-| Port register to last accumulator write | 12 cycles | 10 (FP32, odd offset), held by the bench's latency check | bench `latency` |
-| Clock insertion delay at SS | 350 ps | 316.2 ps max, 279.3 ps mean (extracted) | `scripts/clock_report.sh` |
-| Clock-pin slew at TT | 60 ps | 38.7 ps | signoff clocks |
-| SLVT share | 25% of cells | 10.85% | `scripts/clock_report.sh` |
-| Static IR drop, macros at Liberty power plus 1.5 mW | 2% a rail | 0.98% VDD, 1.06% VSS | signoff ir |
-| Power on the BF16 workload | | 89.6 mW (macros 63.6 mW, an estimate) | signoff power |
-| Cells (estimate 52,000) | ceiling 104,000 | 61,447 synthesized; 65,253 placed without taps and fill | signoff size; `scripts/clock_report.sh` |
-| Utilization | 46% | 45.3% | signoff placement, `scripts/check_floorplan.tcl` |
-| Scan | 12 chains within 5% | 12 chains of 1,032 and 1,033 flops, two lockup latches on chain 7; every chain starts and ends on `clk`; shift simulation passes on the final netlist | `scripts/scan_shift.sh`, `scripts/check_floorplan.tcl` |
+| Setup at SS, 5% OCV, 853 ps | 0 ps | +16.7 ps func; shift met | signoff slack |
+| Hold at SS, TT and FF, both modes | 0 ps | -0.8 ps at FF (1 endpoint, a scan input pin); SS +20.8 ps, TT +9.2 ps | signoff slack |
+| Slew, load | Liberty limits | met at every corner | signoff electrical |
+| Clock-pin slew at TT | 60 ps | 69.8 ps at 9 pins of one `ring_clk` leaf | signoff clocks |
+| BF16 throughput | 5 cycles a block | 4.011 | bench `workload_bf16` |
+| FP32 throughput | 5 cycles a block | 4.035 | bench `workload_fp32` |
+| One-block packets to one slot | 5 cycles a block | 4.09 to 4.41 | bench `same_slot` |
+| First beat in the port register to last accumulator write | 12 cycles | 11 (FP32 at a nonzero offset), 9 (BF16) | bench `latency` |
+| Clock insertion delay at SS | 350 ps | 258.9 ps max, 233.7 ps mean (flow extraction) | `scripts/clock_report.sh` |
+| SLVT share | 25% of cells | 14.95% | `scripts/clock_report.sh` |
+| Static IR drop, macros at Liberty power plus 1.5 mW | 2% a rail | 1.32% | signoff ir |
+| Power on the BF16 workload | | 78.7 mW (macros 63.5 mW, an estimate) | signoff power |
+| Cells (estimate 52,000) | ceiling 104,000 | 44,025 synthesized; 46,873 placed without taps and fill | signoff size |
+| Outline | 46%, 1.4:1, fixed at freeze | 181.44 x 129.6 um, 45.3% utilization | signoff placement, goals |
+| Scan | 12 chains within 5% | 12 chains of 879 and 880 flip-flops, two lockup latches on chain 7 | `scripts/check_floorplan.tcl` |
 | Clock-domain crossings | none unlisted | passed | signoff crossings |
 | Routing and DRC | none | 0 router markers; no deck marker beyond stock rules; LVS clean | signoff routing, drc, lvs |
-| Coverage | 90% lines and branches | 100% lines, 99.2% branches | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | signoff mutants |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | signoff mutants |
+
+The cell count lies 10% under the requirements' estimate of 52,000 placed
+cells. The first eight-lane synthesis gave 44,033 cells against the plan's
+51,000 (`runs/06_eight_lanes.rst`), and nothing was added to approach it.
 
 Run records are in `runs/`, with the table of all runs in `runs/runs.rst`.
 
@@ -75,7 +85,8 @@ The project needs the tools of the ASAP7 kit installed with OpenROAD-flow-script
 |---|---|
 | `make ci` | the test command: model self-checks, generated cases up to date, `signoff` lock, design, bench, coverage and mutants, the four-state run, the flow through global placement with its constraint and floorplan checks, and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, scan flop swap, power grid and placement into `build/flow` |
-| `make signoff` | the whole flow to GDS and the full sign-off run with the project's own checks |
+| `make units` | a synthesis that keeps each unit whole, for the cell count by unit in `build/units` |
+| `make signoff` | the whole flow to GDS, the ECO stage, and the full sign-off run with the project's own checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) into `build/views`, each corner in a session of its own |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
 
