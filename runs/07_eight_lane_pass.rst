@@ -128,9 +128,12 @@ with ``--record``. The two misses of the design are:
   registers on the ``ring_clk`` leaf net ``clknet_3_2_0_ring_clk_regs``
   (``u_ring_node.out_word``). The tree placed the net's ``BUFx12`` leaf buffer
   at (83.0, 15.7) um beside the ``ring_clk`` trunk, 47 um from its registers
-  near (50, 30) um. The placement estimate of the same net passed the
-  project's clock report, which reads slew against the Liberty limit, not
-  against sign-off's 60 ps at TT.
+  near (50, 30) um. The tree built from the same placement without the
+  branch balancing put that buffer at the same place, so the tree builder
+  chose it. The project's clock report passed the net, since it reads slew
+  against the Liberty limit, not against sign-off's 60 ps at TT. A clock slew
+  limit for the flow's tree repair, or a buffer beside the registers, is the
+  next step.
 
 The margins before routing did what they were set for. Run 5's hold miss at
 ``s_axis_tdata[57]`` has no counterpart: every stream input met hold at FF.
