@@ -119,7 +119,11 @@ Sign-off before the ECO stage
 ``electrical`` failed only because the pending row of run 5's slew miss had
 nothing left to fail, and ``record`` because ``runs/signoff.csv`` still held
 run 5's figures. Both rows were then brought up to date and the run repeated
-with ``--record``. The two misses of the design are:
+with ``--record``, which wrote ``runs/signoff.csv``::
+
+    SIGNOFF OPEN are_slice (not signed off): 25 passed; open: slack, clocks
+
+The two misses of the design are:
 
 * slack: hold -0.8 ps at FF in both modes at one endpoint, the ``SI`` pin of
   ``u_scan.u_block_state.g_entry[43].count[0]`` behind

@@ -18,8 +18,9 @@ beside its pin edge.
 
 **Status: not signed off.** Run 7, the first full pass of the eight-lane
 slice, built the frozen RTL to GDS on the outline below, and the sign-off run
-on its final database before the ECO stage ended `SIGNOFF OPEN` on two
-misses, which stand in `signoff/pending` with their figures:
+on its final database before the ECO stage ended `SIGNOFF OPEN`, with 25
+checks passed and two misses, which stand in `signoff/pending` with their
+figures:
 
 - slack: hold -0.8 ps at FF in both modes at one endpoint, the `SI` pin of
   `u_scan.u_block_state.g_entry[43].count[0]`;
