@@ -213,6 +213,16 @@ touched::
 
     eco_apply: attempt 1 stopped at u_ring_node.g_seed\[5\].seed\[5\]$_DFF_P_/SI, their nets routed again
 
-The second attempt was running when this record was written. The stage
-does not change the ``ring_clk`` leaf, so the clock slew miss needs another
+The second attempt, with that net's wires cleared as well, gave the same
+688 and 520 markers and stopped in its third pass on another untouched pin::
+
+    eco_apply: attempt 2 stopped at u_ring_node.u_cfg_cdc.holding_seeds\[99\]$_DFF_P_/SI, every signal wire cleared (47012 nets)
+
+Both pins are ``SI`` pins of ``ring_clk`` flip-flops in the ring node, and
+the two stops of the trial on run 5's database were also on scan flip-flop
+pins (``SE`` and ``D``) that no change touched. The third attempt routes the
+whole design again from the kept guides, which took 2 h 03 min the first
+time. It was still running when this record was written, so no database
+after the ECO stage exists, and the misses above stand. The stage does not
+change the ``ring_clk`` leaf either, so the clock slew miss needs another
 step.
