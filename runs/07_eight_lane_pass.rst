@@ -2,8 +2,9 @@ Run 7: first full eight-lane pass
 =================================
 
 The eight-lane RTL (commit 7e37683) was built on the trial outline, die
-181.44 x 129.6 um, with the flow at commit d82d044, from an empty build
-folder in the working checkout, through ``make final NUM_CORES=12``. The
+181.44 x 129.6 um, with the flow at commit 76f2561, from an empty build
+folder in the working checkout, through ``make final NUM_CORES=12``. Later
+commits up to d82d044 changed only the ECO stage. The
 stages are stamped by the content of their inputs, and the files that they
 read were the committed ones. The final database was then copied into a fresh
 clone at commit ddee6ba, where ``make signoff NUM_CORES=12 SIGNOFF_ARGS="--record

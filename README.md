@@ -44,7 +44,7 @@ records stay in `runs/`.
 
 ## Targets and results
 
-Figures are from run 7 (RTL 7e37683, flow d82d044) on the final database
+Figures are from run 7 (RTL 7e37683, flow 76f2561) on the final database
 before the ECO stage, read by `signoff run` at commit ddee6ba, unless a row
 says otherwise.
 
