@@ -11,7 +11,7 @@ own 250 MHz clock.
 
 ![routed are_slice](doc/images/routed.png)
 
-The picture shows the routed design of run 6. The input stream enters on the
+The picture shows the routed design of run 7. The input stream enters on the
 west edge and the results leave on the east edge. The accumulator macros
 stand in back-to-back pairs on the north and south edges, each with its lane
 beside its pin edge.
@@ -28,9 +28,11 @@ figures:
   `ring_clk` leaf, whose buffer was placed 47 um from them.
 
 The ECO stage plans a hold buffer for the first. Its detailed route on the
-routed database stopped once on a pin that no change touched
-(`runs/07_eight_lane_pass.rst`) and had not converged when this was written,
-so no database after the ECO stage has been signed.
+routed database stopped twice on pins that no change touched, and its third
+attempt, a route of the whole design from the kept guides, had not ended when
+this was written (`runs/07_eight_lane_pass.rst`). No database after the ECO
+stage has been signed, and the hand-off views were not rebuilt for the
+eight-lane design.
 
 **RTL freeze.** The RTL is frozen at commit 7e37683, the eight-lane design of
 runs 6 and 7. After freeze an RTL change needs a reason from a report, a
