@@ -267,6 +267,86 @@ proc balance_branches {port_net} {
 }
 
 
+# Leaf buffers beside their registers
+# In run 7 the tree builder placed the BUFx12 leaf buffer of ring_clk net
+# clknet_3_2_0_ring_clk_regs at (83.0, 15.7) um beside the ring_clk trunk, 47 um from its 10
+# registers, and sign-off read 69.8 ps of clock-pin slew at TT there against its 60 ps. The
+# builder placed it there with and without the branch balancing. A buffer whose loads are all
+# registers and whose centre lies more than 15 um from theirs is moved onto the
+# register nearest that centre (a legal spot outside the macros; the detailed placement after
+# repair shifts it to a free site), so that the long wire lies on its input, driven by the
+# trunk buffer above it.
+set leaf_limit_um 15.0
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaf_count 0
+set leaf_moved 0
+set leaf_worst 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [clock_role [$driver getInst]] ne "buffer"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set role [clock_role [$iterm getInst]]
+    if {$role eq "dummy"} {
+      continue
+    }
+    if {$role ne "register"} {
+      set loads {}
+      break
+    }
+    lappend loads [$iterm getInst]
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  incr leaf_count
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [inst_centre $load] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+  set buffer [$driver getInst]
+  lassign [inst_centre $buffer] buffer_x buffer_y
+  set distance [expr {(abs($buffer_x - $centre_x) + abs($buffer_y - $centre_y)) / double($dbu)}]
+  set leaf_worst [expr {max($leaf_worst, $distance)}]
+  if {$distance <= $leaf_limit_um} {
+    continue
+  }
+  set nearest ""
+  set best 0.0
+  foreach load $loads {
+    lassign [inst_centre $load] x y
+    set gap [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$nearest eq "" || $gap < $best} {
+      set nearest $load
+      set best $gap
+    }
+  }
+  lassign [$nearest getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr leaf_moved
+  puts [format "cts: leaf %s of %s, %d registers, %.1f um from their centre, moved onto %s" \
+    [$buffer getName] [$net getName] [llength $loads] $distance [$nearest getName]]
+}
+puts [format "cts: %d leaf buffers, %d moved, farthest %.1f um from its registers' centre" \
+  $leaf_count $leaf_moved $leaf_worst]
+
 # buffers of the ungated register tree, from the clock net of the macros
 set root [$block findNet [lindex $::macro_clock_pins 0 2]]
 set tree {}

@@ -27,9 +27,11 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # The channel between the two macro pairs of an edge holds one lane beside each inner
-# macro and the 420 memory pins that face it. A lane is about 1,200 cells (170 um2), some
-# 8 um of width at 60% density beside the 33.6 um pin edge, so two lanes and their pin
-# access take 20 um, above the 14 um that rows need for a tap.
+# macro and the 420 memory pins that face it, and stays above the 14 um that rows need for
+# a tap. It was sized from an estimate of 1,200 cells (8 um of width at 60% density beside
+# the 33.6 um pin edge) a lane; the first eight-lane synthesis measured 1,348 (make units,
+# runs/06_eight_lanes.rst), about 10 um, so two lanes fill the 20 um and spread past the
+# macro ends. Run 7 routed with it without global-route overflow.
 export MACRO_CHANNEL_UM = 20
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
