@@ -248,8 +248,12 @@ at the last edge before ``rst_n`` falls is in its align stage at the first
 edge of the reset and would be written at the second. The testbench prints
 every ``rst_n`` reset with the note "with rows in flight" when some macro was
 read at that edge, and fails a ``RESET ... busy`` that was not. In the
-``resets`` run 7 of the 63 ``rst_n`` resets after power-up meet rows in
-flight, and all 7 are marked ``busy``.
+``resets`` run of the bench check (``signoff run --only bench``), 46 of the 63
+``rst_n`` resets after power-up meet rows in flight, and 40 of them are marked
+``busy``. Every kind of ``clk`` reset in the run meets rows at least once, at
+both lengths. The 17 that meet none fall before the filler traffic (see Case
+construction) reaches the lanes. They are the ``rst_n`` sweep at 8 to 21
+cycles after its COMMIT and both resets at 6, 14 and 22 cycles after a COMMIT.
 
 Case construction
 ~~~~~~~~~~~~~~~~~
@@ -273,6 +277,18 @@ therefore keeps every checked outcome independent of it:
   are driven in cycles 5 to 10 of a 16-cycle ring reset.
 * Traffic in flight at a ``clk`` reset never completes a block (the peer
   count is above the contributions sent), so no result is pending.
+* Filler traffic keeps rows in the lanes at a ``clk`` reset. It is one packet
+  of 16 blocks at offset 0, sent to empty slots with a peer count of at least
+  2, and the reset drops it. Under the specification's schedule its first
+  block is read from L+2, 6 cycles after the first beat is taken in FP32 and 4
+  in BF16, and at one block every four cycles the reads then fill every
+  cycle. A reset at least 12 cycles after the packet is offered is therefore
+  marked ``busy``. A status clear may
+  meet the filler, because it sets no sticky bit.
+* Where a reset meets a load, the filler is offered 16 cycles after the
+  COMMIT. The load request has then crossed, so the port takes the filler only
+  after the load and the handshake runs as it would without traffic. Resets
+  from 28 cycles after the COMMIT are marked ``busy``.
 * In the ``rst_n`` sweep the COMMIT is queued at least 8 ``clk`` cycles
   before ``rst_n`` is asserted. The testbench drives it within one
   ``ring_clk`` cycle and the node takes it in the next, so it is always
@@ -370,8 +386,9 @@ block every four cycles.
        that each row of a block is in the align stage as it falls,
        ``rst_n`` at each of 40 successive cycles after a COMMIT,
        ``ring_rst_n`` at every other cycle of 25, both at 5 points, and
-       ``rst_n`` and ``ring_rst_n`` during a status clear.
-     - 35,000
+       ``rst_n`` and ``ring_rst_n`` during a status clear. Filler traffic
+       keeps rows in the lanes at most ``clk`` resets.
+     - 35,900
    * - ``ring``
      - Hop counts 1 to 63, done words with every field, unknown addresses
        (0x18 and 0x1F among them), SEED0 to SEED7 and the other register

@@ -27,6 +27,15 @@ ISSUE_CYCLES = 4
 # a ring node may still be in reset for this long after ring_rst_n is released
 RING_SETTLE = 24
 
+# Filler traffic is one packet at offset 0 that keeps the accumulator read in every cycle from
+# FILL_LEAD cycles after it is offered for about 4 * FILL_BLOCKS cycles, so a clk reset in that
+# stretch is marked busy. Offered FILL_AFTER_COMMIT cycles after a COMMIT, it finds the load request
+# already across, so the port takes it only after the load and the handshake runs as it would
+# without traffic.
+FILL_LEAD = 12
+FILL_AFTER_COMMIT = 16
+FILL_BLOCKS = 16
+
 CLK_NS = 0.853
 RING_NS = 4.0
 RING_CYCLE = RING_NS / CLK_NS
@@ -128,6 +137,7 @@ class Case:
         self.traffic = False
         self.ring_may = []
         self.ring_lost = set()
+        self.filler = False
 
     def emit(self, *fields):
         self.lines.append(" ".join(str(field) for field in fields))
@@ -157,6 +167,7 @@ class Case:
         self.pending_ring = max(0, self.pending_ring - cycles)
 
     def sync(self):
+        assert not self.filler, "filler traffic is left for a clk reset to drop"
         self.emit("SYNC")
         self.traffic = False
         self.ring_may = []
@@ -188,6 +199,7 @@ class Case:
             self.status_unknown = False
             self.pending_beats = 0
             self.pending_blocks = 0
+            self.filler = False
         if which == "c":
             self.model.settle()
             self.config_unknown = False
@@ -259,18 +271,19 @@ class Case:
         self.wait(COMMIT_WAIT)
         return out
 
-    def offer_after_reset(self, beats, config):
-        """Offer beats right after both resets, for a slice that may reload the old holding register.
+    def offer_after_reset(self, packets, config):
+        """Offer packets right after both resets, for a slice that may reload the old holding register.
 
         config must equal the configuration committed before the resets, and the next configure()
-        must commit it again. Its load then comes before or after these beats, so the LFSR states
+        must commit it again. Its load then comes before or after these packets, so the LFSR states
         are unknown until the load after that."""
         assert not self.model.slice.ready and self.model.node.holding is None
         assert self.holding_before_reset is None or self.holding_before_reset == config
         self.model.slice.load(config)
         self.config_unknown = False
-        self.queue(beats)
-        self.expect(beats)
+        for beats in packets:
+            self.queue(beats)
+            self.expect(beats)
         self.model.slice.config = None
         self.lfsr_known_from = self.model.slice.loads + 2
 
@@ -316,6 +329,14 @@ class Case:
         self.pending_blocks += -(-payload // (m.BLOCK if fmt == m.BF16 else 2 * m.BLOCK))
         self.traffic = True
         return beats
+
+    def fill(self, fmt, slot):
+        """Offer one long packet at offset 0 for a clk reset to cut, with no block reaching the peer count."""
+        for config in (self.model.slice.config, self.model.node.holding):
+            assert config is None or config.peers > 1, "filler traffic would complete blocks"
+        assert not any(self.model.slice.slots[(slot + number) % m.SLOTS].count for number in range(FILL_BLOCKS))
+        self.queue(self.beats([gradient_block(self.rng, fmt, 120) for _ in range(FILL_BLOCKS)], slot, fmt=fmt))
+        self.filler = True
 
     def expect(self, beats):
         assert not self.config_unknown
@@ -1042,7 +1063,9 @@ def resets():
     case.packet([gradient_block(rng, m.BF16, 120) for _ in range(4)], 50)
     case.write(m.FORMAT, m.FP32)
     case.sync()
-    case.reset("c", 4)
+    case.fill(m.BF16, 0)
+    case.wait(FILL_LEAD)
+    case.reset("c", 4, busy=True)
     assert case.read(m.FORMAT) & 0xFFFF == m.FP32
     for peer in range(2):
         results = case.packet([gradient_block(rng, m.BF16, 119) for _ in range(4)], 50, 4 * peer)
@@ -1081,19 +1104,23 @@ def resets():
     case.status(SETTLED)
 
     case.note("both resets, first beats offered as they end")
-    case.configure(m.BF16, 1, [0] * m.LANES)
-    case.reset("b", 4)
-    case.offer_after_reset(case.beats([gradient_block(rng, m.BF16, 120) for _ in range(4)], 0, 6, fmt=m.BF16),
-                           m.Config(m.BF16, 1))
+    case.configure(m.BF16, 2, [0] * m.LANES)
+    case.fill(m.BF16, 16)
+    case.wait(FILL_LEAD)
+    case.reset("b", 4, busy=True)
+    case.offer_after_reset([case.beats([gradient_block(rng, m.BF16, 120) for _ in range(4)], 0, offset, fmt=m.BF16)
+                            for offset in (6, 11)], m.Config(m.BF16, 2))
     case.wait(RING_SETTLE)
-    case.configure(m.BF16, 1)
+    case.configure(m.BF16, 2)
     case.status(SETTLED)
 
     # rst_n held for 32 cycles is released after the ring side has marked the holding register
     # invalid, so the clk side stays unloaded, through a ring reset alone too, until the next COMMIT
     case.note("both resets in the power-up order, beats offered as they end wait for the next COMMIT")
     case.configure(m.FP32, 2, random_seeds(rng))
-    case.reset("b", 32)
+    case.fill(m.FP32, 0)
+    case.wait(FILL_LEAD)
+    case.reset("b", 32, busy=True)
     waiting = case.queue(case.beats([gradient_block(rng, m.BF16, 120) for _ in range(4)], 0, 6, fmt=m.BF16))
     case.wait(RING_SETTLE)
     case.reset("r", 4)
@@ -1102,16 +1129,25 @@ def resets():
     case.configure(m.BF16, 1, random_seeds(rng), queued=[waiting])
     case.status(SETTLED)
 
+    # filler traffic offered after the load meets the later stages of the handshake with rows in the lanes
     case.note("clk reset at every cycle of a configuration transfer")
+    case.configure(m.BF16, 2)
     for wait in range(8, 48):
         fmt = wait % 2
         case.write(m.FORMAT, fmt)
         case.write(m.SEED0 + wait % m.LANES, rng.randrange(1 << 16))
         case.sync()
         case.write(m.COMMIT, rng.randrange(1 << 16))
-        case.wait(wait)
-        case.reset("c", 4)
-        case.packet([gradient_block(rng, fmt, rng.randrange(110, 130))], rng.randrange(m.SLOTS), rng.randrange(16))
+        if wait > FILL_AFTER_COMMIT:
+            case.wait(FILL_AFTER_COMMIT)
+            case.fill(fmt, rng.randrange(m.SLOTS))
+            case.wait(wait - FILL_AFTER_COMMIT)
+        else:
+            case.wait(wait)
+        case.reset("c", 4, busy=wait >= FILL_AFTER_COMMIT + FILL_LEAD)
+        slot = rng.randrange(m.SLOTS)
+        case.packet([gradient_block(rng, fmt, rng.randrange(110, 130))], slot, rng.randrange(16))
+        assert len(case.packet([gradient_block(rng, fmt, rng.randrange(110, 130))], slot, rng.randrange(16))) == 1
         case.sync()
         case.wait(COMMIT_WAIT)
     case.status(SETTLED)
@@ -1132,33 +1168,44 @@ def resets():
     case.status(SETTLED)
 
     case.note("both resets across a configuration transfer")
+    case.configure(m.FP32, 2)
     for wait in (6, 14, 22, 30, 38):
         case.write(m.FORMAT, m.FP32)
-        case.write(m.PEERS, 0)
+        case.write(m.PEERS, 1)
         case.sync()
         case.write(m.COMMIT, rng.randrange(1 << 16), expect="may")
-        case.wait(wait)
-        case.reset("b", 4)
-        case.offer_after_reset(case.beats([gradient_block(rng, m.FP32, 120)], wait, 5, fmt=m.FP32),
-                               m.Config(m.FP32, 1))
+        if wait > FILL_AFTER_COMMIT:
+            case.wait(FILL_AFTER_COMMIT)
+            case.fill(m.FP32, (wait + 8) % m.SLOTS)
+            case.wait(wait - FILL_AFTER_COMMIT)
+        else:
+            case.wait(wait)
+        case.reset("b", 4, busy=wait >= FILL_AFTER_COMMIT + FILL_LEAD)
+        case.offer_after_reset([case.beats([gradient_block(rng, m.FP32, 120)], wait, offset, fmt=m.FP32)
+                                for offset in (5, 2)], m.Config(m.FP32, 2))
         case.wait(RING_SETTLE)
-        case.configure(m.FP32, 1)
+        case.configure(m.FP32, 2)
 
+    # The errors stay in their slots below the peer count. The clear then meets filler traffic,
+    # which sets no sticky bit, so its outcome does not depend on where the traffic stands.
     case.note("clk reset during a status clear")
-    case.configure(m.BF16, 1)
+    case.configure(m.BF16, 2)
     for wait in range(0, 40, 5):
         case.packet([[0x7FC0] + [0x3F80] * 31], 1)
         case.halfword_packet([0x3F80] * 5, 2, 3)
         case.send([m.Beat(3, 1, 0xFFFFFFF7, 0x3F80 << 32)])
         case.sync()
         case.wait(STATUS_WAIT)
-        case.write(m.STATUS, m.STATUS_CLK_STICKY | m.STATUS_LOADED)
+        case.fill(m.BF16, 8)
+        case.wait(FILL_LEAD)
+        case.ring(m.ring_word(m.STATUS, m.STATUS_CLK_STICKY | m.STATUS_LOADED, write=True))
         case.wait(wait)
-        case.reset("c", 4)
+        case.reset("c", 4, busy=True)
         case.wait(CLEAR_WAIT)
         case.status(SETTLED)
 
     case.note("ring reset during a status clear")
+    case.configure(m.BF16, 1)
     for wait in range(0, 40, 8):
         case.packet([[0x7FC0] + [0x3F80] * 31], 1)
         case.sync()
