@@ -85,25 +85,25 @@ their ``+test`` argument (``doc/verification.rst``).
        plan put the ring node, 95 pins and the clock root.
      - moderate
      - South pins and the ring node sit clear of the macro row.
-     - floorplan check (``south`` passed in runs 4 to 7 at placement and on
-       the final database), layout picture of run 7
+     - floorplan check (``south`` passed in runs 4 to 8 at placement and on
+       the final database), layout picture of run 8
    * - DR-9
      - SDFH clock-to-QN and setup with OCV on unshared clock branches leave
        a 715 ps stage 58 ps short.
      - moderate
      - Stages sized to about 650 ps.
      - placed timing at SS with scan flip-flops and OCV (``runs/``): +38.2 ps
-       in run 6 on the trial outline; sign-off setup at SS of run 7 was
-       +16.7 ps on the final database before the ECO stage
+       in run 6 on the trial outline; sign-off setup at SS of run 8 was
+       +12.4 ps on the signed-off database
    * - DR-10
      - An LVT tree of about 300 ps plus a clock gate reaches 330 to 362 ps,
        against the 350 ps limit.
      - moderate
      - SLVT tree buffers within the 25% share, gates sized with their
        subtrees, macro clock pins on their own buffer.
-     - insertion delay script and SLVT share on the routed design: run 7
-       gave 258.9 ps max (233.7 ps mean) at SS with the flow's extraction
-       and 14.95% SLVT, with the clock branches balanced after the tree
+     - insertion delay script and SLVT share on the routed design: run 8
+       gave 260.1 ps max (236.2 ps mean) at SS with the flow's extraction
+       and 14.82% SLVT, with the clock branches balanced after the tree
    * - DR-11
      - The ring has no ready, so a command through a node in reset is lost
        without a sign to the master.

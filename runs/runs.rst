@@ -90,3 +90,13 @@ standard cells, taps and macros.
      - 0 (router); no deck marker beyond stock rules
      - 10,050
      - ``07_eight_lane_pass.rst``
+   * - 8
+     - 7e37683
+     - GDS, ECO by threshold-voltage swaps, ``make signoff`` completed, SIGNOFF PASS
+     - +12.4
+     - 0.0
+     - +4.7 at FF (both modes)
+     - 0
+     - 0 (router); no deck marker beyond stock rules
+     - 10,082
+     - ``08_signed_off.rst``

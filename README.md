@@ -11,34 +11,24 @@ own 250 MHz clock.
 
 ![routed are_slice](doc/images/routed.png)
 
-The picture shows the routed design of run 7. The input stream enters on the
+The picture shows the routed design of run 8. The input stream enters on the
 west edge and the results leave on the east edge. The accumulator macros
 stand in back-to-back pairs on the north and south edges, each with its lane
 beside its pin edge.
 
-**Status: not signed off.** Run 7, the first full pass of the eight-lane
-slice, built the frozen RTL to GDS on the outline below, and the sign-off run
-on its final database before the ECO stage ended `SIGNOFF OPEN`, with 25
-checks passed and two misses, which stand in `signoff/pending` with their
-figures:
-
-- slack: hold -0.8 ps at FF in both modes at one endpoint, the `SI` pin of
-  `u_scan.u_block_state.g_entry[43].count[0]`;
-- clocks: clock-pin slew 69.8 ps at TT against 60 ps at 9 registers of one
-  `ring_clk` leaf, whose buffer was placed 47 um from them.
-
-The ECO stage plans a hold buffer for the first. Its detailed route on the
-routed database stopped twice on pins that no change touched, and its third
-attempt, a route of the whole design from the kept guides, had not ended when
-this was written (`runs/07_eight_lane_pass.rst`). No database after the ECO
-stage has been signed, and the hand-off views were not rebuilt for the
-eight-lane design.
+**Status: signed off.** Run 8 built the frozen RTL to GDS from an empty build
+folder, and `make signoff` at commit a4516e0, with the ECO stage (three
+threshold-voltage swaps), ended `SIGNOFF PASS are_slice: 28 passed`, and the
+project's own scripts passed (`runs/08_signed_off.rst`). `signoff/pending`
+holds no open item. The hand-off views (`make views`) come from the same
+database. The ECO stage planned no buffer this time, so its detailed route,
+which stopped on pins without access points in run 7, was not exercised.
 
 **RTL freeze.** The RTL is frozen at commit 7e37683, the eight-lane design of
-runs 6 and 7. After freeze an RTL change needs a reason from a report, a
+runs 6 to 8. After freeze an RTL change needs a reason from a report, a
 review or a failing test. The outline was sized from the first eight-lane
-placement and confirmed by run 7 (10,050 um2 of cells, taps and macros after
-the tree, the same outline at 46%): a die of 181.44 x 129.6 um (23,514.6 um2)
+placement and confirmed by runs 7 and 8 (10,050 and 10,082 um2 of cells, taps
+and macros after the tree, the same outline at 46%): a die of 181.44 x 129.6 um (23,514.6 um2)
 with a core of 177.12 x 125.28 um. A goal on `die_area_um2` holds it.
 
 The 16-lane slice of runs 1 to 5 was withdrawn when `LANES` became 8. Its
@@ -46,33 +36,34 @@ records stay in `runs/`.
 
 ## Targets and results
 
-Figures are from run 7 (RTL 7e37683, flow 76f2561) on the final database
-before the ECO stage, read by `signoff run` at commit ddee6ba, unless a row
-says otherwise.
+Figures are from run 8 (RTL 7e37683, flow 419647c) on the signed-off
+database, read by `signoff run --record` in `make signoff` at commit a4516e0,
+unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 853 ps | 0 ps | +16.7 ps func; shift met | signoff slack |
-| Hold at SS, TT and FF, both modes | 0 ps | -0.8 ps at FF (1 endpoint, a scan input pin); SS +20.8 ps, TT +9.2 ps | signoff slack |
+| Setup at SS, 5% OCV, 853 ps | 0 ps | +12.4 ps func; shift met | signoff slack |
+| Hold at SS, TT and FF, both modes | 0 ps | +4.7 ps at FF; TT +14.1 ps, SS +22.4 ps | signoff slack |
 | Slew, load | Liberty limits | met at every corner | signoff electrical |
-| Clock-pin slew at TT | 60 ps | 69.8 ps at 9 pins of one `ring_clk` leaf | signoff clocks |
+| Clock-pin slew at TT | 60 ps | 37.1 ps | signoff clocks |
+| Skew at port registers | 42.65 ps (`clk`) | 14.1 ps at SS | signoff clocks |
 | BF16 throughput | 5 cycles a block | 4.011 | bench `workload_bf16` |
 | FP32 throughput | 5 cycles a block | 4.035 | bench `workload_fp32` |
 | One-block packets to one slot | 5 cycles a block | 4.09 to 4.41 | bench `same_slot` |
 | First beat in the port register to last accumulator write | 12 cycles | 11 (FP32 at a nonzero offset), 9 (BF16) | bench `latency` |
-| Clock insertion delay at SS | 350 ps | 258.9 ps max, 233.7 ps mean (flow extraction) | `scripts/clock_report.sh` |
-| SLVT share | 25% of cells | 14.95% | `scripts/clock_report.sh` |
+| Clock insertion delay at SS | 350 ps | 260.1 ps max, 236.2 ps mean (flow extraction) | `scripts/clock_report.sh` |
+| SLVT share | 25% of cells | 14.82% | `scripts/clock_report.sh` |
 | Static IR drop, macros at Liberty power plus 1.5 mW | 2% a rail | 1.32% | signoff ir |
-| Power on the BF16 workload | | 78.7 mW (macros 63.5 mW, an estimate) | signoff power |
-| Cells (estimate 52,000) | ceiling 104,000 | 44,025 synthesized; 46,873 placed without taps and fill | signoff size |
-| Outline | 46%, 1.4:1, fixed at freeze | 181.44 x 129.6 um, 45.3% utilization | signoff placement, goals |
+| Power on the BF16 workload | | 78.8 mW (macros 63.5 mW, an estimate) | signoff power |
+| Cells (estimate 52,000) | ceiling 104,000 | 44,025 synthesized; 47,316 placed without taps and fill | signoff size |
+| Outline | 46%, 1.4:1, fixed at freeze | 181.44 x 129.6 um, 45.4% utilization | signoff placement, goals |
 | Scan | 12 chains within 5% | 12 chains of 879 and 880 flip-flops, two lockup latches on chain 7 | `scripts/check_floorplan.tcl` |
 | Clock-domain crossings | none unlisted | passed | signoff crossings |
 | Routing and DRC | none | 0 router markers; no deck marker beyond stock rules; LVS clean | signoff routing, drc, lvs |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | signoff mutants |
 
-The cell count lies 10% under the requirements' estimate of 52,000 placed
+The cell count lies 9% under the requirements' estimate of 52,000 placed
 cells. The first eight-lane synthesis gave 44,033 cells against the plan's
 51,000 (`runs/06_eight_lanes.rst`), and nothing was added to approach it.
 
