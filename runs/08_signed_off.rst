@@ -75,9 +75,21 @@ With the flow's extraction and sign-off's budgets the stage read FF hold
     eco_apply: design fully routed
 
 The three ``scan_in_buffer`` cells were swapped to RVT, which changes no
-wire, so no detailed route ran. The ECO route and the pin-access stops that
-it met in run 7 were therefore not exercised, and their cause is still not
-known.
+wire, so no detailed route ran.
+
+To exercise the route, the stage ran once more on a copy of the build
+folder, with a copy of ``flow/eco.tcl`` whose hold margin was 8 ps in place
+of 3. It planned 27 swaps and 22 hold buffers (79 nets to route), and the
+detailed route converged in its first attempt, in 1 h 11 min for the whole
+apply step on 12 threads::
+
+    eco_route: markers by pass: 798 526 522 29 1 1 0, peak 24.1 GB
+    eco_apply: routed in 1 attempts, 0 nets named by the router
+
+Run 7's attempts on its own database had stopped in the third pass on pins
+without access points (DRT-1231), after the same 688 and 520 markers in the
+first two. The cause of those stops is still not known. The trial database
+was not signed off and is not the one handed off.
 
 Sign-off
 --------
@@ -145,7 +157,7 @@ slow Liberty view and from 268 to 373 ps in the fast one.
 Not checked
 -----------
 
-The ECO stage's buffer route was not exercised in this run, since no buffer
-was planned. The branch balancing still finds its roots by name and balances
+The ECO stage planned no buffer for the signed-off database, and its buffer
+route ran only in the trial above. The branch balancing still finds its roots by name and balances
 on SS only. The leaf move takes 15 um from run 7's single case and was not
 tried at other distances.
