@@ -87,7 +87,7 @@ apply step on 12 threads::
     eco_apply: routed in 1 attempts, 0 nets named by the router
 
 Run 7's attempts on its own database had stopped in the third pass on pins
-without access points (DRT-1231), after the same 688 and 520 markers in the
+without access points (DRT-1231), after 688 and 520 markers in the
 first two. The cause of those stops is still not known. The trial database
 was not signed off and is not the one handed off.
 
