@@ -59,3 +59,8 @@ max = 5.0
 [[goal]]
 figure = "bench_fp32_cycles_per_block"
 max = 5.0
+
+# Outline fixed at RTL freeze: die 181.44 x 129.6 um, 1.4 times as wide as tall, sized for 46% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 23514.7

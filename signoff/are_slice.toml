@@ -19,11 +19,6 @@ sdc = ["constraints/are_slice.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.v"]
 
-# outline fixed at RTL freeze, 181.44 x 129.6 um (doc/specification.rst, Physical plan)
-[[goal]]
-figure = "die_area_um2"
-max = 23514.7
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
