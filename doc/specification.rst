@@ -536,9 +536,12 @@ Physical plan
 
 The outline is a rectangle 1.4 times as wide as tall, sized at RTL freeze
 from a placement for 46% utilization (standard cells and taps, without fill
-or decap, plus macros, over the core). The core edges lie on the 2.16 um grid
-where rows and M4 tracks meet, and of the two grid heights next to the exact
-one the nearer to 46% is taken.
+or decap, plus macros, over the core). The core lies 2.16 um inside the die
+on every side. Its height is a multiple of 2.16 um, where rows and M4 tracks
+meet, so that macros flush with the core edge have their pins on track. The
+die width is 1.4 times the die height, rounded to 0.216 um. Of the two core
+heights on the 2.16 um grid next to the exact one, the one whose utilization
+is nearer 46% is taken (``flow/floorplan.mk``).
 
 .. list-table::
    :header-rows: 1
@@ -558,9 +561,34 @@ one the nearer to 46% is taken.
 
 The outline was sized from 10,061 um2 of standard cells, taps and macros: the
 first eight-lane placement (9,554 um2) grown by the 5.3% that the tree and
-hold repair added up to the final database of the last 16-lane pass. The
-first full eight-lane pass came to 10,050 um2 after the tree and its repair,
-which gives the same outline.
+hold repair added up to the final database of the last 16-lane pass. At 46%
+this needs a core of 21,872 um2, 124.99 um high at the aspect ratio of 1.4,
+which lies between 57 and 58 steps of the grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core height (um)
+     - Die (um)
+     - Core (um)
+     - Core area (um2)
+     - Utilization
+   * - 123.12 (57 steps)
+     - 178.416 x 127.44
+     - 174.096 x 123.12
+     - 21,434.7
+     - 46.94%
+   * - 125.28 (58 steps)
+     - 181.44 x 129.6
+     - 177.12 x 125.28
+     - 22,189.6
+     - 45.34%
+
+The smaller outline lies 0.94 points above 46% and the larger 0.66 points
+below it, so the larger is the 46% outline on this grid. The first full
+eight-lane pass came to 10,050 um2 after the tree and its repair, and the
+signed-off database of run 8 to 10,082 um2 (45.4%). Both give the same
+choice, since the smaller outline would then stand at 46.9% and 47.0%.
 
 The input stream enters on the west edge, and the port register, realigner
 and unpack sit in the west third. The scan, block state and exponent

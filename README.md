@@ -50,7 +50,7 @@ unless a row says otherwise.
 | Skew at port registers | 42.65 ps (`clk`) | 14.1 ps at SS | signoff clocks |
 | BF16 throughput | 5 cycles a block | 4.011 | bench `workload_bf16` |
 | FP32 throughput | 5 cycles a block | 4.035 | bench `workload_fp32` |
-| One-block packets to one slot | 5 cycles a block | 4.09 to 4.41 | bench `same_slot` |
+| One-block packets to one slot | 5 cycles a block | 4.086 wrap, 4.172 four peers, 4.344 one slot, 4.375 offsets, 4.406 FP32 one slot; FP32 at offset 5: 5.812, not held (see below) | bench `same_slot` |
 | First beat in the port register to last accumulator write | 12 cycles | 11 (FP32 at a nonzero offset), 9 (BF16) | bench `latency` |
 | Clock insertion delay at SS | 350 ps | 260.1 ps max, 236.2 ps mean (flow extraction) | `scripts/clock_report.sh` |
 | SLVT share | 25% of cells | 14.82% | `scripts/clock_report.sh` |
@@ -63,6 +63,15 @@ unless a row says otherwise.
 | Routing and DRC | none | 0 router markers; no deck marker beyond stock rules; LVS clean | signoff routing, drc, lvs |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | signoff mutants |
+
+An FP32 block at a nonzero offset arrives in five beats, so the `same_slot`
+part with FP32 at offset 5 is bounded by the input port at five cycles a block.
+Its figure also counts the 14-cycle latency of the last result once, spread
+over the part's 16 blocks, which gives 5 + 13/16 = 5.8125 cycles a block. A
+waveform of this part shows `s_axis_tready` high in every cycle of it, 80 beats
+taken in 80 consecutive cycles and a block issued every five cycles, so there
+is no bubble in the slice. The figure is reported without a limit because no
+design can reach 5 under this measurement.
 
 The cell count lies 9% under the requirements' estimate of 52,000 placed
 cells. The first eight-lane synthesis gave 44,033 cells against the plan's
