@@ -129,8 +129,15 @@ proc eco_slower {master} {
   return ""
 }
 # On run 4's swapped database sign-off read FF hold 1.1 ps short at s_axis_tdata[250], where
-# the flow's worst FF hold was -0.3 ps, so the swaps aim at 3 ps.
+# the flow's worst FF hold was -0.3 ps, so the swaps aim at 3 ps. The ECO route trial raises
+# the margin so that buffers are planned; it is never lowered.
 set hold_margin 3.0
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  if {$::env(ECO_HOLD_MARGIN) < $hold_margin} {
+    error "eco: ECO_HOLD_MARGIN $::env(ECO_HOLD_MARGIN) is below $hold_margin ps"
+  }
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 set setup_keep 20.0
 set hold_swaps 0
 for {set round 0} {$round < 100} {incr round} {
