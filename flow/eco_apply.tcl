@@ -225,6 +225,78 @@ foreach net [$block getNets] {
     incr beside
   }
 }
+# The detailed router splits wires at the edges of its worker boxes, on gcell lines. Where such
+# a cut lies on the M2 shape of a pin of the same net (SDFHx1 D, SE and SI), a later search and
+# repair pass finds the pin through the cut and stops with DRT-1231 when the worker box holds
+# none of the pin's access points. Those nets are routed again from their guides.
+set lines_x [dict create]
+set lines_y [dict create]
+set grid [$block getGCellGrid]
+foreach x [$grid getGridX] {
+  dict set lines_x $x 1
+}
+foreach y [$grid getGridY] {
+  dict set lines_y $y 1
+}
+set cut 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $reroute [$net getName]] || [info exists ::env(ECO_KEEP_CUTS)]} {
+    continue
+  }
+  set bars {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] left bottom
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M2"} {
+          continue
+        }
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        switch [$inst getOrient] {
+          R0 { lappend bars [list [expr {$left + $x1}] [expr {$bottom + $y1}] [expr {$left + $x2}] [expr {$bottom + $y2}]] }
+          MX { lappend bars [list [expr {$left + $x1}] [expr {$bottom + $height - $y2}] [expr {$left + $x2}] [expr {$bottom + $height - $y1}]] }
+          MY { lappend bars [list [expr {$left + $width - $x2}] [expr {$bottom + $y1}] [expr {$left + $width - $x1}] [expr {$bottom + $y2}]] }
+          R180 { lappend bars [list [expr {$left + $width - $x2}] [expr {$bottom + $height - $y2}] [expr {$left + $width - $x1}] [expr {$bottom + $height - $y1}]] }
+          default { error "eco_apply: [$inst getName] has orientation [$inst getOrient]" }
+        }
+      }
+    }
+  }
+  if {![llength $bars]} {
+    continue
+  }
+  set ends {}
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    if {[[odb::dbWirePath_layer_get $path] getName] eq "M2"} {
+      set point [odb::dbWirePath_point_get $path]
+      lappend ends [list [$point getX] [$point getY]]
+    }
+    while {[$iterator getNextShape $path_shape]} {
+      if {[[odb::dbWirePathShape_layer_get $path_shape] getName] eq "M2"} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        lappend ends [list [$point getX] [$point getY]]
+      }
+    }
+  }
+  foreach bar $bars {
+    lassign $bar x1 y1 x2 y2
+    foreach end $ends {
+      lassign $end x y
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 && ([dict exists $lines_x $x] || [dict exists $lines_y $y])} {
+        dict set reroute [$net getName] $net
+      }
+    }
+  }
+  if {[dict exists $reroute [$net getName]]} {
+    incr cut
+  }
+}
+
 dict for {name net} $reroute {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -234,15 +306,12 @@ dict for {name net} $reroute {
   }
 }
 puts "eco_apply: [llength $changed] new or resized cells, [dict size $reroute] nets to route\
-  ($cleared cleared by the global router, $beside crossing the cells)"
+  ($cleared cleared by the global router, $beside crossing the cells, $cut cut on a pin)"
 
-# Detailed route, each attempt in a session of its own. The router reruns pin access over the
-# whole die, and can stop on a pin of a net that no change touched (DRT-1231). That net loses
-# its wires too and the route starts again. Its first three passes keep every wire in place
-# and still sweep the whole die, about 17 minutes each, and on run 5's database the second
-# attempt stopped in its third pass on two other such pins. After a second stop, or one on a
-# net without wires, every signal wire goes, the guides stay, and the whole design is routed
-# again, which takes as long as the first detailed route.
+# Detailed route, each attempt in a session of its own. Should the router still stop on a pin
+# without access point (DRT-1231), that pin's net loses its wires too and the route starts
+# again. After a second stop, or one on a net without wires, every signal wire goes, the
+# guides stay, and the whole design is routed again, which takes as long as the first route.
 set named {}
 set cleared_all 0
 for {set attempt 1} {1} {incr attempt} {
