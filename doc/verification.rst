@@ -149,8 +149,10 @@ The cases rely on these testbench rules:
   played after both have been released.
 * Records are played in zero time, except ``WAIT``, ``SYNC`` and ``RESET``,
   and ``RESET`` returns after the release. ``OUT`` records follow the ``IN``
-  records of the packet that completes them, ahead of any ``WAIT``, ``SYNC``
-  or ``RESET``.
+  records of the packet that completes them, before the next ``IN`` record,
+  and a packet holds at most 64 blocks. The slots of its ``OUT`` records
+  therefore name the blocks of the packet that complete, which the
+  accumulate span check needs.
 * Consecutive ``RING`` words are driven in consecutive ``ring_clk`` cycles,
   and the driver goes on driving while ``ring_rst_n`` is asserted, since the
   ring has no ready.
@@ -172,29 +174,144 @@ testbench that samples at rising edges sees the acceptance at one edge and
 ``LATENCY 14``. This holds for both formats and every offset, because L
 counts from the last beat.
 
-The accumulate span is checked over the whole block, from the cycle in which
-its first beat is in the port register to the cycle of its last accumulator
-write. The testbench takes the first of these cycles at the port, one cycle
-after the first beat is accepted, and the last from its model of the
-accumulator macros, which sees every write. It prints the span of every
-``LATENCY`` block and fails a span above 12, the specification's limit, or a
-last write in any cycle other than L+7. With the beats accepted in
-consecutive cycles the spans are those of the specification's table. The
-exact latency check also catches a stage added anywhere between the port
-register and the result.
+The accumulate span is held on every block of every run, whether the block
+completes or is only accumulated. The testbench takes the beats of each block
+at the port and its accumulator accesses from its model of the macros (see
+Accumulator macro checks). The model opens an issue of slot s at the first
+read of an even word 2s, in the block's scan cycle t, and closes it once every
+macro has written the high half of word 2s+1, in the cycle W of the block's
+last accumulator write. Issues are matched in order with the blocks taken at
+the port. An issue of another slot, at fewer than eight macros or with no
+block taken fails the run, and a ``SYNC`` also waits until every block taken
+has been written.
 
-Each span is printed on a line of its own:
+The blocks of a packet follow from its ``tkeep`` and its format, which the
+testbench takes from the last COMMIT seen executed at ``ring_out`` before the
+packet's first beat. The case construction rules make it the loaded format. A
+block's first beat holds its first payload halfword. Its last beat holds its
+last halfword or, for a short block, ends the packet. With n beats from
+the first to the last, and L the cycle in which the last one is in P0, the
+testbench measures
+
+.. code-block:: text
+
+   span = (n - 1) + (W - L) - h
+
+The specification defines the span for a block whose beats arrive in
+consecutive cycles and which is issued in its first possible scan cycle. For
+such a block n - 1 + W - L is the distance from its first beat in P0 to W,
+and h is 0, so the measure is the specification's span. The other blocks are
+measured as if they had met both conditions:
+
+* A block whose beats were not accepted in consecutive cycles, because
+  ``s_axis_tvalid`` or ``s_axis_tready`` was low between them (a full row
+  buffer holds ``s_axis_tready`` low), is measured from n - 1 cycles before
+  L. The gaps at the port are not counted.
+* A block that waited at the scan stage has h taken off, the number of
+  cycles from L+2 to the earlier of its scan cycle and its first possible
+  scan cycle. The first possible scan cycle is the latest of these:
+
+  * L+2, the scan cycle of the specification's schedule,
+  * four cycles after the previous block's scan cycle (issue spacing),
+  * for a block that completes, two cycles after the cycle in which the
+    result that frees its credit was taken. With eight credits, the k-th
+    completing block issued since the last ``clk`` reset takes the credit
+    of the (k-8)-th, and the two cycles allow for the registered return.
+
+Cycles by which a block is scanned after its first possible cycle stay in
+its span. A register stage added ahead of the scan stage therefore lengthens
+the span of every block that was not held. A block completes when an ``OUT``
+record of its packet names its slot, and a completing block issued while
+all eight credits are held fails the run. A span above 12, the
+specification's limit, fails the run.
+
+The realigner emits the zero fill of a short block after its last beat, so a
+short block is scanned after L+2 without being held. Those cycles stay in its
+span. The testbench prints a note for every block scanned after its first
+possible cycle. In the bench check these were 14 short blocks (9 in
+``offsets`` and 5 in ``keep``) with spans of 8 to 11 cycles, none longer
+than a whole block at the same offset, and no whole block.
+
+At the end of each run the testbench prints the number of blocks measured,
+those with gaps at the port, those held at the scan stage and those held for
+a credit, and the longest span in each format as ``FIGURE
+bf16_accumulate_cycles`` and ``FIGURE fp32_accumulate_cycles``.
+
+.. list-table:: Accumulate spans in the bench check (``signoff run --only bench``)
+   :header-rows: 1
+
+   * - Run
+     - Blocks
+     - Gaps at the port
+     - Held at the scan stage (for a credit)
+     - Longest BF16, FP32 (cycles)
+   * - ``workload_bf16``
+     - 1,024
+     - 756
+     - 1,023 (0)
+     - 9, none
+   * - ``workload_fp32``
+     - 512
+     - 0
+     - 0 (0)
+     - none, 11
+   * - ``offsets``
+     - 193
+     - 58
+     - 101 (0)
+     - 9, 11
+   * - ``values``
+     - 1,982
+     - 1,047
+     - 1,437 (0)
+     - 9, 11
+   * - ``backpressure``
+     - 292
+     - 173
+     - 233 (7)
+     - 9, 11
+   * - ``same_slot``
+     - 320
+     - 27
+     - 267 (0)
+     - 9, 11
+   * - ``config``
+     - 112
+     - 26
+     - 65 (0)
+     - 9, 11
+   * - ``resets``
+     - 603
+     - 98
+     - 327 (0)
+     - 9, 11
+   * - ``ring``
+     - 7
+     - 0
+     - 2 (0)
+     - 9, 11
+   * - ``latency``
+     - 13
+     - 0
+     - 0 (0)
+     - 9, 11
+   * - ``keep``
+     - 28
+     - 9
+     - 15 (0)
+     - 9, 11
+
+A ``LATENCY`` block is also held to the exact schedule. The testbench prints
+its span on a line of its own and fails a last write in any cycle other than
+L+7. Its span is held to one whole packet of one block: exactly four writes
+in each of the eight macros between the first beat and the close of the
+span, and none after it up to the result. The exact latency check also
+catches a stage added anywhere between the port register and the result.
 
 .. code-block:: text
 
    NOTE accumulate span LATENCY line 108, FP32 at offset 5: 5 beats in P0 from
    cycle 750 to 754, last accumulator write in cycle 761, 11 cycles
-
-At the end of the run the longest span in each format is printed as
-``FIGURE bf16_accumulate_cycles`` and ``FIGURE fp32_accumulate_cycles``. The
-span is also held to one whole packet of one block: exactly four writes in
-each of the eight macros between the first beat and the close of the span,
-and none after it up to the result.
 
 .. list-table:: Accumulate spans of the ``latency`` run
    :header-rows: 1
@@ -209,8 +326,6 @@ and none after it up to the result.
      - 10
    * - FP32, offsets 1, 2, 5, 8 and 15
      - 11
-   * - ``bf16_accumulate_cycles``, ``fp32_accumulate_cycles``
-     - 9, 11
 
 Accumulator macro checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,7 +346,9 @@ that word at c+2 and the high half at c+3. The model therefore checks that:
 * every write belongs to such a pair of reads.
 
 A run fails unless the model finds exactly eight macros and, when results
-were checked, sees writes, so the checks cannot pass by seeing nothing.
+were checked, sees writes, so the checks cannot pass by seeing nothing. The
+model also records every block issue and the last write of each, for the
+accumulate span check.
 
 The reset check follows the specification's rule that the memories see no
 access from the second rising edge of ``clk`` after the ``rst_n``
@@ -248,12 +365,30 @@ at the last edge before ``rst_n`` falls is in its align stage at the first
 edge of the reset and would be written at the second. The testbench prints
 every ``rst_n`` reset with the note "with rows in flight" when some macro was
 read at that edge, and fails a ``RESET ... busy`` that was not. In the
-``resets`` run of the bench check (``signoff run --only bench``), 46 of the 63
-``rst_n`` resets after power-up meet rows in flight, and 40 of them are marked
+``resets`` run of the bench check (``signoff run --only bench``), 63 of the 80
+``rst_n`` resets after power-up meet rows in flight, and 57 of them are marked
 ``busy``. Every kind of ``clk`` reset in the run meets rows at least once, at
-both lengths. The 17 that meet none fall before the filler traffic (see Case
-construction) reaches the lanes. They are the ``rst_n`` sweep at 8 to 21
-cycles after its COMMIT and both resets at 6, 14 and 22 cycles after a COMMIT.
+both lengths. The six resets of the ``rst_n`` sweep at 22 to 27 cycles after
+its COMMIT meet rows in that run without the mark, because their filler is
+taken only after the load, whose end the crossing sets.
+
+The 17 resets that meet no rows are quiet by design. They are the ``rst_n``
+sweep at 8 to 21 cycles after its COMMIT and both resets at 6, 14 and 22
+cycles after a COMMIT, and they are there to meet the stages of a load
+handshake that runs as it would without traffic. The load waits until the
+realigner, row buffer, lanes and requantizer are empty (specification,
+Configuration). Rows in the lanes at these cycles would have to come from a
+packet taken before the load request crossed, and that packet would hold the
+load until the lanes drained, so the reset would meet the load waiting
+instead of the stage that the sweep is after. A packet offered once the
+request has crossed is taken only after the load, so none of its beats can
+reach the lanes before the handshake has been met. In the ``resets`` run such
+a filler first puts rows in flight at a reset 22 cycles after the COMMIT.
+
+Each of the 17 has a busy counterpart at the same distance from its COMMIT,
+with a filler offered 12 cycles before the COMMIT: ``rst_n`` at 8 to 21 cycles
+and both resets at 6, 14 and 22 cycles, each meeting a load that waits for
+the filler with rows in every lane.
 
 Case construction
 ~~~~~~~~~~~~~~~~~
@@ -285,10 +420,19 @@ therefore keeps every checked outcome independent of it:
   cycle. A reset at least 12 cycles after the packet is offered is therefore
   marked ``busy``. A status clear may
   meet the filler, because it sets no sticky bit.
+* Ahead of each status clear that a ``clk`` reset meets, every error packet
+  (NaN, short packet, ``tkeep`` pair 01) shares its block with one clean
+  contribution, first or second in turn. The peer count of 2 completes the
+  block, so every error packet has its result checked before the clear.
 * Where a reset meets a load, the filler is offered 16 cycles after the
   COMMIT. The load request has then crossed, so the port takes the filler only
   after the load and the handshake runs as it would without traffic. Resets
   from 28 cycles after the COMMIT are marked ``busy``.
+* Where a reset is meant to meet a load held by traffic, the filler is
+  offered 12 cycles before the COMMIT, which is sent against it. The port
+  takes the filler at once, the load waits for it, and the reset falls while
+  it streams, so no load has taken place and the reload after the reset
+  takes the new configuration. These resets are marked ``busy``.
 * In the ``rst_n`` sweep the COMMIT is queued at least 8 ``clk`` cycles
   before ``rst_n`` is asserted. The testbench drives it within one
   ``ring_clk`` cycle and the node takes it in the next, so it is always
@@ -385,10 +529,12 @@ block every four cycles.
        ``rst_n`` in a stream of BF16 blocks at four successive cycles, so
        that each row of a block is in the align stage as it falls,
        ``rst_n`` at each of 40 successive cycles after a COMMIT,
-       ``ring_rst_n`` at every other cycle of 25, both at 5 points, and
-       ``rst_n`` and ``ring_rst_n`` during a status clear. Filler traffic
-       keeps rows in the lanes at most ``clk`` resets.
-     - 35,900
+       ``ring_rst_n`` at every other cycle of 25, both at 5 points,
+       ``rst_n`` at 8 to 21 cycles and both at 6, 14 and 22 cycles after a
+       COMMIT whose load waits for traffic, and ``rst_n`` and ``ring_rst_n``
+       during a status clear, after error packets whose results are checked.
+       Filler traffic keeps rows in the lanes at most ``clk`` resets.
+     - 40,700
    * - ``ring``
      - Hop counts 1 to 63, done words with every field, unknown addresses
        (0x18 and 0x1F among them), SEED0 to SEED7 and the other register
@@ -402,8 +548,8 @@ block every four cycles.
    * - ``latency``
      - Single-peer one-block packets, each alone in an empty pipeline, in
        BF16 at offsets 0, 1, 7, 8 and 14 and in FP32 at offsets 0, 1, 2, 5,
-       8 and 15, each checked with ``LATENCY 14`` and its accumulate span
-       held at 12.
+       8 and 15, each checked with ``LATENCY 14`` and its last accumulator
+       write at L+7.
      - 1,100
    * - ``keep``
      - ``tkeep`` pairs 01 and 10, null halfwords inside the payload, a null
@@ -414,7 +560,7 @@ block every four cycles.
 
 ``bad_result`` is not a run. It holds one block of ones whose expected
 result has one bit inverted, and the testbench must end it with
-``BENCH FAIL``. Together the eleven runs come to about 71,000 ``clk``
+``BENCH FAIL``. Together the eleven runs come to about 76,300 ``clk``
 cycles by the same estimate.
 
 Handshake branches
@@ -439,6 +585,50 @@ outcome is checked at ``ring_out``, in STATUS or in the results that follow.
    * - Clear handshake
      - ``offsets``, ``values``, ``config``, ``resets``, ``ring``, ``keep``
 
+Planted faults
+~~~~~~~~~~~~~~
+
+The accumulate span check, the busy counterparts and the error results of
+the status-clear loop were each seen to fail on a bad input. The faults were
+planted in copies of ``rtl/`` outside the repository, the testbench was built
+against each copy with Verilator and run on every case, and the copies were
+not kept. The last fault is a copy of ``resets.txt``, also outside the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault planted
+     - Outcome
+   * - Two register stages on every row signal between ``are_unpack`` and
+       ``are_scan``
+     - Seven runs fail on the span, ``values`` with ``IN line
+       331 block 0 (slot 0, FP32 at offset 2): 5 beats in P0 from cycle 1278
+       to 1282, scan in cycle 1286 (first possible 1284), last accumulator
+       write in cycle 1291, accumulate span 13 cycles, over the limit of
+       12``. ``latency`` fails on its latency. In ``workload_bf16``,
+       ``workload_fp32`` and ``offsets`` nearly every block waits at the scan
+       stage, so they pass with longest spans of 10 in BF16 and 12 in FP32,
+       and print 1, 6 and 63 blocks scanned after their first possible cycle.
+   * - Accumulator write one cycle late in ``are_acc_ram``
+     - Every run fails on the macro's access rule before a span closes, as
+       in ``latency``: ``accumulator access
+       are_slice_tb.dut.g_bank[1].u_acc_ram.u_regfile word 74 cycle 282:
+       write of the low half missing``.
+   * - Nine output credits in ``are_scan``
+     - ``backpressure`` fails with ``IN line 96 block 8 (slot 8, BF16 at
+       offset 3): completing block issued in cycle 419 with all eight output
+       credits held``. The other runs pass.
+   * - Stored error flag dropped in ``are_scan`` (``error = head_error``)
+     - ``resets`` fails at the first result of the status-clear loop, ``OUT
+       line 6059``, expected tuser 41ff (error set) and got 0177.
+       ``values`` fails at ``OUT line 234``. The ``resets`` case as it stood
+       before its error packets were completed passes against the same copy.
+   * - ``resets.txt`` with the 64 filler beats of the first busy counterpart
+       (``rst_n`` 8 cycles after its COMMIT) taken out
+     - ``rst_n asserted in cycle 15982 with no accumulator read at the edge
+       before, rows in flight expected``.
+
 Review findings and cases
 -------------------------
 
@@ -452,8 +642,9 @@ Review findings and cases
        peers, slot 62 behind a full chunk, each with its figure. No
        interlock is built.
    * - DR-2 accumulate path over 12 cycles
-     - ``latency``: exact latency 14 and the span over the whole block for
-       FP32 at offsets 1, 2, 5, 8 and 15
+     - every run: the accumulate span of every block held at 12.
+       ``latency``: exact latency 14 and the last write at L+7 for FP32 at
+       offsets 1, 2, 5, 8 and 15
    * - DR-3 lane count
      - first synthesis report (no bench case)
    * - DR-4 load during accumulation
@@ -477,9 +668,9 @@ Review findings and cases
    * - DR-12 zero seed
      - ``config`` seed loads, ``model/test_model.py``
    * - R3-1 four-row schedule at the 12-cycle limit
-     - ``latency``: exact latency 14 and the accumulate span of every block,
-       BF16 and FP32 at offset 0 and at odd and even nonzero offsets, held at
-       12
+     - every run: the accumulate span of every block held at 12. ``latency``:
+       exact latency 14 and the last write at L+7, BF16 and FP32 at offset 0
+       and at odd and even nonzero offsets
    * - R3-2 interlock slows same-slot traffic
      - ``same_slot``: one-block packets to one slot from successive peers,
        held to 5 cycles a block and matched with the model, and the macro

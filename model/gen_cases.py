@@ -138,6 +138,7 @@ class Case:
         self.ring_may = []
         self.ring_lost = set()
         self.filler = False
+        self.last_queued = None
 
     def emit(self, *fields):
         self.lines.append(" ".join(str(field) for field in fields))
@@ -326,8 +327,11 @@ class Case:
         self.pending_beats += len(beats)
         fmt = self.model.slice.config.fmt if self.model.slice.ready else m.BF16
         payload = len(m.parse_packet(beats).halfwords)
-        self.pending_blocks += -(-payload // (m.BLOCK if fmt == m.BF16 else 2 * m.BLOCK))
+        blocks = -(-payload // (m.BLOCK if fmt == m.BF16 else 2 * m.BLOCK))
+        assert blocks <= m.SLOTS, "a packet of more than 64 blocks names a slot twice"
+        self.pending_blocks += blocks
         self.traffic = True
+        self.last_queued = beats
         return beats
 
     def fill(self, fmt, slot):
@@ -342,6 +346,7 @@ class Case:
         assert not self.config_unknown
         assert self.model.slice.loads >= self.lfsr_known_from, "LFSR states unknown"
         results = self.model.packet(beats)
+        assert not results or beats is self.last_queued, "OUT records after the IN records of another packet"
         for result in results:
             self.emit("OUT", "%04x" % result.tuser, "%064x" % result.tdata)
         self.counts["OUT"] += len(results)
@@ -1152,6 +1157,26 @@ def resets():
         case.wait(COMMIT_WAIT)
     case.status(SETTLED)
 
+    # Filler taken before the COMMIT holds the load until the lanes are empty, so the reset meets
+    # the load still waiting and rows in every lane. Either way the reload takes the new configuration.
+    case.note("clk reset while a load waits for the lanes, 8 to 21 cycles after its COMMIT")
+    for wait in range(8, 22):
+        fmt = wait % 2
+        case.write(m.FORMAT, fmt)
+        case.write(m.SEED0 + wait % m.LANES, rng.randrange(1 << 16))
+        case.sync()
+        case.fill(case.model.slice.config.fmt, rng.randrange(m.SLOTS))
+        case.wait(FILL_LEAD)
+        case.ring(m.ring_word(m.COMMIT, rng.randrange(1 << 16), write=True))
+        case.wait(wait)
+        case.reset("c", 4, busy=True)
+        slot = rng.randrange(m.SLOTS)
+        case.packet([gradient_block(rng, fmt, rng.randrange(110, 130))], slot, rng.randrange(16))
+        assert len(case.packet([gradient_block(rng, fmt, rng.randrange(110, 130))], slot, rng.randrange(16))) == 1
+        case.sync()
+        case.wait(COMMIT_WAIT)
+    case.status(SETTLED)
+
     case.note("ring reset at every other cycle of a configuration transfer")
     for index, wait in enumerate(range(0, 50, 2)):
         fmt = index % 2
@@ -1186,14 +1211,35 @@ def resets():
         case.wait(RING_SETTLE)
         case.configure(m.FP32, 2)
 
-    # The errors stay in their slots below the peer count. The clear then meets filler traffic,
-    # which sets no sticky bit, so its outcome does not depend on where the traffic stands.
+    case.note("both resets while a load waits for the lanes")
+    for wait in (6, 14, 22):
+        case.write(m.FORMAT, m.FP32)
+        case.write(m.PEERS, 1)
+        case.sync()
+        case.fill(m.FP32, (wait + 40) % m.SLOTS)
+        case.wait(FILL_LEAD)
+        case.ring(m.ring_word(m.COMMIT, rng.randrange(1 << 16), write=True), expect="may")
+        case.wait(wait)
+        case.reset("b", 4, busy=True)
+        case.offer_after_reset([case.beats([gradient_block(rng, m.FP32, 120)], wait, offset, fmt=m.FP32)
+                                for offset in (9, 0)], m.Config(m.FP32, 2))
+        case.wait(RING_SETTLE)
+        case.configure(m.FP32, 2)
+
+    # A clean contribution completes the block of each error packet, before it in every other turn,
+    # so every error packet has its result checked. The clear then meets filler traffic, which sets
+    # no sticky bit, so its outcome does not depend on where the traffic stands.
     case.note("clk reset during a status clear")
     case.configure(m.BF16, 2)
-    for wait in range(0, 40, 5):
-        case.packet([[0x7FC0] + [0x3F80] * 31], 1)
-        case.halfword_packet([0x3F80] * 5, 2, 3)
-        case.send([m.Beat(3, 1, 0xFFFFFFF7, 0x3F80 << 32)])
+    errors = {1: lambda: case.packet([[0x7FC0] + [ONE_BF16] * 31], 1),
+              2: lambda: case.halfword_packet([ONE_BF16] * 5, 2, 3),
+              3: lambda: case.send([m.Beat(3, 1, 0xFFFFFFF7, ONE_BF16 << 32)])}
+    for turn, wait in enumerate(range(0, 40, 5)):
+        results = []
+        for slot, error in errors.items():
+            clean = lambda: case.packet([gradient_block(rng, m.BF16, 120)], slot, rng.randrange(16))
+            results += clean() + error() if turn % 2 else error() + clean()
+        assert [r.slot for r in results] == [1, 2, 3] and results[0].error and not results[1].error
         case.sync()
         case.wait(STATUS_WAIT)
         case.fill(m.BF16, 8)

@@ -66,6 +66,8 @@ module are_slice_tb;
     logic [31:0]  keep;
     logic [255:0] data;
     bit           latency_start;
+    int           packet;
+    int           line;
   } beat_t;
 
   typedef struct {
@@ -80,6 +82,20 @@ module are_slice_tb;
     int          line;
     bit          optional;
   } ring_word_t;
+
+  typedef struct {
+    int     packet;
+    int     line;
+    int     number;
+    int     slot;
+    bit     fp32;
+    int     offset;
+    int     first_beat;
+    int     beats;
+    longint first;
+    longint last;
+    bit     partial;
+  } block_t;
 
   // queues shared by the player, drivers and monitors
   beat_t      input_queue[$];
@@ -145,7 +161,31 @@ module are_slice_tb;
   longint span_writes_before = 0;
   longint span_macro_writes_before[0:15];
   longint span_writes_after = -1;
+
+  // accumulate span of every block, from the issues and last writes seen at the macros
+  block_t pending_blocks[$];
+  bit     packet_fp32 = 1'b0;
+  int     packet_number = 0;
+  int     packet_line = 0;
+  int     packet_slot = 0;
+  int     packet_offset = 0;
+  int     packet_beats = 0;
+  longint issues_seen = 0;
+  longint previous_scan = -100;
+  longint completing_issued = 0;
+  longint take_cycles[$];
+  longint span_blocks = 0;
+  longint span_gapped = 0;
+  longint span_held = 0;
+  longint span_credit_held = 0;
+  longint span_late = 0;
   longint span_longest[2] = '{-1, -1};
+  int     span_longest_line[2] = '{0, 0};
+
+  // OUT records name the slots that each packet completes
+  int       parse_packet = 0;
+  bit       parse_packet_open = 1'b0;
+  bit [63:0] packet_done_slots[int];
 
   // latency check
   bit     latency_next_in = 1'b0;
@@ -317,9 +357,156 @@ module are_slice_tb;
     else if (last_write_cycle != span_last_cycle + 7)
       fail($sformatf("%s: last accumulator write in cycle %0d, the schedule puts it at L+7 = %0d", name,
                      last_write_cycle, span_last_cycle + 7));
-    if (span > span_longest[span_format])
-      span_longest[span_format] = span;
     span_writes_after = regfile_watch::writes;
+  endfunction
+
+  // blocks of a packet, from the beats taken at the port
+  function automatic void track_blocks(input beat_t beat, input int taken, input int payload);
+    block_t block;
+    int     size;
+    int     leading;
+    if (!packet_open) begin
+      leading = 0;
+      while (leading < 16 && beat.keep[2*leading +: 2] == 2'b00)
+        leading++;
+      packet_fp32 = committed_format;
+      packet_number = beat.packet;
+      packet_line = beat.line;
+      packet_slot = beat.user;
+      packet_offset = leading % 16;
+      packet_beats = 0;
+    end
+    packet_beats++;
+    size = packet_fp32 ? 64 : 32;
+
+    for (int start = (taken + size - 1) / size * size; start < taken + payload; start += size) begin
+      block.packet = packet_number;
+      block.line = packet_line;
+      block.number = start / size;
+      block.slot = (packet_slot + block.number) % 64;
+      block.fp32 = packet_fp32;
+      block.offset = packet_offset;
+      block.first_beat = packet_beats;
+      block.beats = 0;
+      block.first = cycle;
+      block.last = -1;
+      block.partial = 1'b0;
+      pending_blocks.push_back(block);
+    end
+
+    // a full block ends with its last halfword, a short one with the packet
+    foreach (pending_blocks[i]) begin
+      if (pending_blocks[i].packet == packet_number && pending_blocks[i].last < 0
+          && ((pending_blocks[i].number + 1) * size <= taken + payload || beat.last)) begin
+        pending_blocks[i].last = cycle;
+        pending_blocks[i].beats = packet_beats - pending_blocks[i].first_beat + 1;
+        pending_blocks[i].partial = (pending_blocks[i].number + 1) * size > taken + payload;
+      end
+    end
+  endfunction
+
+  // One issue seen at the macros closes the oldest block taken at the port. The scan cycle is the
+  // cycle of the first read, and a block could first be scanned two cycles after its last beat was in
+  // P0, four after the previous scan, and, if it completes, two after the result that frees its credit.
+  function automatic void close_block(input longint read_edge, input int slot, input int readers,
+                                      input longint write_edge);
+    block_t block;
+    string  name;
+    longint scan;
+    longint write;
+    longint possible;
+    longint held;
+    longint span;
+    bit     completes;
+    scan = read_edge - 1;
+    write = write_edge - 1;
+    if (pending_blocks.size() == 0) begin
+      fail($sformatf("slot %0d issued in cycle %0d with no block taken at the port", slot, scan));
+      return;
+    end
+    block = pending_blocks.pop_front();
+    name = $sformatf("IN line %0d block %0d (slot %0d, %s at offset %0d)", block.line, block.number, block.slot,
+                     block.fp32 ? "FP32" : "BF16", block.offset);
+    if (readers != LANES) begin
+      fail($sformatf("%s: issued in cycle %0d at %0d macros, %0d expected", name, scan, readers, LANES));
+      return;
+    end
+    if (block.last < 0) begin
+      fail($sformatf("%s: issued in cycle %0d before its last beat was taken", name, scan));
+      return;
+    end
+    if (slot != block.slot) begin
+      fail($sformatf("%s: slot %0d issued in cycle %0d", name, slot, scan));
+      return;
+    end
+
+    completes = packet_done_slots.exists(block.packet) && packet_done_slots[block.packet][block.slot];
+    possible = block.last + 2;
+    if (previous_scan + 4 > possible)
+      possible = previous_scan + 4;
+    if (completes && completing_issued >= 8) begin
+      if (take_cycles.size() <= completing_issued - 8 || take_cycles[completing_issued - 8] + 2 > scan) begin
+        fail($sformatf("%s: completing block issued in cycle %0d with all eight output credits held", name, scan));
+        return;
+      end
+      if (take_cycles[completing_issued - 8] + 2 > possible) begin
+        possible = take_cycles[completing_issued - 8] + 2;
+        span_credit_held++;
+      end
+    end
+    if (completes)
+      completing_issued++;
+    previous_scan = scan;
+
+    held = (scan < possible ? scan : possible) - (block.last + 2);
+    if (held < 0)
+      held = 0;
+    span = block.beats - 1 + write - block.last - held;
+    span_blocks++;
+    if (block.last - block.first != block.beats - 1)
+      span_gapped++;
+    if (held > 0)
+      span_held++;
+    if (scan > possible) begin
+      span_late++;
+      $display("NOTE %s: %s block scanned in cycle %0d, %0d after its first possible cycle, accumulate span %0d cycles",
+               name, block.partial ? "short" : "whole", scan, scan - possible, span);
+    end
+    if (span > span_longest[block.fp32]) begin
+      span_longest[block.fp32] = span;
+      span_longest_line[block.fp32] = block.line;
+    end
+    if (span > ACCUMULATE_LIMIT)
+      fail($sformatf("%s: %0d beats in P0 from cycle %0d to %0d, scan in cycle %0d (first possible %0d), last accumulator write in cycle %0d, accumulate span %0d cycles, over the limit of %0d",
+                     name, block.beats, block.first, block.last, scan, possible, write, span, ACCUMULATE_LIMIT));
+  endfunction
+
+  function automatic void take_issues();
+    int index;
+    while (!finished && issues_seen < regfile_watch::issues) begin
+      if (regfile_watch::issues - issues_seen > 64) begin
+        fail($sformatf("%0d block issues at the macros not yet taken by cycle %0d", regfile_watch::issues - issues_seen,
+                       cycle));
+        return;
+      end
+      index = int'(issues_seen % 64);
+      if (regfile_watch::issue_writers[index] != regfile_watch::issue_readers[index]
+          || regfile_watch::issue_last_write[index] >= cycle)
+        return;
+      issues_seen++;
+      close_block(regfile_watch::issue_edge[index], regfile_watch::issue_slot[index],
+                  regfile_watch::issue_readers[index], regfile_watch::issue_last_write[index]);
+    end
+  endfunction
+
+  function automatic void drop_blocks();
+    take_issues();
+    pending_blocks.delete();
+    regfile_watch::drop_issues();
+    issues_seen = regfile_watch::issues;
+    previous_scan = -100;
+    completing_issued = 0;
+    take_cycles.delete();
   endfunction
 
   // A read at the last edge before rst_n falls puts its row in the lanes at the first edge of the
@@ -417,6 +604,7 @@ module are_slice_tb;
   always @(posedge clk) begin
     beat_t beat;
     int blocks;
+    int halfwords;
     cycle++;
 
     if (clk_monitor_on && !finished) begin
@@ -462,6 +650,7 @@ module are_slice_tb;
         close_span();
 
       if (!rst_n) begin
+        drop_blocks();
         packet_open = 1'b0;
         packet_halfwords = 0;
         latency_armed = 1'b0;
@@ -483,7 +672,9 @@ module are_slice_tb;
             figure_first_time[name] = $realtime;
           end
         end
-        packet_halfwords += beat_halfwords(beat.keep, !packet_open, beat.last);
+        halfwords = beat_halfwords(beat.keep, !packet_open, beat.last);
+        track_blocks(beat, packet_halfwords, halfwords);
+        packet_halfwords += halfwords;
         packet_open = !beat.last;
         if (beat.last) begin
           blocks = committed_format ? (packet_halfwords + 63) / 64 : (packet_halfwords + 31) / 32;
@@ -520,7 +711,10 @@ module are_slice_tb;
                          m_axis_tuser, result_fields(m_axis_tuser), cycle));
         seen_results.push_back('{user: m_axis_tuser, data: m_axis_tdata, line: 0, cycle: cycle});
         match_results();
+        take_cycles.push_back(cycle - 1);
       end
+
+      take_issues();
     end
 
     previous_rst_n = rst_n;
@@ -540,7 +734,6 @@ module are_slice_tb;
       ring_rst_n = 1'b0;
       ring_reset_left = ring_reset_request;
       ring_reset_request = 0;
-      ring_format = 1'b0;
     end else if (ring_reset_left > 0) begin
       ring_reset_left--;
       if (ring_reset_left == 0) begin
@@ -567,6 +760,11 @@ module are_slice_tb;
       ring_reset_edges++;
     else
       ring_reset_edges = 0;
+
+    // a COMMIT executed as the reset arrives still leaves the node, so FORMAT returns to BF16 only
+    // once ring_out_valid must be low
+    if (ring_reset_edges == 4)
+      ring_format = 1'b0;
 
     if (ring_monitor_on && !finished) begin
       // two synchronizer stages and one reset cycle have passed by the fourth edge
@@ -675,7 +873,7 @@ module are_slice_tb;
   function automatic bit all_done();
     return input_queue.size() == 0 && !s_axis_tvalid && ring_queue.size() == 0 && !ring_in_valid
            && expected_results.size() == 0 && !required_ring_words()
-           && !latency_armed && !latency_watch && !span_open;
+           && !latency_armed && !latency_watch && !span_open && pending_blocks.size() == 0;
   endfunction
 
   task automatic synchronize(input string where);
@@ -696,9 +894,9 @@ module are_slice_tb;
       if (latency_armed || latency_watch || span_open)
         latency_state = ", latency check open";
       if (stalled >= stall_limit)
-        fail($sformatf("%s: no progress for %0d cycles, %0d beats queued, %0d OUT and %0d RINGOUT expected, %0d ring words queued%s",
+        fail($sformatf("%s: no progress for %0d cycles, %0d beats queued, %0d OUT and %0d RINGOUT expected, %0d ring words queued, %0d blocks not yet written%s",
                        where, stalled, input_queue.size(), expected_results.size(), expected_ring.size(),
-                       ring_queue.size(), latency_state));
+                       ring_queue.size(), pending_blocks.size(), latency_state));
     end
     quiet = 1'b1;
     repeat (quiet_cycles) @(sampled);
@@ -775,6 +973,11 @@ module are_slice_tb;
             beat.data = value[3];
             beat.latency_start = latency_next_in;
             latency_next_in = 1'b0;
+            if (!parse_packet_open)
+              parse_packet++;
+            parse_packet_open = !beat.last;
+            beat.packet = parse_packet;
+            beat.line = line_number;
             input_queue.push_back(beat);
           end
         end
@@ -783,6 +986,9 @@ module are_slice_tb;
           parsed = tokens.size() == 3 && parse_hex(tokens[1], 4, value[0]) && parse_hex(tokens[2], 64, value[1]);
           if (parsed) begin
             expected_results.push_back('{user: value[0][15:0], data: value[1], line: line_number, cycle: 0});
+            if (!packet_done_slots.exists(parse_packet))
+              packet_done_slots[parse_packet] = '0;
+            packet_done_slots[parse_packet][value[0][13:8]] = 1'b1;
             expectations++;
             result_forbidden = 1'b0;
             match_results();
@@ -943,6 +1149,17 @@ module are_slice_tb;
       fail($sformatf("%0d accumulator macros found, %0d expected", regfile_watch::macros, LANES));
     if (!finished && results_checked > 0 && regfile_watch::writes == 0)
       fail("results checked with no accumulator write seen, so the access rules checked nothing");
+    if (!finished && beats_taken > 0 && span_blocks == 0)
+      fail("beats taken with no block seen at the macros, so no accumulate span was measured");
+    if (!finished && span_blocks > 0) begin
+      $display("NOTE accumulate span of %0d blocks: %0d with gaps at the port, %0d held at the scan stage (%0d for a credit), %0d scanned after their first possible cycle",
+               span_blocks, span_gapped, span_held, span_credit_held, span_late);
+      for (int fp32 = 0; fp32 < 2; fp32++) begin
+        if (span_longest[fp32] >= 0)
+          $display("NOTE longest %s accumulate span %0d cycles, first at the packet of IN line %0d", fp32 ? "FP32" : "BF16",
+                   span_longest[fp32], span_longest_line[fp32]);
+      end
+    end
     if (!finished && span_longest[0] >= 0)
       $display("FIGURE bf16_accumulate_cycles %0d", span_longest[0]);
     if (!finished && span_longest[1] >= 0)

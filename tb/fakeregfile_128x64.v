@@ -31,6 +31,59 @@ package regfile_watch;
     if (violation == "")
       violation = text;
   endfunction
+
+  // block issues in order
+  // The first read of an even word 2s opens an issue of slot s, and each macro closes it with the
+  // write of the high half of word 2s+1. The slice bench takes them from here for the accumulate span.
+  longint issues = 0;
+  longint issues_dropped = 0;
+  longint first_open = 0;
+  longint issue_edge [0:63];
+  int     issue_slot [0:63];
+  int     issue_readers [0:63];
+  int     issue_writers [0:63];
+  longint issue_last_write [0:63];
+
+  function automatic void count_issue(input int slot, input longint edge_number);
+    int index;
+    if (issues == issues_dropped || issue_edge[(issues - 1) % 64] != edge_number) begin
+      index = issues % 64;
+      issue_edge[index] = edge_number;
+      issue_slot[index] = slot;
+      issue_readers[index] = 0;
+      issue_writers[index] = 0;
+      issue_last_write[index] = -1;
+      issues++;
+    end
+    index = (issues - 1) % 64;
+    if (issue_slot[index] != slot)
+      report($sformatf("cycle %0d: slots %0d and %0d issued in one cycle", edge_number, issue_slot[index], slot));
+    issue_readers[index]++;
+  endfunction
+
+  function automatic void count_last_write(input int slot, input longint edge_number);
+    longint number;
+    int index;
+    number = first_open;
+    while (number < issues) begin
+      index = number % 64;
+      if (issue_slot[index] == slot && issue_writers[index] < issue_readers[index]) begin
+        issue_writers[index]++;
+        issue_last_write[index] = edge_number;
+        break;
+      end
+      number++;
+    end
+    if (number == issues)
+      report($sformatf("cycle %0d: last write of slot %0d with no issue open", edge_number, slot));
+    while (first_open < issues && issue_writers[first_open % 64] == issue_readers[first_open % 64])
+      first_open++;
+  endfunction
+
+  function automatic void drop_issues();
+    issues_dropped = issues;
+    first_open = issues;
+  endfunction
 endpackage
 
 module fakeregfile_128x64 (
@@ -136,6 +189,8 @@ module fakeregfile_128x64 (
         if (now <= pair_start[word] + 3)
           violate(now, word, $sformatf("read inside the window of the pair read at cycle %0d", pair_start[word]));
         pair_start[word] = now;
+        if (word % 2 == 0)
+          count_issue(word / 2, now);
         read_due[slot + 2'd1] = 1'b1;
         read_due_word[slot + 2'd1] = raddr_in;
         write_due[slot + 2'd2] = 1'b1;
@@ -155,6 +210,8 @@ module fakeregfile_128x64 (
         else if (waddr_in !== write_due_word[slot] || wmask_in !== write_due_mask[slot])
           violate(now, int'(write_due_word[slot]), $sformatf("word %0d %s written where the %s is due",
                   waddr_in, half_name(wmask_in), half_name(write_due_mask[slot])));
+        else if (write_due_word[slot][0] && write_due_mask[slot] == HIGH_HALF)
+          count_last_write(int'(write_due_word[slot][6:1]), now);
         write_due[slot] = 1'b0;
       end else if (wen_in === 1'b1) begin
         violate(now, int'(waddr_in), {half_name(wmask_in), " written without a read pair two cycles before"});
