@@ -138,7 +138,10 @@ and the last result as ``<name>_start_ns`` and ``<name>_stop_ns``.
 The limit on ``stop`` is optional and is a decimal number of cycles a block.
 A figure above it fails the run, while a figure without a limit is only
 reported. In ``same_slot`` every part but FP32 at offset 5 carries the
-specification's limit of 5. The two workload figures carry none in their
+specification's limit of 5. An FP32 block at a nonzero offset takes five
+beats, and the figure counts the last result's latency of 14 cycles once over
+the part's 16 blocks, so that part is held to 5 + 13/16 = 5.8125, the least
+that a slice without a bubble can give. The two workload figures carry none in their
 cases, because sign-off holds them to 5 as goals.
 
 The cases rely on these testbench rules:

@@ -930,13 +930,14 @@ def same_slot():
     case.sync()
     case.figure("same_slot_fp32_one_slot", "stop", 32, SAME_SLOT_LIMIT)
 
-    # five beats a block at a nonzero offset set the rate, so this figure is reported and not held
+    # Five beats a block at a nonzero offset set the rate, and the figure also counts the last
+    # result's latency of 14 cycles once, so the bound is 5 + 13/16 cycles a block.
     case.note("FP32 one-block packets to one slot at offset 5")
     case.figure("same_slot_fp32_offset", "start")
     for peer in range(16):
         case.packet([gradient_block(rng, m.FP32, 115 + peer % 8)], 33, 5)
     case.sync()
-    case.figure("same_slot_fp32_offset", "stop", 16)
+    case.figure("same_slot_fp32_offset", "stop", 16, 5 + 13 / 16)
     return case
 
 
