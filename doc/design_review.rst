@@ -195,7 +195,8 @@ their ``+test`` argument (``doc/verification.rst``).
      - bench ``latency``: every block's span from its first beat in the port
        register to its last accumulator write, BF16 and FP32 at offset 0 and
        at odd and even nonzero offsets, held at 12 and at the L+7 schedule
-       (8, 9, 10 and 11 cycles)
+       (8, 9, 10 and 11 cycles); every block of every other run, held at 12
+       with gaps at the port and waits at the scan stage taken off
    * - R3-2
      - One-block packets from successive peers to one slot. An interlock
        loaded with the scan-to-last-write distance issues the second block at
@@ -204,6 +205,7 @@ their ``+test`` argument (``doc/verification.rst``).
      - moderate
      - The issue spacing of four cycles follows from the two accumulator
        rules, and no interlock is built.
-     - bench ``same_slot``, held to five cycles a block and matched with the
-       model; the memory model's check of both rules on every access of the
+     - bench ``same_slot``, held to five cycles a block (5 + 13/16 for FP32
+       at offset 5, whose figure also counts the last result's latency) and
+       matched with the model; the memory model's check of both rules on every access of the
        eight macros, in every run
