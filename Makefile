@@ -43,7 +43,7 @@ ECO_HASH := $(call hash,$(ECO_INPUTS),$(FINAL_HASH))
 STAGES := synth floorplan global_place place cts global_route route final eco
 clear_stamps = rm -f $(foreach stage,$(wordlist $(1),9,$(STAGES)),$(STAMPS)/$(stage).*)
 
-.PHONY: ci synth units floorplan global-place place cts global-route route final eco signoff views
+.PHONY: ci synth units floorplan global-place place cts global-route route final eco eco-trial signoff views
 .PHONY: report-place report-cts report-global-route report-final ci-flow check-floorplan check-floorplan-case check-chains-case check-routed-case check-flow-case clean
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -136,6 +136,33 @@ $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/final.$(FINAL_HASH)
 	touch $@
 	$(MAKE) --no-print-directory report-final
 
+# ECO route trial on a copy of the final database. The ECO stage plans with its hold margin
+# raised to ECO_TRIAL_MARGIN ps so that it inserts buffers, or ECO_TRIAL_PLANT buffers are put
+# on ring_clk SI pins instead. They are legalized and routed, and the trial needs 0 router
+# markers and a legal placement. ECO_KEEP_CUTS=1 leaves the nets cut on a pin's M2 shape
+# routed, to show the stop that their rerouting avoids.
+ECO_TRIAL := $(CURDIR)/build/eco_trial$(if $(ECO_TRIAL_PLANT),_plant)
+ECO_TRIAL_RESULTS := $(ECO_TRIAL)/results/asap7/are_slice/base
+ECO_TRIAL_MARGIN ?= 8
+ECO_TRIAL_RUN = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ECO_TRIAL) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
+eco-trial: eco
+	rm -rf $(ECO_TRIAL)
+	mkdir -p $(ECO_TRIAL_RESULTS)
+	for suffix in odb sdc spef; do cp $(RESULTS)/6_final.$$suffix $(ECO_TRIAL_RESULTS)/6_routed.$$suffix; done
+ifdef ECO_TRIAL_PLANT
+	ECO_TRIAL_PLANT=$(ECO_TRIAL_PLANT) $(call ECO_TRIAL_RUN,flow/eco_plant.tcl)
+else
+	ECO_HOLD_MARGIN=$(ECO_TRIAL_MARGIN) $(call ECO_TRIAL_RUN,flow/eco.tcl)
+endif
+	@grep -q '^buffer ' $(ECO_TRIAL_RESULTS)/eco_changes.txt || { echo "eco-trial: no buffer planned"; exit 1; }
+	$(if $(ECO_KEEP_CUTS),ECO_KEEP_CUTS=1) /usr/bin/time -v -o $(ECO_TRIAL)/eco_apply.time $(call ECO_TRIAL_RUN,flow/eco_apply.tcl)
+	CHECK_DB=$(ECO_TRIAL_RESULTS)/6_final.odb CHECK_LEGAL=1 CHECK_CHAINS=required $(call ORFS_RUN,scripts/check_floorplan.tcl,_eco_trial)
+	{ echo "changes: $$(grep -c '^buffer ' $(ECO_TRIAL_RESULTS)/eco_changes.txt) buffers, $$(grep -c '^swap ' $(ECO_TRIAL_RESULTS)/eco_changes.txt) swaps, $$(grep -c '^resize ' $(ECO_TRIAL_RESULTS)/eco_changes.txt) resizes"; \
+	  grep -h '^eco_route: markers\|^eco_apply: ' $(ECO_TRIAL)/logs/asap7/are_slice/base/eco_apply.log; \
+	  grep 'Elapsed (wall clock)\|Maximum resident' $(ECO_TRIAL)/eco_apply.time; } | tee $(ECO_TRIAL)/eco_trial.txt
+
 report-cts:
 	cat $(BUILD)/cts_clock.txt
 
@@ -149,23 +176,107 @@ report-final:
 	REPORT_MODE=shift $(call ORFS_RUN,flow/report_timing.tcl,_shift)
 	IMAGE=$(BUILD)/final.png IMAGE_DB=6_final.odb $(call ORFS_RUN,flow/image.tcl,_final)
 
-# hand-off views: GDS, abstract, Liberty for each corner, netlist, parasitics, constraints
-VIEWS := $(CURDIR)/build/views
+# hand-off views: GDS, abstract, netlist, constraints, scan chains, and Liberty and parasitics
+# at each sign-off corner
+# ASAP7 has one set of RC rules, so every corner takes the flow's own extraction, which
+# check-views holds equal to sign-off's. OpenSTA times no register behind an ICG whose clock arc
+# has a when condition, once case analysis holds ENA or SE, so the views read copies of the
+# flip-flop libraries without that condition, as sign-off's timing does.
+VIEWS ?= $(CURDIR)/build/views
+VIEW_WORK := $(VIEWS)/work
+VIEW_CORNERS := SS TT FF
+KIT_LIBRARIES := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+view_libraries = $(foreach vt,RVT LVT SLVT,$(KIT_LIBRARIES)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIBRARIES)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT_LIBRARIES)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(VIEW_WORK)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(KIT_LIBRARIES)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(KIT_LIBRARIES)/fakeregfile_128x64.lib
+view_settings = VIEWS=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_CORNER=$(1) VIEW_SPEF=$(RESULTS)/6_final.spef \
+  VIEW_LIBRARIES='$(call view_libraries,$(1))'
+.PHONY: views-update check-views check-views-cases
 views: eco
-	mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' constraints/are_slice.func.sdc > $(VIEWS)/are_slice.sdc
-	for corner in slow fast; do \
-	  VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(call ORFS_RUN,flow/views.tcl,_$$corner) || exit 1; \
+	mkdir -p $(VIEW_WORK)
+	for library in $(KIT_LIBRARIES)/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib; do \
+	  sed '/timing_type : combinational_fall;/{n;s/when : "(ENA) + (!ENA \* SE)";//}' $$library > $(VIEW_WORK)/$$(basename $$library) || exit 1; \
 	done
+	$(foreach corner,$(VIEW_CORNERS),$(call view_settings,$(corner)) VIEW_MODE_SDC=$(CURDIR)/constraints/are_slice.func.sdc \
+	  $(call ORFS_RUN,scripts/register_arrival.tcl,_$(corner)) && ) true
+	tclsh scripts/write_sdc.tcl constraints/are_slice.func.sdc $(VIEW_WORK) $(VIEWS)/are_slice.sdc $(VIEW_CORNERS)
+	grep -v '^set_driving_cell' $(VIEWS)/are_slice.sdc > $(VIEW_WORK)/are_slice_model.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call view_settings,$(corner)) $(call ORFS_RUN,flow/views.tcl,_$(corner)) && ) true
 	cp $(RESULTS)/6_final.gds $(VIEWS)/are_slice.gds
+	cp $(RESULTS)/scan_chains.txt $(VIEWS)/are_slice.scan_chains.txt
 
-# Sign-off rebuilds every stage to GDS, the ECO included, then runs the sign-off command and
-# the project's own scripts. A script that is missing fails the target like one that fails.
+# The text views an integrator reads are committed in views/, and sign-off compares them with
+# the ones just built.
+COMMITTED_VIEWS := are_slice.lef are_slice.sdc are_slice.scan_chains.txt $(foreach corner,$(VIEW_CORNERS),are_slice_$(corner).lib)
+views-update: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
+# The views take the flow's parasitics and are checked against sign-off's timing, so sign-off
+# must have run on this 6_final.odb and extracted the same parasitics at every corner. Only the
+# header's date may differ.
+SIGNOFF_OUT := $(CURDIR)/build/signoff/are_slice
+signed_database = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"][sys.argv[2]], sys.argv[2])' \
+  $(SIGNOFF_OUT)/report.json $(patsubst $(CURDIR)/%,%,$(RESULTS))/6_final.odb | sha256sum --check --quiet \
+  || { echo "$(1): build/signoff holds no sign-off run of this 6_final.odb"; exit 1; }
+same_parasitics = { test -s $(1) && test -s $(2) && cmp -s <(grep -v '^\*DATE ' $(1)) <(grep -v '^\*DATE ' $(2)) \
+  || { echo "FAIL parasitics $(1) is missing or differs from $(2) beyond the date"; false; }; }
+
+# Checks of the views: the netlist, parasitics and SDC in a plain timer against sign-off's
+# endpoint slacks; the Liberty views in a top-level harness against sign-off's port slacks; the
+# LEF against the routed database. views/README.rst derives the tolerances.
+STA := sta -no_splash -threads $(NUM_CORES) -exit
+VIEW_SLACK_TOLERANCE_PS := 1
+VIEW_BOUNDARY_TOLERANCE_PS := 2
+VIEW_BOUNDARY_SPAN_SHARE := 0.1
+VIEW_SUPPLY_LAYER := M9
+view_check_settings = VIEWS=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_CORNER=$(1) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing \
+  VIEW_LIBRARIES='$(call view_libraries,$(1))'
+view_timing = $(call view_check_settings,$(1)) VIEW_SDC=$(2) VIEW_TOLERANCE_PS=$(VIEW_SLACK_TOLERANCE_PS) \
+  $(STA) scripts/check_view_timing.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/$(3).log
+view_model = $(call view_check_settings,$(1)) VIEW_LIBERTY=$(2) VIEW_HARNESS=$(CURDIR)/tests/cases/are_slice_harness.v \
+  VIEW_TOLERANCE_PS=$(VIEW_BOUNDARY_TOLERANCE_PS) VIEW_TOLERANCE_SPAN=$(VIEW_BOUNDARY_SPAN_SHARE) \
+  $(STA) scripts/check_view_model.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/$(3).log
+view_lef = VIEW_DB=$(RESULTS)/6_final.odb VIEW_LEF=$(1) VIEW_SUPPLY_LAYER=$(VIEW_SUPPLY_LAYER) \
+  openroad -no_splash -no_init -threads $(NUM_CORES) -exit scripts/check_view_lef.tcl 2>&1 | tee $(VIEW_WORK)/$(2).log
+check-views:
+	$(foreach corner,$(VIEW_CORNERS),$(call same_parasitics,$(SIGNOFF_OUT)/parasitics/$(corner).spef,$(RESULTS)/6_final.spef) && ) true
+	$(call signed_database,check-views)
+	$(foreach corner,$(VIEW_CORNERS),$(call view_timing,$(corner),$(VIEWS)/are_slice.sdc,check_view_timing_$(corner)) && ) true
+	$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner),$(VIEWS)/are_slice_$(corner).lib,check_view_model_$(corner)) && ) true
+	$(call view_lef,$(VIEWS)/are_slice.lef,check_view_lef)
+	@echo "check-views: passed"
+
+# Parasitics with one net's capacitance changed, an SDC that sources the sign-off helper, a
+# Liberty view without the clock-to-output arc of m_axis_tvalid and a LEF with s_axis_tvalid
+# moved along its edge must each fail their check.
+check-views-cases: check-views
+	sed -e 's/^\*DATE .*/*DATE "planted"/' -e '/^\*D_NET \*1 /s/ [^ ]*$$/ 0.001/' $(RESULTS)/6_final.spef > $(VIEW_WORK)/bad_parasitics.spef
+	! $(call same_parasitics,$(VIEW_WORK)/bad_parasitics.spef,$(RESULTS)/6_final.spef) | tee $(VIEW_WORK)/bad_parasitics.log
+	grep -q 'FAIL parasitics .*bad_parasitics.spef is missing or differs' $(VIEW_WORK)/bad_parasitics.log
+	rm $(VIEW_WORK)/bad_parasitics.spef
+	! $(call view_timing,SS,$(CURDIR)/tests/cases/bad_view_source.sdc,bad_view_source)
+	grep -q 'FAIL plain SDC bad_view_source.sdc line 1: invalid command name "source"' $(VIEW_WORK)/bad_view_source.log
+	tclsh tests/cases/bad_view_arc.tcl $(VIEWS)/are_slice_SS.lib m_axis_tvalid $(VIEW_WORK)/bad_view_arc.lib
+	! $(call view_model,SS,$(VIEW_WORK)/bad_view_arc.lib,bad_view_arc)
+	grep -q 'FAIL setup SS m_axis_tvalid has a slack at sign-off and none at the boundary of the view' $(VIEW_WORK)/bad_view_arc.log
+	tclsh tests/cases/bad_view_pin.tcl $(VIEWS)/are_slice.lef s_axis_tvalid 0.864 $(VIEW_WORK)/bad_view_pin.lef
+	! $(call view_lef,$(VIEW_WORK)/bad_view_pin.lef,bad_view_pin)
+	grep -q 'FAIL pin s_axis_tvalid: LEF west' $(VIEW_WORK)/bad_view_pin.log
+	@echo "check-views-cases: the planted faults were found"
+
+# Sign-off rebuilds every stage to GDS, the ECO included, and the hand-off views, then runs the
+# sign-off command and the project's own scripts. A script that is missing fails the target like
+# one that fails. The view cases run with -o check-views, since the checks have just run.
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS := scripts/scan_shift.sh scripts/clock_report.sh scripts/clock_report.tcl scripts/four_state.sh scripts/check_floorplan.tcl
-signoff: eco
+SIGNOFF_SCRIPTS := scripts/scan_shift.sh scripts/clock_report.sh scripts/clock_report.tcl scripts/four_state.sh scripts/check_floorplan.tcl \
+  scripts/check_view_timing.tcl scripts/check_view_model.tcl scripts/check_view_lef.tcl
+signoff: views
 	@failed=""; \
 	signoff run $(SIGNOFF_ARGS) signoff/are_slice.toml || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-views || failed="$$failed check_views"; \
+	$(MAKE) --no-print-directory -o check-views check-views-cases || failed="$$failed check_views_cases"; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  if [ ! -f $$script ]; then echo "$$script is missing"; failed="$$failed $$script"; fi; \
 	done; \

@@ -1,30 +1,28 @@
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
-read_db $::env(RESULTS_DIR)/6_final.odb
+suppress_message STA 1212
 
-# One corner a session, so that each view holds only its own corner's delays.
+# One corner a session. With several loaded, write_timing_model gives the fast view the slow
+# clock-to-output, which hides hold misses at the top.
 set corner $::env(VIEW_CORNER)
-if {$corner eq "slow"} {
-  set libraries $::env(SLOW_LIB_FILES)
-} else {
-  set libraries $::env(FAST_LIB_FILES)
-}
-foreach library $libraries {
+foreach library $::env(VIEW_LIBRARIES) {
   read_liberty $library
 }
+read_db $::env(RESULTS_DIR)/6_final.odb
 
-# The view's constraints have no set_driving_cell, since a timing model would count the
-# driver into every arc.
-unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS)/are_slice.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
-set_propagated_clock [all_clocks]
-write_timing_model -library_name are_slice_$corner $::env(VIEWS)/are_slice_$corner.lib
+# The model's constraints are the hand-off SDC without set_driving_cell, since write_timing_model
+# would count the driver into every arc. It also sets the derates aside, so the Liberty views
+# hold no on-chip variation, and it writes only the late clock-to-output of each output, so hold
+# at the top reads optimistic there.
+read_sdc $::env(VIEW_WORK)/are_slice_model.sdc
+read_spef $::env(VIEW_SPEF)
+write_timing_model -library_name are_slice_$corner -cell_name are_slice $::env(VIEWS)/are_slice_$corner.lib
+file copy -force $::env(VIEW_SPEF) $::env(VIEWS)/are_slice_$corner.spef
 
-# corner-free views, written once
-if {$corner eq "slow"} {
+# corner-free views, written with the slow corner
+# The netlist serves timing and simulation: physical-only cells (taps, fill, decaps) and the
+# supply connections are left out, so it is not the netlist for LVS.
+if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/are_slice.lef
   write_verilog $::env(VIEWS)/are_slice.v -remove_cells [find_physical_only_masters]
-  file copy -force $::env(RESULTS_DIR)/6_final.spef $::env(VIEWS)/are_slice.spef
 }
+puts "views: $corner written"

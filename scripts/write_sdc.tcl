@@ -1,0 +1,180 @@
+# Writes the hand-off SDC of the signed-off database: the mode's constraints in plain SDC, with
+# the port budgets counted from a register pin in place of the sign-off helper's mean arrival.
+# tclsh scripts/write_sdc.tcl MODE_SDC ARRIVALS_FOLDER OUTPUT CORNER...
+lassign $argv mode_sdc arrivals output
+set corners [lrange $argv 3 end]
+set helper /opt/signoff/sdc.tcl
+
+# register arrivals at each corner, from scripts/register_arrival.tcl
+set arrival {}
+foreach corner $corners {
+  set channel [open $arrivals/arrival_$corner.tsv]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] clock pin early late
+    dict set arrival $clock $pin $corner [list $early $late]
+  }
+  close $channel
+}
+
+# The reference pin of a clock is the register whose arrival, midway between early and late,
+# lies nearest the mean of all its registers at the worst of the corners. Sign-off picks one
+# for each corner alone, so its pin can differ from this one by corner.
+set chosen {}
+set table {}
+dict for {clock pins} $arrival {
+  set mean {}
+  foreach corner $corners {
+    set sum 0.0
+    dict for {pin times} $pins {
+      lassign [dict get $times $corner] early late
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+    }
+    dict set mean $corner [expr {$sum / [dict size $pins]}]
+  }
+  set best ""
+  foreach pin [lsort [dict keys $pins]] {
+    if {[dict size [dict get $pins $pin]] != [llength $corners]} {
+      continue
+    }
+    set off 0.0
+    foreach corner $corners {
+      lassign [dict get $pins $pin $corner] early late
+      set off [expr {max($off, abs(($early + $late) / 2.0 - [dict get $mean $corner]))}]
+    }
+    if {$best eq "" || $off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  if {$best eq ""} {
+    error "write_sdc: $clock has no register timed at every corner"
+  }
+  dict set chosen $clock $best
+  foreach corner $corners {
+    lassign [dict get $pins $best $corner] early late
+    lappend table [format "#   %-9s %-6s %7.1f %7.1f %7.1f %7.1f" $clock $corner [dict get $mean $corner] \
+      [expr {($early + $late) / 2.0}] $early $late]
+  }
+}
+
+# Each word as SDC text. Object queries stay as the mode's file wrote them.
+proc sdc_word {word} {
+  if {[string match {\[*\]} $word] || [regexp {^[-A-Za-z0-9_.:*/]+$} $word]} {
+    return $word
+  }
+  return "{$word}"
+}
+
+# The mode's file runs in an interpreter of its own, in which SDC commands are recorded with
+# their line, object queries return their own text, and at_mean_arrival returns the chosen pin.
+set recorded {}
+proc record {frame command args} {
+  global recorded
+  if {[dict get $frame type] ne "source"} {
+    error "write_sdc: $command is not called from the mode's file"
+  }
+  dict lappend recorded [dict get $frame line] [join [lmap word [list $command {*}$args] { sdc_word $word }]]
+}
+proc reference {clock} {
+  global chosen
+  if {![dict exists $chosen $clock]} {
+    error "write_sdc: no register arrival of $clock"
+  }
+  return [list -clock $clock -reference_pin "\[get_pins {[dict get $chosen $clock]}\]"]
+}
+# A bus subscript left bare, as in scan_out[*], stays as written, as it does in the timer.
+proc refuse {command args} {
+  if {[regexp {^[0-9*:]+$} $command] && ![llength $args]} {
+    return "\[$command\]"
+  }
+  error "write_sdc: the mode's file calls $command, which has no plain SDC form here"
+}
+
+set commands {create_clock set_clock_uncertainty set_timing_derate set_case_analysis set_driving_cell
+  set_load set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path
+  set_max_fanout set_max_transition set_max_capacitance set_disable_timing set_clock_groups}
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_clocks all_inputs all_outputs current_design}
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+set mode [interp create]
+interp alias $mode record {} record
+interp alias $mode at_mean_arrival {} reference
+interp alias $mode unknown {} refuse
+foreach command $commands {
+  $mode eval [string map [list COMMAND $command] {
+    proc COMMAND args { record [info frame -1] COMMAND {*}$args }
+  }]
+}
+foreach query $queries {
+  $mode eval [string map [list QUERY $query] {
+    proc QUERY args { return "\[[string trim "QUERY [join [lmap word $args { sdc_word $word }]]"]\]" }
+  }]
+}
+interp alias $mode sdc_word {} sdc_word
+$mode eval {rename source source_file}
+$mode eval [string map [list HELPER $helper] {
+  proc source {file} {
+    if {$file ne "HELPER"} {
+      error "write_sdc: the mode's file sources $file"
+    }
+  }
+}]
+$mode eval [list source_file $mode_sdc]
+
+# Comments go with the command below them. A comment above a command that did not run (the
+# flow's branches) is dropped with it.
+set channel [open $mode_sdc]
+set lines [split [read $channel] \n]
+close $channel
+set text {}
+set waiting {}
+set block {}
+set number 0
+foreach line $lines {
+  incr number
+  set line [string trim $line]
+  if {[string match #* $line]} {
+    lappend block $line
+    continue
+  }
+  if {[llength $block]} {
+    lappend waiting $block
+    set block {}
+    set adjacent 1
+  } else {
+    set adjacent 0
+  }
+  if {$line eq ""} {
+    continue
+  }
+  if {[dict exists $recorded $number]} {
+    if {[llength $waiting]} {
+      lappend text ""
+      foreach comments $waiting {
+        lappend text {*}$comments
+      }
+    }
+    lappend text {*}[dict get $recorded $number]
+    set waiting {}
+  } elseif {$adjacent && [lindex [split $line] 0] in $commands} {
+    set waiting [lrange $waiting 0 end-1]
+  }
+}
+
+set channel [open $output w]
+puts $channel "# Written by scripts/write_sdc.tcl from [file tail $mode_sdc] and the routed database. Times in ps."
+puts $channel "#"
+puts $channel "# Port budgets count from the mean clock arrival at the block's registers, and name as"
+puts $channel "# -reference_pin the register nearest that mean at [join $corners {, }] together. Arrivals (ps),"
+puts $channel "# early and late with the derates below:"
+puts $channel "#"
+puts $channel [format "#   %-9s %-6s %7s %7s %7s %7s" clock corner mean pin early late]
+puts $channel [join $table \n]
+dict for {clock pin} $chosen {
+  puts $channel "#   $clock: $pin"
+}
+puts $channel [join $text \n]
+puts $channel ""
+puts $channel "# routed block"
+puts $channel "set_propagated_clock \[all_clocks\]"
+close $channel
+puts "write_sdc: [file tail $output] written, reference pins [join [dict values $chosen] {, }]"

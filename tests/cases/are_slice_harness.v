@@ -1,0 +1,51 @@
+module are_slice_harness (
+  input          clk,
+  input          rst_n,
+  input          ring_clk,
+  input          ring_rst_n,
+  input          scan_en,
+  input  [11:0]  scan_in,
+  output [11:0]  scan_out,
+  input  [255:0] s_axis_tdata,
+  input  [31:0]  s_axis_tkeep,
+  input  [5:0]   s_axis_tuser,
+  input          s_axis_tlast,
+  input          s_axis_tvalid,
+  output         s_axis_tready,
+  output [255:0] m_axis_tdata,
+  output [15:0]  m_axis_tuser,
+  output         m_axis_tlast,
+  output         m_axis_tvalid,
+  input          m_axis_tready,
+  input  [31:0]  ring_in_data,
+  input          ring_in_valid,
+  output [31:0]  ring_out_data,
+  output         ring_out_valid
+);
+
+  are_slice u_block (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid)
+  );
+
+endmodule
