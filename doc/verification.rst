@@ -735,3 +735,30 @@ The model takes these readings where the specification leaves a choice:
   its elements fill the block.
 * The reload after a ``clk`` reset is a load, so it sets ``loaded``. The
   ``resets`` run depends on this.
+
+Known gaps
+----------
+
+These weaknesses of the testbench were found while the accumulate span check
+was extended to every block. They are listed, not closed.
+
+* Where blocks queue at the scan stage, as in both workloads and in
+  ``offsets``, the wait taken off the span hides a stage added ahead of the
+  scan. A copy of the RTL with two such stages still passed those runs with
+  spans of 10 and 12 cycles. Only blocks that did not wait, and the
+  ``latency`` run, catch it.
+* The zero fill of a short block counts in its span, so a short block may be
+  scanned after its first possible cycle without being held. In the bench
+  check this happened to 14 short blocks, with spans of 8 to 11 cycles.
+* The two cycles of the credit return follow the RTL's registered return.
+  The specification does not give that cycle.
+* The testbench takes a packet's format from the last COMMIT seen at
+  ``ring_out`` before its first beat, not from the load. The case
+  construction rules make the two agree.
+* In the ``resets`` run, the six ``rst_n`` resets 22 to 27 cycles after a
+  COMMIT meet rows but are not marked ``busy``, since the generator cannot
+  guarantee that they do, and 17 resets are quiet by design (see
+  Accumulator macro checks).
+* The bench check takes about 45 s, most of it in the Verilator build, over
+  the 40 s that the plan gives for the runs together. The runs themselves
+  take about 1 s.
