@@ -100,3 +100,13 @@ standard cells, taps and macros.
      - 0 (router); no deck marker beyond stock rules
      - 10,082
      - ``08_signed_off.rst``
+   * - 9
+     - 7e37683
+     - run 8 repeated from a clean clone, ``make signoff``, SIGNOFF PASS
+     - +12.4
+     - 0.0
+     - +4.7 at FF (both modes)
+     - 0
+     - 0 (router); no deck marker beyond stock rules
+     - 10,082
+     - ``09_clean_clone.rst``

@@ -1,0 +1,191 @@
+Run 9: run 8 repeated from a clean clone
+========================================
+
+A fresh ``git clone`` of main at commit c53f2a1 was made in a folder of its
+own, with ``build/`` a link to an empty folder under /var/cache, and built
+with the thread count pinned::
+
+    make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"
+
+The stage inputs are those of run 8 (RTL 7e37683, flow 419647c). The commits
+up to c53f2a1 changed the bench cases, the records and the locked outline
+goal, which now stands in the lock and not in ``signoff/are_slice.toml``. The
+run went from synthesis to GDS, ran the ECO stage, the sign-off command and
+the project's own scripts::
+
+    SIGNOFF PASS are_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FOUR-STATE PASS
+    CLOCK REPORT PASS
+    signoff: passed
+
+``runs/signoff.csv`` written by ``--record`` came out unchanged, and the
+sign-off report of run 9 and that of the ``--release`` run on run 8's
+database hold the same value for every one of their 166 figures but the
+simulator's run time (1.08 s and 1.12 s).
+
+Comparison with run 8
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 8
+     - Run 9
+   * - Cells synthesized, placed without taps and fill
+     - 44,025, 47,316
+     - 44,025, 47,316
+   * - Hold buffers after the tree, at global route
+     - 1,271, 512
+     - 1,271, 512
+   * - Router markers by pass
+     - 19,307, 2,430, 1,708, 151, 56, 28, 26, 26, 0
+     - the same
+   * - Detailed route time, peak memory
+     - 2 h 21 min, 26.2 GB
+     - 2 h 52 min, 25.8 GB
+   * - ECO stage
+     - 3 swaps on ``scan_in`` buffers, no route
+     - the same
+   * - Setup at SS, TT, FF (ps)
+     - +12.4, +142.8, +195.3
+     - the same
+   * - Hold at SS, TT, FF, both modes (ps)
+     - +22.4, +14.1, +4.7
+     - the same
+   * - ``clk`` skew, port-register skew at SS (ps)
+     - 41.6, 14.1
+     - the same
+   * - ``clk`` arrival at SS, min / mean / max (ps)
+     - 216.3 / 236.2 / 260.1
+     - the same
+   * - Static IR drop, power on the BF16 workload
+     - 1.32%, 78.8 mW
+     - the same
+   * - SLVT share
+     - 14.82%
+     - 14.82%
+
+Every stage repeated at 12 threads. The netlists and the final DEF are the
+same line for line except for the checkout path, which Yosys puts into the
+name of one net (``u_in_port.ones_above$func$/work/.../are_in_port.v``). The
+databases differ as files for the same reason. Only run times differ. The
+detailed route took 31 minutes longer, most of it in the last pass (31 min
+against 22), because the machine was shared: pin-access probes, bench runs
+and view builds used three to five further cores during the route. Its peak
+memory, 0.4 GB lower, follows from the order in which the workers ran.
+
+Clock tree at every corner
+--------------------------
+
+``scripts/clock_corners.sh`` read the arrival at every register and macro
+clock pin of run 9's database (clock gates left out) with sign-off's
+parasitics, one corner a session, without the timing derates. The port
+register means and skews are sign-off's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min / mean / max (ps)
+     - ``clk`` spread (ps)
+     - ``clk`` port registers, mean and skew (ps)
+     - ``ring_clk`` min / mean / max (ps)
+   * - SS
+     - 216.3 / 236.2 / 260.1
+     - 43.9
+     - 228.5, 14.1
+     - 147.6 / 156.3 / 166.8
+   * - TT
+     - 167.9 / 184.3 / 205.5
+     - 37.6
+     - 179.0, 11.8
+     - 112.5 / 121.9 / 130.2
+   * - FF
+     - 142.0 / 157.9 / 178.6
+     - 36.6
+     - 153.6, 10.7
+     - 94.7 / 104.1 / 111.2
+
+The spread shrinks from 43.9 ps at SS to 36.6 ps at FF, although it grows
+as a share of the mean arrival (19% to 23%). The branch balancing at SS
+therefore leaves no skew in picoseconds that grows at the fast corner. FF hold (+4.7 ps) is set
+by an ``SI`` pin of a block-state counter, and hold at SS and TT is larger.
+The tree stage was left as it is.
+
+ECO route stops (DRT-1231)
+--------------------------
+
+Run 7's ECO route stopped twice in its third pass on ``SI`` pins of
+``ring_clk`` flip-flops that no change touched, and the trial on run 5's
+database on ``SE`` and ``D`` pins. The router raises DRT-1231 when a search
+and repair worker takes a pin into a net and finds none of the pin's access
+points inside its box (``FlexDRWorker::initNet_term_helper`` in the
+detailed router's source). In those passes a worker finds a net's pins from
+the ends of its existing wires that lie on a pin of the same net.
+
+The hypothesis to test was that a new cell, legalized beside an untouched
+pin, blocks that pin's access points. Pin access was run on its own
+(``pin_access``) on run 8's routed database, once as it was and once with 16
+hold buffers placed and legalized on the ``SI`` nets of 16 ring node
+flip-flops. Every existing pin kept the same preferred access point, and
+every master pin the same set of access points. The new cells change no
+access point, so the hypothesis does not hold.
+
+The explanation that fits every recorded stop lies in the wires. The router splits a wire where it crosses the
+edge of a worker box, on a gcell line, and leaves two ends there. In
+``SDFHx1`` the ``D``, ``SE`` and ``SI`` pins have an M2 bar besides their M1
+shapes. Where such a split falls on the M2 bar of a pin of the same net,
+beyond the last access point along the bar, a later worker whose box edge is
+that gcell line holds the wire end on the pin but none of its access points,
+and stops. The five pins named in the records of runs 4, 5 and 7 are all
+``D``, ``SE`` or ``SI`` pins of ``SDFHx1``. A scan of run 8's routed database for same-net M2 wire ends on a
+pin's M2 shape at a gcell line found 54 pins, with 22 of the ends beyond the
+last access point. Two of them are the pins at which run 7 stopped::
+
+    screen: u_ring_node.g_seed\[5\].seed\[5\]$_DFF_P_/SI _09635_ 124830 69543
+    screen: u_ring_node.u_cfg_cdc.holding_seeds\[99\]$_DFF_P_/SI _09791_ 124830 72783
+
+Both ends lie on the gcell line at x = 124.83 um (219 gcells of 0.57 um).
+The full route's later passes work only in boxes with markers, which their
+short run times show, so it is not expected to meet such ends again. An ECO
+route sweeps the whole die in its first passes and works around the changed
+cells, so it can meet them.
+
+``flow/eco_apply.tcl`` now finds these nets before the route, with the same
+test, and routes them again from their guides along with the nets of the
+changed cells (54 nets on run 8's database). The stop and restart of the
+earlier stage stay as a fallback.
+
+The stops were not reproduced. ``make eco-trial ECO_TRIAL_PLANT=8
+ECO_KEEP_CUTS=1``, on a copy of run 8's database (build folder copied, ECO
+stage rerun, same database as run 8's to the bit), put eight hold buffers on
+the ``SI`` nets of the ring node flip-flops nearest to run 7's two stop pins,
+0.3 to 1.2 um away, and left the cut nets as they were::
+
+    eco_apply: 8 new or resized cells, 21 nets to route (0 cleared by the global router, 5 crossing the cells, 0 cut on a pin)
+
+Its first three passes left 559, 508 and 509 markers in 54 minutes on 12
+threads, and none stopped. The run was then ended, since the machine was
+needed for the trial on run 9. The cause of the DRT-1231 stops therefore
+stays unknown. The explanation above rests on the router's source, on the
+five recorded stop pins and on the scan that names run 7's two pins, and not
+on a stop seen again. Rerouting the cut nets costs little (54 of 47,488 nets)
+and the stage keeps its restart after a stop.
+
+ECO route trial on run 9
+------------------------
+
+``make eco-trial`` copies the final database, raises the ECO stage's hold
+margin from 3 to 8 ps so that it plans buffers, applies and routes them, and
+then requires 0 router markers and a legal placement (``check_floorplan.tcl``
+with ``CHECK_LEGAL``). On run 9's database, in the clean clone at commit
+8e984a9 with 12 threads::
+
+    eco: 24 swaps to slower cells for hold
+    eco: 22 hold buffers, 0 endpoints left
+    eco_apply: 22 new or resized cells, 133 nets to route (0 cleared by the global router, 35 crossing the cells, 54 cut on a pin)
+
+The first two passes of the detailed route left 1,083 and 543 markers, with
+no stop, in about 40 minutes. The trial was still running when this record
+was written, so its end, run time and peak memory are not recorded here.

@@ -11,35 +11,51 @@ own 250 MHz clock.
 
 ![routed are_slice](doc/images/routed.png)
 
-The picture shows the routed design of run 8. The input stream enters on the
+The picture shows the routed design of run 9. The input stream enters on the
 west edge and the results leave on the east edge. The accumulator macros
 stand in back-to-back pairs on the north and south edges, each with its lane
 beside its pin edge.
 
-**Status: signed off.** Run 8 built the frozen RTL to GDS from an empty build
-folder, and `make signoff` at commit a4516e0, with the ECO stage (three
-threshold-voltage swaps), ended `SIGNOFF PASS are_slice: 28 passed`, and the
-project's own scripts passed (`runs/08_signed_off.rst`). `signoff/pending`
-holds no open item. The hand-off views (`make views`) come from the same
-database. The ECO stage planned no buffer this time. Its detailed route,
-which stopped on pins without access points in run 7, routed 22 hold buffers
-clean in one attempt in a trial on a copy of run 8's database.
+**Status: Release 1.0** (`RELEASES.rst`). Run 9 built the frozen RTL from a
+fresh clone of commit c53f2a1 into an empty build folder, with 12 threads, and
+`make signoff` ended `SIGNOFF PASS are_slice: 28 passed` with the project's
+own scripts passed (`runs/09_clean_clone.rst`). Every stage repeated run 8:
+the same cells, hold buffers, router markers by pass and sign-off figures.
+The figures below come from run 9.
+
+Release 1.0 adds the views for integration (`views/`, `doc/integration.rst`),
+the checks of those views against sign-off, five faults special to the slice
+under sign-off's `[[fault]]`, the accumulate span held on every block of
+every bench run, and the ECO route trial. At commit c8ae909, in the clone of
+run 9, `make signoff SIGNOFF_ARGS="--release -j 3"` rebuilt the views, ended
+`SIGNOFF PASS are_slice: 31 passed` (faults 5 of 5, committed views equal to
+the rebuilt ones) and passed the project's own scripts and the checks of the
+views. The commits after it change documents and run records only.
+
+Open: the cause of the ECO route's stops on pins without access points
+(DRT-1231) in runs 4, 5 and 7 is unknown. They were not reproduced in a
+planted trial, and the stage now reroutes the nets that the leading
+explanation names (`runs/09_clean_clone.rst`). The Liberty views keep only
+the late clock-to-output, so hold at the top's outputs needs the margins in
+`doc/integration.rst`. The bench's remaining weaknesses are listed in
+`doc/verification.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 7e37683, the eight-lane design of
-runs 6 to 8. After freeze an RTL change needs a reason from a report, a
+runs 6 to 9. After freeze an RTL change needs a reason from a report, a
 review or a failing test. The outline was sized from the first eight-lane
-placement and confirmed by runs 7 and 8 (10,050 and 10,082 um2 of cells, taps
+placement and confirmed by runs 7 to 9 (10,050 and 10,082 um2 of cells, taps
 and macros after the tree, the same outline at 46%): a die of 181.44 x 129.6 um (23,514.6 um2)
-with a core of 177.12 x 125.28 um. A goal on `die_area_um2` holds it.
+with a core of 177.12 x 125.28 um. The specification's physical plan derives
+it, and the locked goal on `die_area_um2` holds it.
 
 The 16-lane slice of runs 1 to 5 was withdrawn when `LANES` became 8. Its
 records stay in `runs/`.
 
 ## Targets and results
 
-Figures are from run 8 (RTL 7e37683, flow 419647c) on the signed-off
-database, read by `signoff run --record` in `make signoff` at commit a4516e0,
-unless a row says otherwise.
+Figures are from run 9 (RTL 7e37683, flow 419647c, a clean clone of commit
+c53f2a1) on the signed-off database, read by `signoff run --record` in
+`make signoff`, unless a row says otherwise. Run 8 gave the same values.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -52,7 +68,7 @@ unless a row says otherwise.
 | FP32 throughput | 5 cycles a block | 4.035 | bench `workload_fp32` |
 | One-block packets to one slot | 5 cycles a block | 4.086 wrap, 4.172 four peers, 4.344 one slot, 4.375 offsets, 4.406 FP32 one slot; FP32 at offset 5: 5.812 against 5.8125 (see below) | bench `same_slot` |
 | First beat in the port register to last accumulator write | 12 cycles | 11 (FP32 at a nonzero offset), 9 (BF16) | bench, every block of every run |
-| Clock insertion delay at SS | 350 ps | 260.1 ps max, 236.2 ps mean (flow extraction) | `scripts/clock_report.sh` |
+| Clock insertion delay at SS | 350 ps | 216.3 / 236.2 / 260.1 ps (min / mean / max); TT 167.9 / 184.3 / 205.5, FF 142.0 / 157.9 / 178.6 | `scripts/clock_corners.sh`, sign-off parasitics |
 | SLVT share | 25% of cells | 14.82% | `scripts/clock_report.sh` |
 | Static IR drop, macros at Liberty power plus 1.5 mW | 2% a rail | 1.32% | signoff ir |
 | Power on the BF16 workload | | 78.8 mW (macros 63.5 mW, an estimate) | signoff power |
@@ -91,18 +107,24 @@ The project needs the tools of the ASAP7 kit installed with OpenROAD-flow-script
 | `make place` | synthesis, floorplan, scan flop swap, power grid and placement into `build/flow` |
 | `make units` | a synthesis that keeps each unit whole, for the cell count by unit in `build/units` |
 | `make signoff` | the whole flow to GDS, the ECO stage, and the full sign-off run with the project's own checks |
-| `make views` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) into `build/views`, each corner in a session of its own |
+| `make views` | the hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, standalone SDC, scan chains) into `build/views`, each corner in a session of its own; `make views-update` copies the text views into `views/` |
+| `make check-views`, `make check-views-cases` | the views against sign-off's timing and the routed database, and the planted fault of each check (both run by `make signoff`) |
+| `make eco-trial` | the ECO stage on a copy of the final database with its hold margin raised to 8 ps, so that it routes hold buffers; `ECO_TRIAL_PLANT=N` puts N buffers beside run 7's stop pins instead |
+| `scripts/clock_corners.sh DB SPEF_DIR` | clock arrivals at SS, TT and FF with the parasitics of each corner |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
 
 ## Contents
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, verification plan, design review |
+| `doc/` | specification, interface, integration notes, verification plan, design review |
+| `views/` | the committed text views for integration (LEF, Liberty at SS, TT and FF, SDC, scan chains) |
+| `RELEASES.rst` | release notes |
 | `rtl/` | Verilog of the slice, one module a file |
 | `tb/` | testbench, memory model, four-state bench, cell models for own simulations |
 | `model/` | Python reference model, case generator and its self-checks |
 | `tests/cases/` | generated bench cases and the bad inputs that the project's checks must reject |
+| `tests/faults/` | faults special to the slice, planted by sign-off (`[[fault]]`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `Makefile` | the flow by stage on OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks and the CI script |
