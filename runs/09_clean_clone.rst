@@ -186,6 +186,18 @@ with ``CHECK_LEGAL``). On run 9's database, in the clean clone at commit
     eco: 22 hold buffers, 0 endpoints left
     eco_apply: 22 new or resized cells, 133 nets to route (0 cleared by the global router, 35 crossing the cells, 54 cut on a pin)
 
-The first two passes of the detailed route left 1,083 and 543 markers, with
-no stop, in about 40 minutes. The trial was still running when this record
-was written, so its end, run time and peak memory are not recorded here.
+The route converged in its first attempt, with no stop, and the placement
+check of ``scripts/check_floorplan.tcl`` (legality, chains) passed on the
+result::
+
+    eco_route: markers by pass: 1083 543 530 31 1 1 0, peak 24.2 GB
+    eco_apply: routed in 1 attempts, 0 nets named by the router
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 1:22:40
+    Maximum resident set size (kbytes): 25706572
+    check_floorplan: passed
+
+The apply step took 1 h 23 min on 12 threads and peaked at 25.7 GB (24.2 GB
+by the router's own count), against 1 h 11 min for the trial on run 8 with a
+hand-edited copy of the stage. The sign-off release run shared the machine
+for its first 40 minutes. The trial database was not signed off and is not
+the one handed off.
