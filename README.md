@@ -26,7 +26,7 @@ The figures below come from run 9.
 Release 1.0 adds the views for integration (`views/`, `doc/integration.rst`),
 the checks of those views against sign-off, five faults special to the slice
 under sign-off's `[[fault]]`, the accumulate span held on every block of
-every bench run, and the ECO route trial (`make eco-trial`, which on run 9's database routed 22 hold buffers and 24 swaps clean in one attempt: markers 1,083, 543, 530, 31, 1, 1, 0, in 1 h 23 min at 25.7 GB). At commit c8ae909, in the clone of
+every bench run, and the ECO route trial (`make eco-trial`, which on run 9's database applied 24 swaps and routed 22 hold buffers clean in one attempt: markers 1,083, 543, 530, 31, 1, 1, 0, in 1 h 23 min at 25.7 GB). At commit c8ae909, in the clone of
 run 9, `make signoff SIGNOFF_ARGS="--release -j 3"` rebuilt the views, ended
 `SIGNOFF PASS are_slice: 31 passed` (faults 5 of 5, committed views equal to
 the rebuilt ones) and passed the project's own scripts and the checks of the
