@@ -2,7 +2,8 @@ Design review
 =============
 
 The slice plan was reviewed against the requirements in three rounds, the
-third after ``LANES`` moved to 8. Each
+third after ``LANES`` moved to 8, and the plan of the zero-flag ECO of
+release 1.1 in a fourth. Each
 finding below has a failing case that was worked through the plan. The plan was changed where a fix is named, and
 the test or run in the last column must cover it. Bench runs are named by
 their ``+test`` argument (``doc/verification.rst``).
@@ -209,3 +210,54 @@ their ``+test`` argument (``doc/verification.rst``).
        at offset 5, whose figure also counts the last result's latency) and
        matched with the model; the memory model's check of both rules on every access of the
        eight macros, in every run
+
+.. list-table:: Fourth round, the zero-flag ECO
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The patched copy lies under ``build/``, but sign-off resolves the
+       design file and runs the bench from the project's root, so the ECO's
+       bench would read release 1.0's RTL and cases, and the new case would
+       not be found. A clean checkout has no copy at all.
+     - serious
+     - ``eco/design.json`` names the copy's RTL, bench, case folder and
+       model. The patched bench reads its cases from the copy, and
+       ``make eco-patch`` only makes the copy, so that CI can run it.
+     - CI: ``make eco-patch``, then ``signoff run signoff/are_slice_eco.toml
+       --only lock,design,bench``; the ``[[fault]]`` ``zero_flag_on_error``
+       (release 1.0's requantizer line in the copy) fails
+       ``bench:run/test=error_zero``
+   * - R4-2
+     - ``record`` has no row of ``are_slice_eco`` in ``runs/signoff.csv``, so
+       the ECO's release run fails on a check that cannot run.
+     - serious
+     - One ``--record`` run of ``signoff/are_slice_eco.toml`` on the ECO
+       database, committed beside the rows of ``are_slice``.
+     - the ECO's ``--release`` run
+   * - R4-3
+     - A separate ECO target leaves ``make signoff`` judging release 1.0
+       only, while release 1.1 is what integration receives.
+     - serious
+     - ``make signoff`` runs release 1.0's stages, sign-off and scripts, then
+       ``eco-signoff`` (patch, synthesis, ECO, views, sign-off of
+       ``are_slice_eco`` and the scripts on the ECO database), and fails if
+       either level fails.
+     - the release run of release 1.1
+   * - R4-4
+     - The ECO trial on run 9's database routed 133 nets for 22 new cells,
+       and the router also rewires neighbours, so a goal of three rerouted
+       nets cannot be met, while routing only the changed nets drops the
+       guard against the DRT-1231 stops.
+     - serious
+     - ``flow/eco_function.tcl`` keeps the ECO stage's choice of nets
+       (changed, crossing the new cell, cut on a same-net pin) and prints
+       them by class. The ``nets_rerouted`` goal is the figure of one run of
+       this ECO.
+     - the ECO's ``[frozen]`` figures and ``goals``
+

@@ -153,6 +153,43 @@ asserted. Results leave in the order in which their blocks completed. The
 slice never drops a result for lack of space. It stops taking completing
 blocks instead.
 
+The flags in ``m_axis_tuser`` depend on the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Bit 14 (error)
+     - Bit 15 (zero), release 1.1
+     - Bit 15 (zero), release 1.0
+     - Scale
+   * - sums all zero, error flag clear
+     - 0
+     - 1
+     - 1
+     - 0x00
+   * - sums all zero, error flag set
+     - 1
+     - 0
+     - 1
+     - 0xFF
+   * - some sum nonzero, error flag set
+     - 1
+     - 0
+     - 0
+     - 0xFF
+   * - some sum nonzero, error flag clear
+     - 0
+     - 0
+     - 0
+     - X
+
+A consumer that skips the payload of a beat with the zero flag set skips no
+error block in release 1.1. Release 1.0 sets both flags on an error block
+whose sums are all zero, for example one whose contributions hold only NaN,
+Inf, zeros and subnormals, so such a consumer must test the error flag first.
+Every other field, the elements and the draws are the same in both releases.
+
 Ring
 ----
 

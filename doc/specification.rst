@@ -190,9 +190,12 @@ the OR of all a_i (0 to 31).
   largest element's exponent less 8, the largest E4M3 exponent, biased by
   127. Since every sum is below 2^30 in magnitude, p + E - 30 never exceeds
   253 and the upper bound of the clamp does not bind. A block whose sums are
-  all zero has X = 0 and sets the zero flag. A
-  block with its error flag set is sent with the scale field 0xFF and the
-  error flag, and its elements are computed as below.
+  all zero has X = 0. A block with its error flag set is sent with the scale
+  field 0xFF and the error flag, and its elements are computed as below.
+* Zero flag. From release 1.1 the zero flag is set on a block whose sums are
+  all zero and whose error flag is clear, so an error block never carries it.
+  In release 1.0 it is set on every block whose sums are all zero, error
+  blocks included (see Releases below).
 * Element i has the value q_i = A_i x 2^t with t = E - 22 - X.
 * For a_i = 0 the element is 0x00. Otherwise let j be the position of the
   most significant one of a_i and k = j + t, the binade of \|q_i\|. The E4M3
@@ -754,3 +757,29 @@ status signals.
 
 ``are_out_fifo`` returns a credit to ``are_scan`` with the one-cycle pulse
 ``credit_return`` for each result taken on ``m_axis``.
+
+Releases
+--------
+
+Two releases share one layout. Release 1.0 is built from the RTL in ``rtl/``
+by the flow. Release 1.1 is a functional ECO on release 1.0's routed
+database, and its RTL is ``rtl/`` with ``eco/zero_flag.patch`` applied. The
+ECO adds one gate on the D input of ``round_zero`` in the requantizer's round
+stage, so the zero flag of a block with its error flag set is clear. Nothing
+else at the ports changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Zero flag (``m_axis_tuser`` bit 15)
+     - RTL
+     - Database
+   * - 1.0
+     - sums all zero
+     - ``rtl/``
+     - the flow's final database
+   * - 1.1
+     - sums all zero and error flag clear
+     - ``rtl/`` with ``eco/zero_flag.patch``
+     - release 1.0's final database with the ECO

@@ -632,6 +632,39 @@ repository.
      - ``rst_n asserted in cycle 15982 with no accumulator read at the edge
        before, rows in flight expected``.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the zero flag (Lilyturf-ARE slice specification,
+Requantization). Its RTL, model, generator, cases and testbench are release
+1.0's with ``eco/zero_flag.patch`` applied, in the copy that
+``make eco-patch`` writes to ``build/eco/patched``, and ``eco/design.json``
+names that copy. The patched testbench reads its cases from the copy's
+``tests/cases``.
+
+The model clears the zero flag of an error block. Its self-checks add error
+blocks whose sums are all zero in BF16 and FP32 (tuser 0x51FF), an error
+block whose other elements cancel (0x44FF), and a clean all-zero FP32 block
+(0x8200). Of release 1.0's cases only ``values`` changes: its four error
+blocks with all-zero sums (slot 10 of the four-peer table and slot 42 of the
+one-peer block, in each format) go from tuser ``caff`` and ``eaff`` to
+``4aff`` and ``6aff``.
+
+The twelfth run, ``error_zero``, holds in each format one packet of 16
+blocks that mixes error blocks with all-zero sums, clean all-zero blocks,
+error blocks with nonzero sums and normal blocks back to back, ten one-block
+packets of those kinds to one slot, four 6-block packets with ``VALID`` at 70%
+and ``READY`` at 40%, three peers over 12 slots with the NaN or Inf from the
+first, middle, last or every peer and an error block whose sums cancel
+exactly, and a read and clear of ``nan_inf``. Its 148 results hold 55 error
+blocks with all-zero sums, 17 error blocks with nonzero sums, 38 clean zero
+blocks and 38 normal blocks, in about 2,800 cycles.
+
+The ``[[fault]]`` ``zero_flag_on_error`` of ``signoff/are_slice_eco.toml``
+puts release 1.0's requantizer line back into the copy. With it, ``values``
+fails at ``OUT line 236`` and ``error_zero`` at ``OUT line 69`` (expected
+tuser ``4fff``, got ``cfff``).
+
 Review findings and cases
 -------------------------
 
