@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+LEVEL ?= are_slice
 BUILD ?= $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results/asap7/are_slice/base
 REPORTS := $(BUILD)/reports/asap7/are_slice/base
@@ -192,31 +193,36 @@ view_libraries = $(foreach vt,RVT LVT SLVT,$(KIT_LIBRARIES)/asap7sc7p5t_AO_$(vt)
   $(KIT_LIBRARIES)/fakeregfile_128x64.lib
 view_settings = VIEWS=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_CORNER=$(1) VIEW_SPEF=$(RESULTS)/6_final.spef \
   VIEW_LIBRARIES='$(call view_libraries,$(1))'
-.PHONY: views-update check-views check-views-cases
+.PHONY: views-update view-files check-views check-views-cases
 views: eco
+	$(MAKE) --no-print-directory view-files
+
+VIEW_MODES := func shift
+view-files:
 	mkdir -p $(VIEW_WORK)
 	for library in $(KIT_LIBRARIES)/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib; do \
 	  sed '/timing_type : combinational_fall;/{n;s/when : "(ENA) + (!ENA \* SE)";//}' $$library > $(VIEW_WORK)/$$(basename $$library) || exit 1; \
 	done
-	$(foreach corner,$(VIEW_CORNERS),$(call view_settings,$(corner)) VIEW_MODE_SDC=$(CURDIR)/constraints/are_slice.func.sdc \
-	  $(call ORFS_RUN,scripts/register_arrival.tcl,_$(corner)) && ) true
-	tclsh scripts/write_sdc.tcl constraints/are_slice.func.sdc $(VIEW_WORK) $(VIEWS)/are_slice.sdc $(VIEW_CORNERS)
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call view_settings,$(corner)) VIEW_MODE=$(mode) \
+	  VIEW_MODE_SDC=$(CURDIR)/constraints/are_slice.$(mode).sdc $(call ORFS_RUN,scripts/register_arrival.tcl,_$(mode)_$(corner)) && )) true
+	tclsh scripts/write_sdc.tcl func constraints/are_slice.func.sdc $(VIEW_WORK) $(VIEWS)/are_slice.sdc $(VIEW_CORNERS)
+	tclsh scripts/write_sdc.tcl shift constraints/are_slice.shift.sdc $(VIEW_WORK) $(VIEWS)/are_slice_shift.sdc $(VIEW_CORNERS)
 	grep -v '^set_driving_cell' $(VIEWS)/are_slice.sdc > $(VIEW_WORK)/are_slice_model.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call view_settings,$(corner)) $(call ORFS_RUN,flow/views.tcl,_$(corner)) && ) true
 	cp $(RESULTS)/6_final.gds $(VIEWS)/are_slice.gds
 	cp $(RESULTS)/scan_chains.txt $(VIEWS)/are_slice.scan_chains.txt
 
-# The text views an integrator reads are committed in views/, and sign-off compares them with
-# the ones just built.
-COMMITTED_VIEWS := are_slice.lef are_slice.sdc are_slice.scan_chains.txt $(foreach corner,$(VIEW_CORNERS),are_slice_$(corner).lib)
-views-update: views
+# The text views an integrator reads are those of the latest release, release 1.1, committed in
+# views/, and sign-off compares them with the ones just built from the ECO's database.
+COMMITTED_VIEWS := are_slice.lef are_slice.sdc are_slice_shift.sdc are_slice.scan_chains.txt $(foreach corner,$(VIEW_CORNERS),are_slice_$(corner).lib)
+views-update: eco-views
 	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 # The views take the flow's parasitics and are checked against sign-off's timing, so sign-off
 # must have run on this 6_final.odb and extracted the same parasitics at every corner. Only the
 # header's date may differ.
-SIGNOFF_OUT := $(CURDIR)/build/signoff/are_slice
+SIGNOFF_OUT := $(CURDIR)/build/signoff/$(LEVEL)
 signed_database = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"][sys.argv[2]], sys.argv[2])' \
   $(SIGNOFF_OUT)/report.json $(patsubst $(CURDIR)/%,%,$(RESULTS))/6_final.odb | sha256sum --check --quiet \
   || { echo "$(1): build/signoff holds no sign-off run of this 6_final.odb"; exit 1; }
@@ -233,7 +239,7 @@ VIEW_BOUNDARY_SPAN_SHARE := 0.1
 VIEW_SUPPLY_LAYER := M9
 view_check_settings = VIEWS=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_CORNER=$(1) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing \
   VIEW_LIBRARIES='$(call view_libraries,$(1))'
-view_timing = $(call view_check_settings,$(1)) VIEW_SDC=$(2) VIEW_TOLERANCE_PS=$(VIEW_SLACK_TOLERANCE_PS) \
+view_timing = $(call view_check_settings,$(1)) VIEW_MODE=$(or $(4),func) VIEW_SDC=$(2) VIEW_TOLERANCE_PS=$(VIEW_SLACK_TOLERANCE_PS) \
   $(STA) scripts/check_view_timing.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/$(3).log
 view_model = $(call view_check_settings,$(1)) VIEW_LIBERTY=$(2) VIEW_HARNESS=$(CURDIR)/tests/cases/are_slice_harness.v \
   VIEW_TOLERANCE_PS=$(VIEW_BOUNDARY_TOLERANCE_PS) VIEW_TOLERANCE_SPAN=$(VIEW_BOUNDARY_SPAN_SHARE) \
@@ -244,13 +250,14 @@ check-views:
 	$(foreach corner,$(VIEW_CORNERS),$(call same_parasitics,$(SIGNOFF_OUT)/parasitics/$(corner).spef,$(RESULTS)/6_final.spef) && ) true
 	$(call signed_database,check-views)
 	$(foreach corner,$(VIEW_CORNERS),$(call view_timing,$(corner),$(VIEWS)/are_slice.sdc,check_view_timing_$(corner)) && ) true
+	$(foreach corner,$(VIEW_CORNERS),$(call view_timing,$(corner),$(VIEWS)/are_slice_shift.sdc,check_view_timing_shift_$(corner),shift) && ) true
 	$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner),$(VIEWS)/are_slice_$(corner).lib,check_view_model_$(corner)) && ) true
 	$(call view_lef,$(VIEWS)/are_slice.lef,check_view_lef)
 	@echo "check-views: passed"
 
-# Parasitics with one net's capacitance changed, an SDC that sources the sign-off helper, a
-# Liberty view without the clock-to-output arc of m_axis_tvalid and a LEF with s_axis_tvalid
-# moved along its edge must each fail their check.
+# Parasitics with one net's capacitance changed, an SDC that sources the sign-off helper, a shift
+# SDC without its hold exceptions, a Liberty view without the clock-to-output arc of m_axis_tvalid
+# and a LEF with s_axis_tvalid moved along its edge must each fail their check.
 check-views-cases: check-views
 	sed -e 's/^\*DATE .*/*DATE "planted"/' -e '/^\*D_NET \*1 /s/ [^ ]*$$/ 0.001/' $(RESULTS)/6_final.spef > $(VIEW_WORK)/bad_parasitics.spef
 	! $(call same_parasitics,$(VIEW_WORK)/bad_parasitics.spef,$(RESULTS)/6_final.spef) | tee $(VIEW_WORK)/bad_parasitics.log
@@ -258,6 +265,9 @@ check-views-cases: check-views
 	rm $(VIEW_WORK)/bad_parasitics.spef
 	! $(call view_timing,SS,$(CURDIR)/tests/cases/bad_view_source.sdc,bad_view_source)
 	grep -q 'FAIL plain SDC bad_view_source.sdc line 1: invalid command name "source"' $(VIEW_WORK)/bad_view_source.log
+	grep -v '^set_false_path -hold' $(VIEWS)/are_slice_shift.sdc > $(VIEW_WORK)/bad_view_shift.sdc
+	! $(call view_timing,FF,$(VIEW_WORK)/bad_view_shift.sdc,bad_view_shift,shift)
+	grep -q '^FAIL hold FF ' $(VIEW_WORK)/bad_view_shift.log
 	tclsh tests/cases/bad_view_arc.tcl $(VIEWS)/are_slice_SS.lib m_axis_tvalid $(VIEW_WORK)/bad_view_arc.lib
 	! $(call view_model,SS,$(VIEW_WORK)/bad_view_arc.lib,bad_view_arc)
 	grep -q 'FAIL setup SS m_axis_tvalid has a slack at sign-off and none at the boundary of the view' $(VIEW_WORK)/bad_view_arc.log
@@ -266,15 +276,83 @@ check-views-cases: check-views
 	grep -q 'FAIL pin s_axis_tvalid: LEF west' $(VIEW_WORK)/bad_view_pin.log
 	@echo "check-views-cases: the planted faults were found"
 
-# Sign-off rebuilds every stage to GDS, the ECO included, and the hand-off views, then runs the
-# sign-off command and the project's own scripts. A script that is missing fails the target like
-# one that fails. The view cases run with -o check-views, since the checks have just run.
+# Release 1.1: the zero-flag ECO on release 1.0's final database. eco-patch applies the RTL and
+# test patch to a copy of the project, eco-synth synthesizes the copy, and eco-function adds the
+# changed fan-in to a copy of 1.0's database, routes it, and writes the views of 1.1.
+ECO_PATCH := eco/zero_flag.patch
+ECO_COPY := $(CURDIR)/build/eco/patched
+ECO_BUILD := $(CURDIR)/build/eco/flow
+ECO_RESULTS := $(ECO_BUILD)/results/asap7/are_slice/base
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_REGISTER := u_requant.round_zero$$_DFF_P_
+ECO_LIBERTY := $(foreach kind,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT,$(wildcard $(KIT_LIBRARIES)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_2*.lib.gz)))
+ECO_ORFS := $(ORFS) WORK_HOME=$(ECO_BUILD)
+ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))$(2)
+
+# Synthesis follows the patch's RTL part only, so that a change to its tests keeps the database.
+ECO_RTL_PATCH := $(shell awk '/^diff --git /{keep = ($$3 ~ /^a\/rtl\//)} keep' $(ECO_PATCH) | sha256sum | cut -c1-16)
+ECO_SYNTH_HASH := $(call hash,$(SYNTH_INPUTS),$(SYNTH_HASH) $(ECO_RTL_PATCH))
+ECO_FUNCTION_INPUTS := flow/eco_patch.py flow/eco_function.tcl flow/eco_route.tcl flow/eco_final.tcl
+ECO_FUNCTION_HASH := $(call hash,$(ECO_FUNCTION_INPUTS),$(ECO_HASH) $(ECO_SYNTH_HASH))
+.PHONY: eco-patch eco-synth eco-function
+eco-patch:
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)
+	cp -r rtl tb model tests flow constraints $(ECO_COPY)/
+	patch -d $(ECO_COPY) -p1 -s -f --no-backup-if-mismatch < $(ECO_PATCH)
+
+eco-synth: $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
+$(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH):
+	$(MAKE) --no-print-directory eco-patch
+	rm -f $(ECO_STAMPS)/*
+	$(ECO_ORFS) DESIGN_CONFIG=$(ECO_COPY)/flow/config.mk do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(ECO_STAMPS) && touch $@
+
+# The gate is found and proved on the two synthesized netlists, and must not be found between a
+# netlist and itself. Release 1.0's final database, constraints and parasitics are the start.
+eco-function: $(ECO_STAMPS)/function.$(ECO_FUNCTION_HASH)
+$(ECO_STAMPS)/function.$(ECO_FUNCTION_HASH): | $(STAMPS)/eco.$(ECO_HASH) $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
+	rm -f $(ECO_STAMPS)/function.*
+	! python3 flow/eco_patch.py $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v '$(ECO_REGISTER)' /dev/null $(ECO_LIBERTY) 2>&1 \
+	  | tee /dev/stderr | grep -q 'the same in both netlists'
+	for suffix in odb sdc spef; do cp $(RESULTS)/6_final.$$suffix $(ECO_RESULTS)/6_routed.$$suffix; done
+	python3 flow/eco_patch.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v '$(ECO_REGISTER)' $(ECO_RESULTS)/eco_function.txt $(ECO_LIBERTY)
+	/usr/bin/time -v -o $(ECO_BUILD)/eco_function.time $(call ECO_RUN,flow/eco_function.tcl)
+	$(call ECO_RUN,flow/eco_final.tcl)
+	$(ECO_ORFS) do-gds
+	{ grep -h '^eco_function: \|^eco_route: ' $(ECO_BUILD)/logs/asap7/are_slice/base/eco_function.log; \
+	  grep 'Elapsed (wall clock)\|Maximum resident' $(ECO_BUILD)/eco_function.time; } | tee $(ECO_BUILD)/eco_function.txt
+	touch $@
+
+# Sign-off's worst path of each kind (register, input, output and macro paths at SS, and hold at
+# FF), reported in full on sign-off's netlist and parasitics for the run records, with the delay
+# chains at the clock ports. It reads the flip-flop libraries that the views use.
+worst_settings = WORST_CORNER=$(1) WORST_SIDE=$(2) WORST_LIBRARIES='$(call view_libraries,$(1))' \
+  WORST_NETLIST=$(RESULTS)/6_final.v WORST_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef WORST_SIGNOFF=$(SIGNOFF_OUT)/timing/func/$(1)/sta.tsv
+.PHONY: worst-paths
+worst-paths:
+	$(call worst_settings,SS,max) $(STA) scripts/worst_paths.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/worst_paths_SS.log
+	$(call worst_settings,FF,min) $(STA) scripts/worst_paths.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/worst_paths_FF.log
+
+# Sign-off rebuilds every stage to GDS, release 1.0's ECO stage and the functional ECO of release
+# 1.1 included, and the hand-off views of both, then runs the sign-off command and the project's
+# own scripts at each level. A script that is missing fails the level like one that fails. The
+# view cases run with -o check-views, since the checks have just run.
 SIGNOFF_ARGS ?=
+FOUR_STATE_RTL ?= rtl
 SIGNOFF_SCRIPTS := scripts/scan_shift.sh scripts/clock_report.sh scripts/clock_report.tcl scripts/four_state.sh scripts/check_floorplan.tcl \
   scripts/check_view_timing.tcl scripts/check_view_model.tcl scripts/check_view_lef.tcl
+.PHONY: signoff-level eco-views eco-signoff
 signoff: views
 	@failed=""; \
-	signoff run $(SIGNOFF_ARGS) signoff/are_slice.toml || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff-level || failed="$$failed are_slice"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed are_slice_eco"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: passed"
+
+signoff-level:
+	@failed=""; \
+	signoff run $(SIGNOFF_ARGS) signoff/$(LEVEL).toml || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check_views"; \
 	$(MAKE) --no-print-directory -o check-views check-views-cases || failed="$$failed check_views_cases"; \
 	for script in $(SIGNOFF_SCRIPTS); do \
@@ -283,17 +361,26 @@ signoff: views
 	if [ -f scripts/scan_shift.sh ]; then \
 	  scripts/scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt || failed="$$failed scan_shift"; \
 	fi; \
-	if [ -f scripts/four_state.sh ]; then scripts/four_state.sh || failed="$$failed four_state"; fi; \
+	if [ -f scripts/four_state.sh ]; then FOUR_STATE_RTL=$(FOUR_STATE_RTL) scripts/four_state.sh || failed="$$failed four_state"; fi; \
 	if [ -f scripts/clock_report.sh ] && [ -f scripts/clock_report.tcl ]; then \
-	  scripts/clock_report.sh $(RESULTS)/6_final.odb || failed="$$failed clock_report"; \
+	  CLOCK_REPORT_TAG=$(LEVEL) scripts/clock_report.sh $(RESULTS)/6_final.odb || failed="$$failed clock_report"; \
 	fi; \
 	if [ -f scripts/check_floorplan.tcl ]; then \
 	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_LEGAL=1 CHECK_CHAINS=required $(call ORFS_RUN,scripts/check_floorplan.tcl,_final) \
 	    || failed="$$failed check_floorplan"; \
 	  $(MAKE) --no-print-directory check-routed-case || failed="$$failed check_floorplan_routed_case"; \
 	fi; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: passed"
+	if [ -n "$$failed" ]; then echo "signoff $(LEVEL): failed:$$failed"; exit 1; fi; \
+	echo "signoff $(LEVEL): passed"
+
+# the functional ECO's views and its level, with its own database, views and patched RTL
+ECO_VIEWS := $(CURDIR)/build/eco/views
+ECO_LEVEL := BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS)
+eco-views: eco-function
+	$(MAKE) --no-print-directory view-files $(ECO_LEVEL)
+
+eco-signoff: eco-views
+	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) LEVEL=are_slice_eco FOUR_STATE_RTL=$(ECO_COPY)/rtl
 
 report-place:
 	$(call ORFS_RUN,flow/report_place.tcl)
@@ -348,6 +435,6 @@ check-routed-case:
 clean:
 	rm -rf $(BUILD)
 
-# checks of every landing: model, cases, bench, coverage, mutants, four-state run, flow to global placement, early sign-off
+# checks of every landing: model, cases, bench, coverage, mutants, the ECO copy's model, cases and bench, four-state run, flow to global placement, early sign-off
 ci:
 	scripts/ci.sh

@@ -1,6 +1,8 @@
-# sta scripts/check_view_timing.tcl, with VIEWS, VIEW_CORNER, VIEW_LIBRARIES, SIGNOFF_TIMING,
-# VIEW_SDC (the hand-off SDC unless a case names another) and VIEW_TOLERANCE_PS
+# sta scripts/check_view_timing.tcl, with VIEWS, VIEW_CORNER, VIEW_MODE, VIEW_LIBRARIES,
+# SIGNOFF_TIMING, VIEW_SDC (the mode's hand-off SDC unless a case names another) and VIEW_TOLERANCE_PS
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set tag [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 set views $::env(VIEWS)
 set sdc $::env(VIEW_SDC)
 set tolerance $::env(VIEW_TOLERANCE_PS)
@@ -77,9 +79,9 @@ proc slacks {side} {
 }
 
 proc signoff_slacks {side} {
-  global corner
+  global corner mode
   set found {}
-  set channel [open $::env(SIGNOFF_TIMING)/func/$corner/sta.tsv]
+  set channel [open $::env(SIGNOFF_TIMING)/$mode/$corner/sta.tsv]
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
     if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne $side} {
@@ -113,7 +115,7 @@ foreach clock [all_clocks] {
   }
 }
 set signoff {}
-set channel [open $::env(VIEW_WORK)/check_timing_$corner.tsv w]
+set channel [open $::env(VIEW_WORK)/check_timing_$tag.tsv w]
 foreach {side check} {max setup min hold} {
   set here [slacks $side]
   set there [signoff_slacks $side]
@@ -185,7 +187,7 @@ proc port_path {side args} {
 # write_timing_model gives an output one clock-to-output arc, from its latest path. Where the
 # earliest path starts at another register, the harness is held to the hold slack of the latest
 # path, and the difference is reported.
-set channel [open $::env(VIEW_WORK)/ports_$corner.tsv w]
+set channel [open $::env(VIEW_WORK)/ports_$tag.tsv w]
 set sources {signoff 0 plain 0 latest 0}
 set latest {}
 foreach side {max min} {
@@ -234,14 +236,14 @@ puts "port slacks: [dict get $sources signoff] from sign-off's endpoints, [dict 
 # Reference pins: early and late arrival at this corner, for the harness, beside those of the
 # register that sign-off chose at this corner alone.
 set chosen {}
-set channel [open $::env(SIGNOFF_TIMING)/func/$corner/sta.tsv]
+set channel [open $::env(SIGNOFF_TIMING)/$mode/$corner/sta.tsv]
 while {[gets $channel line] >= 0} {
   if {[regexp {^nearest\t([^,]+),(.*)$} $line -> clock pin]} {
     dict set chosen $clock $pin
   }
 }
 close $channel
-set channel [open $::env(VIEW_WORK)/reference_$corner.tsv w]
+set channel [open $::env(VIEW_WORK)/reference_$tag.tsv w]
 foreach {- clock pin} [lsort -unique -stride 3 -index 1 [regexp -all -inline {\-clock (\S+) -reference_pin \[get_pins \{([^\}]*)\}\]} $text]] {
   set early [get_property [get_pins $pin] arrival_min_rise]
   set late [get_property [get_pins $pin] arrival_max_rise]
@@ -257,7 +259,7 @@ foreach {- clock pin} [lsort -unique -stride 3 -index 1 [regexp -all -inline {\-
 close $channel
 
 if {$failed} {
-  puts "check_view_timing: $corner failed"
+  puts "check_view_timing: $mode $corner failed"
   exit 1
 }
-puts "check_view_timing: $corner passed within $tolerance ps"
+puts "check_view_timing: $mode $corner passed within $tolerance ps"

@@ -4,8 +4,9 @@ foreach library $::env(VIEW_LIBRARIES) {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# func constraints as sign-off reads them: parasitics, constraints, then parasitics again
+# the mode's constraints as sign-off reads them: parasitics, constraints, then parasitics again
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 read_spef $::env(VIEW_SPEF)
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 set ::clock_tree_built 1
@@ -17,7 +18,7 @@ read_spef $::env(VIEW_SPEF)
 # Macros are left out, as they are from the mean that the port budgets count from. The
 # block has no falling-edge register, and its two lockup latches move the mean by well
 # under 0.1 ps, so latches are left out too.
-set channel [open $::env(VIEW_WORK)/arrival_$corner.tsv w]
+set channel [open $::env(VIEW_WORK)/arrival_${mode}_$corner.tsv w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $name] {
@@ -31,4 +32,13 @@ foreach clock [all_clocks] {
   }
 }
 close $channel
-puts "register_arrival: $corner written"
+
+# data pins of each clock's registers, for the mode files that name them by query
+set channel [open $::env(VIEW_WORK)/data_pins_${mode}_$corner.tsv w]
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock [get_name $clock] -edge_triggered -data_pins] {
+    puts $channel [join [list [get_name $clock] [get_full_name $pin]] \t]
+  }
+}
+close $channel
+puts "register_arrival: $mode $corner written"

@@ -1,14 +1,14 @@
 # Writes the hand-off SDC of the signed-off database: the mode's constraints in plain SDC, with
 # the port budgets counted from a register pin in place of the sign-off helper's mean arrival.
-# tclsh scripts/write_sdc.tcl MODE_SDC ARRIVALS_FOLDER OUTPUT CORNER...
-lassign $argv mode_sdc arrivals output
-set corners [lrange $argv 3 end]
+# tclsh scripts/write_sdc.tcl MODE MODE_SDC ARRIVALS_FOLDER OUTPUT CORNER...
+lassign $argv mode_name mode_sdc arrivals output
+set corners [lrange $argv 4 end]
 set helper /opt/signoff/sdc.tcl
 
 # register arrivals at each corner, from scripts/register_arrival.tcl
 set arrival {}
 foreach corner $corners {
-  set channel [open $arrivals/arrival_$corner.tsv]
+  set channel [open $arrivals/arrival_${mode_name}_$corner.tsv]
   foreach line [split [string trim [read $channel]] \n] {
     lassign [split $line \t] clock pin early late
     dict set arrival $clock $pin $corner [list $early $late]
@@ -57,12 +57,42 @@ dict for {clock pins} $arrival {
   }
 }
 
-# Each word as SDC text. Object queries stay as the mode's file wrote them.
+# Each word as SDC text. Object queries stay as the mode's file wrote them, and a list of
+# register pins that the file gathered by query is written out by name.
 proc sdc_word {word} {
   if {[string match {\[*\]} $word] || [regexp {^[-A-Za-z0-9_.:*/]+$} $word]} {
     return $word
   }
+  if {[llength $word] > 0 && [llength [lsearch -all -inline -not -glob $word pin:*]] == 0} {
+    return "\[get_pins {[join [lmap pin $word {string range $pin 4 end}]]}\]"
+  }
   return "{$word}"
+}
+
+# Register data pins by clock, for a mode file that gathers them with all_registers.
+set data_pins {}
+set channel [open $arrivals/data_pins_${mode_name}_[lindex $corners 0].tsv]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign [split $line \t] clock pin
+  dict lappend data_pins $clock pin:$pin
+}
+close $channel
+proc registers {args} {
+  global data_pins
+  if {[llength $args] != 4 || [lindex $args 0] ne "-clock" || [lrange $args 2 end] ne {-edge_triggered -data_pins}} {
+    error "write_sdc: all_registers $args has no plain SDC form here"
+  }
+  set clock [lindex $args 1]
+  if {![dict exists $data_pins $clock]} {
+    error "write_sdc: no data pins of $clock"
+  }
+  return [dict get $data_pins $clock]
+}
+proc full_name {object} {
+  if {![string match pin:* $object]} {
+    error "write_sdc: get_full_name of $object"
+  }
+  return [string range $object 4 end]
 }
 
 # The mode's file runs in an interpreter of its own, in which SDC commands are recorded with
@@ -98,6 +128,8 @@ unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 set mode [interp create]
 interp alias $mode record {} record
 interp alias $mode at_mean_arrival {} reference
+interp alias $mode all_registers {} registers
+interp alias $mode get_full_name {} full_name
 interp alias $mode unknown {} refuse
 foreach command $commands {
   $mode eval [string map [list COMMAND $command] {
