@@ -313,8 +313,11 @@ $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH):
 eco-function: $(ECO_STAMPS)/function.$(ECO_FUNCTION_HASH)
 $(ECO_STAMPS)/function.$(ECO_FUNCTION_HASH): | $(STAMPS)/eco.$(ECO_HASH) $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
 	rm -f $(ECO_STAMPS)/function.*
-	! python3 flow/eco_patch.py $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v '$(ECO_REGISTER)' /dev/null $(ECO_LIBERTY) 2>&1 \
-	  | tee /dev/stderr | grep -q 'the same in both netlists'
+	mkdir -p $(ECO_RESULTS)
+	! python3 flow/eco_patch.py $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v '$(ECO_REGISTER)' /dev/null $(ECO_LIBERTY) \
+	  > $(ECO_BUILD)/eco_patch_case.log 2>&1
+	cat $(ECO_BUILD)/eco_patch_case.log
+	grep -q 'the same in both netlists' $(ECO_BUILD)/eco_patch_case.log
 	for suffix in odb sdc spef; do cp $(RESULTS)/6_final.$$suffix $(ECO_RESULTS)/6_routed.$$suffix; done
 	python3 flow/eco_patch.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v '$(ECO_REGISTER)' $(ECO_RESULTS)/eco_function.txt $(ECO_LIBERTY)
 	/usr/bin/time -v -o $(ECO_BUILD)/eco_function.time $(call ECO_RUN,flow/eco_function.tcl)
@@ -323,6 +326,7 @@ $(ECO_STAMPS)/function.$(ECO_FUNCTION_HASH): | $(STAMPS)/eco.$(ECO_HASH) $(ECO_S
 	{ grep -h '^eco_function: \|^eco_route: ' $(ECO_BUILD)/logs/asap7/are_slice/base/eco_function.log; \
 	  grep 'Elapsed (wall clock)\|Maximum resident' $(ECO_BUILD)/eco_function.time; } | tee $(ECO_BUILD)/eco_function.txt
 	touch $@
+	$(MAKE) --no-print-directory report-final BUILD=$(ECO_BUILD)
 
 # Sign-off's worst path of each kind (register, input, output and macro paths at SS, and hold at
 # FF), reported in full on sign-off's netlist and parasitics for the run records, with the delay
