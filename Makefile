@@ -319,6 +319,7 @@ $(ECO_STAMPS)/function.$(ECO_FUNCTION_HASH): | $(STAMPS)/eco.$(ECO_HASH) $(ECO_S
 	cat $(ECO_BUILD)/eco_patch_case.log
 	grep -q 'the same in both netlists' $(ECO_BUILD)/eco_patch_case.log
 	for suffix in odb sdc spef; do cp $(RESULTS)/6_final.$$suffix $(ECO_RESULTS)/6_routed.$$suffix; done
+	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	python3 flow/eco_patch.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v '$(ECO_REGISTER)' $(ECO_RESULTS)/eco_function.txt $(ECO_LIBERTY)
 	/usr/bin/time -v -o $(ECO_BUILD)/eco_function.time $(call ECO_RUN,flow/eco_function.tcl)
 	$(call ECO_RUN,flow/eco_final.tcl)

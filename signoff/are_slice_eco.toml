@@ -18,6 +18,29 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
 reason = "release 1.1 is a functional ECO on release 1.0's routed database"
 
+# The ECO adds one gate and moves, removes and resizes nothing. Its one run rerouted 641 nets:
+# the 58 that flow/eco_function.tcl chose and the neighbours that the detailed router rewired.
+[[goal]]
+figure = "cells_added"
+min = 1
+max = 1
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 641
+
 # hand-off views, written by make views-update
 [[rebuilt]]
 committed = "views/are_slice.lef"

@@ -5,13 +5,13 @@
 # early and late with the derates below:
 #
 #   clock     corner    mean     pin   early    late
-#   clk       SS       228.5   228.5   209.3   247.6
-#   clk       TT       179.0   179.0   164.8   193.2
-#   clk       FF       153.6   153.6   141.9   165.4
-#   ring_clk  SS       151.8   151.8   138.8   164.7
-#   ring_clk  TT       118.8   118.9   109.4   128.5
-#   ring_clk  FF       101.8   101.9    94.1   109.6
-#   clk: u_out_fifo.g_entry[3].entry[156]$_DFF_P_/CLK
+#   clk       SS       228.7   228.7   209.5   247.9
+#   clk       TT       179.2   179.2   165.0   193.4
+#   clk       FF       153.8   153.8   142.1   165.6
+#   ring_clk  SS       151.9   151.9   138.9   164.8
+#   ring_clk  TT       119.0   119.0   109.5   128.6
+#   ring_clk  FF       102.0   101.9    94.1   109.7
+#   clk: u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK
 #   ring_clk: u_ring_node.u_cfg_cdc.holding_seeds[61]$_DFF_P_/CLK
 
 # clocks
@@ -46,22 +46,22 @@ set_load -pin_load 20 [get_ports {ring_out_data[*] ring_out_valid}]
 set_load -pin_load 10 [get_ports {scan_out[*]}]
 
 # input stream, clk
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[156]$_DFF_P_/CLK}] -max 340 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[156]$_DFF_P_/CLK}] -min 0 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[156]$_DFF_P_/CLK}] -max 340 [get_ports s_axis_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[156]$_DFF_P_/CLK}] -min 0 [get_ports s_axis_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -max 340 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -min 0 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -max 340 [get_ports s_axis_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -min 0 [get_ports s_axis_tready]
 
 # output stream, clk
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[156]$_DFF_P_/CLK}] -max 425 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[156]$_DFF_P_/CLK}] -min 0 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[156]$_DFF_P_/CLK}] -max 425 [get_ports m_axis_tready]
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[156]$_DFF_P_/CLK}] -min 0 [get_ports m_axis_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -max 425 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -min 0 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -max 425 [get_ports m_axis_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -min 0 [get_ports m_axis_tready]
 
 # scan ports, clk
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[156]$_DFF_P_/CLK}] -max 425 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[156]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[156]$_DFF_P_/CLK}] -max 425 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[156]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -max 425 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -max 425 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # ring, ring_clk
 set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[61]$_DFF_P_/CLK}] -max 1800 [get_ports {ring_in_data[*] ring_in_valid}]

@@ -103,11 +103,15 @@ The project needs the tools of the ASAP7 kit installed with OpenROAD-flow-script
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, generated cases up to date, `signoff` lock, design, bench, coverage and mutants, the four-state run, the flow through global placement with its constraint and floorplan checks, and `signoff --early` on the placed database |
+| `make ci` | the test command: model self-checks, generated cases up to date, `signoff` lock, design, bench, coverage and mutants, the patched copy of release 1.1 with its model self-checks, cases and `signoff` lock, design and bench, the four-state run, the flow through global placement with its constraint and floorplan checks, and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, scan flop swap, power grid and placement into `build/flow` |
 | `make units` | a synthesis that keeps each unit whole, for the cell count by unit in `build/units` |
-| `make signoff` | the whole flow to GDS, the ECO stage, and the full sign-off run with the project's own checks |
-| `make views` | the hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, standalone SDC, scan chains) into `build/views`, each corner in a session of its own; `make views-update` copies the text views into `views/` |
+| `make signoff` | release 1.0: the whole flow to GDS, the ECO stage, its views, the full sign-off run and the project's own checks; then release 1.1: `eco-signoff` on the ECO database. Fails if either level fails |
+| `make eco-patch` | the copy of the project in `build/eco/patched` with `eco/zero_flag.patch` applied (RTL, model, cases, bench) |
+| `make eco-function` | release 1.1's ECO: synthesis of the patched copy, the gate proved between the two netlists, placed and routed on a copy of release 1.0's final database, extraction and GDS, into `build/eco/flow` |
+| `make eco-signoff` | the views of release 1.1, `signoff run signoff/are_slice_eco.toml` and the project's own scripts on the ECO database |
+| `make worst-paths` | sign-off's worst path of each kind reported in full (`LEVEL=are_slice_eco BUILD=build/eco/flow VIEWS=build/eco/views` for release 1.1) |
+| `make views` | release 1.0's hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, standalone SDC of `func` and `shift`, scan chains) into `build/views`, each corner in a session of its own; `make views-update` copies the text views of release 1.1 from `build/eco/views` into `views/` |
 | `make check-views`, `make check-views-cases` | the views against sign-off's timing and the routed database, and the planted fault of each check (both run by `make signoff`) |
 | `make eco-trial` | the ECO stage on a copy of the final database with its hold margin raised to 8 ps, so that it routes hold buffers; `ECO_TRIAL_PLANT=N` puts N buffers beside run 7's stop pins instead |
 | `scripts/clock_corners.sh DB SPEF_DIR` | clock arrivals at SS, TT and FF with the parasitics of each corner |
@@ -118,7 +122,8 @@ The project needs the tools of the ASAP7 kit installed with OpenROAD-flow-script
 | Path | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, verification plan, design review |
-| `views/` | the committed text views for integration (LEF, Liberty at SS, TT and FF, SDC, scan chains) |
+| `views/` | the committed text views of release 1.1 for integration (LEF, Liberty at SS, TT and FF, SDC of `func` and `shift`, scan chains) |
+| `eco/` | release 1.1's change as a patch of the RTL, model, cases and bench, and the design file of the patched copy |
 | `RELEASES.rst` | release notes |
 | `rtl/` | Verilog of the slice, one module a file |
 | `tb/` | testbench, memory model, four-state bench, cell models for own simulations |
@@ -128,5 +133,5 @@ The project needs the tools of the ASAP7 kit installed with OpenROAD-flow-script
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `Makefile` | the flow by stage on OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks and the CI script |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.0 (`are_slice`) and release 1.1 (`are_slice_eco`), their common part, locked limits and open items |
 | `runs/` | table of runs and a record of each run that decided something |
