@@ -333,7 +333,8 @@ $(ECO_STAMPS)/function.$(ECO_FUNCTION_HASH): | $(STAMPS)/eco.$(ECO_HASH) $(ECO_S
 # FF), reported in full on sign-off's netlist and parasitics for the run records, with the delay
 # chains at the clock ports. It reads the flip-flop libraries that the views use.
 worst_settings = WORST_CORNER=$(1) WORST_SIDE=$(2) WORST_LIBRARIES='$(call view_libraries,$(1))' \
-  WORST_NETLIST=$(RESULTS)/6_final.v WORST_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef WORST_SIGNOFF=$(SIGNOFF_OUT)/timing/func/$(1)/sta.tsv
+  WORST_NETLIST=$(RESULTS)/6_final.v WORST_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef WORST_SDC=$(VIEWS)/are_slice.sdc WORST_WORK=$(VIEW_WORK) \
+  WORST_SIGNOFF=$(SIGNOFF_OUT)/timing/func/$(1)/sta.tsv
 .PHONY: worst-paths
 worst-paths:
 	$(call worst_settings,SS,max) $(STA) scripts/worst_paths.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/worst_paths_SS.log

@@ -1,7 +1,7 @@
 # sta scripts/worst_paths.tcl, with WORST_CORNER, WORST_SIDE (max or min), WORST_LIBRARIES,
-# WORST_NETLIST, WORST_SPEF and WORST_SIGNOFF (sign-off's sta.tsv of the func mode at that corner).
-# Finds sign-off's worst endpoint of each kind of path in its table and reports that path in full,
-# timed here on sign-off's netlist, parasitics and constraints.
+# WORST_NETLIST, WORST_SPEF, WORST_SDC (the plain func SDC of the views), WORST_WORK and WORST_SIGNOFF
+# (sign-off's sta.tsv of the func mode at that corner). Finds sign-off's worst endpoint of each kind of path in
+# its table and reports that path in full, timed here on the same netlist and parasitics.
 set corner $::env(WORST_CORNER)
 set side $::env(WORST_SIDE)
 set check [expr {$side eq "max" ? "setup" : "hold"}]
@@ -42,9 +42,28 @@ foreach library $::env(WORST_LIBRARIES) {
 }
 read_verilog $::env(WORST_NETLIST)
 link_design are_slice
-set ::clock_tree_built 1
-read_sdc constraints/are_slice.func.sdc
-set_propagated_clock [all_clocks]
+
+# The port budgets count from the register that sign-off took as nearest the mean arrival at this
+# corner, in place of the one that the plain SDC names for all three corners.
+set nearest {}
+set channel [open $::env(WORST_SIGNOFF)]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^nearest\t([^,]+),(.*)$} $line -> clock pin]} {
+    dict set nearest $clock $pin
+  }
+}
+close $channel
+set channel [open $::env(WORST_SDC)]
+set text [read $channel]
+close $channel
+dict for {clock pin} $nearest {
+  set text [regsub -all "(-clock $clock -reference_pin \\\[get_pins \\{)\[^\\}\]*" $text "\\1$pin"]
+}
+set sdc [file join $::env(WORST_WORK) worst_paths_$corner.sdc]
+set channel [open $sdc w]
+puts -nonewline $channel $text
+close $channel
+read_sdc $sdc
 read_spef $::env(WORST_SPEF)
 
 proc object {name} {
@@ -67,10 +86,9 @@ foreach kind {register input output macro any} {
     incr failed
     continue
   }
-  # The kit's Liberty gives times in ps and sign-off's table ns. Port budgets count from the
-  # mean arrival, which sign-off takes from its own session, so ports may differ by under 1 ps.
+  # the kit's Liberty gives times in ps, sign-off's table ns
   set here [get_property [lindex $paths 0] slack]
-  if {abs($here - $slack * 1000) > 1.0} {
+  if {abs($here - $slack * 1000) > 0.1} {
     puts [format "worst paths: FAIL %.1f ps here, %.1f ps at sign-off" $here [expr {$slack * 1000}]]
     incr failed
   }

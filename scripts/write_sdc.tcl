@@ -16,44 +16,62 @@ foreach corner $corners {
   close $channel
 }
 
-# The reference pin of a clock is the register whose arrival, midway between early and late,
-# lies nearest the mean of all its registers at the worst of the corners. Sign-off picks one
-# for each corner alone, so its pin can differ from this one by corner.
+# Sign-off counts the port budgets at each corner from the register whose arrival, midway between
+# early and late, lies nearest the mean of all registers. Two registers with the same midpoint
+# can differ by over 1 ps in early and late arrival, so the reference pin here is the register
+# whose early and late arrivals lie nearest to those of each corner's nearest register, at every
+# corner together.
 set chosen {}
 set table {}
 dict for {clock pins} $arrival {
+  set complete {}
+  foreach pin [lsort [dict keys $pins]] {
+    if {[dict size [dict get $pins $pin]] == [llength $corners]} {
+      lappend complete $pin
+    }
+  }
+  if {![llength $complete]} {
+    error "write_sdc: $clock has no register timed at every corner"
+  }
   set mean {}
+  set nearest {}
   foreach corner $corners {
     set sum 0.0
-    dict for {pin times} $pins {
-      lassign [dict get $times $corner] early late
+    foreach pin $complete {
+      lassign [dict get $pins $pin $corner] early late
       set sum [expr {$sum + ($early + $late) / 2.0}]
     }
-    dict set mean $corner [expr {$sum / [dict size $pins]}]
+    dict set mean $corner [expr {$sum / [llength $complete]}]
+    set best ""
+    foreach pin $complete {
+      lassign [dict get $pins $pin $corner] early late
+      set off [expr {abs(($early + $late) / 2.0 - [dict get $mean $corner])}]
+      if {$best eq "" || $off < $best_off} {
+        set best $pin
+        set best_off $off
+      }
+    }
+    dict set nearest $corner [dict get $pins $best $corner]
   }
   set best ""
-  foreach pin [lsort [dict keys $pins]] {
-    if {[dict size [dict get $pins $pin]] != [llength $corners]} {
-      continue
-    }
+  foreach pin $complete {
     set off 0.0
     foreach corner $corners {
       lassign [dict get $pins $pin $corner] early late
-      set off [expr {max($off, abs(($early + $late) / 2.0 - [dict get $mean $corner]))}]
+      lassign [dict get $nearest $corner] nearest_early nearest_late
+      set off [expr {max($off, abs($early - $nearest_early), abs($late - $nearest_late))}]
     }
     if {$best eq "" || $off < $best_off} {
       set best $pin
       set best_off $off
     }
   }
-  if {$best eq ""} {
-    error "write_sdc: $clock has no register timed at every corner"
-  }
   dict set chosen $clock $best
   foreach corner $corners {
     lassign [dict get $pins $best $corner] early late
-    lappend table [format "#   %-9s %-6s %7.1f %7.1f %7.1f %7.1f" $clock $corner [dict get $mean $corner] \
-      [expr {($early + $late) / 2.0}] $early $late]
+    lassign [dict get $nearest $corner] nearest_early nearest_late
+    lappend table [format "#   %-9s %-6s %7.1f %7.1f %7.1f %7.1f %7.1f" $clock $corner [dict get $mean $corner] \
+      $early $late $nearest_early $nearest_late]
   }
 }
 
@@ -195,11 +213,11 @@ foreach line $lines {
 set channel [open $output w]
 puts $channel "# Written by scripts/write_sdc.tcl from [file tail $mode_sdc] and the routed database. Times in ps."
 puts $channel "#"
-puts $channel "# Port budgets count from the mean clock arrival at the block's registers, and name as"
-puts $channel "# -reference_pin the register nearest that mean at [join $corners {, }] together. Arrivals (ps),"
-puts $channel "# early and late with the derates below:"
+puts $channel "# Port budgets count from the mean clock arrival at the block's registers. The -reference_pin"
+puts $channel "# is the register whose early and late arrivals lie nearest, at [join $corners {, }] together, to"
+puts $channel "# those of the register nearest the mean at each corner. Arrivals (ps) with the derates below:"
 puts $channel "#"
-puts $channel [format "#   %-9s %-6s %7s %7s %7s %7s" clock corner mean pin early late]
+puts $channel [format "#   %-9s %-6s %7s %15s %15s" clock corner mean "pin early/late" "nearest"]
 puts $channel [join $table \n]
 dict for {clock pin} $chosen {
   puts $channel "#   $clock: $pin"

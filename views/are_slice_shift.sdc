@@ -1,18 +1,18 @@
 # Written by scripts/write_sdc.tcl from are_slice.shift.sdc and the routed database. Times in ps.
 #
-# Port budgets count from the mean clock arrival at the block's registers, and name as
-# -reference_pin the register nearest that mean at SS, TT, FF together. Arrivals (ps),
-# early and late with the derates below:
+# Port budgets count from the mean clock arrival at the block's registers. The -reference_pin
+# is the register whose early and late arrivals lie nearest, at SS, TT, FF together, to
+# those of the register nearest the mean at each corner. Arrivals (ps) with the derates below:
 #
-#   clock     corner    mean     pin   early    late
-#   clk       SS       228.7   228.7   209.5   247.9
-#   clk       TT       179.2   179.2   165.0   193.4
-#   clk       FF       153.8   153.8   142.1   165.6
-#   ring_clk  SS       151.9   151.9   138.9   164.8
-#   ring_clk  TT       119.0   119.0   109.5   128.6
-#   ring_clk  FF       102.0   101.9    94.1   109.7
-#   clk: u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK
-#   ring_clk: u_ring_node.u_cfg_cdc.holding_seeds[61]$_DFF_P_/CLK
+#   clock     corner    mean  pin early/late         nearest
+#   clk       SS       228.7   208.8   248.9   208.3   249.1
+#   clk       TT       179.2   164.1   194.2   164.9   193.4
+#   clk       FF       153.8   141.3   166.5   140.8   166.9
+#   ring_clk  SS       151.9   138.9   164.9   138.9   164.9
+#   ring_clk  TT       119.0   109.5   128.7   109.5   128.6
+#   ring_clk  FF       102.0    94.1   109.8    94.1   109.8
+#   clk: u_scan.issue_data[11]$_DFF_P_/CLK
+#   ring_clk: u_ring_node.u_cfg_cdc.holding_seeds[119]$_DFF_P_/CLK
 
 # clocks
 # The tester drives both clocks at 10 ns with the same phase, so chains that pass from
@@ -52,26 +52,26 @@ set_load -pin_load 20 [get_ports {ring_out_data[*] ring_out_valid}]
 set_load -pin_load 10 [get_ports {scan_out[*]}]
 
 # scan ports, clk
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # streams, clk
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -max 340 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -min 0 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -max 340 [get_ports s_axis_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -min 0 [get_ports s_axis_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -max 425 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -min 0 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -max 425 [get_ports m_axis_tready]
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[3].entry[220]$_DFF_P_/CLK}] -min 0 [get_ports m_axis_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -max 340 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -min 0 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -max 340 [get_ports s_axis_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -min 0 [get_ports s_axis_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -max 425 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -min 0 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -max 425 [get_ports m_axis_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -min 0 [get_ports m_axis_tready]
 
 # ring, ring_clk
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[61]$_DFF_P_/CLK}] -max 1800 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[61]$_DFF_P_/CLK}] -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[61]$_DFF_P_/CLK}] -max 1800 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[61]$_DFF_P_/CLK}] -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[119]$_DFF_P_/CLK}] -max 1800 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[119]$_DFF_P_/CLK}] -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[119]$_DFF_P_/CLK}] -max 1800 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[119]$_DFF_P_/CLK}] -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # crossings between clk and ring_clk
 # While scan_en is high every chained flip-flop captures SI, so the functional crossings
