@@ -4,12 +4,50 @@ Lilyturf-ARE slice integration
 The slice is a flat hard macro, ``are_slice``, for the top level of the NIC.
 It takes the receive transport's stream on its west edge and gives results to
 the transmit scheduler on its east edge. Ring, clocks, resets and scan enter
-on the south edge. Its views are in ``views/`` and are written by
-``make views`` from the signed-off database (see Views). Figures below are
-from run 9, the build of release 1.0 from a clean clone (``runs/09_clean_clone.rst``),
-unless a row names another run. Ports and their timing are defined in the
-Lilyturf-ARE slice interface and the Lilyturf-ARE slice specification, section
-"Ports and neighbours".
+on the south edge. This is release 1.1, a functional ECO on release 1.0's
+routed database (see Release 1.1). Its views are in ``views/`` and are
+written by ``make eco-views`` from the signed-off ECO database (see Views).
+Figures below are from run 10, the ECO of release 1.1
+(``runs/10_zero_flag_eco.rst``), unless a row names another run. Release
+1.0's figures are those of run 9 (``runs/09_clean_clone.rst``). Ports and
+their timing are defined in the Lilyturf-ARE slice interface and the
+Lilyturf-ARE slice specification, section "Ports and neighbours".
+
+Release 1.1
+-----------
+
+Release 1.1 changes one output field and nothing else at the ports: the zero
+flag (``m_axis_tuser`` bit 15) is set only on a block whose error flag is
+clear. In release 1.0 an error block whose sums are all zero, such as one
+whose contributions hold only NaN, Inf, zeros and subnormals, leaves with
+both flags set, and a transmit scheduler that skips the payload of zero
+blocks would drop it. The Lilyturf-ARE slice interface, section "Output
+stream", tables both releases. Pins, outline, power grid, clock tree,
+placement, scan chains and the port budgets are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO figure
+     - Value
+   * - Cells added
+     - 1, ``eco_round_zero`` (``AND2x2_ASAP7_75t_R``) on the D input of
+       ``u_requant.round_zero``, in the base layers, since release 1.0 has
+       no spare cells
+   * - Cells moved, removed, resized
+     - 0, 0, 0
+   * - Nets routed by the ECO, rewired in all
+     - 58 (3 changed, 2 crossing the new cell, 53 cut on a same-net pin), 641
+   * - Kept from release 1.0 (sign-off ``frozen``, 0 changes each)
+     - ports, pin shapes, pin order, outline, placement, clock tree, M8 and M9
+   * - Router markers by pass, time, memory
+     - 793, 527, 528, 25, 3, 3, 0; 1 h 29 min on 12 threads; 26.2 GB
+   * - Setup at SS, hold at FF, release 1.1 (1.0)
+     - +13.9 ps (+12.4), +4.8 ps (+4.7)
+   * - ``round_zero`` D, setup at SS and hold at FF, release 1.1 (1.0)
+     - +422.5 ps (+453.4), +42.6 ps (+28.7)
+   * - Port-register skew at SS, TT and FF, release 1.1 (1.0)
+     - 13.4, 11.1, 9.9 ps (14.1, 11.8, 10.7)
 
 Views
 -----
@@ -27,20 +65,20 @@ Views
      - ``views/are_slice_{SS,TT,FF}.lib``
      - timing at the top, each written in a session with only its corner
    * - Standalone SDC
-     - ``views/are_slice.sdc``
-     - the block's ``func`` constraints in plain SDC, times in ps
+     - ``views/are_slice.sdc``, ``views/are_slice_shift.sdc``
+     - the block's ``func`` and ``shift`` constraints in plain SDC, times in ps
    * - Scan chains
      - ``views/are_slice.scan_chains.txt``
      - chain order, lockup latches and parity
    * - GDS, netlist, SPEF at SS, TT and FF
-     - ``build/views`` after ``make views``
+     - ``build/eco/views`` after ``make eco-views``
      - layout, flat timing and simulation (the netlist leaves out taps,
        fill and decaps and the supplies, so LVS runs on the GDS)
 
 ``views/README.rst`` describes how each view is written. ``make
-check-views`` ran on run 9's views at SS, TT and FF. The netlist, SPEF and
-standalone SDC in a plain timer gave every endpoint's setup and hold slack
-within 1 ps of sign-off's (0.001 ps at registers, 0.55 ps at ports). The
+check-views`` ran on run 10's views at SS, TT and FF. The netlist, SPEF and
+standalone SDC of each mode in a plain timer gave every endpoint's setup and
+hold slack within 1 ps of sign-off's (0.81 ps at most, at ports). The
 Liberty views, as cells of a top-level harness with the neighbours' budgets,
 gave every port's slack within 2 ps and 10% of the path's span inside the
 block, and always on the optimistic side (see Known limitations). The LEF
@@ -125,13 +163,13 @@ accumulator macros. The top level connects from above, onto the M9 straps.
      - Source
    * - Static IR drop, worst rail
      - 1.32% (9.2 mV of 700 mV)
-     - sign-off ``ir``, run 9
+     - sign-off ``ir``, runs 9 and 10
    * - Power on the BF16 workload, leakage included
      - 78.8 mW, of which 1.21 mW leakage
-     - sign-off ``power``, run 9, TT
+     - sign-off ``power``, runs 9 and 10, TT
    * - Of which macros (an estimate from their Liberty view)
      - 63.5 mW
-     - sign-off ``power``, run 9
+     - sign-off ``power``, runs 9 and 10
 
 Clocks
 ------
@@ -140,7 +178,7 @@ Clocks
 has its own tree from its south pin. The table gives the arrival at every
 register and macro clock pin, from the block's clock port, read with
 sign-off's parasitics of each corner and without the timing derates
-(``scripts/clock_corners.sh``, run 9).
+(``scripts/clock_corners.sh``, run 10).
 
 .. list-table::
    :header-rows: 1
@@ -149,24 +187,31 @@ sign-off's parasitics of each corner and without the timing derates
      - ``clk`` min / mean / max (ps)
      - ``ring_clk`` min / mean / max (ps)
    * - SS
-     - 216.3 / 236.2 / 260.1
-     - 147.6 / 156.3 / 166.8
+     - 216.4 / 236.4 / 260.3
+     - 148.2 / 156.4 / 166.9
    * - TT
-     - 167.9 / 184.3 / 205.5
-     - 112.5 / 121.9 / 130.2
+     - 168.1 / 184.5 / 205.6
+     - 113.1 / 122.1 / 130.3
    * - FF
-     - 142.0 / 157.9 / 178.6
-     - 94.7 / 104.1 / 111.2
+     - 142.2 / 158.1 / 178.7
+     - 95.3 / 104.3 / 111.4
 
 The specification limits the ``clk`` insertion to 350 ps at SS.
 
 The top level balances the neighbours' trees to the ``clk`` arrival at the
 port registers. The port budgets of the constraints count from the mean of
-those arrivals, which is 228.5 ps at SS, 179.0 ps at TT and 153.6 ps at FF.
-Sign-off read a port-register skew of 14.1 ps at SS, 11.8 ps at TT and
-10.7 ps at FF against its limit of 42.65 ps. ``views/are_slice.sdc`` names as
-``-reference_pin`` of each clock the register whose arrival lies nearest
-that mean at all three corners, within 0.1 ps of it (see its header).
+those arrivals, which is 228.7 ps at SS, 179.2 ps at TT and 153.8 ps at FF.
+Sign-off read a port-register skew of 13.4 ps at SS, 11.1 ps at TT and
+9.9 ps at FF against its limit of 42.65 ps. ``views/are_slice.sdc`` names as
+``-reference_pin`` of each clock the register whose early and late arrivals
+lie nearest, at all three corners, to those of the register that sign-off
+takes at each corner (within 0.81 ps, see its header).
+
+Half of the ``clk`` insertion is a chain of seven delay buffers between the
+``clk`` pin and the root of the ungated registers' tree (117.7 ps at SS and
+78.6 ps at FF, late), with which the tree builder matches the tree of the
+clock gates. ``ring_clk`` has a chain of four (69.4 ps at SS). Run 10's
+record gives the measurement.
 
 The two clocks are asynchronous to each other. Every crossing passes a
 two-stage synchronizer or a handshake on a held register, described in the
@@ -228,10 +273,10 @@ Cells and area
 
    * - Figure
      - Value
-   * - Cells after synthesis
-     - 44,025
+   * - Cells after synthesis (release 1.1's patched RTL)
+     - 44,107 (release 1.0: 44,025)
    * - Placed cells without taps and fill
-     - 47,316
+     - 47,317 (release 1.0: 47,316)
    * - SLVT share of those cells
      - 14.82% (7,011), the rest LVT and RVT
    * - Standard cell area, macro area
@@ -240,13 +285,14 @@ Cells and area
      - 45.4%
 
 The figures are sign-off's ``size`` and ``placement`` checks and
-``scripts/clock_report.sh`` in run 9.
+``scripts/clock_report.sh`` in runs 9 and 10. The ECO's gate adds 0.09 um2.
 
 Checks
 ------
 
-Sign-off (``signoff run``) checked the following in run 9, and every check
-passed. Timing was read with sign-off's own extraction and 5% on-chip
+Sign-off (``signoff run``) checked the following on release 1.0's database
+(``signoff/are_slice.toml``) and on the ECO database of release 1.1
+(``signoff/are_slice_eco.toml``), and every check passed at both. Timing was read with sign-off's own extraction and 5% on-chip
 variation, in ``func`` and ``shift``, each at SS, TT and FF.
 
 .. list-table::
@@ -256,8 +302,10 @@ variation, in ``func`` and ``shift``, each at SS, TT and FF.
      - Checks
      - Notes from sign-off
    * - Function
-     - bench (11 runs on the RTL), coverage, mutants, gate-level simulation
-       of the netlists, equivalence of RTL and netlists, crossings, structure
+     - bench (11 runs on the RTL of release 1.0, 12 on the patched RTL of
+       release 1.1), coverage, mutants, gate-level simulation of the
+       netlists, equivalence of RTL and netlists, crossings, structure, and
+       for release 1.1 the items kept from release 1.0 (``frozen``)
      - equivalence with ``scan_en`` low only, ``scan_out`` not compared;
        crossings searched in ``func`` only
    * - Timing
@@ -299,9 +347,12 @@ Known limitations
   top's load from the output cell and leaves out 36 fF of wire to the pin.
 * The accumulator macros have a typical-only timing view, so paths through
   them and their power (63.5 mW of 78.8 mW) are estimates.
-* The ``clk`` branches are balanced by name and at SS only. Run 9 shows the
-  spread at 43.9, 37.6 and 36.6 ps at SS, TT and FF, so nothing grows at
+* The ``clk`` branches are balanced by name and at SS only. Run 10 shows the
+  spread at 43.9, 37.5 and 36.5 ps at SS, TT and FF, so nothing grows at
   the fast corner.
+* Release 1.1's gate was placed in the base layers, since release 1.0 has no
+  spare cells, so the ECO needed every mask. A later change would need the
+  same unless spare gates are added to the layout.
 * An FP32 block at a nonzero offset takes five beats, so one-block packets
   at such offsets run at five cycles a block (``same_slot``).
 * No ATPG patterns and no fault coverage are supplied.
@@ -315,14 +366,20 @@ Known limitations
 Rebuilding
 ----------
 
-Every result is rebuilt from the repository:
+Every result is rebuilt from the repository, and sign-off compares its main
+figures with the committed ``runs/signoff.csv``:
 
 .. code-block:: text
 
    git clone <repository> are_slice && cd are_slice
    mkdir -p /var/cache/are_slice/build && ln -s /var/cache/are_slice/build build
-   make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"
-   make views NUM_CORES=12
+   make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 12"
 
-The tools are those named in the README. Run 9 took about 3 h 50 min on 12 threads, 2 h 52 min of
-it in detailed routing, which peaked at 25.8 GB of memory.
+This builds release 1.0 to its final database, its views into
+``build/views`` and its sign-off, then the ECO of release 1.1, its views into
+``build/eco/views`` and its sign-off, which compares the text views with
+those in ``views/``. The thread count must stay at 12 for the detailed
+routes to repeat. The tools are those named in the README. Run 9 took about
+3 h 50 min on 12 threads for release 1.0, 2 h 52 min of it in detailed
+routing, which peaked at 25.8 GB of memory. The ECO took 1 h 29 min more, at
+26.2 GB.

@@ -110,3 +110,13 @@ standard cells, taps and macros.
      - 0 (router); no deck marker beyond stock rules
      - 10,082
      - ``09_clean_clone.rst``
+   * - 10
+     - 7e37683 with ``eco/zero_flag.patch``
+     - release 1.1: functional ECO on run 9's database (1 gate, 58 nets routed, 641 rewired), SIGNOFF PASS of ``are_slice_eco``
+     - +13.9
+     - 0.0
+     - +4.8 at FF (both modes)
+     - 0
+     - 0 (router); no deck marker beyond stock rules
+     - 10,082
+     - ``10_zero_flag_eco.rst``
