@@ -795,3 +795,5 @@ was extended to every block. They are listed, not closed.
 * The bench check takes about 45 s, most of it in the Verilator build, over
   the 40 s that the plan gives for the runs together. The runs themselves
   take about 1 s.
+* ``error_zero`` runs with one seed. Its block kinds and neighbours are
+  chosen by the generator, and no random draw of the bench varies them.

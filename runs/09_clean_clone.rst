@@ -201,3 +201,59 @@ by the router's own count), against 1 h 11 min for the trial on run 8 with a
 hand-edited copy of the stage. The sign-off release run shared the machine
 for its first 40 minutes. The trial database was not signed off and is not
 the one handed off.
+
+Worst paths
+-----------
+
+Run 9's record named no path. ``make worst-paths`` later took sign-off's
+worst endpoint of each kind from a sign-off of run 9's database (run 10's
+release run, whose figures equal run 9's) and reported each path in full on
+the same netlist, parasitics and reference pins, within 0.1 ps of
+sign-off's slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Path
+     - Slack (ps)
+   * - Setup SS, register to register
+     - ``u_scan.head_slot[2]`` to ``u_scan.prior_exponent[0]``
+     - +12.4
+   * - Setup SS, input to register
+     - ``m_axis_tready`` to ``u_out_fifo.g_entry[1].u_gate.u_icg/ENA``
+     - +42.5
+   * - Setup SS, register to output
+     - ``u_reset_sync.stage2`` to ``s_axis_tready``
+     - +120.2
+   * - Setup SS, into a macro
+     - ``g_lane[3].u_lane.add_magnitude[1]`` to ``g_bank[3].u_acc_ram.u_regfile/wdata_in[61]``
+     - +29.8
+   * - Hold FF
+     - ``u_scan.g_entry[2].slot[1]`` to ``u_scan.u_block_state.g_entry[47].count[2]/SI``
+     - +4.7
+
+Register to register at SS::
+
+    238.2  238.2   clock network delay (propagated)
+    128.6  366.9 ^ u_scan.head_slot[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     67.1  499.1 v place5551/Y (BUFx2_ASAP7_75t_L)          fanout 13
+     63.5  714.4 ^ place4935/Y (BUFx2_ASAP7_75t_L)          fanout 8
+     75.4  839.5 ^ _55190_/Y (AND5x1_ASAP7_75t_R)
+     88.6  928.1 ^ _55191_/Y (AND5x1_ASAP7_75t_R)
+     31.5 1028.5 v _55193_/Y (NOR2x1_ASAP7_75t_R)
+    208.7 1061.7   clock network delay (propagated), capture
+     25.2 1060.9   clock reconvergence pessimism
+    -19.9 1041.0   library setup time
+                12.4   slack (MET)
+
+The slot decode of the head slot to the 64 block-state entries and the
+exponent select behind it limit this path. The other kinds are limited as in
+run 10 (``runs/10_zero_flag_eco.rst``): the output buffer's clock gates
+capture ``m_axis_tready``'s enable 125 ps ahead of the registers' mean
+arrival, from which the budget counts; the reset synchronizer's output is
+buffered to 13 loads ahead of ``s_axis_tready``; the lane's adder drives the
+macro's write data through a hold buffer; and the worst hold is a scan
+stitch between two gated branches 42 ps apart. Every ``clk`` path starts
+with seven delay buffers ahead of the ungated registers' tree, 117.4 ps late
+at SS, which run 10's record explains.
