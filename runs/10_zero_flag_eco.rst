@@ -75,7 +75,7 @@ Sign-off
 --------
 
 ``signoff run signoff/are_slice_eco.toml --record -j 12`` on the ECO
-database, before the views were final::
+database, with the views of commit b68942b::
 
     PASS  frozen       8 of 8 items passed, 199 s
     figures: cells_added=1 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=641
@@ -281,6 +281,34 @@ must balance its neighbours to this insertion, and a path between an ungated
 and a gated register sees 5% of the chain's delay each way as on-chip
 variation. Building the gated and ungated registers into one balanced tree
 would remove it, which is a change of the clock tree stage and not of an ECO.
+
+Release run
+-----------
+
+At commit c1b9a7c, in the same build, ``make signoff NUM_CORES=12
+SIGNOFF_ARGS="--release -j 12"`` found release 1.0's stages and the ECO
+current by content, rebuilt the views of both releases, and ran both
+sign-off levels with the project's scripts in 66 minutes::
+
+    SIGNOFF PASS are_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff are_slice: passed
+    SIGNOFF PASS are_slice_eco: 32 passed; not applicable: antenna, levels
+    SCAN SHIFT PASS: 1768 cycles, 10674 scan_out bits and 9382506 flop states checked
+    FOUR-STATE PASS
+    check_floorplan: passed
+    signoff are_slice_eco: passed
+    signoff: passed
+
+The ECO's release report holds the same value as the ``--record`` run for
+every figure but the simulator's run time (0.95 s and 1.26 s). Two earlier
+attempts at this run were stopped. In the first, the gate finder's planted
+case piped its output through ``tee /dev/stderr``, which reopened and
+truncated the log that ``make signoff`` was writing, and release 1.1's
+level started before the ECO had finished; the recipe now writes that
+case's own log. In the second, the views of the ECO database missed
+sign-off's port slacks by 1.22 ps against the check's 1 ps
+(``views/README.rst``), and ``scripts/write_sdc.tcl`` now chooses the
+reference pin by its early and late arrivals.
 
 Not run here
 ------------

@@ -11,34 +11,40 @@ own 250 MHz clock.
 
 ![routed are_slice](doc/images/routed.png)
 
-The picture shows the routed design of run 9. The input stream enters on the
-west edge and the results leave on the east edge. The accumulator macros
-stand in back-to-back pairs on the north and south edges, each with its lane
-beside its pin edge.
+The picture shows the routed design of release 1.1 (run 10). The input
+stream enters on the west edge and the results leave on the east edge. The
+accumulator macros stand in back-to-back pairs on the north and south edges,
+each with its lane beside its pin edge.
 
-**Status: Release 1.0** (`RELEASES.rst`). Run 9 built the frozen RTL from a
-fresh clone of commit c53f2a1 into an empty build folder, with 12 threads, and
-`make signoff` ended `SIGNOFF PASS are_slice: 28 passed` with the project's
-own scripts passed (`runs/09_clean_clone.rst`). Every stage repeated run 8:
-the same cells, hold buffers, router markers by pass and sign-off figures.
-The figures below come from run 9.
+**Status: Release 1.1** (`RELEASES.rst`), with its figures from commit
+c1b9a7c. Release 1.1 is a functional ECO on release 1.0's routed database:
+one `AND2x2` on the D input of `u_requant.round_zero`, so that the zero flag
+(`m_axis_tuser` bit 15) is clear on every error block. Its RTL, model, cases
+and bench are release 1.0's with `eco/zero_flag.patch` applied
+(`doc/interface.rst`, section "Output stream"). Run 10 made the ECO on run
+9's database (`runs/10_zero_flag_eco.rst`): 1 cell added, none moved,
+removed or resized, 58 nets routed and 641 rewired by the router, markers
+793, 527, 528, 25, 3, 3, 0, in 1 h 29 min at 26.2 GB. At commit
+c1b9a7c, `make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"` in that
+build ended `SIGNOFF PASS are_slice: 30 passed` for release 1.0 and `SIGNOFF
+PASS are_slice_eco: 32 passed` for release 1.1 (record 41 of 41, faults 5 of
+5 and 1 of 1, committed views equal to the rebuilt ones), with the project's
+own scripts and view checks passed at both levels and `signoff: passed`.
+Release 1.0's stages and the ECO were current by content, so that run rebuilt
+the views and ran the sign-off and the scripts. The commits after c1b9a7c
+change documents, run records and CI only.
 
-Release 1.0 adds the views for integration (`views/`, `doc/integration.rst`),
-the checks of those views against sign-off, five faults special to the slice
-under sign-off's `[[fault]]`, the accumulate span held on every block of
-every bench run, and the ECO route trial (`make eco-trial`, which on run 9's database applied 24 swaps and routed 22 hold buffers clean in one attempt: markers 1,083, 543, 530, 31, 1, 1, 0, in 1 h 23 min at 25.7 GB). At commit c8ae909, in the clone of
-run 9, `make signoff SIGNOFF_ARGS="--release -j 3"` rebuilt the views, ended
-`SIGNOFF PASS are_slice: 31 passed` (faults 5 of 5, committed views equal to
-the rebuilt ones) and passed the project's own scripts and the checks of the
-views. The commits after it change documents and run records only.
+Release 1.0 (run 9, `runs/09_clean_clone.rst`) stays buildable: `make
+signoff` rebuilds its database and signs it off before the ECO, and its views
+stand in `views/` at commit c8ae909.
 
 Open: the cause of the ECO route's stops on pins without access points
 (DRT-1231) in runs 4, 5 and 7 is unknown. They were not reproduced in a
-planted trial, and the stage now reroutes the nets that the leading
-explanation names (`runs/09_clean_clone.rst`). The Liberty views keep only
-the late clock-to-output, so hold at the top's outputs needs the margins in
-`doc/integration.rst`. The bench's remaining weaknesses are listed in
-`doc/verification.rst`.
+planted trial or in run 10, and the ECO stages reroute the nets that the
+leading explanation names (`runs/09_clean_clone.rst`). The Liberty views
+keep only the late clock-to-output, so hold at the top's outputs needs the
+margins in `doc/integration.rst`. The bench's remaining weaknesses are
+listed in `doc/verification.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 7e37683, the eight-lane design of
 runs 6 to 9. After freeze an RTL change needs a reason from a report, a
@@ -53,27 +59,31 @@ records stay in `runs/`.
 
 ## Targets and results
 
-Figures are from run 9 (RTL 7e37683, flow 419647c, a clean clone of commit
-c53f2a1) on the signed-off database, read by `signoff run --record` in
-`make signoff`, unless a row says otherwise. Run 8 gave the same values.
+Figures are from run 10, release 1.1, on the signed-off ECO database, read by
+`signoff run --record`, with release 1.0's (run 9) in parentheses where they
+differ.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 853 ps | 0 ps | +12.4 ps func; shift met | signoff slack |
-| Hold at SS, TT and FF, both modes | 0 ps | +4.7 ps at FF; TT +14.1 ps, SS +22.4 ps | signoff slack |
+| Setup at SS, 5% OCV, 853 ps | 0 ps | +13.9 ps func (+12.4); shift met | signoff slack |
+| Hold at SS, TT and FF, both modes | 0 ps | +4.8 ps at FF (+4.7); TT +13.6 ps (+14.1), SS +22.0 ps (+22.4) | signoff slack |
 | Slew, load | Liberty limits | met at every corner | signoff electrical |
-| Clock-pin slew at TT | 60 ps | 37.1 ps | signoff clocks |
-| Skew at port registers | 42.65 ps (`clk`) | 14.1 ps at SS | signoff clocks |
+| Clock-pin slew at TT | 60 ps | 36.7 ps (37.1) | signoff clocks |
+| Skew at port registers | 42.65 ps (`clk`) | 13.4 ps at SS (14.1) | signoff clocks |
 | BF16 throughput | 5 cycles a block | 4.011 | bench `workload_bf16` |
 | FP32 throughput | 5 cycles a block | 4.035 | bench `workload_fp32` |
 | One-block packets to one slot | 5 cycles a block | 4.086 wrap, 4.172 four peers, 4.344 one slot, 4.375 offsets, 4.406 FP32 one slot; FP32 at offset 5: 5.812 against 5.8125 (see below) | bench `same_slot` |
 | First beat in the port register to last accumulator write | 12 cycles | 11 (FP32 at a nonzero offset), 9 (BF16) | bench, every block of every run |
-| Clock insertion delay at SS | 350 ps | 216.3 / 236.2 / 260.1 ps (min / mean / max); TT 167.9 / 184.3 / 205.5, FF 142.0 / 157.9 / 178.6 | `scripts/clock_corners.sh`, sign-off parasitics |
+| Zero flag of an error block | clear | clear in every result of `error_zero` and `values` (set in release 1.0) | bench `error_zero` |
+| Clock insertion delay at SS | 350 ps | 216.4 / 236.4 / 260.3 ps (min / mean / max); TT 168.1 / 184.5 / 205.6, FF 142.2 / 158.1 / 178.7 (run 9: 216.3 / 236.2 / 260.1) | `scripts/clock_corners.sh`, sign-off parasitics |
 | SLVT share | 25% of cells | 14.82% | `scripts/clock_report.sh` |
 | Static IR drop, macros at Liberty power plus 1.5 mW | 2% a rail | 1.32% | signoff ir |
 | Power on the BF16 workload | | 78.8 mW (macros 63.5 mW, an estimate) | signoff power |
-| Cells (estimate 52,000) | ceiling 104,000 | 44,025 synthesized; 47,316 placed without taps and fill | signoff size |
+| Cells (estimate 52,000) | ceiling 104,000 | 44,107 synthesized (44,025); 47,317 placed without taps and fill (47,316) | signoff size |
 | Outline | 46%, 1.4:1, fixed at freeze | 181.44 x 129.6 um, 45.4% utilization | signoff placement, goals |
+| ECO: cells added, moved, removed, resized | 1, 0, 0, 0 | 1, 0, 0, 0 | signoff frozen, goals |
+| ECO: nets rerouted | one run of the ECO | 641 | signoff frozen, goals |
+| ECO: kept from release 1.0 | unchanged | ports, pins, pin order, outline, placement, clock tree, M8 and M9: 0 changes | signoff frozen |
 | Scan | 12 chains within 5% | 12 chains of 879 and 880 flip-flops, two lockup latches on chain 7 | `scripts/check_floorplan.tcl` |
 | Clock-domain crossings | none unlisted | passed | signoff crossings |
 | Routing and DRC | none | 0 router markers; no deck marker beyond stock rules; LVS clean | signoff routing, drc, lvs |
