@@ -305,10 +305,11 @@ attempts at this run were stopped. In the first, the gate finder's planted
 case piped its output through ``tee /dev/stderr``, which reopened and
 truncated the log that ``make signoff`` was writing, and release 1.1's
 level started before the ECO had finished; the recipe now writes that
-case's own log. In the second, the views of the ECO database missed
-sign-off's port slacks by 1.22 ps against the check's 1 ps
-(``views/README.rst``), and ``scripts/write_sdc.tcl`` now chooses the
-reference pin by its early and late arrivals.
+case's own log. The second was stopped when ``make check-views``, run on
+its own against the ``--record`` run, found the ECO's views 1.22 ps from
+sign-off's port slacks against the check's 1 ps (``views/README.rst``).
+``scripts/write_sdc.tcl`` now chooses the reference pin by its early and
+late arrivals, and the check then passed within 0.81 ps.
 
 Not run here
 ------------
