@@ -27,8 +27,9 @@ removed or resized, 58 nets routed and 641 rewired by the router, markers
 793, 527, 528, 25, 3, 3, 0, in 1 h 29 min at 26.2 GB. At commit
 c1b9a7c, `make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"` in that
 build ended `SIGNOFF PASS are_slice: 30 passed` for release 1.0 and `SIGNOFF
-PASS are_slice_eco: 32 passed` for release 1.1 (record 41 of 41, faults 5 of
-5 and 1 of 1, committed views equal to the rebuilt ones), with the project's
+PASS are_slice_eco: 32 passed` for release 1.1 (record 41 of 41 at each
+level, faults 5 of 5 and 1 of 1, release 1.1's committed views equal to the
+rebuilt ones), with the project's
 own scripts and view checks passed at both levels and `signoff: passed`.
 Release 1.0's stages and the ECO were current by content, so that run rebuilt
 the views and ran the sign-off and the scripts. The commits after c1b9a7c
@@ -48,7 +49,8 @@ listed in `doc/verification.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 7e37683, the eight-lane design of
 runs 6 to 9. After freeze an RTL change needs a reason from a report, a
-review or a failing test. The outline was sized from the first eight-lane
+review or a failing test, and is made as an ECO patch in `eco/`, as release
+1.1's is. The outline was sized from the first eight-lane
 placement and confirmed by runs 7 to 9 (10,050 and 10,082 um2 of cells, taps
 and macros after the tree, the same outline at 46%): a die of 181.44 x 129.6 um (23,514.6 um2)
 with a core of 177.12 x 125.28 um. The specification's physical plan derives
