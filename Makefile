@@ -212,12 +212,12 @@ view-files:
 	cp $(RESULTS)/6_final.gds $(VIEWS)/are_slice.gds
 	cp $(RESULTS)/scan_chains.txt $(VIEWS)/are_slice.scan_chains.txt
 
-# The text views an integrator reads are those of the latest release, release 1.1, committed in
-# views/, and sign-off compares them with the ones just built from the ECO's database.
+# The text views an integrator reads are committed in views/, and sign-off compares them with
+# the ones just built.
 COMMITTED_VIEWS := are_slice.lef are_slice.sdc are_slice_shift.sdc are_slice.scan_chains.txt $(foreach corner,$(VIEW_CORNERS),are_slice_$(corner).lib)
-views-update: eco-views
+views-update: views
 	mkdir -p views
-	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 # The views take the flow's parasitics and are checked against sign-off's timing, so sign-off
 # must have run on this 6_final.odb and extracted the same parasitics at every corner. Only the
@@ -276,10 +276,11 @@ check-views-cases: check-views
 	grep -q 'FAIL pin s_axis_tvalid: LEF west' $(VIEW_WORK)/bad_view_pin.log
 	@echo "check-views-cases: the planted faults were found"
 
-# Release 1.1: the zero-flag ECO on release 1.0's final database. eco-patch applies the RTL and
-# test patch to a copy of the project, eco-synth synthesizes the copy, and eco-function adds the
-# changed fan-in to a copy of 1.0's database, routes it, and writes the views of 1.1.
-ECO_PATCH := eco/zero_flag.patch
+# Functional ECO on the final database, as release 1.1 was made on release 1.0's (its commit
+# holds that ECO's patch and configuration). eco-patch applies ECO_PATCH, a patch of the RTL and
+# tests, to a copy of the project, eco-synth synthesizes the copy, and eco-function adds the
+# changed fan-in to a copy of the final database and routes it.
+ECO_PATCH ?=
 ECO_COPY := $(CURDIR)/build/eco/patched
 ECO_BUILD := $(CURDIR)/build/eco/flow
 ECO_RESULTS := $(ECO_BUILD)/results/asap7/are_slice/base
@@ -290,12 +291,13 @@ ECO_ORFS := $(ORFS) WORK_HOME=$(ECO_BUILD)
 ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))$(2)
 
 # Synthesis follows the patch's RTL part only, so that a change to its tests keeps the database.
-ECO_RTL_PATCH := $(shell awk '/^diff --git /{keep = ($$3 ~ /^a\/rtl\//)} keep' $(ECO_PATCH) | sha256sum | cut -c1-16)
+ECO_RTL_PATCH := $(if $(ECO_PATCH),$(shell awk '/^diff --git /{keep = ($$3 ~ /^a\/rtl\//)} keep' $(ECO_PATCH) | sha256sum | cut -c1-16))
 ECO_SYNTH_HASH := $(call hash,$(SYNTH_INPUTS),$(SYNTH_HASH) $(ECO_RTL_PATCH))
 ECO_FUNCTION_INPUTS := flow/eco_patch.py flow/eco_function.tcl flow/eco_route.tcl flow/eco_final.tcl
 ECO_FUNCTION_HASH := $(call hash,$(ECO_FUNCTION_INPUTS),$(ECO_HASH) $(ECO_SYNTH_HASH))
 .PHONY: eco-patch eco-synth eco-function
 eco-patch:
+	@test -f "$(ECO_PATCH)" || { echo "eco-patch: ECO_PATCH must name the change as a patch of the project"; exit 1; }
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY)
 	cp -r rtl tb model tests flow constraints $(ECO_COPY)/
@@ -340,20 +342,16 @@ worst-paths:
 	$(call worst_settings,SS,max) $(STA) scripts/worst_paths.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/worst_paths_SS.log
 	$(call worst_settings,FF,min) $(STA) scripts/worst_paths.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/worst_paths_FF.log
 
-# Sign-off rebuilds every stage to GDS, release 1.0's ECO stage and the functional ECO of release
-# 1.1 included, and the hand-off views of both, then runs the sign-off command and the project's
-# own scripts at each level. A script that is missing fails the level like one that fails. The
-# view cases run with -o check-views, since the checks have just run.
+# Sign-off rebuilds every stage to GDS, the ECO stage included, and the hand-off views, then runs
+# the sign-off command and the project's own scripts. A script that is missing fails the level
+# like one that fails. The view cases run with -o check-views, since the checks have just run.
 SIGNOFF_ARGS ?=
 FOUR_STATE_RTL ?= rtl
 SIGNOFF_SCRIPTS := scripts/scan_shift.sh scripts/clock_report.sh scripts/clock_report.tcl scripts/four_state.sh scripts/check_floorplan.tcl \
   scripts/check_view_timing.tcl scripts/check_view_model.tcl scripts/check_view_lef.tcl
 .PHONY: signoff-level eco-views eco-signoff
 signoff: views
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-level || failed="$$failed are_slice"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed are_slice_eco"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	@$(MAKE) --no-print-directory signoff-level || { echo "signoff: failed"; exit 1; }; \
 	echo "signoff: passed"
 
 signoff-level:
@@ -379,14 +377,15 @@ signoff-level:
 	if [ -n "$$failed" ]; then echo "signoff $(LEVEL): failed:$$failed"; exit 1; fi; \
 	echo "signoff $(LEVEL): passed"
 
-# the functional ECO's views and its level, with its own database, views and patched RTL
+# a functional ECO's views and its level (ECO_LEVEL_NAME), with its own database, views and patched RTL
 ECO_VIEWS := $(CURDIR)/build/eco/views
 ECO_LEVEL := BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS)
+ECO_LEVEL_NAME ?= are_slice_eco
 eco-views: eco-function
 	$(MAKE) --no-print-directory view-files $(ECO_LEVEL)
 
 eco-signoff: eco-views
-	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) LEVEL=are_slice_eco FOUR_STATE_RTL=$(ECO_COPY)/rtl
+	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) LEVEL=$(ECO_LEVEL_NAME) FOUR_STATE_RTL=$(ECO_COPY)/rtl
 
 report-place:
 	$(call ORFS_RUN,flow/report_place.tcl)
@@ -441,6 +440,6 @@ check-routed-case:
 clean:
 	rm -rf $(BUILD)
 
-# checks of every landing: model, cases, bench, coverage, mutants, the ECO copy's model, cases and bench, four-state run, flow to global placement, early sign-off
+# checks of every landing: model, cases, bench, coverage, mutants, four-state run, flow to global placement, early sign-off
 ci:
 	scripts/ci.sh

@@ -65,7 +65,8 @@
       "+test=resets",
       "+test=ring",
       "+test=latency",
-      "+test=keep"
+      "+test=keep",
+      "+test=error_zero"
     ]
   },
   "spec": "doc/specification.rst",

@@ -143,7 +143,9 @@ def requantize(sums, exponent, error, draws):
     scale, zero = block_scale(sums, exponent)
     shift = exponent - 22 - scale
     codes = [requantize_element(value, shift, draw) for value, draw in zip(sums, draws)]
-    return (0xFF if error else scale), zero, codes
+    if error:
+        return 0xFF, False, codes
+    return scale, zero, codes
 
 
 class Result:

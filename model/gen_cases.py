@@ -1476,6 +1476,137 @@ def keep():
     return case
 
 
+def zero_blocks(rng, fmt):
+    """Makers of one contribution that adds nothing to the sums, with a NaN or Inf and without."""
+    special = special_words(fmt)
+    flushed = special["subnormals"] + [special["zero"], special["nzero"]]
+    errors = [special["nan"], special["snan"], special["inf"], special["ninf"]]
+
+    def error():
+        kind = rng.randrange(3)
+        if kind == 0:
+            return [rng.choice(errors) for _ in range(m.BLOCK)]
+        block = [rng.choice(flushed) for _ in range(m.BLOCK)]
+        for position in rng.sample(range(m.BLOCK), 1 if kind == 1 else rng.randrange(2, 8)):
+            block[position] = rng.choice(errors)
+        return block
+
+    def clean():
+        return [rng.choice(flushed) for _ in range(m.BLOCK)]
+    return error, clean
+
+
+def zero_table(rng, fmt, kinds):
+    """Three contributions a slot, by kind."""
+    error, clean = zero_blocks(rng, fmt)
+    nan = special_words(fmt)["nan"]
+    normal = lambda: gradient_block(rng, fmt, rng.randrange(110, 130))
+    contributions = []
+    for kind in kinds:
+        if kind == "error_first":
+            peers = [error(), clean(), clean()]
+        elif kind == "error_middle":
+            peers = [clean(), error(), clean()]
+        elif kind == "error_last":
+            peers = [clean(), clean(), error()]
+        elif kind == "error_all":
+            peers = [error(), error(), error()]
+        elif kind in ("error_cancel", "clean_cancel"):
+            # the lane taken by the NaN is zero in the negated block too, so both keep one block exponent
+            values = gradient_block(rng, fmt, rng.randrange(110, 130), zeros=0)
+            lane = rng.randrange(m.BLOCK)
+            values[lane] = 0
+            first = list(values)
+            if kind == "error_cancel":
+                first[lane] = nan
+            peers = [first, negate(values, fmt), clean()]
+        elif kind == "clean_zero":
+            peers = [clean(), clean(), clean()]
+        elif kind == "error_normal":
+            peers = [with_specials(rng, fmt, [nan]), normal(), normal()]
+        else:
+            peers = [normal(), normal(), normal()]
+        contributions.append(peers)
+    return contributions
+
+
+# error flag, zero flag and all sums zero, by kind
+ZERO_KINDS = {
+    "normal": (False, False, False),
+    "error_normal": (True, False, False),
+    "clean_zero": (False, True, True),
+    "clean_cancel": (False, True, True),
+    "error": (True, False, True),
+    "error_first": (True, False, True),
+    "error_middle": (True, False, True),
+    "error_last": (True, False, True),
+    "error_all": (True, False, True),
+    "error_cancel": (True, False, True),
+}
+
+
+def check_zero_results(case, results, kinds):
+    assert len(results) == len(kinds), (len(results), len(kinds))
+    for result, kind in zip(results, kinds):
+        error, zero, cleared = ZERO_KINDS[kind]
+        sums = case.model.slice.slots[result.slot].sums
+        assert (result.error, result.zero, not any(sums)) == (error, zero, cleared), (kind, result, sums)
+        assert (result.scale == 0xFF) == error, (kind, result)
+
+
+def error_zero():
+    case = Case("error_zero", 113, "error blocks whose sums are all zero beside clean blocks, "
+                                   "zero flag set only with the error flag clear")
+    rng = case.rng
+    for fmt in (m.BF16, m.FP32):
+        name = ("BF16", "FP32")[fmt]
+        error, clean = zero_blocks(rng, fmt)
+        normal = lambda: gradient_block(rng, fmt, rng.randrange(110, 130))
+        blocks = {"error": error, "clean_zero": clean, "normal": normal,
+                  "error_normal": lambda: with_specials(rng, fmt, [special_words(fmt)["nan"]])}
+        case.start(fmt, 1)
+        case.clear_status()
+
+        case.note("%s one peer, error and zero blocks back to back in one packet" % name)
+        kinds = ["normal", "error", "clean_zero", "error", "normal", "error_normal", "error", "error",
+                 "clean_zero", "clean_zero", "normal", "error", "normal", "clean_zero", "error_normal", "error"]
+        results = case.packet([blocks[kind]() for kind in kinds], rng.randrange(m.SLOTS), rng.randrange(16))
+        check_zero_results(case, results, kinds)
+
+        case.note("%s one peer, one-block packets to one slot" % name)
+        kinds = ["normal", "error", "normal", "clean_zero", "error", "clean_zero", "error", "error_normal",
+                 "error", "normal"]
+        slot = rng.randrange(m.SLOTS)
+        for kind in kinds:
+            check_zero_results(case, case.packet([blocks[kind]()], slot, rng.randrange(16)), [kind])
+
+        case.note("%s one peer, READY and VALID at random" % name)
+        case.valid(70)
+        case.ready(40)
+        for _ in range(4):
+            kinds = [rng.choice(list(blocks)) for _ in range(6)]
+            results = case.packet([blocks[kind]() for kind in kinds], rng.randrange(m.SLOTS), rng.randrange(16))
+            check_zero_results(case, results, kinds)
+        case.sync()
+        case.valid(100)
+        case.ready(100)
+
+        case.note("%s three peers over 12 slots, then the same slots with the kinds rotated" % name)
+        case.configure(fmt, 3)
+        kinds = ["normal", "error_first", "clean_zero", "error_middle", "error_cancel", "error_last",
+                 "clean_cancel", "error_all", "error_normal", "error_first", "normal", "clean_zero"]
+        first = rng.randrange(m.SLOTS)
+        for turn in range(2):
+            rotated = kinds[5 * turn:] + kinds[:5 * turn]
+            table = zero_table(rng, fmt, rotated)
+            for peer in range(3):
+                results = case.packet([peers[peer] for peers in table], first, (5 * peer + 3 * turn) % 16)
+            check_zero_results(case, results, rotated)
+        case.status(SETTLED | m.STATUS_NAN_INF)
+        case.clear_status()
+    return case
+
+
 def bad_result():
     case = Case("bad_result", 112, "one result bit wrong on purpose: the bench must end this case with BENCH FAIL")
     case.start(m.BF16, 1)
@@ -1489,7 +1620,7 @@ def bad_result():
 
 
 CASES = [workload_bf16, workload_fp32, offsets, values, backpressure, same_slot, config, resets, ring, latency,
-         keep, bad_result]
+         keep, error_zero, bad_result]
 
 
 def main():

@@ -177,6 +177,34 @@ class Requantize(unittest.TestCase):
         self.assertEqual(results[0].tuser, 0x40FF)
         self.assertEqual(results[0].codes, [0x00] + [0x78] * 31)
 
+    def test_error_block_with_zero_sums(self):
+        # NaN, Inf, zeros and subnormals leave every sum zero, and the error flag alone is set
+        for fmt, words in ((m.BF16, [0x7FC0, 0xFF80, 0x0001, 0x8000]),
+                           (m.FP32, [0x7F800000, 0xFFC00001, 0x807FFFFF, 0x00000000])):
+            halfwords = []
+            for word in (words * 8)[:m.BLOCK]:
+                halfwords += [word] if fmt == m.BF16 else [word & 0xFFFF, word >> 16]
+            results = single_peer(fmt).packet(bf16_beats(halfwords, slot=17))
+            self.assertEqual((results[0].scale, results[0].error, results[0].zero), (0xFF, True, False))
+            self.assertEqual(results[0].tuser, 0x51FF)
+            self.assertEqual(results[0].codes, [0x00] * 32)
+
+    def test_error_from_one_peer_over_cancelled_sums(self):
+        # the first peer's Inf is kept in the slot while the two peers' ones cancel
+        slice_model = m.Slice()
+        slice_model.load(m.Config(m.BF16, 2))
+        self.assertEqual(slice_model.packet(bf16_beats([0x7F80] + [ONE_BF16] * 31, slot=4)), [])
+        results = slice_model.packet(bf16_beats([0] + [0xBF80] * 31, slot=4))
+        self.assertEqual(slice_model.slots[4].sums, [0] * 32)
+        self.assertEqual(results[0].tuser, 0x44FF)
+
+    def test_zero_flag_only_without_error(self):
+        for error in (False, True):
+            scale, zero, codes = m.requantize([0] * 32, 130, error, [0xFF] * 32)
+            self.assertEqual((scale, zero, codes), (0xFF if error else 0, not error, [0x00] * 32))
+        results = single_peer(m.FP32).packet(bf16_beats([0x0001, 0x8000] * 32, slot=2))
+        self.assertEqual(results[0].tuser, 0x8200)
+
     def test_scale_clamps_at_zero(self):
         # the smallest normal, 2^-126, is 2 at scale 2^-127
         results = single_peer().packet(bf16_beats([0x0080] * 32))

@@ -377,7 +377,7 @@ module are_requant (
   always @(posedge round_clock) begin
     round_sign <= sign;
     round_scale <= measure_error ? 8'hFF : (block_zero ? 8'd0 : scale);
-    round_zero <= block_zero;
+    round_zero <= block_zero & ~measure_error;
     round_error <= measure_error;
     round_slot <= measure_slot;
   end

@@ -33,17 +33,6 @@ bad_four_state() {
   scripts/four_state.sh --bad
 }
 
-# release 1.1: the patched copy, its model, cases and bench
-eco_cases_current() {
-  rm -rf build/eco/cases_applied
-  cp -r build/eco/patched/tests/cases build/eco/cases_applied
-  python3 build/eco/patched/model/gen_cases.py >/dev/null && diff -r build/eco/cases_applied build/eco/patched/tests/cases
-}
-
-signoff_eco_function() {
-  signoff run signoff/are_slice_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco_function
-}
-
 signoff_early() {
   signoff run signoff/are_slice.toml --early build/flow/results/asap7/are_slice/base/3_3_place_gp.odb \
     --out build/signoff/ci_early
@@ -52,10 +41,6 @@ signoff_early() {
 step model python3 model/test_model.py
 step cases cases_current
 step function signoff_function
-step eco_patch make eco-patch
-step eco_model python3 build/eco/patched/model/test_model.py
-step eco_cases eco_cases_current
-step eco_function signoff_eco_function
 step four_state scripts/four_state.sh
 step four_state_bad bad_four_state
 step flow make ci-flow

@@ -8,8 +8,8 @@ odb = "build/flow/results/asap7/are_slice/base/6_final.odb"
 gds = "build/flow/results/asap7/are_slice/base/6_final.gds"
 
 # faults of this design: a crossing synchronizer cut to one stage, the LFSR feedback and the seed
-# order changed, two lanes reading each other's stored sums, and a block-state clock gate that no
-# longer opens on a wipe
+# order changed, two lanes reading each other's stored sums, a block-state clock gate that no
+# longer opens on a wipe, and release 1.0's requantizer, which flags an error block zero
 [[fault]]
 patch = "tests/faults/load_request_one_stage.patch"
 build = "make synth NUM_CORES=2 && cp build/flow/results/asap7/are_slice/base/1_synth.odb build/flow/results/asap7/are_slice/base/6_final.odb"
@@ -31,3 +31,28 @@ fails = "bench:run/test=same_slot"
 [[fault]]
 patch = "tests/faults/block_state_wipe.patch"
 fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/zero_flag_on_error.patch"
+fails = "bench:run/test=error_zero"
+
+# hand-off views, written by make views-update
+[[rebuilt]]
+committed = "views/are_slice.lef"
+built = "build/views/are_slice.lef"
+
+[[rebuilt]]
+committed = "views/are_slice_*.lib"
+built = "build/views/are_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/are_slice.sdc"
+built = "build/views/are_slice.sdc"
+
+[[rebuilt]]
+committed = "views/are_slice_shift.sdc"
+built = "build/views/are_slice_shift.sdc"
+
+[[rebuilt]]
+committed = "views/are_slice.scan_chains.txt"
+built = "build/views/are_slice.scan_chains.txt"
