@@ -23,7 +23,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 hash = $(shell { cat $(1) /dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/are_slice.func.sdc flow/config.mk flow/setup.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
-GLOBAL_PLACE_INPUTS := flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS := flow/place.mk flow/global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := flow/place.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_macros.tcl flow/cts.tcl
 GLOBAL_ROUTE_INPUTS := flow/route.mk flow/pre_global_route.tcl flow/global_route.tcl flow/report_global_route.tcl
@@ -45,7 +45,7 @@ STAGES := synth floorplan global_place place cts global_route route final eco
 clear_stamps = rm -f $(foreach stage,$(wordlist $(1),9,$(STAGES)),$(STAMPS)/$(stage).*)
 
 .PHONY: ci synth units floorplan global-place place cts global-route route final eco eco-trial signoff views
-.PHONY: report-place report-cts report-global-route report-final ci-flow check-floorplan check-floorplan-case check-chains-case check-routed-case check-flow-case clean
+.PHONY: report-place report-cts report-global-route report-final ci-flow check-floorplan check-floorplan-case check-chains-case check-spares-case check-routed-case check-flow-case clean
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 global-place: $(STAMPS)/global_place.$(GLOBAL_PLACE_HASH)
@@ -276,6 +276,40 @@ check-views-cases: check-views
 	grep -q 'FAIL pin s_axis_tvalid: LEF west' $(VIEW_WORK)/bad_view_pin.log
 	@echo "check-views-cases: the planted faults were found"
 
+# The views of an earlier release against the ones just built. The outline, pins, ports and
+# clocks must be equal, and every other change is reported for the top. RELEASE_BASE
+# is the commit whose views/ is the earlier release (c0d703c holds release 1.1's).
+RELEASE_BASE ?= c0d703c
+RELEASE_VIEWS := $(VIEW_WORK)/release_$(RELEASE_BASE)
+compare_views = python3 scripts/compare_views.py --base-label $(3) $(1) $(2) \
+  $(VIEW_WORK)/$(4).txt $(VIEW_WORK)/$(4)_arcs.tsv $(VIEW_WORK)/$(4)_pins.tsv
+.PHONY: compare-release compare-release-case
+compare-release:
+	rm -rf $(RELEASE_VIEWS)
+	mkdir -p $(RELEASE_VIEWS)
+	git archive -o $(RELEASE_VIEWS)/views.tar $(RELEASE_BASE) views
+	tar -xf $(RELEASE_VIEWS)/views.tar -C $(RELEASE_VIEWS)
+	$(call compare_views,$(RELEASE_VIEWS)/views,$(VIEWS),$(RELEASE_BASE),compare_release)
+
+# The views compared with copies of themselves must pass, and fail once s_axis_tvalid is moved
+# along its edge in the LEF or clk gets another period in the func SDC.
+RELEASE_CASE := $(VIEW_WORK)/release_case
+compare-release-case:
+	rm -rf $(RELEASE_CASE)
+	mkdir -p $(RELEASE_CASE)/pin $(RELEASE_CASE)/clock
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(RELEASE_CASE)/pin/
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(RELEASE_CASE)/clock/
+	$(call compare_views,$(VIEWS),$(RELEASE_CASE)/pin,views,compare_release_same) > $(VIEW_WORK)/compare_release_same.log
+	tclsh tests/cases/bad_view_pin.tcl $(VIEWS)/are_slice.lef s_axis_tvalid 0.864 $(RELEASE_CASE)/pin/are_slice.lef
+	! $(call compare_views,$(VIEWS),$(RELEASE_CASE)/pin,views,compare_release_pin) > $(VIEW_WORK)/compare_release_pin.log
+	grep -q '^FAIL lef pin s_axis_tvalid shapes: M4 ' $(VIEW_WORK)/compare_release_pin.log
+	grep -q '^compare-release: failed, 1 FAIL line$$' $(VIEW_WORK)/compare_release_pin.log
+	sed 's/^create_clock -name clk -period 853 /create_clock -name clk -period 800 /' $(VIEWS)/are_slice.sdc > $(RELEASE_CASE)/clock/are_slice.sdc
+	grep -q '^create_clock -name clk -period 800 ' $(RELEASE_CASE)/clock/are_slice.sdc
+	! $(call compare_views,$(VIEWS),$(RELEASE_CASE)/clock,views,compare_release_clock) > $(VIEW_WORK)/compare_release_clock.log
+	grep -q '^FAIL sdc func clock clk period: 853 in base, 800 in new' $(VIEW_WORK)/compare_release_clock.log
+	@echo "compare-release-case: the planted faults were found"
+
 # Functional ECO on the final database, as release 1.1 was made on release 1.0's (its commit
 # holds that ECO's patch and configuration). eco-patch applies ECO_PATCH, a patch of the RTL and
 # tests, to a copy of the project, eco-synth synthesizes the copy, and eco-function adds the
@@ -347,7 +381,7 @@ worst-paths:
 # like one that fails. The view cases run with -o check-views, since the checks have just run.
 SIGNOFF_ARGS ?=
 FOUR_STATE_RTL ?= rtl
-SIGNOFF_SCRIPTS := scripts/scan_shift.sh scripts/clock_report.sh scripts/clock_report.tcl scripts/four_state.sh scripts/check_floorplan.tcl \
+SIGNOFF_SCRIPTS := scripts/scan_shift.sh scripts/clock_corners.sh scripts/clock_corners.tcl scripts/clock_report.sh scripts/clock_report.tcl scripts/four_state.sh scripts/check_floorplan.tcl \
   scripts/check_view_timing.tcl scripts/check_view_model.tcl scripts/check_view_lef.tcl
 .PHONY: signoff-level eco-views eco-signoff
 signoff: views
@@ -366,6 +400,8 @@ signoff-level:
 	  scripts/scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt || failed="$$failed scan_shift"; \
 	fi; \
 	if [ -f scripts/four_state.sh ]; then FOUR_STATE_RTL=$(FOUR_STATE_RTL) scripts/four_state.sh || failed="$$failed four_state"; fi; \
+	$(MAKE) --no-print-directory clock-corners || failed="$$failed clock_corners"; \
+	$(MAKE) --no-print-directory clock-corners-case || failed="$$failed clock_corners_case"; \
 	if [ -f scripts/clock_report.sh ] && [ -f scripts/clock_report.tcl ]; then \
 	  CLOCK_REPORT_TAG=$(LEVEL) scripts/clock_report.sh $(RESULTS)/6_final.odb || failed="$$failed clock_report"; \
 	fi; \
@@ -376,6 +412,24 @@ signoff-level:
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff $(LEVEL): failed:$$failed"; exit 1; fi; \
 	echo "signoff $(LEVEL): passed"
+
+# The top balances its clock to the stream port registers, so their mean clk arrival stays
+# within 10 ps of release 1.1's at SS and FF (scripts/clock_corners.sh on release 1.1's signed-off
+# database and parasitics). The planted case asks for 20 ps more at SS and must fail.
+CLOCK_PORT_TARGET := SS 235.1 FF 158.8
+CLOCK_PORT_TOLERANCE_PS := 10
+.PHONY: clock-corners clock-corners-case
+clock-corners:
+	mkdir -p $(VIEW_WORK)
+	CLOCK_PORT_TARGET='$(CLOCK_PORT_TARGET)' CLOCK_PORT_TOLERANCE_PS=$(CLOCK_PORT_TOLERANCE_PS) \
+	  scripts/clock_corners.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics | tee $(VIEW_WORK)/clock_corners.log
+
+clock-corners-case:
+	mkdir -p $(VIEW_WORK)
+	! CLOCK_CORNERS=SS CLOCK_PORT_TARGET='SS $(shell awk '{print $$2 + 20}' <<< '$(CLOCK_PORT_TARGET)')' CLOCK_PORT_TOLERANCE_PS=$(CLOCK_PORT_TOLERANCE_PS) \
+	  scripts/clock_corners.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics > $(VIEW_WORK)/clock_corners_case.log
+	grep -q '^clock corners: FAIL SS port registers mean' $(VIEW_WORK)/clock_corners_case.log
+	@echo "clock-corners-case: the planted fault was found"
 
 # a functional ECO's views and its level (ECO_LEVEL_NAME), with its own database, views and patched RTL
 ECO_VIEWS := $(CURDIR)/build/eco/views
@@ -392,7 +446,7 @@ report-place:
 	IMAGE=$(BUILD)/place.png $(call ORFS_RUN,flow/image.tcl)
 
 # checks held in CI: constraints, macros, supplies, then the floorplan targets
-ci-flow: global-place check-floorplan check-floorplan-case check-chains-case check-flow-case
+ci-flow: global-place check-floorplan check-floorplan-case check-chains-case check-spares-case check-flow-case
 	CHECK_MODE=func $(call ORFS_RUN,flow/ci_checks.tcl,_func)
 	CHECK_MODE=shift $(call ORFS_RUN,flow/ci_checks.tcl,_shift)
 	@echo "ci-flow: passed"
@@ -428,6 +482,19 @@ check-chains-case: global-place
 	grep -q "FAIL chains .* of .* scan flip-flops on the 12 chains" $(CHECKS)/bad_scan_chains.log
 	grep -q "FAIL balance" $(CHECKS)/bad_scan_chains.log
 	@echo "check-chains-case: the planted faults were found"
+
+# A missing, a moved and an unheld spare gate, and a spare flip-flop moved to ring_clk far
+# from the ring node, must each fail the spare count.
+check-spares-case: global-place
+	mkdir -p $(CHECKS)
+	CHECK_DB=$(RESULTS)/3_3_place_gp.odb CASE_DB=$(CHECKS)/bad_spares.odb $(call ORFS_RUN,tests/cases/bad_spares.tcl)
+	! CHECK_DB=$(CHECKS)/bad_spares.odb CHECK_CHAINS=required $(call ORFS_RUN,scripts/check_floorplan.tcl,_spares_case) > $(CHECKS)/bad_spares.log 2>&1
+	grep -q "FAIL spares spare_g5 lacks nand2_1" $(CHECKS)/bad_spares.log
+	grep -q "FAIL spares spare_g7 spreads over" $(CHECKS)/bad_spares.log
+	grep -q "FAIL spares spare_g9_or2 is not dont_touch" $(CHECKS)/bad_spares.log
+	grep -q "FAIL spares spare_g0 is on ring_clk .* from the ring node" $(CHECKS)/bad_spares.log
+	grep -q "FAIL spares 5 spare flip-flops on ring_clk" $(CHECKS)/bad_spares.log
+	@echo "check-spares-case: the planted faults were found"
 
 # A routed database with a planted wire above M7 must fail the floorplan check's layer count.
 check-routed-case:

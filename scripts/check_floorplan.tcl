@@ -390,6 +390,231 @@ proc scan_source {inst} {
   return ""
 }
 
+# spare cells: groups on the diamond lattice of 20 um reach, each complete, compact, near its
+# lattice point, tied low by its own tie cell and held dont_touch but for its flip-flop; the
+# delay cells beside each macro's pin edge; every placed cell within reach of a group
+set spare_reach 20.0
+set spare_reach_limit 24.0
+set spare_spread_limit 8.0
+set spare_shift_limit 8.0
+set spare_roles {
+  tie TIELO nand2_0 NAND2 nand2_1 NAND2 nor2_0 NOR2 nor2_1 NOR2 and2 AND2 or2 OR2
+  inv_0 INV inv_1 INV ao21 AO21 buf BUF delay HB flop SDFH
+}
+set spare_groups [dict create]
+set spare_edges [dict create]
+set spare_kinds [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_g(\d+)_(\w+)$} $name -> group role]} {
+    dict set spare_groups $group $role $inst
+  } elseif {[regexp {^spare_m(\d+)_(tie|delay_\d+)$} $name -> edge role]} {
+    dict set spare_edges $edge $role $inst
+  } elseif {[string match spare_* $name]} {
+    verdict 0 spares "$name does not follow the spare names"
+    continue
+  } else {
+    continue
+  }
+  regexp {^([A-Z]+)} [[$inst getMaster] getName] -> kind
+  dict incr spare_kinds $kind
+}
+
+# lattice points, clamped into the core
+set step $spare_reach
+set lattice {}
+set column 0
+for {set x $core_left} {$x - $step < $core_right} {set x [expr {$x + $step}]} {
+  set first [expr {$core_bottom + $step / 2 + ($column % 2) * $step - 2 * $step}]
+  for {set y $first} {$y <= $core_top + $step} {set y [expr {$y + 2 * $step}]} {
+    if {$y >= $core_bottom - $step / 2 - 0.001} {
+      lappend lattice [list [expr {min($x, $core_right)}] [expr {min(max($y, $core_bottom), $core_top)}]]
+    }
+  }
+  incr column
+}
+verdict [expr {[dict size $spare_groups] == [llength $lattice]}] spares \
+  "[dict size $spare_groups] spare groups (expected [llength $lattice] on the lattice)"
+
+proc spare_tied {inst net} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne $net} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc spare_open {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getMTerm] ne "NULL"} {
+      if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# ring node: the median place of its cells
+set ring_x {}
+set ring_y {}
+foreach inst [$block getInsts] {
+  if {[string match u_ring_node.* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend ring_x [um $x]
+    lappend ring_y [um $y]
+  }
+}
+set ring_x [lindex [lsort -real $ring_x] [expr {[llength $ring_x] / 2}]]
+set ring_y [lindex [lsort -real $ring_y] [expr {[llength $ring_y] / 2}]]
+
+set centres {}
+set ring_spares {}
+set unused_lattice $lattice
+set spare_clocks [dict create]
+dict for {group members} $spare_groups {
+  set missing {}
+  set xs {}
+  set ys {}
+  foreach {role kind} $spare_roles {
+    if {![dict exists $members $role]} {
+      lappend missing $role
+      continue
+    }
+    set inst [dict get $members $role]
+    if {![string match $kind* [[$inst getMaster] getName]]} {
+      verdict 0 spares "spare_g${group}_$role is [[$inst getMaster] getName] (expected $kind)"
+    }
+    set box [$inst getBBox]
+    lappend xs [um [$box xMin]] [um [$box xMax]]
+    lappend ys [um [$box yMin]] [um [$box yMax]]
+  }
+  if {[llength $missing]} {
+    verdict 0 spares "spare_g$group lacks [join $missing {, }]"
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$spread > $spare_spread_limit} {
+    verdict 0 spares [format "spare_g%s spreads over %.1f um (limit %.1f): a cell was moved" $group $spread $spare_spread_limit]
+  }
+  set centre_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+  lappend centres [list $centre_x $centre_y]
+
+  # nearest lattice point, each used once
+  set best ""
+  set index 0
+  foreach point $unused_lattice {
+    set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set chosen $index
+    }
+    incr index
+  }
+  if {$best ne ""} {
+    set unused_lattice [lreplace $unused_lattice $chosen $chosen]
+    if {$best > $spare_shift_limit} {
+      verdict 0 spares [format "spare_g%s stands %.1f um from its lattice point (limit %.1f)" $group $best $spare_shift_limit]
+    }
+  }
+
+  if {[dict exists $members tie]} {
+    set low [[[dict get $members tie] findITerm L] getNet]
+    dict for {role inst} $members {
+      if {$role eq "flop"} {
+        if {[$inst isDoNotTouch]} {
+          verdict 0 spares "spare_g${group}_flop is dont_touch, which stops the tree builder"
+        }
+        if {[[$inst findITerm D] getNet] ne $low} {
+          verdict 0 spares "spare_g${group}_flop D is not tied low by its group"
+        }
+        set tree [clock_tree $inst]
+        dict incr spare_clocks $tree
+        if {$tree eq "ring_clk"} {
+          lappend ring_spares [list $group $centre_x $centre_y]
+        } elseif {$tree ne "clk"} {
+          verdict 0 spares "spare_g${group}_flop is clocked from $tree"
+        }
+        continue
+      }
+      if {![$inst isDoNotTouch]} {
+        verdict 0 spares "[$inst getName] is not dont_touch"
+      }
+      if {$role ne "tie" && (![spare_tied $inst $low] || ![spare_open $inst])} {
+        verdict 0 spares "[$inst getName] has an input off its tie net or a connected output"
+      }
+    }
+  }
+}
+# The groups on ring_clk are the four nearest the ring node's median place, within 5 um, since
+# legalization moves that median a little after the spares are made.
+set distances [lsort -real [lmap centre $centres {expr {abs([lindex $centre 0] - $ring_x) + abs([lindex $centre 1] - $ring_y)}}]]
+set fourth [expr {[llength $distances] >= 4 ? [lindex $distances 3] : 0.0}]
+foreach entry $ring_spares {
+  lassign $entry group x y
+  set distance [expr {abs($x - $ring_x) + abs($y - $ring_y)}]
+  if {$distance > $fourth + 5.0} {
+    verdict 0 spares [format "spare_g%s is on ring_clk %.1f um from the ring node, and four groups lie within %.1f um" $group $distance $fourth]
+  }
+}
+verdict [expr {[llength $ring_spares] == 4}] spares "[llength $ring_spares] spare flip-flops on ring_clk (expected 4, nearest the ring node)"
+
+# delay cells beside each macro's pin edge
+foreach macro $macros {
+  regexp {g_bank\\?\[(\d+)\\?\]} [$macro getName] -> bank
+  set box [$macro getBBox]
+  set edge [expr {$bank % 2 ? [um [$box xMax]] : [um [$box xMin]]}]
+  set delays 0
+  foreach edge_index [dict keys $spare_edges] {
+    dict for {role inst} [dict get $spare_edges $edge_index] {
+      set cell [$inst getBBox]
+      set gap [expr {$bank % 2 ? [um [$cell xMin]] - $edge : $edge - [um [$cell xMax]]}]
+      if {[string match delay_* $role] && $gap >= $halo_x - 0.001 && $gap <= $halo_x + 3.0
+          && [um [$cell yMin]] >= [um [$box yMin]] && [um [$cell yMax]] <= [um [$box yMax]]} {
+        if {[$inst isDoNotTouch] && [spare_tied $inst [[[dict get $spare_edges $edge_index tie] findITerm L] getNet]]} {
+          incr delays
+        }
+      }
+    }
+  }
+  verdict [expr {$delays >= 4}] spares "[$macro getName]: $delays tied dont_touch delay cells beside its pin edge (expected 4)"
+}
+
+# reach of every placed cell
+set farthest 0.0
+set farthest_name ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isCore] || [regexp {^(TAP|FILLER|DECAP)} [$master getName]] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set nearest ""
+  foreach centre $centres {
+    set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest ne "" && $nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name [$inst getName]
+  }
+}
+verdict [expr {[llength $centres] > 0 && $farthest <= $spare_reach_limit}] spares \
+  [format "farthest placed cell %.1f um from a spare group (%s; limit %.1f)" $farthest $farthest_name $spare_reach_limit]
+set counts {}
+foreach kind [lsort [dict keys $spare_kinds]] {
+  lappend counts "$kind [dict get $spare_kinds $kind]"
+}
+puts "spares: [dict size $spare_groups] groups, [dict size $spare_edges] macro edges, [join $counts {, }]; flip-flops [join [lmap {tree count} $spare_clocks {list $tree $count}] {, }]"
+
 switch $::env(CHECK_CHAINS) {
   absent {
     set stitched 0
