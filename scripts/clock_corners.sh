@@ -1,6 +1,8 @@
 #!/bin/bash
 # Usage: scripts/clock_corners.sh DATABASE SPEF_DIR
-# Clock arrivals at SS, TT and FF, one session a corner, with SPEF_DIR/CORNER.spef.
+# Clock arrivals at SS, TT and FF, one session a corner, with SPEF_DIR/CORNER.spef. With
+# CLOCK_PORT_TARGET ("SS 235.1 FF 158.8") the mean arrival at the stream port registers must lie
+# within CLOCK_PORT_TOLERANCE_PS of it.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 if [ $# -ne 2 ]; then
@@ -11,7 +13,7 @@ export CLOCK_CORNERS_DB=$(realpath -m "$1")
 export CLOCK_CORNERS_LIB_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 spef_dir=$(realpath -m "$2")
 failed=0
-for corner in SS TT FF; do
+for corner in ${CLOCK_CORNERS:-SS TT FF}; do
   log=$(mktemp)
   CLOCK_CORNER=$corner CLOCK_CORNERS_SPEF=$spef_dir/$corner.spef \
     openroad -exit -no_splash -no_init -threads 2 scripts/clock_corners.tcl > "$log" 2>&1

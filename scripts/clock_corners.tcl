@@ -85,4 +85,71 @@ foreach clock {clk ring_clk} {
     $corner $clock [llength $times] $low $mean $high [expr {$high - $low}]]
 }
 
+# Stream port registers: the first register behind each s_axis and m_axis input and the last
+# one ahead of each output, through buffers and inverters only. Their arrival sets the port
+# budgets that the top balances against.
+proc through {pin} {
+  set cell [get_cells -of_objects $pin]
+  return [regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]
+}
+set registers {}
+foreach port [get_ports {s_axis_* m_axis_*}] {
+  set nets [list [get_nets [get_full_name $port]]]
+  if {[get_property $port direction] eq "input"} {
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[through $pin]} {
+          lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        } elseif {[regexp {^(SDF|DFF)} [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "D"} {
+          dict set registers [get_full_name $cell] 1
+        }
+      }
+    }
+  } else {
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $pin]
+        if {[through $pin]} {
+          lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+        } elseif {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+          dict set registers [get_full_name $cell] 1
+        }
+      }
+    }
+  }
+}
+set times {}
+foreach name [dict keys $registers] {
+  set time [arrival [get_pins $name/CLK] clk]
+  if {$time ne ""} {
+    lappend times $time
+  }
+}
+if {[llength $times] < 100 || [llength $times] != [dict size $registers]} {
+  puts "clock corners: FAIL $corner: [llength $times] of [dict size $registers] stream port registers have a clk arrival"
+  set failed 1
+} else {
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "clock corners: %s clk port registers %d min %.1f mean %.1f max %.1f spread %.1f ps" $corner [llength $times] \
+    [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+
+  # mean arrival held to a target, as "CORNER PS ..." with a tolerance
+  if {[info exists ::env(CLOCK_PORT_TARGET)] && [dict exists $::env(CLOCK_PORT_TARGET) $corner]} {
+    set target [dict get $::env(CLOCK_PORT_TARGET) $corner]
+    set tolerance $::env(CLOCK_PORT_TOLERANCE_PS)
+    set verdict [expr {abs($mean - $target) <= $tolerance ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      set failed 1
+    }
+    puts [format "clock corners: %s %s port registers mean %.1f ps against %.1f ps (within %.1f ps)" \
+      $verdict $corner $mean $target $tolerance]
+  }
+}
+
 exit $failed
