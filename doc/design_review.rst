@@ -2,8 +2,9 @@ Design review
 =============
 
 The slice plan was reviewed against the requirements in three rounds, the
-third after ``LANES`` moved to 8, and the plan of the zero-flag ECO of
-release 1.1 in a fourth. Each
+third after ``LANES`` moved to 8, the plan of the zero-flag ECO of
+release 1.1 in a fourth, and the plan of release 2.0 (the zero flag in the
+RTL and spare cells in the base layers) in a fifth. Each
 finding below has a failing case that was worked through the plan. The plan was changed where a fix is named, and
 the test or run in the last column must cover it. Bench runs are named by
 their ``+test`` argument (``doc/verification.rst``).
@@ -261,3 +262,73 @@ their ``+test`` argument (``doc/verification.rst``).
        this ECO.
      - the ECO's ``[frozen]`` figures and ``goals``
 
+.. list-table:: Fifth round, release 2.0
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - A new implementation moves the clock latency and every Liberty arc,
+       so release 2.0 is not a timing drop-in for the top, and a comparison
+       of LEF and SDC alone would not show it. About 50 more sinks and a new
+       tree move the stream port registers' arrival (235.1 ps mean at SS in
+       release 1.1).
+     - serious
+     - Release 2.0 keeps outline, pins, ports and clocks, and says that its
+       timing is new. The ``clk`` arrival at the stream port registers stays
+       within 10 ps of release 1.1's at SS and FF. ``make compare-release``
+       holds the LEF outline and pins and the SDC's ports and clocks equal
+       to release 1.1's and reports every Liberty arc, the chains and their
+       polarity.
+     - ``make clock-corners`` and its planted case in ``make signoff``;
+       ``make compare-release`` and ``compare-release-case``; the release
+       record of 2.0
+   * - R5-2
+     - Keeping release 1.1's ECO configuration makes CI's early run apply
+       the zero-flag patch to RTL that already holds it, and ``patch``
+       refuses.
+     - serious
+     - The zero-flag patch, the ECO's design file and its configuration
+       leave main and stay at release 1.1's commit. The locked
+       ``are_slice_eco.limits.toml`` stays for the next ECO.
+     - CI at 2.0; ``signoff run signoff/are_slice.toml --only
+       lock,design,bench`` with no configuration of ``are_slice_eco`` passed
+       lock 2 of 2
+   * - R5-3
+     - An ECO that gates a macro's write enable from a nearby register needs
+       about 50 ps of hold at FF, which release 1.1 met with about five
+       buffers a macro input, while a group's inverters give about 10 ps. A
+       metal-only ECO cannot add base cells.
+     - serious
+     - Each group holds a buffer and an ``HB4xp67`` delay cell, and four
+       more delay cells stand beside each macro's pin edge, listed in the
+       spare list.
+     - ``scripts/check_floorplan.tcl`` (spare count by kind and place, delay
+       cells beside each pin edge) and ``make check-spares-case``; the spare
+       list
+   * - R5-4
+     - A control or status bit of the ring node needs a ``ring_clk``
+       register. With every spare flip-flop on ``clk``, such a fix creates an
+       unlisted crossing or changes the clock tree.
+     - serious
+     - The spare flip-flops of the four groups nearest the ring node hang on
+       the ungated ``ring_clk`` tree, inside that clock's chain segment.
+     - ``scripts/check_floorplan.tcl`` (4 on ``ring_clk``, near the ring
+       node, chains change tree at most twice) and ``make
+       check-spares-case``; the spare list's clock column; sign-off's
+       crossings at 2.0
+   * - R5-5
+     - No routed database is committed, so an ECO's start is always a
+       rebuild, and ``[frozen]`` compares it with the same rebuild. A
+       different tool build would put new metal on base layers that differ
+       from the masks already made.
+     - serious
+     - A committed fingerprint of every instance's master, place and
+       orientation, fill included, of the released base, compared by the ECO
+       flow before it starts. The README names the tool versions.
+     - ``make check-fingerprint`` and ``check-fingerprint-case`` in ``make
+       signoff``; ``make eco-function`` stops on a difference

@@ -630,6 +630,92 @@ root buffer of the ungated registers or a macro's buffer) is moved toward the
 mean register arrival at SS, a late one by taking its clock ahead of the
 trunk buffer that drives it and an early one by a buffer in front.
 
+Spare cells
+~~~~~~~~~~~
+
+A later fix to the released layout must change metal only, so the base
+layers hold spare cells from release 2.0 on. They are created after global
+placement (``flow/spare_cells.tcl``) in groups, each enough for a small
+change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+   * - tie low
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+   * - AND2, OR2
+     - ``AND2x2_ASAP7_75t_R``, ``OR2x2_ASAP7_75t_R``
+     - 1 each
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - AO21
+     - ``AO21x1_ASAP7_75t_R``
+     - 1
+   * - buffer, hold delay
+     - ``BUFx2_ASAP7_75t_R``, ``HB4xp67_ASAP7_75t_R``
+     - 1 each
+   * - scan flip-flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+
+A group is 13 cells in one row, named ``spare_g<N>_<role>``. Every gate
+input is tied low by the group's own tie cell, every gate output is open,
+and the gates and the tie cell are ``dont_touch``, so that repair, the scan
+swap and the ECO stage leave them alone. The flip-flop has D tied low, is
+stitched into the scan chains like any other, and is not ``dont_touch``,
+since a ``dont_touch`` sink stops the tree builder. It hangs on the ungated
+``clk`` tree and is balanced by it, so a later ECO needs no clock change.
+The four groups nearest the middle of the ring node hang their flip-flop on
+the ungated ``ring_clk`` tree instead, inside that clock's chain segment, so
+that a fix in the ring node needs no new crossing and no lockup latch.
+
+The groups stand on a diamond lattice over the core: columns 20 um apart from
+the west core edge to the east one, groups 40 um apart in a column, and every
+other column shifted by 20 um. Each group then covers the square of 20 um
+Manhattan reach around it, 800 um2, and a wire from a cell to its nearest
+group is at most 20 um long away from the core edges. The lattice points are
+clamped into the core, which gives 10 columns of 4 groups, and a point on a
+macro or its halo moves to the nearest row spot where the whole group fits.
+The lattice is taken from the core's rows by query, so it follows the
+outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core (um)
+     - 177.12 x 125.28
+   * - Columns, groups a column
+     - 10, 4
+   * - Groups
+     - 40, of which 4 on ``ring_clk``
+   * - Cells in groups
+     - 520
+   * - Delay cells beside macro pin edges
+     - 8 x 4, with a tie cell each
+   * - Spare cells in all
+     - 560, about 1.2% of the 47,300 placed cells
+
+An input of an accumulator macro needs about 50 ps of hold at FF, while a
+group's two inverters give about 10 ps. Each group therefore holds a buffer
+and an ``HB4xp67`` delay cell (about 36 ps at FF), and four more
+``HB4xp67`` cells stand in a column beside each macro's pin edge, outside
+its halo, tied by a tie cell of their own (``spare_m<K>_delay_<J>``). The
+spares are fixed after detailed placement, so no later legalization moves
+them.
+
+The spares add about 0.3% of the core area, which leaves the outline fixed
+at RTL freeze at about 45.6% utilization.
+
 Unit boundaries
 ---------------
 
