@@ -198,8 +198,13 @@ views: eco
 	$(MAKE) --no-print-directory view-files
 
 VIEW_MODES := func shift
+ODB_SCRIPT := FLOW_HOME=$(FLOW_HOME) openroad -no_splash -no_init -threads 2 -exit
 view-files:
 	mkdir -p $(VIEW_WORK)
+	SPARE_DB=$(RESULTS)/6_final.odb SPARE_LIST=$(VIEWS)/are_slice.spares.txt \
+	  $(ODB_SCRIPT) scripts/spare_list.tcl 2>&1 | tee $(VIEW_WORK)/spare_list.log
+	FINGERPRINT_DB=$(RESULTS)/6_final.odb FINGERPRINT_WRITE=$(VIEWS)/are_slice.base_fingerprint.txt \
+	  $(ODB_SCRIPT) scripts/base_fingerprint.tcl 2>&1 | tee $(VIEW_WORK)/base_fingerprint.log
 	for library in $(KIT_LIBRARIES)/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib; do \
 	  sed '/timing_type : combinational_fall;/{n;s/when : "(ENA) + (!ENA \* SE)";//}' $$library > $(VIEW_WORK)/$$(basename $$library) || exit 1; \
 	done
@@ -214,7 +219,8 @@ view-files:
 
 # The text views an integrator reads are committed in views/, and sign-off compares them with
 # the ones just built.
-COMMITTED_VIEWS := are_slice.lef are_slice.sdc are_slice_shift.sdc are_slice.scan_chains.txt $(foreach corner,$(VIEW_CORNERS),are_slice_$(corner).lib)
+COMMITTED_VIEWS := are_slice.lef are_slice.sdc are_slice_shift.sdc are_slice.scan_chains.txt $(foreach corner,$(VIEW_CORNERS),are_slice_$(corner).lib) \
+  are_slice.spares.txt are_slice.base_fingerprint.txt
 views-update: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
@@ -345,9 +351,11 @@ $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH):
 	mkdir -p $(ECO_STAMPS) && touch $@
 
 # The gate is found and proved on the two synthesized netlists, and must not be found between a
-# netlist and itself. Release 1.0's final database, constraints and parasitics are the start.
+# netlist and itself. Release 1.0's final database, constraints and parasitics are the start, and
+# the database must match the committed base fingerprint before anything is changed.
 eco-function: $(ECO_STAMPS)/function.$(ECO_FUNCTION_HASH)
 $(ECO_STAMPS)/function.$(ECO_FUNCTION_HASH): | $(STAMPS)/eco.$(ECO_HASH) $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
+	$(MAKE) --no-print-directory check-fingerprint FINGERPRINT_DB=$(RESULTS)/6_final.odb
 	rm -f $(ECO_STAMPS)/function.*
 	mkdir -p $(ECO_RESULTS)
 	! python3 flow/eco_patch.py $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v '$(ECO_REGISTER)' /dev/null $(ECO_LIBERTY) \
@@ -410,6 +418,8 @@ signoff-level:
 	    || failed="$$failed check_floorplan"; \
 	  $(MAKE) --no-print-directory check-routed-case || failed="$$failed check_floorplan_routed_case"; \
 	fi; \
+	$(MAKE) --no-print-directory check-fingerprint-case || failed="$$failed check_fingerprint_case"; \
+	$(MAKE) --no-print-directory check-spare-list-case || failed="$$failed check_spare_list_case"; \
 	if [ -n "$$failed" ]; then echo "signoff $(LEVEL): failed:$$failed"; exit 1; fi; \
 	echo "signoff $(LEVEL): passed"
 
@@ -503,6 +513,44 @@ check-routed-case:
 	! CHECK_DB=$(CHECKS)/bad_routed_layers.odb CHECK_LEGAL=1 CHECK_CHAINS=required $(call ORFS_RUN,scripts/check_floorplan.tcl,_routed_case) > $(CHECKS)/bad_routed_layers.log 2>&1
 	grep -q "FAIL layers 1 signal wire segments above M7" $(CHECKS)/bad_routed_layers.log
 	@echo "check-routed-case: the planted wire was found"
+
+# The base layers of a database against the committed fingerprint: master, place and orientation of
+# every instance. A metal-only ECO must start from the base that the fingerprint was written from.
+.PHONY: check-fingerprint check-fingerprint-case
+FINGERPRINT_DB ?= $(RESULTS)/6_final.odb
+check-fingerprint:
+	FINGERPRINT_DB=$(FINGERPRINT_DB) FINGERPRINT_COMPARE=$(CURDIR)/views/are_slice.base_fingerprint.txt \
+	  $(if $(FINGERPRINT_REFERENCE),FINGERPRINT_REFERENCE=$(FINGERPRINT_REFERENCE)) $(ODB_SCRIPT) scripts/base_fingerprint.tcl
+
+# A tap cell moved by one site must fail the compare, which names its row and the instance. The
+# case fingerprints its own database first, since the committed file may belong to another build.
+check-fingerprint-case:
+	mkdir -p $(CHECKS)
+	FINGERPRINT_DB=$(RESULTS)/6_final.odb FINGERPRINT_WRITE=$(CHECKS)/base_fingerprint.txt $(ODB_SCRIPT) scripts/base_fingerprint.tcl
+	CHECK_DB=$(RESULTS)/6_final.odb CASE_DB=$(CHECKS)/bad_fingerprint.odb $(ODB_SCRIPT) tests/cases/bad_fingerprint.tcl \
+	  > $(CHECKS)/bad_fingerprint_plant.log 2>&1
+	! FINGERPRINT_DB=$(CHECKS)/bad_fingerprint.odb FINGERPRINT_COMPARE=$(CHECKS)/base_fingerprint.txt \
+	  FINGERPRINT_REFERENCE=$(RESULTS)/6_final.odb $(ODB_SCRIPT) scripts/base_fingerprint.tcl > $(CHECKS)/bad_fingerprint.log 2>&1
+	cat $(CHECKS)/bad_fingerprint_plant.log $(CHECKS)/bad_fingerprint.log
+	read -r _ instance _ row _ < <(grep '^planted ' $(CHECKS)/bad_fingerprint_plant.log) && \
+	  grep -qF "FAIL fingerprint row $$row " $(CHECKS)/bad_fingerprint.log && \
+	  grep -qF "FAIL fingerprint instance $$instance: " $(CHECKS)/bad_fingerprint.log
+	grep -q '^FAIL fingerprint: 1 of [0-9]* rows and 0 instances outside rows differ' $(CHECKS)/bad_fingerprint.log
+	@echo "check-fingerprint-case: the moved tap cell was found"
+
+# A spare NAND2 without dont_touch and with an open input must fail the spare list.
+.PHONY: check-spare-list-case
+check-spare-list-case:
+	mkdir -p $(CHECKS)
+	CHECK_DB=$(RESULTS)/6_final.odb CASE_DB=$(CHECKS)/bad_spare_list.odb $(ODB_SCRIPT) tests/cases/bad_spare_list.tcl \
+	  > $(CHECKS)/bad_spare_list_plant.log 2>&1
+	! SPARE_DB=$(CHECKS)/bad_spare_list.odb SPARE_LIST=$(CHECKS)/bad_spare_list.txt $(ODB_SCRIPT) scripts/spare_list.tcl \
+	  > $(CHECKS)/bad_spare_list.log 2>&1
+	cat $(CHECKS)/bad_spare_list_plant.log $(CHECKS)/bad_spare_list.log
+	read -r _ instance pin < <(grep '^planted ' $(CHECKS)/bad_spare_list_plant.log) && \
+	  grep -qF "FAIL spares $$instance is not dont_touch" $(CHECKS)/bad_spare_list.log && \
+	  grep -qF "FAIL spares $$instance/$$pin is on no net" $(CHECKS)/bad_spare_list.log
+	@echo "check-spare-list-case: the planted faults were found"
 
 clean:
 	rm -rf $(BUILD)

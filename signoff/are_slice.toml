@@ -56,3 +56,11 @@ built = "build/views/are_slice_shift.sdc"
 [[rebuilt]]
 committed = "views/are_slice.scan_chains.txt"
 built = "build/views/are_slice.scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/are_slice.spares.txt"
+built = "build/views/are_slice.spares.txt"
+
+[[rebuilt]]
+committed = "views/are_slice.base_fingerprint.txt"
+built = "build/views/are_slice.base_fingerprint.txt"
