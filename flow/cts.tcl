@@ -119,6 +119,15 @@ proc real_loads {net} {
   return $count
 }
 
+# Stream port registers' branches aim at the arrival that the top was balanced to, the rest at
+# the registers' mean.
+proc branch_target {iterm mean} {
+  if {[dict exists $::port_roots [[$iterm getInst] getName]]} {
+    return $::port_clock_target
+  }
+  return $mean
+}
+
 proc balance_branches {port_net} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
@@ -184,7 +193,7 @@ proc balance_branches {port_net} {
       foreach pin $pins {
         set sum [expr {$sum + [clock_arrival $pin]}]
       }
-      set error [expr {$sum / [llength $pins] - $target}]
+      set error [expr {$sum / [llength $pins] - [branch_target $iterm $target]}]
       set worst [expr {max($worst, abs($error))}]
       if {abs($error) > 10.0} {
         incr off
@@ -386,7 +395,11 @@ set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
 # Each macro gets a buffer of its own beside its clock pins, driven from a nearby buffer of
 # the ungated tree that brings its clock close to the registers' mean arrival. The extra
-# stage is taken as 20 ps, and each micron of distance costs as much as 1 ps of error.
+# stage measured 39 to 42 ps in runs 9 and 12, so it is taken as 40 ps, and each micron of
+# distance costs as much as 1 ps of error. A late branch can only move ahead of a trunk
+# buffer, which a net with many loads forbids, while an early one takes a buffer, so being
+# late counts twice. With 20 ps and no such weight, three macros of run 12 came out 51 to 58
+# ps after the registers' mean.
 set macros [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry name pin
@@ -416,7 +429,8 @@ dict for {name pins} $macros {
     }
     lassign [$candidate getLocation] candidate_x candidate_y
     set distance [expr {(abs($candidate_x - $x) + abs($candidate_y - $pin_y)) / double($dbu)}]
-    set error [expr {abs($arrival + 20 - $target) + $distance}]
+    set late [expr {$arrival + 40 - $target}]
+    set error [expr {($late > 0 ? 2 : 1) * abs($late) + $distance}]
     if {$chosen eq "" || $error < $best} {
       set chosen $candidate
       set best $error
@@ -444,6 +458,55 @@ dict for {name pins} $macros {
   puts [format "cts: %s from %s (%.0f ps, %.0f um away), register mean %.0f ps" \
     $name [$source_net getName] $chosen_arrival $chosen_distance $target]
 }
+
+# Stream port registers: the first register behind each s_axis and m_axis input and the last
+# one ahead of each output, through buffers and inverters. Their branches aim at 256.5 ps, the
+# mean arrival of these registers at this point of run 9, whose routed tree signed off at 235.1
+# ps at SS and set the top's clock balance. Run 12's tree put them at 267.6 ps.
+set ::port_clock_target 256.5
+proc through_buffers {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(s|m)_axis_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+        if {[through_buffers $inst]} {
+          lappend nets [clock_output $inst]
+        } elseif {[clock_role $inst] eq "register" && [[$iterm getMTerm] getName] eq "D"} {
+          lappend port_registers $inst
+        }
+      } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+        if {[through_buffers $inst]} {
+          lappend nets [[$inst findITerm A] getNet]
+        } elseif {[clock_role $inst] eq "register"} {
+          lappend port_registers $inst
+        }
+      }
+    }
+  }
+}
+set ::port_roots [dict create]
+foreach inst [lsort -unique $port_registers] {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[clock_role $driver] eq "root"} {
+      dict incr ::port_roots [$driver getName]
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+puts "cts: [llength [lsort -unique $port_registers]] stream port registers under [join [dict keys $::port_roots] {, }], aimed at $::port_clock_target ps"
 
 # branches, the macros' own buffers among them
 foreach clock [all_clocks] {
