@@ -177,8 +177,8 @@ report-final:
 	REPORT_MODE=shift $(call ORFS_RUN,flow/report_timing.tcl,_shift)
 	IMAGE=$(BUILD)/final.png IMAGE_DB=6_final.odb $(call ORFS_RUN,flow/image.tcl,_final)
 
-# hand-off views: GDS, abstract, netlist, constraints, scan chains, and Liberty and parasitics
-# at each sign-off corner
+# hand-off views: GDS, abstract, netlist, constraints, scan chains, and late and early Liberty
+# and parasitics at each sign-off corner
 # ASAP7 has one set of RC rules, so every corner takes the flow's own extraction, which
 # check-views holds equal to sign-off's. OpenSTA times no register behind an ICG whose clock arc
 # has a when condition, once case analysis holds ENA or SE, so the views read copies of the
@@ -214,12 +214,15 @@ view-files:
 	tclsh scripts/write_sdc.tcl shift constraints/are_slice.shift.sdc $(VIEW_WORK) $(VIEWS)/are_slice_shift.sdc $(VIEW_CORNERS)
 	grep -v '^set_driving_cell' $(VIEWS)/are_slice.sdc > $(VIEW_WORK)/are_slice_model.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call view_settings,$(corner)) $(call ORFS_RUN,flow/views.tcl,_$(corner)) && ) true
+	$(foreach corner,$(VIEW_CORNERS),tclsh scripts/write_early_liberty.tcl $(VIEWS)/are_slice_$(corner).lib \
+	  $(VIEW_WORK)/early_$(corner).tsv $(VIEWS)/are_slice_$(corner)_early.lib && ) true
 	cp $(RESULTS)/6_final.gds $(VIEWS)/are_slice.gds
 	cp $(RESULTS)/scan_chains.txt $(VIEWS)/are_slice.scan_chains.txt
 
 # The text views an integrator reads are committed in views/, and sign-off compares them with
 # the ones just built.
-COMMITTED_VIEWS := are_slice.lef are_slice.sdc are_slice_shift.sdc are_slice.scan_chains.txt $(foreach corner,$(VIEW_CORNERS),are_slice_$(corner).lib) \
+COMMITTED_VIEWS := are_slice.lef are_slice.sdc are_slice_shift.sdc are_slice.scan_chains.txt \
+  $(foreach corner,$(VIEW_CORNERS),are_slice_$(corner).lib are_slice_$(corner)_early.lib) \
   are_slice.spares.txt are_slice.base_fingerprint.txt
 views-update: views
 	mkdir -p views
@@ -242,13 +245,16 @@ STA := sta -no_splash -threads $(NUM_CORES) -exit
 VIEW_SLACK_TOLERANCE_PS := 1
 VIEW_BOUNDARY_TOLERANCE_PS := 2
 VIEW_BOUNDARY_SPAN_SHARE := 0.1
+# Early and late views together gave every output's hold within 2.4 ps of sign-off at each
+# corner on release 1.1's database, while the late view alone was off by 11 to 126 ps.
+VIEW_EARLY_TOLERANCE_PS := 3
 VIEW_SUPPLY_LAYER := M9
 view_check_settings = VIEWS=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_CORNER=$(1) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing \
   VIEW_LIBRARIES='$(call view_libraries,$(1))'
 view_timing = $(call view_check_settings,$(1)) VIEW_MODE=$(or $(4),func) VIEW_SDC=$(2) VIEW_TOLERANCE_PS=$(VIEW_SLACK_TOLERANCE_PS) \
   $(STA) scripts/check_view_timing.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/$(3).log
-view_model = $(call view_check_settings,$(1)) VIEW_LIBERTY=$(2) VIEW_HARNESS=$(CURDIR)/tests/cases/are_slice_harness.v \
-  VIEW_TOLERANCE_PS=$(VIEW_BOUNDARY_TOLERANCE_PS) VIEW_TOLERANCE_SPAN=$(VIEW_BOUNDARY_SPAN_SHARE) \
+view_model = $(call view_check_settings,$(1)) VIEW_LIBERTY=$(2) VIEW_EARLY_LIBERTY=$(4) VIEW_HARNESS=$(CURDIR)/tests/cases/are_slice_harness.v \
+  VIEW_TOLERANCE_PS=$(VIEW_BOUNDARY_TOLERANCE_PS) VIEW_TOLERANCE_SPAN=$(VIEW_BOUNDARY_SPAN_SHARE) VIEW_EARLY_TOLERANCE_PS=$(VIEW_EARLY_TOLERANCE_PS) \
   $(STA) scripts/check_view_model.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/$(3).log
 view_lef = VIEW_DB=$(RESULTS)/6_final.odb VIEW_LEF=$(1) VIEW_SUPPLY_LAYER=$(VIEW_SUPPLY_LAYER) \
   openroad -no_splash -no_init -threads $(NUM_CORES) -exit scripts/check_view_lef.tcl 2>&1 | tee $(VIEW_WORK)/$(2).log
@@ -258,12 +264,14 @@ check-views:
 	$(foreach corner,$(VIEW_CORNERS),$(call view_timing,$(corner),$(VIEWS)/are_slice.sdc,check_view_timing_$(corner)) && ) true
 	$(foreach corner,$(VIEW_CORNERS),$(call view_timing,$(corner),$(VIEWS)/are_slice_shift.sdc,check_view_timing_shift_$(corner),shift) && ) true
 	$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner),$(VIEWS)/are_slice_$(corner).lib,check_view_model_$(corner)) && ) true
+	$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner),$(VIEWS)/are_slice_$(corner).lib,check_view_early_$(corner),$(VIEWS)/are_slice_$(corner)_early.lib) && ) true
 	$(call view_lef,$(VIEWS)/are_slice.lef,check_view_lef)
 	@echo "check-views: passed"
 
 # Parasitics with one net's capacitance changed, an SDC that sources the sign-off helper, a shift
-# SDC without its hold exceptions, a Liberty view without the clock-to-output arc of m_axis_tvalid
-# and a LEF with s_axis_tvalid moved along its edge must each fail their check.
+# SDC without its hold exceptions, a Liberty view without the clock-to-output arc of m_axis_tvalid,
+# the late Liberty view read as the early one and a LEF with s_axis_tvalid moved along its edge
+# must each fail their check.
 check-views-cases: check-views
 	sed -e 's/^\*DATE .*/*DATE "planted"/' -e '/^\*D_NET \*1 /s/ [^ ]*$$/ 0.001/' $(RESULTS)/6_final.spef > $(VIEW_WORK)/bad_parasitics.spef
 	! $(call same_parasitics,$(VIEW_WORK)/bad_parasitics.spef,$(RESULTS)/6_final.spef) | tee $(VIEW_WORK)/bad_parasitics.log
@@ -277,6 +285,8 @@ check-views-cases: check-views
 	tclsh tests/cases/bad_view_arc.tcl $(VIEWS)/are_slice_SS.lib m_axis_tvalid $(VIEW_WORK)/bad_view_arc.lib
 	! $(call view_model,SS,$(VIEW_WORK)/bad_view_arc.lib,bad_view_arc)
 	grep -q 'FAIL setup SS m_axis_tvalid has a slack at sign-off and none at the boundary of the view' $(VIEW_WORK)/bad_view_arc.log
+	! $(call view_model,SS,$(VIEWS)/are_slice_SS.lib,bad_view_early,$(VIEWS)/are_slice_SS.lib)
+	grep -q '^FAIL hold SS s_axis_tready [-0-9.]* ps at the boundary of the view, [-0-9.]* ps at sign-off, [0-9.]* ps allowed$$' $(VIEW_WORK)/bad_view_early.log
 	tclsh tests/cases/bad_view_pin.tcl $(VIEWS)/are_slice.lef s_axis_tvalid 0.864 $(VIEW_WORK)/bad_view_pin.lef
 	! $(call view_lef,$(VIEW_WORK)/bad_view_pin.lef,bad_view_pin)
 	grep -q 'FAIL pin s_axis_tvalid: LEF west' $(VIEW_WORK)/bad_view_pin.log

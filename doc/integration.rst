@@ -64,6 +64,10 @@ Views
    * - Liberty at SS, TT and FF
      - ``views/are_slice_{SS,TT,FF}.lib``
      - timing at the top, each written in a session with only its corner
+   * - Early Liberty at SS, TT and FF
+     - ``views/are_slice_{SS,TT,FF}_early.lib``
+     - the early clock-to-output of each output, read with
+       ``read_liberty -min`` beside the late library read with ``-max``
    * - Standalone SDC
      - ``views/are_slice.sdc``, ``views/are_slice_shift.sdc``
      - the block's ``func`` and ``shift`` constraints in plain SDC, times in ps
@@ -82,7 +86,10 @@ hold slack within 1 ps of sign-off's (0.81 ps at most, at ports). The
 Liberty views, as cells of a top-level harness with the neighbours' budgets,
 gave every port's slack within 2 ps and 10% of the path's span inside the
 block, and always on the optimistic side (see Known limitations). The LEF
-equals the database in size, pins and supply pins.
+equals the database in size, pins and supply pins. With the early libraries
+read with ``-min`` beside the late ones, every output's hold slack in the
+harness was within 2.4 ps of sign-off's (``make view-files check-views``
+on release 1.1's signed-off database, with the early libraries built).
 
 Outline and pins
 ----------------
@@ -333,13 +340,16 @@ check-views``).
 Known limitations
 -----------------
 
-* The Liberty views keep only the late clock-to-output of each output
-  (``write_timing_model`` has no early arc). Hold at the top is therefore
-  optimistic at the outputs: by up to 23 ps at SS and 12 ps at FF on the
-  result bus, and by 79 ps (``m_axis_tvalid``, ``m_axis_tlast``) and 119 ps
-  (``s_axis_tready``) at SS, 41 and 65 ps at FF. Hold at those ports should
-  be checked with the netlist and SPEF, or with these figures as margin.
-  ``views/README.rst`` gives the check's numbers.
+* The late Liberty views keep only the late clock-to-output of each output
+  (``write_timing_model`` has no early arc). A top that reads each corner's
+  early library with ``-min`` beside the late one with ``-max`` takes hold
+  at the outputs from the early arcs and needs no margin there. A top that
+  reads one Liberty per corner is optimistic at the outputs: by up to 23 ps
+  at SS and 12 ps at FF on the result bus, and by 79 ps (``m_axis_tvalid``,
+  ``m_axis_tlast``) and 119 ps (``s_axis_tready``) at SS, 41 and 65 ps at
+  FF. Hold at those ports should then be checked with the netlist and SPEF,
+  or with these figures as margin. ``views/README.rst`` gives the check's
+  numbers.
 * The Liberty views carry no on-chip variation, and at the inputs the top's
   own 5% derates leave them about 5% of the path inside the block
   optimistic (up to 55 ps on the ring inputs at SS, whose budget is 1.8 ns).

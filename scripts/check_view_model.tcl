@@ -1,7 +1,9 @@
 # sta scripts/check_view_model.tcl, with VIEWS, VIEW_WORK, VIEW_CORNER, VIEW_LIBRARIES,
-# VIEW_LIBERTY (the corner's view unless a case names another), VIEW_HARNESS, SIGNOFF_TIMING and
-# VIEW_TOLERANCE_PS
+# VIEW_LIBERTY (the corner's view unless a case names another), VIEW_EARLY_LIBERTY (empty, or the
+# library read with -min beside VIEW_LIBERTY read with -max), VIEW_HARNESS, SIGNOFF_TIMING and
+# VIEW_TOLERANCE_PS, and VIEW_EARLY_TOLERANCE_PS for hold at the outputs with an early view
 set corner $::env(VIEW_CORNER)
+set early_liberty $::env(VIEW_EARLY_LIBERTY)
 set tolerance $::env(VIEW_TOLERANCE_PS)
 set share $::env(VIEW_TOLERANCE_SPAN)
 set failed 0
@@ -15,7 +17,12 @@ proc fail {message} {
 foreach library $::env(VIEW_LIBRARIES) {
   read_liberty $library
 }
-read_liberty $::env(VIEW_LIBERTY)
+if {$early_liberty eq ""} {
+  read_liberty $::env(VIEW_LIBERTY)
+} else {
+  read_liberty -max $::env(VIEW_LIBERTY)
+  read_liberty -min $early_liberty
+}
 read_verilog $::env(VIEW_HARNESS)
 link_design are_slice_harness
 
@@ -50,6 +57,9 @@ foreach line $lines {
   lappend constraints $line
 }
 set stem [file rootname [file tail $::env(VIEW_LIBERTY)]]
+if {$early_liberty ne ""} {
+  append stem _min_[file rootname [file tail $early_liberty]]
+}
 set harness_sdc $::env(VIEW_WORK)/harness_$stem.sdc
 set channel [open $harness_sdc w]
 puts $channel [join $constraints \n]
@@ -69,9 +79,10 @@ proc slacks {side} {
 }
 
 # The ports' slacks at sign-off, as check_view_timing.tcl gathered them. The top's derates do
-# not reach the view's setup and hold values, and the view holds only the late clock-to-output,
-# so each port may differ from sign-off by the fixed part of the tolerance and a share of its
-# path's span inside the block.
+# not reach the view's setup and hold values, and a late view alone holds only the late
+# clock-to-output, so each port may differ from sign-off by the fixed part of the tolerance and a
+# share of its path's span inside the block. With an early view, an output's hold is compared
+# with sign-off's own slack, from the earliest path, also where the latest path starts elsewhere.
 set reference {}
 set channel [open $::env(VIEW_WORK)/ports_$corner.tsv]
 foreach line [split [string trim [read $channel]] \n] {
@@ -92,6 +103,10 @@ foreach {side check} {max setup min hold} {
   dict for {port values} [dict get $reference $side] {
     lassign $values expected span source earliest
     set kind [expr {[dict exists $inputs $port] ? "input" : "output"}]
+    if {$early_liberty ne "" && $source eq "latest"} {
+      lassign $earliest expected - span
+      set source signoff
+    }
     if {![dict exists $here $port]} {
       fail "$check $corner $port has a slack at sign-off and none at the boundary of the view"
       continue
@@ -99,6 +114,9 @@ foreach {side check} {max setup min hold} {
     set slack [dict get $here $port]
     set difference [expr {$slack - $expected}]
     set allowed [expr {$tolerance + $share * $span}]
+    if {$early_liberty ne "" && $side eq "min" && $kind eq "output"} {
+      set allowed $::env(VIEW_EARLY_TOLERANCE_PS)
+    }
     if {abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
       dict set worst $kind [list $difference $port $allowed]
     }
@@ -123,7 +141,7 @@ foreach {side check} {max setup min hold} {
       [dict size [dict get $reference $side]] $kind $difference $port $allowed]
   }
   lassign [dict get $worst single] difference port
-  if {$side eq "min" && $difference > 0.0} {
+  if {$side eq "min" && $early_liberty eq "" && $difference > 0.0} {
     incr notes
     puts [format "NOTE hold %s outputs: each clock-to-output arc of the view is the late one, so hold at the top is optimistic by up to %.2f ps (%s) where the earliest and latest paths start at one register." \
       $corner $difference $port]
@@ -136,6 +154,9 @@ if {$failed} {
   exit 1
 }
 set passed "check_view_model: $corner passed within $tolerance ps and [expr {round($share * 100)}]% of each span"
+if {$early_liberty ne ""} {
+  append passed ", with hold at the outputs from [file tail $early_liberty] within $::env(VIEW_EARLY_TOLERANCE_PS) ps"
+}
 if {$notes} {
   append passed ", with $notes notes on output hold"
 }

@@ -216,7 +216,7 @@ foreach side {max min} {
       dict set latest $name $start
     }
     if {$direction eq "output" && $side eq "min" && [dict exists $latest $name] && [dict get $latest $name] ne $start} {
-      set earliest [format "%.3f %s" $slack $start]
+      set earliest [format "%.3f %s %.3f" $slack $start $span]
       set from [get_pins -quiet [dict get $latest $name]]
       if {$from eq ""} {
         set from [get_ports [dict get $latest $name]]

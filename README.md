@@ -123,7 +123,7 @@ The project needs the tools of the ASAP7 kit installed with OpenROAD-flow-script
 | `make eco-function` | release 1.1's ECO: synthesis of the patched copy, the gate proved between the two netlists, placed and routed on a copy of release 1.0's final database, extraction and GDS, into `build/eco/flow` |
 | `make eco-signoff` | the views of release 1.1, `signoff run signoff/are_slice_eco.toml` and the project's own scripts on the ECO database |
 | `make worst-paths` | sign-off's worst path of each kind reported in full (`LEVEL=are_slice_eco BUILD=build/eco/flow VIEWS=build/eco/views` for release 1.1) |
-| `make views` | release 1.0's hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, standalone SDC of `func` and `shift`, scan chains) into `build/views`, each corner in a session of its own; `make views-update` copies the text views of release 1.1 from `build/eco/views` into `views/` |
+| `make views` | release 1.0's hand-off views (GDS, LEF, late and early Liberty and SPEF at SS, TT and FF, netlist, standalone SDC of `func` and `shift`, scan chains) into `build/views`, each corner in a session of its own; `make views-update` copies the text views of release 1.1 from `build/eco/views` into `views/` |
 | `make check-views`, `make check-views-cases` | the views against sign-off's timing and the routed database, and the planted fault of each check (both run by `make signoff`) |
 | `make eco-trial` | the ECO stage on a copy of the final database with its hold margin raised to 8 ps, so that it routes hold buffers; `ECO_TRIAL_PLANT=N` puts N buffers beside run 7's stop pins instead |
 | `scripts/clock_corners.sh DB SPEF_DIR` | clock arrivals at SS, TT and FF with the parasitics of each corner |
