@@ -160,7 +160,7 @@ The flags in ``m_axis_tuser`` depend on the release:
 
    * - Block
      - Bit 14 (error)
-     - Bit 15 (zero), release 1.1
+     - Bit 15 (zero), releases 1.1 and 2.0
      - Bit 15 (zero), release 1.0
      - Scale
    * - sums all zero, error flag clear
@@ -185,10 +185,10 @@ The flags in ``m_axis_tuser`` depend on the release:
      - X
 
 A consumer that skips the payload of a beat with the zero flag set skips no
-error block in release 1.1. Release 1.0 sets both flags on an error block
+error block in releases 1.1 and 2.0. Release 1.0 sets both flags on an error block
 whose sums are all zero, for example one whose contributions hold only NaN,
 Inf, zeros and subnormals, so such a consumer must test the error flag first.
-Every other field, the elements and the draws are the same in both releases.
+Every other field, the elements and the draws are the same in every release.
 
 Ring
 ----

@@ -847,12 +847,14 @@ status signals.
 Releases
 --------
 
-Two releases share one layout. Release 1.0 is built from the RTL in ``rtl/``
-by the flow. Release 1.1 is a functional ECO on release 1.0's routed
-database, and its RTL is ``rtl/`` with ``eco/zero_flag.patch`` applied. The
-ECO adds one gate on the D input of ``round_zero`` in the requantizer's round
-stage, so the zero flag of a block with its error flag set is clear. Nothing
-else at the ports changes.
+Release 1.0 is the flow's implementation of the frozen RTL. Release 1.1 is a
+functional ECO on release 1.0's routed database that clears the zero flag of
+every error block: one gate on the D input of ``round_zero`` in the
+requantizer's round stage. Release 2.0 is a new implementation of release
+1.1's function, with the change in the RTL and spare cells in the base layers
+(section "Spare cells"). It keeps release 1.1's outline, pins, port names and
+clocks, so the top keeps its floorplan and constraints, but its timing is new
+and the top must time it again from its views.
 
 .. list-table::
    :header-rows: 1
@@ -863,9 +865,13 @@ else at the ports changes.
      - Database
    * - 1.0
      - sums all zero
-     - ``rtl/``
+     - commit 7e37683
      - the flow's final database
    * - 1.1
      - sums all zero and error flag clear
-     - ``rtl/`` with ``eco/zero_flag.patch``
+     - 1.0's with the zero-flag patch of commit c0d703c
      - release 1.0's final database with the ECO
+   * - 2.0
+     - sums all zero and error flag clear
+     - ``rtl/``, frozen at commit ea15090
+     - the flow's final database, with spare cells
