@@ -120,3 +120,13 @@ standard cells, taps and macros.
      - 0 (router); no deck marker beyond stock rules
      - 10,082
      - ``10_zero_flag_eco.rst``
+   * - 11
+     - 7e37683 with the zero-flag patch of c0d703c
+     - release 1.1's ECO repeated in a fresh ECO folder of a clean clone, ``--release``, SIGNOFF PASS of ``are_slice_eco``; every figure but a run time as run 10
+     - +13.9
+     - 0.0
+     - +4.8 at FF (both modes)
+     - 0
+     - 0 (router); no deck marker beyond stock rules
+     - 10,082
+     - ``11_zero_flag_eco_repeat.rst``
