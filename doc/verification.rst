@@ -303,6 +303,15 @@ bf16_accumulate_cycles`` and ``FIGURE fp32_accumulate_cycles``.
      - 9
      - 15 (0)
      - 9, 11
+   * - ``error_zero``
+     - 244
+     - 123
+     - 115 (0)
+     - 9, 11
+
+The table is from the bench on the RTL and cases of commit ea15090. Its
+rows for the eleven runs of release 1.0 are those that release 1.0's RTL
+gave.
 
 A ``LATENCY`` block is also held to the exact schedule. The testbench prints
 its span on a line of its own and fails a last write in any cycle other than
@@ -464,7 +473,7 @@ therefore keeps every checked outcome independent of it:
 Runs
 ----
 
-The testbench runs eleven cases, each with ``+test=NAME``. Cycle counts are
+The testbench runs twelve cases, each with ``+test=NAME``. Cycle counts are
 the generator's estimates, with the beats at one a cycle and the issue at one
 block every four cycles.
 
@@ -560,10 +569,21 @@ block every four cycles.
        packet at another offset, in both formats, with STATUS checked.
        Empty packets alone set ``keep_error`` without ``short_packet``.
      - 2,300
+   * - ``error_zero``
+     - In each format, one packet of 16 blocks that mixes error blocks with
+       all-zero sums, clean all-zero blocks, error blocks with nonzero sums
+       and normal blocks back to back, ten one-block packets of those kinds
+       to one slot, four 6-block packets with ``VALID`` at 70% and ``READY``
+       at 40%, three peers over 12 slots with the NaN or Inf from the first,
+       middle, last or every peer and an error block whose sums cancel
+       exactly, and a read and clear of ``nan_inf``. Its 148 results hold 55
+       error blocks with all-zero sums, 17 error blocks with nonzero sums, 38
+       clean zero blocks and 38 normal blocks.
+     - 2,800
 
 ``bad_result`` is not a run. It holds one block of ones whose expected
 result has one bit inverted, and the testbench must end it with
-``BENCH FAIL``. Together the eleven runs come to about 76,300 ``clk``
+``BENCH FAIL``. Together the twelve runs come to about 79,100 ``clk``
 cycles by the same estimate.
 
 Handshake branches
@@ -632,15 +652,17 @@ repository.
      - ``rst_n asserted in cycle 15982 with no accumulator read at the edge
        before, rows in flight expected``.
 
-Release 1.1
------------
+Zero flag of an error block
+---------------------------
 
-Release 1.1 changes the zero flag (Lilyturf-ARE slice specification,
-Requantization). Its RTL, model, generator, cases and testbench are release
-1.0's with ``eco/zero_flag.patch`` applied, in the copy that
-``make eco-patch`` writes to ``build/eco/patched``, and ``eco/design.json``
-names that copy. The patched testbench reads its cases from the copy's
-``tests/cases``.
+Releases 1.1 and 2.0 clear the zero flag of an error block (Lilyturf-ARE
+slice specification, Requantization). From release 2.0 the change is in
+``rtl/`` (``are_requant``), and its model, generator, cases and the
+``error_zero`` run are part of the main bench, named in ``design.json``.
+Release 1.1 carried the same change as ``eco/zero_flag.patch``, which
+``make eco-patch`` applied to a copy of the project in ``build/eco/patched``
+with a design file of its own (``eco/design.json``). The patch, that design
+file and release 1.1's sign-off configuration stay at commit c0d703c.
 
 The model clears the zero flag of an error block. Its self-checks add error
 blocks whose sums are all zero in BF16 and FP32 (tuser 0x51FF), an error
@@ -650,20 +672,148 @@ blocks with all-zero sums (slot 10 of the four-peer table and slot 42 of the
 one-peer block, in each format) go from tuser ``caff`` and ``eaff`` to
 ``4aff`` and ``6aff``.
 
-The twelfth run, ``error_zero``, holds in each format one packet of 16
-blocks that mixes error blocks with all-zero sums, clean all-zero blocks,
-error blocks with nonzero sums and normal blocks back to back, ten one-block
-packets of those kinds to one slot, four 6-block packets with ``VALID`` at 70%
-and ``READY`` at 40%, three peers over 12 slots with the NaN or Inf from the
-first, middle, last or every peer and an error block whose sums cancel
-exactly, and a read and clear of ``nan_inf``. Its 148 results hold 55 error
-blocks with all-zero sums, 17 error blocks with nonzero sums, 38 clean zero
-blocks and 38 normal blocks, in about 2,800 cycles.
+The ``[[fault]]`` ``zero_flag_on_error`` of ``signoff/are_slice.toml`` is a
+patch of ``rtl/`` (``tests/faults/zero_flag_on_error.patch``) that puts
+release 1.0's requantizer line back, and sign-off's ``faults`` check requires
+``error_zero`` to fail with it. On release 1.1's patched copy, with the same
+cases, the fault made ``values`` fail at ``OUT line 236`` and ``error_zero``
+at ``OUT line 69`` (expected tuser ``4fff``, got ``cfff``). On ``rtl/`` it
+runs in the full sign-off of ``make signoff``, and not in CI.
 
-The ``[[fault]]`` ``zero_flag_on_error`` of ``signoff/are_slice_eco.toml``
-puts release 1.0's requantizer line back into the copy. With it, ``values``
-fails at ``OUT line 236`` and ``error_zero`` at ``OUT line 69`` (expected
-tuser ``4fff``, got ``cfff``).
+Checks outside the testbench
+----------------------------
+
+The project's own scripts cover what the testbench and sign-off do not.
+Each must fail on a bad input, and its planted case is a make target or a CI
+step that requires the failure line, but for the two run by hand (see Not
+run). ``make signoff`` runs its checks and cases after sign-off, on the final
+database, and fails if one fails. CI runs its own on the RTL and on the
+database after global placement (``make ci-flow``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 30 34
+
+   * - Check
+     - Run by
+     - Planted case
+     - Required failure
+   * - Four-state run after reset (``scripts/four_state.sh``)
+     - CI, ``make signoff``
+     - ``scripts/four_state.sh --bad``, resets left out (CI step
+       ``four_state_bad``)
+     - ``FOUR-STATE FAIL``
+   * - Scan shift through every chain of the routed netlist
+       (``scripts/scan_shift.sh``)
+     - ``make signoff``
+     - ``scripts/scan_shift.sh --bad``, chain 4 out of order
+       (``tests/cases/bad_scan_order.awk``), run by hand only
+     - ``SCAN SHIFT FAIL``
+   * - Clock slews, insertion and SLVT share (``scripts/clock_report.sh``)
+     - ``make signoff``
+     - limits tighter than any layout meets
+       (``tests/cases/clock_report_tight.env``), run by hand only
+     - ``CLOCK REPORT FAIL`` in each section
+   * - Constraints, macros and supplies on the placed database
+       (``flow/ci_checks.tcl``)
+     - CI
+     - ``make check-flow-case``, in CI: a missing port and free outputs
+     - ``FAIL ... bad_constraints.sdc names objects that do not exist``,
+       ``FAIL check_setup in func is not clean``
+   * - Floorplan: outline and utilization, macro places and orientation,
+       keep-outs, pin sides, layers and order (``scripts/check_floorplan.tcl``)
+     - CI, ``make signoff``
+     - ``make check-floorplan-case``, in CI
+     - ``FAIL orientation``, ``FAIL side m_axis_tready``
+   * - Scan chains: count, balance, ends and lockup latches
+     - CI, ``make signoff``
+     - ``make check-chains-case``, in CI
+     - ``FAIL synchronizer``, ``FAIL lockup``, ``FAIL ends``, ``FAIL
+       chains``, ``FAIL balance``
+   * - Spare cells: 40 complete groups of 13 on the lattice, each within
+       8 um of its point and spread over at most 8 um, tied, ``dont_touch``
+       but for the flip-flop, 4 flip-flops on ``ring_clk`` nearest the ring
+       node, 4 delay cells and a tie cell beside each macro's pin edge, every
+       placed cell within 24 um of a group
+     - CI, ``make signoff``
+     - ``make check-spares-case``, in CI: a NAND2 removed, an
+       inverter moved 10 um, an OR2 unheld, a ``clk`` spare flip-flop far
+       from the ring node moved to ``ring_clk``
+     - ``FAIL spares spare_g5 lacks nand2_1``, ``spare_g7 spreads over``,
+       ``spare_g9_or2 is not dont_touch``, ``spare_g0 is on ring_clk``,
+       ``5 spare flip-flops on ring_clk``
+   * - Routing layers of the final database (signals on M1 to M7)
+     - ``make signoff``
+     - ``make check-routed-case``, in ``make signoff``: a wire planted above
+       M7
+     - ``FAIL layers 1 signal wire segments above M7``
+   * - Views against sign-off's timing and the database (``make
+       check-views``): parasitics, plain timer, boundary of the late view,
+       LEF
+     - ``make signoff``
+     - ``make check-views-cases``, in ``make signoff``: one net's
+       capacitance changed, an SDC that sources a file, a shift SDC without
+       its hold exceptions, the arc of ``m_axis_tvalid`` removed,
+       ``s_axis_tvalid`` moved in the LEF
+     - ``FAIL parasitics``, ``FAIL plain SDC``, ``FAIL hold FF``, ``FAIL
+       setup SS m_axis_tvalid``, ``FAIL pin s_axis_tvalid``
+   * - Early libraries: with the early view read with ``-min``, every
+       output's hold slack within 3 ps of sign-off's at each corner
+     - ``make signoff`` (in ``make check-views``)
+     - in ``make check-views-cases``, in ``make signoff``: the late library
+       given as the early one
+     - ``FAIL hold SS s_axis_tready ... ps at the boundary of the view``
+   * - Clock corners: arrivals at SS, TT and FF, and the mean ``clk``
+       arrival at the stream port registers within 10 ps of release 1.1's
+       (235.1 ps at SS, 158.8 ps at FF) (``make clock-corners``)
+     - ``make signoff``
+     - ``make clock-corners-case``, in ``make signoff``: a target 20 ps
+       later at SS
+     - ``clock corners: FAIL SS port registers mean``
+   * - Spare list written by ``make views`` (``scripts/spare_list.tcl``):
+       every role present, gates and tie cells ``dont_touch``, inputs on the
+       tie net, outputs open, the clock and scan enable of each flip-flop
+       reaching a port
+     - ``make views``
+     - ``make check-spare-list-case``, in ``make signoff``: a NAND2 unheld,
+       one input opened
+     - ``FAIL spares <cell> is not dont_touch``, ``FAIL spares <cell>/<pin>
+       is on no net``
+   * - Base fingerprint against a database (``make check-fingerprint``,
+       first step of ``make eco-function``)
+     - ``make eco-function``
+     - ``make check-fingerprint-case``, in ``make signoff``: a tap cell
+       moved by one site
+     - ``FAIL fingerprint row <row>``, ``FAIL fingerprint instance
+       <cell>:``, ``FAIL fingerprint: 1 of N rows and 0 instances outside
+       rows differ``
+   * - Views against an earlier release's (``make compare-release``):
+       LEF outline and pins, SDC ports and clocks
+     - by hand
+     - ``make compare-release-case``: the views against copies of
+       themselves with ``s_axis_tvalid`` moved in the LEF, and with another
+       ``clk`` period in the SDC
+     - ``FAIL lef pin s_axis_tvalid shapes: M4``, ``compare-release:
+       failed, 1 FAIL line``, ``FAIL sdc func clock clk period: 853 in
+       base, 800 in new``
+
+The floorplan, chain and spare checks run on the placed database in CI and
+on the final database, with legality and the layer count, in ``make
+signoff``. The committed spare list and fingerprint are compared with the
+ones just built by sign-off's ``rebuilt`` check.
+
+Not run
+~~~~~~~
+
+* No metal-only ECO that uses the spare cells has been made. The design
+  review's finding R5-3 works through one, a macro write enable gated from a
+  nearby register with about 50 ps of hold at FF taken from the spare delay
+  cells, and none was built. Only the count, place and ties of those cells
+  are checked, and no flow yet takes a change from the spares alone.
+* ``make compare-release`` and its planted case are not part of ``make
+  signoff`` or CI.
+* The planted cases of the scan shift and the clock report are run by hand
+  and by no make target.
 
 Review findings and cases
 -------------------------
