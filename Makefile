@@ -419,6 +419,8 @@ signoff-level:
 	fi; \
 	if [ -f scripts/four_state.sh ]; then FOUR_STATE_RTL=$(FOUR_STATE_RTL) scripts/four_state.sh || failed="$$failed four_state"; fi; \
 	$(MAKE) --no-print-directory clock-corners || failed="$$failed clock_corners"; \
+	$(MAKE) --no-print-directory compare-release compare-release-case || failed="$$failed compare_release"; \
+	$(MAKE) --no-print-directory scripts-cases || failed="$$failed scripts_cases"; \
 	$(MAKE) --no-print-directory clock-corners-case || failed="$$failed clock_corners_case"; \
 	if [ -f scripts/clock_report.sh ] && [ -f scripts/clock_report.tcl ]; then \
 	  CLOCK_REPORT_TAG=$(LEVEL) scripts/clock_report.sh $(RESULTS)/6_final.odb || failed="$$failed clock_report"; \
@@ -450,6 +452,19 @@ clock-corners-case:
 	  scripts/clock_corners.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics > $(VIEW_WORK)/clock_corners_case.log
 	grep -q '^clock corners: FAIL SS port registers mean' $(VIEW_WORK)/clock_corners_case.log
 	@echo "clock-corners-case: the planted fault was found"
+
+# A chain description out of order must fail the scan shift, and limits tighter than any layout
+# meets must fail each section of the clock report.
+.PHONY: scripts-cases
+scripts-cases:
+	mkdir -p $(CHECKS)
+	scripts/scan_shift.sh --bad $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt > $(CHECKS)/scan_shift_bad.log 2>&1
+	grep -q '^SCAN SHIFT FAIL' $(CHECKS)/scan_shift_bad.log
+	! CLOCK_REPORT_ENV=tests/cases/clock_report_tight.env scripts/clock_report.sh $(RESULTS)/6_final.odb > $(CHECKS)/clock_report_tight.log 2>&1
+	grep -q 'CLOCK REPORT FAIL .*clock pins over the slew limit' $(CHECKS)/clock_report_tight.log
+	grep -q 'CLOCK REPORT FAIL .*SLVT share .* over 5%' $(CHECKS)/clock_report_tight.log
+	grep -q 'CLOCK REPORT FAIL .*clk insertion delay .* over 100' $(CHECKS)/clock_report_tight.log
+	@echo "scripts-cases: the planted faults were found"
 
 # a functional ECO's views and its level (ECO_LEVEL_NAME), with its own database, views and patched RTL
 ECO_VIEWS := $(CURDIR)/build/eco/views
