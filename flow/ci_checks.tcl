@@ -86,9 +86,14 @@ if {$floating} {
 }
 
 # Before legalization only the macros, taps and endcaps are legal and on the rails, so
-# check_placement and the grid check run on them alone, in this session's copy.
+# check_placement and the grid check run on them alone, in this session's copy. The spare
+# cells and their tie nets are dont_touch, which is lifted here to remove them.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && ![regexp {^TAPCELL} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
 }

@@ -76,7 +76,6 @@ proc spare_tie {prefix x y orient} {
   $tie setOrient $orient
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  $tie setDoNotTouch 1
   return [list $tie $net]
 }
 
@@ -168,7 +167,6 @@ foreach point $points {
     incr created
     if {$role ne "flop"} {
       spare_inputs $inst $low
-      $inst setDoNotTouch 1
       continue
     }
 
@@ -222,7 +220,6 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     $delay setLocation [expr {$spot_x + [$tie_master getWidth]}] $spot_y
     $delay setPlacementStatus PLACED
     spare_inputs $delay $low
-    $delay setDoNotTouch 1
     incr created
   }
   puts $plan [format "macro %s %.3f %.3f %s %s" $prefix [um [expr {$spot_x + $width / 2}]] [um $y] $side [$inst getName]]
@@ -230,7 +227,14 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 close $plan
 
-# tie nets are held once every pin is on them
+# Supplies are connected before dont_touch is set, since global_connect skips a dont_touch
+# instance and would leave it unpowered. Every spare but the flip-flops is held from here on.
+global_connect
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 foreach net [$block getNets] {
   if {[string match spare_*_low [$net getName]]} {
     $net setDoNotTouch 1
