@@ -685,8 +685,7 @@ Checks outside the testbench
 
 The project's own scripts cover what the testbench and sign-off do not.
 Each must fail on a bad input, and its planted case is a make target or a CI
-step that requires the failure line, but for the two run by hand (see Not
-run). ``make signoff`` runs its checks and cases after sign-off, on the final
+step that requires the failure line. ``make signoff`` runs its checks and cases after sign-off, on the final
 database, and fails if one fails. CI runs its own on the RTL and on the
 database after global placement (``make ci-flow``).
 
@@ -707,13 +706,13 @@ database after global placement (``make ci-flow``).
        (``scripts/scan_shift.sh``)
      - ``make signoff``
      - ``scripts/scan_shift.sh --bad``, chain 4 out of order
-       (``tests/cases/bad_scan_order.awk``), run by hand only
+       (``tests/cases/bad_scan_order.awk``), in ``make scripts-cases``
      - ``SCAN SHIFT FAIL``
    * - Clock slews, insertion and SLVT share (``scripts/clock_report.sh``)
      - ``make signoff``
      - limits tighter than any layout meets
-       (``tests/cases/clock_report_tight.env``), run by hand only
-     - ``CLOCK REPORT FAIL`` in each section
+       (``tests/cases/clock_report_tight.env``), in ``make scripts-cases``
+     - ``CLOCK REPORT FAIL`` with the slew, SLVT share and insertion reasons
    * - Constraints, macros and supplies on the placed database
        (``flow/ci_checks.tcl``)
      - CI
@@ -789,7 +788,7 @@ database after global placement (``make ci-flow``).
        rows differ``
    * - Views against an earlier release's (``make compare-release``):
        LEF outline and pins, SDC ports and clocks
-     - by hand
+     - ``make signoff``
      - ``make compare-release-case``: the views against copies of
        themselves with ``s_axis_tvalid`` moved in the LEF, and with another
        ``clk`` period in the SDC
@@ -810,10 +809,10 @@ Not run
   nearby register with about 50 ps of hold at FF taken from the spare delay
   cells, and none was built. Only the count, place and ties of those cells
   are checked, and no flow yet takes a change from the spares alone.
-* ``make compare-release`` and its planted case are not part of ``make
-  signoff`` or CI.
-* The planted cases of the scan shift and the clock report are run by hand
-  and by no make target.
+* ``make scripts-cases`` and ``make compare-release`` with its planted case
+  run in ``make signoff`` from this revision on, and ``scripts-cases`` was
+  run once on release 1.1's database (run 11's build). Neither has run in a
+  sign-off of release 2.0 yet.
 
 Review findings and cases
 -------------------------
