@@ -16,54 +16,58 @@ stream enters on the west edge and the results leave on the east edge. The
 accumulator macros stand in back-to-back pairs on the north and south edges,
 each with its lane beside its pin edge.
 
-**Status: Release 1.1** (`RELEASES.rst`), with its figures from commit
-c1b9a7c. Release 1.1 is a functional ECO on release 1.0's routed database:
-one `AND2x2` on the D input of `u_requant.round_zero`, so that the zero flag
-(`m_axis_tuser` bit 15) is clear on every error block. Its RTL, model, cases
-and bench are release 1.0's with `eco/zero_flag.patch` applied
-(`doc/interface.rst`, section "Output stream"). Run 10 made the ECO on run
-9's database (`runs/10_zero_flag_eco.rst`): 1 cell added, none moved,
-removed or resized, 58 nets routed and 641 rewired by the router, markers
-793, 527, 528, 25, 3, 3, 0, in 1 h 29 min at 26.2 GB. At commit
-c1b9a7c, `make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"` in that
-build ended `SIGNOFF PASS are_slice: 30 passed` for release 1.0 and `SIGNOFF
-PASS are_slice_eco: 32 passed` for release 1.1 (record 41 of 41 at each
-level, faults 5 of 5 and 1 of 1, release 1.1's committed views equal to the
-rebuilt ones), with the project's
-own scripts and view checks passed at both levels and `signoff: passed`.
-Release 1.0's stages and the ECO were current by content, so that run rebuilt
-the views and ran the sign-off and the scripts. The commits after c1b9a7c
-change documents, run records and CI only.
+**Status: Release 1.1** (`RELEASES.rst`) is the current release, built
+from commit c0d703c: release 1.0's layout with one `AND2x2` added by a
+functional ECO, so that the zero flag (`m_axis_tuser` bit 15) is clear on
+every error block. Run 11 (`runs/11_zero_flag_eco_repeat.rst`) repeated its
+ECO in a fresh folder of a clean clone at 12 threads and signed it off with
+`--release` (`SIGNOFF PASS are_slice_eco: 31 passed`, `lock` not applicable
+in the clone): the same gate and site, the same 58 nets, router markers
+793, 527, 528, 25, 3, 3, 0 and 641 rerouted nets as run 10, and 170 of 171
+report figures equal, only the simulator's run time differing.
 
-Release 1.0 (run 9, `runs/09_clean_clone.rst`) stays buildable: `make
-signoff` rebuilds its database and signs it off before the ECO, and its views
-stand in `views/` at commit c8ae909.
+**Release 2.0 is in implementation and not signed off.** The main line
+builds it: release 1.1's function in `rtl/`, 560 spare cells in the base
+layers (40 groups of 13 on a 20 um lattice, 4 flip-flops on `ring_clk`, and
+four delay cells beside each macro's pin edge), early-arc Liberty views, a
+spare list and a base fingerprint, in release 1.0's outline with its pins,
+ports and clocks. Run 12 (`runs/12_spare_cells.rst`) reached global route
+with no overflow, +19.2 ps of setup at SS and +9.5 ps of hold at FF, and
+was restarted from global placement after CI's flow check found the spare
+gates unpowered. Its detailed route, views and sign-off are open, so
+`make signoff` on the main line does not yet pass: `views/` still holds
+release 1.1's views, which sign-off's `rebuilt` check compares with 2.0's.
+
+Release 1.0 (run 9, `runs/09_clean_clone.rst`) and release 1.1 are built
+from their own commits (see Use).
 
 Open: the cause of the ECO route's stops on pins without access points
-(DRT-1231) in runs 4, 5 and 7 is unknown. They were not reproduced in a
-planted trial or in run 10, and the ECO stages reroute the nets that the
-leading explanation names (`runs/09_clean_clone.rst`). The Liberty views
-keep only the late clock-to-output, so hold at the top's outputs needs the
-margins in `doc/integration.rst`. The bench's remaining weaknesses are
-listed in `doc/verification.rst`.
+(DRT-1231) in runs 4, 5 and 7 is unknown. Release 1.1's Liberty views keep
+only the late clock-to-output, so hold at the top's outputs needs the
+margins in `doc/integration.rst`; release 2.0 adds early libraries. No
+metal-only ECO has been made with the spares. The bench's remaining
+weaknesses are listed in `doc/verification.rst`.
 
-**RTL freeze.** The RTL is frozen at commit 7e37683, the eight-lane design of
-runs 6 to 9. After freeze an RTL change needs a reason from a report, a
-review or a failing test, and is made as an ECO patch in `eco/`, as release
-1.1's is. The outline was sized from the first eight-lane
-placement and confirmed by runs 7 to 9 (10,050 and 10,082 um2 of cells, taps
-and macros after the tree, the same outline at 46%): a die of 181.44 x 129.6 um (23,514.6 um2)
-with a core of 177.12 x 125.28 um. The specification's physical plan derives
-it, and the locked goal on `die_area_um2` holds it.
+**RTL freeze.** The RTL is frozen at commit ea15090, which took release
+1.1's zero-flag change into `rtl/` with its model, cases and bench, the
+change that release 1.1 made as an ECO (`eco/zero_flag.patch` at commit
+c0d703c). Before it the RTL was frozen at commit 7e37683, the eight-lane
+design of runs 6 to 9. After freeze an RTL change needs a reason from a
+report, a review or a failing test. The outline was sized from the first
+eight-lane placement and confirmed by runs 7 to 9 (10,050 and 10,082 um2 of
+cells, taps and macros after the tree, the same outline at 46%): a die of
+181.44 x 129.6 um (23,514.6 um2) with a core of 177.12 x 125.28 um. The
+specification's physical plan derives it, and the locked goal on
+`die_area_um2` holds it. Release 2.0 keeps it with the spares (about 45.6%).
 
 The 16-lane slice of runs 1 to 5 was withdrawn when `LANES` became 8. Its
 records stay in `runs/`.
 
 ## Targets and results
 
-Figures are from run 10, release 1.1, on the signed-off ECO database, read by
-`signoff run --record`, with release 1.0's (run 9) in parentheses where they
-differ.
+Figures are those of release 1.1 (run 10, repeated by run 11), on the
+signed-off ECO database, read by `signoff run --record`, with release 1.0's
+(run 9) in parentheses where they differ. Release 2.0's follow its sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -111,31 +115,41 @@ Run records are in `runs/`, with the table of all runs in `runs/runs.rst`.
 
 The project needs the tools of the ASAP7 kit installed with OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3, and the
-`signoff` command, which is the project's sign-off.
+`signoff` command, which is the project's sign-off. Release 2.0 is being
+built with OpenROAD 26Q2, Yosys 0.69+post (git sha1 v0.69) and the flow
+scripts in `/opt/orfs/flow`. The base fingerprint that `make views` writes
+records these versions with a SHA-256 of the flow's `scripts/` folder, and a
+later metal-only ECO must start from a rebuild that matches it (`make
+check-fingerprint`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, generated cases up to date, `signoff` lock, design, bench, coverage and mutants, the patched copy of release 1.1 with its model self-checks, cases and `signoff` lock, design and bench, the four-state run, the flow through global placement with its constraint and floorplan checks, and `signoff --early` on the placed database |
-| `make place` | synthesis, floorplan, scan flop swap, power grid and placement into `build/flow` |
+| `make ci` | the test command: model self-checks, generated cases up to date, `signoff` lock, design, bench, coverage and mutants, the four-state run, the flow through global placement with its constraint, floorplan, chain and spare-cell checks and their planted cases, and `signoff --early` on the placed database |
+| `make place` | synthesis, floorplan, scan flop swap, power grid, placement and spare cells into `build/flow` |
 | `make units` | a synthesis that keeps each unit whole, for the cell count by unit in `build/units` |
-| `make signoff` | release 1.0: the whole flow to GDS, the ECO stage, its views, the full sign-off run and the project's own checks; then release 1.1: `eco-signoff` on the ECO database. Fails if either level fails |
-| `make eco-patch` | the copy of the project in `build/eco/patched` with `eco/zero_flag.patch` applied (RTL, model, cases, bench) |
-| `make eco-function` | release 1.1's ECO: synthesis of the patched copy, the gate proved between the two netlists, placed and routed on a copy of release 1.0's final database, extraction and GDS, into `build/eco/flow` |
-| `make eco-signoff` | the views of release 1.1, `signoff run signoff/are_slice_eco.toml` and the project's own scripts on the ECO database |
-| `make worst-paths` | sign-off's worst path of each kind reported in full (`LEVEL=are_slice_eco BUILD=build/eco/flow VIEWS=build/eco/views` for release 1.1) |
-| `make views` | release 1.0's hand-off views (GDS, LEF, late and early Liberty and SPEF at SS, TT and FF, netlist, standalone SDC of `func` and `shift`, scan chains) into `build/views`, each corner in a session of its own; `make views-update` copies the text views of release 1.1 from `build/eco/views` into `views/` |
+| `make signoff` | the whole flow to GDS, the ECO stage, the views, the full sign-off run and the project's own checks (view checks, stream port arrival, fingerprint and spare-list cases, scan shift, four-state run, clock report, floorplan and chains) |
+| `make views` | the hand-off views (GDS, LEF, late and early Liberty and SPEF at SS, TT and FF, netlist, standalone SDC of `func` and `shift`, scan chains, spare list, base fingerprint) into `build/views`, each corner in a session of its own; `make views-update` copies the text views into `views/` |
 | `make check-views`, `make check-views-cases` | the views against sign-off's timing and the routed database, and the planted fault of each check (both run by `make signoff`) |
-| `make eco-trial` | the ECO stage on a copy of the final database with its hold margin raised to 8 ps, so that it routes hold buffers; `ECO_TRIAL_PLANT=N` puts N buffers beside run 7's stop pins instead |
-| `scripts/clock_corners.sh DB SPEF_DIR` | clock arrivals at SS, TT and FF with the parasitics of each corner |
+| `make clock-corners` | clock arrivals at SS, TT and FF on sign-off's parasitics, with the stream port registers' mean held within 10 ps of release 1.1's at SS and FF |
+| `make compare-release` | the views just built against an earlier release's (`RELEASE_BASE`, release 1.1's commit by default): LEF outline and pins, SDC ports and clocks equal, every Liberty arc, the chains and their polarity reported |
+| `make check-fingerprint` | the final database, or `FINGERPRINT_DB`, against the committed base fingerprint |
+| `make worst-paths` | sign-off's worst path of each kind reported in full |
+| `make eco-function ECO_PATCH=...` | a functional ECO on a copy of the final database, after the fingerprint check: the patched copy synthesized, the changed gate proved between the netlists, placed and routed (as release 1.1 was made) |
+| `make eco-trial` | the ECO stage on a copy of the final database with its hold margin raised to 8 ps, so that it routes hold buffers |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
+
+Earlier releases are built from their own commits, each with a build folder of
+its own. `git checkout c8ae909 && make signoff` rebuilds release 1.0.
+`git checkout c0d703c && make signoff` rebuilds release 1.0 and then release 1.1
+as its ECO (`eco/zero_flag.patch`, `signoff/are_slice_eco.toml`), which run 11
+repeated. Both commits keep the locked limits of this one.
 
 ## Contents
 
 | Path | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, verification plan, design review |
-| `views/` | the committed text views of release 1.1 for integration (LEF, Liberty at SS, TT and FF, SDC of `func` and `shift`, scan chains) |
-| `eco/` | release 1.1's change as a patch of the RTL, model, cases and bench, and the design file of the patched copy |
+| `views/` | the committed text views for integration (LEF, late and early Liberty at SS, TT and FF, SDC of `func` and `shift`, scan chains, spare list, base fingerprint) |
 | `RELEASES.rst` | release notes |
 | `rtl/` | Verilog of the slice, one module a file |
 | `tb/` | testbench, memory model, four-state bench, cell models for own simulations |
@@ -145,5 +159,5 @@ The project needs the tools of the ASAP7 kit installed with OpenROAD-flow-script
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `Makefile` | the flow by stage on OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks and the CI script |
-| `signoff/` | sign-off configurations of release 1.0 (`are_slice`) and release 1.1 (`are_slice_eco`), their common part, locked limits and open items |
+| `signoff/` | the sign-off configuration of `are_slice` and its common part, the locked limits (with those kept for the next ECO, `are_slice_eco.limits.toml`) and open items |
 | `runs/` | table of runs and a record of each run that decided something |
