@@ -130,3 +130,13 @@ standard cells, taps and macros.
      - 0 (router); no deck marker beyond stock rules
      - 10,082
      - ``11_zero_flag_eco_repeat.rst``
+   * - 12
+     - ea15090
+     - release 2.0 with spare cells: global route, then restarted from global placement after the spares were found unpowered; in progress
+     - +19.2 (global route)
+     - 0.0
+     - +9.5 (global route)
+     - 0
+     - not run
+     - 9,618 (placement)
+     - ``12_spare_cells.rst``
