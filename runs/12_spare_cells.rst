@@ -9,9 +9,9 @@ ran at 12 threads in ``build/flow``::
     make place NUM_CORES=12
     make global-route NUM_CORES=12
 
-This record covers synthesis to global route and the clock tree trials. The
-detailed route, the ECO stage, the views and the sign-off of release 2.0 had
-not finished when it was written.
+This record covers synthesis to detailed route and the clock tree trials.
+The final stage, the ECO stage, the views and the sign-off of release 2.0
+had not finished when it was written.
 
 Synthesis and placement
 -----------------------
@@ -133,3 +133,35 @@ was started again from global placement at 19:10 on the machine's clock.
 Global placement is before the spare step, and the fix changes only the
 spares' supply connections, so the placement, tree and global route above
 are expected to repeat. The restarted run is this record's to complete.
+
+The restarted run repeated the first pass: the clock tree report after
+repair (+20.7 ps setup, +4.3 ps hold, 1,207 hold buffers), the global route
+(+19.2 ps, +9.5 ps, 399 hold buffers, 0 overflow, 388,527 um) and the first
+two router passes (19,857 and 2,384 markers) were the same.
+
+Detailed route
+--------------
+
+``make route NUM_CORES=12`` from 19:28 to 21:53 on the machine's clock::
+
+    router markers by pass: 19857 2384 1674 141 74 16 14 0
+    [INFO DRT-0267] cpu time = 11:51:54, elapsed time = 02:21:14, memory = 22847.97 (MB), peak = 26403.48 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9
+     - Run 12
+   * - Router markers by pass
+     - 19,307, 2,430, 1,708, 151, 56, 28, 26, 26, 0
+     - 19,857, 2,384, 1,674, 141, 74, 16, 14, 0
+   * - Detailed route time, peak memory
+     - 2 h 21 min, 26.2 GB
+     - 2 h 21 min, 26.4 GB
+   * - Wire length, vias
+     - 296,476 um, 531,825 (final database)
+     - 298,920 um, 534,644 (routed, before fill)
+
+Run 12 has 2,444 um (0.8%) more wire and 2,819 more vias than run 9. How
+much of that is the spares' own wiring was not measured.

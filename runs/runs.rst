@@ -132,11 +132,11 @@ standard cells, taps and macros.
      - ``11_zero_flag_eco_repeat.rst``
    * - 12
      - ea15090
-     - release 2.0 with spare cells: global route, then restarted from global placement after the spares were found unpowered; in progress
+     - release 2.0 with spare cells: restarted from global placement after the spares were found unpowered, then detailed route with 0 markers; final stage, views and sign-off in progress
      - +19.2 (global route)
      - 0.0
      - +9.5 (global route)
      - 0
-     - not run
+     - 0 (router); deck not run
      - 9,618 (placement)
      - ``12_spare_cells.rst``

@@ -31,10 +31,11 @@ builds it: release 1.1's function in `rtl/`, 560 spare cells in the base
 layers (40 groups of 13 on a 20 um lattice, 4 flip-flops on `ring_clk`, and
 four delay cells beside each macro's pin edge), early-arc Liberty views, a
 spare list and a base fingerprint, in release 1.0's outline with its pins,
-ports and clocks. Run 12 (`runs/12_spare_cells.rst`) reached global route
-with no overflow, +19.2 ps of setup at SS and +9.5 ps of hold at FF, and
-was restarted from global placement after CI's flow check found the spare
-gates unpowered. Its detailed route, views and sign-off are open, so
+ports and clocks. Run 12 (`runs/12_spare_cells.rst`) was restarted from
+global placement after CI's flow check found the spare gates unpowered,
+reached global route with no overflow, +19.2 ps of setup at SS and +9.5 ps
+of hold at FF, and routed to 0 markers in 2 h 21 min (26.4 GB). Its final
+and ECO stages, views and sign-off are open, so
 `make signoff` on the main line does not yet pass: `views/` still holds
 release 1.1's views, which sign-off's `rebuilt` check compares with 2.0's.
 
