@@ -25,19 +25,19 @@ are_slice,bench_same_slot_one_slot_stop_ns,336.509
 are_slice,bench_same_slot_wrap,4.086
 are_slice,bench_same_slot_wrap_start_ns,1089.71
 are_slice,bench_same_slot_wrap_stop_ns,1535.83
-are_slice,cell_area_um2,7741.48
+are_slice,cell_area_um2,7797.21
 are_slice,core_area_um2,22189.6
 are_slice,die_area_um2,23514.6
 are_slice,excepted_endpoints,459
 are_slice,exceptions,14
-are_slice,hold_slack_ns,0.004702
+are_slice,hold_slack_ns,0.003964
 are_slice,max_delays_ns,0.853
 are_slice,period_ns,0.853
-are_slice,power_mw,78.7818
-are_slice,setup_slack_ns,0.012352
-are_slice,synth_cells,44025
-are_slice,timed_endpoints,45418
-are_slice,wire_length_um,296476
+are_slice,power_mw,79.1141
+are_slice,setup_slack_ns,0.003778
+are_slice,synth_cells,44107
+are_slice,timed_endpoints,45498
+are_slice,wire_length_um,298921
 are_slice_eco,bench_bf16_accumulate_cycles,9
 are_slice_eco,bench_bf16_cycles_per_block,4.011
 are_slice_eco,bench_bf16_cycles_per_block_start_ns,217.942

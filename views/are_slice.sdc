@@ -5,14 +5,14 @@
 # those of the register nearest the mean at each corner. Arrivals (ps) with the derates below:
 #
 #   clock     corner    mean  pin early/late         nearest
-#   clk       SS       228.7   208.8   248.9   208.3   249.1
-#   clk       TT       179.2   164.1   194.2   164.9   193.4
-#   clk       FF       153.8   141.3   166.5   140.8   166.9
-#   ring_clk  SS       151.9   138.9   164.9   138.9   164.9
-#   ring_clk  TT       119.0   109.5   128.7   109.5   128.6
-#   ring_clk  FF       102.0    94.1   109.8    94.1   109.8
-#   clk: u_scan.issue_data[11]$_DFF_P_/CLK
-#   ring_clk: u_ring_node.u_cfg_cdc.holding_seeds[119]$_DFF_P_/CLK
+#   clk       SS       235.7   216.3   255.1   215.4   256.0
+#   clk       TT       183.1   168.9   197.5   169.6   196.7
+#   clk       FF       155.7   144.0   167.6   143.8   167.5
+#   ring_clk  SS       150.7   137.4   163.6   137.5   163.9
+#   ring_clk  TT       118.0   108.2   127.5   108.3   127.8
+#   ring_clk  FF       101.2    93.2   109.1    94.5   107.9
+#   clk: g_lane[7].u_lane.add_base[8]$_SDFF_PP0_/CLK
+#   ring_clk: u_ring_node.u_cfg_cdc.holding_seeds[20]$_DFF_P_/CLK
 
 # clocks
 create_clock -name clk -period 853 [get_ports clk]
@@ -46,28 +46,28 @@ set_load -pin_load 20 [get_ports {ring_out_data[*] ring_out_valid}]
 set_load -pin_load 10 [get_ports {scan_out[*]}]
 
 # input stream, clk
-set_input_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -max 340 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -min 0 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -max 340 [get_ports s_axis_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -min 0 [get_ports s_axis_tready]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[7].u_lane.add_base[8]$_SDFF_PP0_/CLK}] -max 340 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[7].u_lane.add_base[8]$_SDFF_PP0_/CLK}] -min 0 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[7].u_lane.add_base[8]$_SDFF_PP0_/CLK}] -max 340 [get_ports s_axis_tready]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[7].u_lane.add_base[8]$_SDFF_PP0_/CLK}] -min 0 [get_ports s_axis_tready]
 
 # output stream, clk
-set_output_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -max 425 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -min 0 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -max 425 [get_ports m_axis_tready]
-set_input_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -min 0 [get_ports m_axis_tready]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[7].u_lane.add_base[8]$_SDFF_PP0_/CLK}] -max 425 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[7].u_lane.add_base[8]$_SDFF_PP0_/CLK}] -min 0 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[7].u_lane.add_base[8]$_SDFF_PP0_/CLK}] -max 425 [get_ports m_axis_tready]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[7].u_lane.add_base[8]$_SDFF_PP0_/CLK}] -min 0 [get_ports m_axis_tready]
 
 # scan ports, clk
-set_input_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -max 425 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -max 425 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_scan.issue_data[11]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[7].u_lane.add_base[8]$_SDFF_PP0_/CLK}] -max 425 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[7].u_lane.add_base[8]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[7].u_lane.add_base[8]$_SDFF_PP0_/CLK}] -max 425 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[7].u_lane.add_base[8]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # ring, ring_clk
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[119]$_DFF_P_/CLK}] -max 1800 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[119]$_DFF_P_/CLK}] -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[119]$_DFF_P_/CLK}] -max 1800 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[119]$_DFF_P_/CLK}] -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[20]$_DFF_P_/CLK}] -max 1800 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[20]$_DFF_P_/CLK}] -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[20]$_DFF_P_/CLK}] -max 1800 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[20]$_DFF_P_/CLK}] -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # resets
 # Each reset gets an arrival at its clock's edge, so that the bounds below are timed.

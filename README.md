@@ -11,7 +11,7 @@ own 250 MHz clock.
 
 ![routed are_slice](doc/images/routed.png)
 
-The picture shows the routed design of release 1.1 (run 10). The input
+The picture shows the routed design of release 2.0 (run 12). The input
 stream enters on the west edge and the results leave on the east edge. The
 accumulator macros stand in back-to-back pairs on the north and south edges,
 each with its lane beside its pin edge.
