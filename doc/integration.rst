@@ -1,62 +1,86 @@
 Lilyturf-ARE slice integration
 ==============================
 
-These notes describe release 1.1, the current release, which is built from
-commit c0d703c and whose views stand in ``views/``. The main line of the
-repository now builds release 2.0 (the zero flag in the RTL, spare cells in
-the base layers, early-arc Liberty views, a spare list and a base
-fingerprint). Release 2.0 is not yet signed off, and its views and these
-notes follow when it is. Its outline, pins, port names and clocks are
-release 1.1's, but its timing is new, so a top must time it again from its
-own views.
-
 The slice is a flat hard macro, ``are_slice``, for the top level of the NIC.
 It takes the receive transport's stream on its west edge and gives results to
 the transmit scheduler on its east edge. Ring, clocks, resets and scan enter
-on the south edge. This is release 1.1, a functional ECO on release 1.0's
-routed database (see Release 1.1). Its views are in ``views/`` and are
-written by ``make eco-views`` from the signed-off ECO database (see Views).
-Figures below are from run 10, the ECO of release 1.1
-(``runs/10_zero_flag_eco.rst``), unless a row names another run. Release
-1.0's figures are those of run 9 (``runs/09_clean_clone.rst``). Ports and
-their timing are defined in the Lilyturf-ARE slice interface and the
-Lilyturf-ARE slice specification, section "Ports and neighbours".
+on the south edge. This is release 2.0, the flow's implementation of the RTL
+frozen at commit ea15090, with spare cells in the base layers. Its views are
+written by ``make views`` from the final database and copied into ``views/``
+by ``make views-update`` (see Views). Figures below are from run 12, the
+implementation run of release 2.0, unless a row names another run. Release
+1.1's figures are given for comparison. They are those of run 10
+(``runs/10_zero_flag_eco.rst``), which run 11 repeated in every figure but
+the run time. Ports and their timing are defined in the Lilyturf-ARE slice
+interface and the Lilyturf-ARE slice specification, section "Ports and
+neighbours".
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 changes one output field and nothing else at the ports: the zero
-flag (``m_axis_tuser`` bit 15) is set only on a block whose error flag is
-clear. In release 1.0 an error block whose sums are all zero, such as one
-whose contributions hold only NaN, Inf, zeros and subnormals, leaves with
-both flags set, and a transmit scheduler that skips the payload of zero
-blocks would drop it. The Lilyturf-ARE slice interface, section "Output
-stream", tables both releases. Pins, outline, power grid, clock tree,
-placement, scan chains and the port budgets are those of release 1.0.
+Release 2.0 has the function of release 1.1. The zero flag
+(``m_axis_tuser`` bit 15) is set only on a block whose error flag is clear,
+where release 1.0 also set it on an error block whose sums are all zero, so
+a transmit scheduler that skips the payload of zero blocks can rely on it.
+The Lilyturf-ARE slice interface, section "Output stream", tables the
+releases. Release 1.1 made the change as a functional ECO on release 1.0's
+routed database. In release 2.0 the change is in the RTL, and the block was
+synthesized, placed, clocked and routed again.
+
+The outline, pins, port names and clocks are those of release 1.1, so the
+top keeps its floorplan, its routing to the pins and its constraints. The
+timing is new, and the top must time release 2.0 again from its views. The
+base layers hold 560 spare cells, so that a later fix can change metal only
+(see Spare cells).
+
+Release 2.0 against release 1.1
+-------------------------------
+
+``make compare-release`` (``scripts/compare_views.py``) compares the views
+built from the final database with release 1.1's, taken from ``views/`` at
+commit c0d703c. It fails unless the LEF outline, every LEF pin with its
+supply pins, and the ports and clocks of the ``func`` and ``shift`` SDC are
+equal, and it reports every other difference. On run 12's views it gave
+``compare-release: passed, the outline, pins, ports and clocks are equal``.
 
 .. list-table::
    :header-rows: 1
 
-   * - ECO figure
-     - Value
-   * - Cells added
-     - 1, ``eco_round_zero`` (``AND2x2_ASAP7_75t_R``) on the D input of
-       ``u_requant.round_zero``, in the base layers, since release 1.0 has
-       no spare cells
-   * - Cells moved, removed, resized
-     - 0, 0, 0
-   * - Nets routed by the ECO, rewired in all
-     - 58 (3 changed, 2 crossing the new cell, 53 cut on a same-net pin), 641
-   * - Kept from release 1.0 (sign-off ``frozen``, 0 changes each)
-     - ports, pin shapes, pin order, outline, placement, clock tree, M8 and M9
-   * - Router markers by pass, time, memory
-     - 793, 527, 528, 25, 3, 3, 0; 1 h 29 min on 12 threads; 26.2 GB
-   * - Setup at SS, hold at FF, release 1.1 (1.0)
-     - +13.9 ps (+12.4), +4.8 ps (+4.7)
-   * - ``round_zero`` D, setup at SS and hold at FF, release 1.1 (1.0)
-     - +422.5 ps (+453.4), +42.6 ps (+28.7)
-   * - Port-register skew at SS, TT and FF, release 1.1 (1.0)
-     - 13.4, 11.1, 9.9 ps (14.1, 11.8, 10.7)
+   * - Item
+     - Release 2.0 against release 1.1
+   * - LEF outline, pins (name, direction, use, layer, shapes)
+     - equal
+   * - SDC ports and clocks, ``func`` and ``shift``
+     - equal
+   * - Liberty arcs at SS, TT and FF
+     - every arc changed, 1,010 of 1,010 at SS, TT and FF
+   * - Largest arc difference at SS, TT and FF
+     - -211.8 ps at SS,
+       -161.6 ps at TT,
+       -131.2 ps at FF, each the rising setup value of ``ring_in_data[21]``
+   * - Pin capacitances changed
+     - 667 of 669, by up to +19.8 fF (``scan_out[8]``, 22.7 to 42.4 fF)
+   * - Scan chain lengths
+     - 883 (chains 0 to 9) and 882 (chains 10 and 11) against 880 (chains 0 to 5) and 879
+       (chains 6 to 11)
+   * - ``scan_out`` polarity changed
+     - chains 0 to 5, 10 and 11, whose lengths changed parity
+   * - Mean ``clk`` arrival at the stream port registers, SS and FF
+     - 232.2 ps at SS and
+       153.6 ps at FF, against 235.1 and
+       158.8 ps
+
+The top balances its neighbours' trees to the ``clk`` arrival at the stream
+port registers. ``make clock-corners`` holds their mean within 10 ps of
+release 1.1's at SS and FF, so that balance still holds within that margin.
+
+Timing closed against release 1.1's views does not carry over to release
+2.0. The top must time release 2.0 again with its views, at every corner and
+in both modes: the late and early Liberty views, or the netlist and
+parasitics, with the new standalone SDC. A top that applies the port budgets
+to the Liberty views as input and output delays takes the new arrivals from
+the header of ``views/are_slice.sdc`` (``views/README.rst``, section
+"Constraints").
 
 Views
 -----
@@ -73,25 +97,41 @@ Views
    * - Liberty at SS, TT and FF
      - ``views/are_slice_{SS,TT,FF}.lib``
      - timing at the top, each written in a session with only its corner
+   * - Early Liberty at SS, TT and FF
+     - ``views/are_slice_{SS,TT,FF}_early.lib``
+     - the early clock-to-output of each output, read with
+       ``read_liberty -min`` beside the late library read with ``-max``
    * - Standalone SDC
      - ``views/are_slice.sdc``, ``views/are_slice_shift.sdc``
      - the block's ``func`` and ``shift`` constraints in plain SDC, times in ps
    * - Scan chains
      - ``views/are_slice.scan_chains.txt``
      - chain order, lockup latches and parity
+   * - Spare list
+     - ``views/are_slice.spares.txt``
+     - every spare cell with its master, kind, group, clock and place
+   * - Base fingerprint
+     - ``views/are_slice.base_fingerprint.txt``
+     - the placement of the base layers, against which a later ECO's start
+       is checked
    * - GDS, netlist, SPEF at SS, TT and FF
-     - ``build/eco/views`` after ``make eco-views``
+     - ``build/views`` after ``make views``
      - layout, flat timing and simulation (the netlist leaves out taps,
        fill and decaps and the supplies, so LVS runs on the GDS)
 
-``views/README.rst`` describes how each view is written. ``make
-check-views`` ran on run 10's views at SS, TT and FF. The netlist, SPEF and
-standalone SDC of each mode in a plain timer gave every endpoint's setup and
-hold slack within 1 ps of sign-off's (0.81 ps at most, at ports). The
-Liberty views, as cells of a top-level harness with the neighbours' budgets,
-gave every port's slack within 2 ps and 10% of the path's span inside the
-block, and always on the optimistic side (see Known limitations). The LEF
-equals the database in size, pins and supply pins.
+``views/README.rst`` describes how each view is written and checked. ``make
+check-views`` holds the views to sign-off's timing of the same database at
+SS, TT and FF. The netlist, SPEF and standalone SDC of each mode in a plain
+timer must give every endpoint's setup and hold slack within 1 ps of
+sign-off's, and in run 12 they came within 0.90 ps (0.81 ps for release
+1.1). The late Liberty views, as cells of a top-level harness with
+the neighbours' budgets, must give every port's slack within 2 ps and 10% of
+the path's span inside the block.
+With the early libraries read with ``-min`` beside the late ones, every
+output's hold slack must lie within 3 ps of sign-off's, and in run 12 it lay
+within 2.90 ps (``ring_out_data[6]`` at TT; 2.4 ps on release 1.1's
+database). The LEF must equal the database in size,
+pins and supply pins.
 
 Outline and pins
 ----------------
@@ -99,7 +139,8 @@ Outline and pins
 The die is 181.44 x 129.6 um (23,514.6 um2), with the core 2.16 um inside
 it on every side. Signal pins are 0.024 um wide and 0.192 um deep, on M4 on
 the west and east edges and on M5 on the south edge. Offsets are the pin
-centres along the edge, from the south-west corner of the die.
+centres along the edge, from the south-west corner of the die. Outline and
+pins are those of release 1.1, which ``make compare-release`` checks.
 
 .. list-table::
    :header-rows: 1
@@ -168,17 +209,21 @@ accumulator macros. The top level connects from above, onto the M9 straps.
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 2.0
+     - Release 1.1
      - Source
    * - Static IR drop, worst rail
+     - 1.57% (11.0 mV of 700 mV)
      - 1.32% (9.2 mV of 700 mV)
-     - sign-off ``ir``, runs 9 and 10
+     - sign-off ``ir``
    * - Power on the BF16 workload, leakage included
+     - 79.1 mW, of which 1.20 mW leakage
      - 78.8 mW, of which 1.21 mW leakage
-     - sign-off ``power``, runs 9 and 10, TT
+     - sign-off ``power``, TT
    * - Of which macros (an estimate from their Liberty view)
      - 63.5 mW
-     - sign-off ``power``, runs 9 and 10
+     - 63.5 mW
+     - sign-off ``power``
 
 Clocks
 ------
@@ -187,7 +232,7 @@ Clocks
 has its own tree from its south pin. The table gives the arrival at every
 register and macro clock pin, from the block's clock port, read with
 sign-off's parasitics of each corner and without the timing derates
-(``scripts/clock_corners.sh``, run 10).
+(``make clock-corners``, run 12).
 
 .. list-table::
    :header-rows: 1
@@ -195,32 +240,44 @@ sign-off's parasitics of each corner and without the timing derates
    * - Corner
      - ``clk`` min / mean / max (ps)
      - ``ring_clk`` min / mean / max (ps)
+     - ``clk`` at the stream port registers, mean (ps)
    * - SS
-     - 216.4 / 236.4 / 260.3
-     - 148.2 / 156.4 / 166.9
+     - 221.6 / 243.1 / 266.0
+     - 148.5 / 155.4 / 170.2
+     - 232.2 ps at SS (release 1.1: 235.1)
    * - TT
-     - 168.1 / 184.5 / 205.6
-     - 113.1 / 122.1 / 130.3
+     - 170.3 / 188.0 / 206.3
+     - 115.7 / 121.2 / 133.9
+     - 180.5 ps
    * - FF
-     - 142.2 / 158.1 / 178.7
-     - 95.3 / 104.3 / 111.4
+     - 143.8 / 159.4 / 176.0
+     - 98.7 / 103.6 / 115.3
+     - 153.6 ps at FF (release 1.1: 158.8)
 
-The specification limits the ``clk`` insertion to 350 ps at SS.
+The specification limits the ``clk`` insertion to 350 ps at SS. Release
+1.1's ``clk`` arrival was 216.4 / 236.4 / 260.3 ps at SS and 142.2 / 158.1 /
+178.7 ps at FF.
 
-The top level balances the neighbours' trees to the ``clk`` arrival at the
-port registers. The port budgets of the constraints count from the mean of
-those arrivals, which is 228.7 ps at SS, 179.2 ps at TT and 153.8 ps at FF.
-Sign-off read a port-register skew of 13.4 ps at SS, 11.1 ps at TT and
-9.9 ps at FF against its limit of 42.65 ps. ``views/are_slice.sdc`` names as
-``-reference_pin`` of each clock the register whose early and late arrivals
-lie nearest, at all three corners, to those of the register that sign-off
-takes at each corner (within 0.81 ps, see its header).
+The tree builder aims the branches of the stream port registers at the
+arrival that those registers had in release 1.0's tree, which release 1.1
+kept, and the other branches at the mean arrival of the registers. The port
+budgets of the constraints count from the registers' mean arrival with the
+derates, which is 235.7, 183.1 and 155.7 ps at
+SS, TT and FF (release 1.1: 228.7, 179.2 and 153.8 ps). Sign-off read a
+port-register skew of 20.6, 15.3 and 12.5 ps at SS, TT and FF
+against its limit of 42.65 ps (release 1.1: 13.4, 11.1 and 9.9 ps).
+``views/are_slice.sdc`` names as ``-reference_pin`` of each clock the
+register whose early and late arrivals lie nearest, at all three corners, to
+those of the register that sign-off takes at each corner (within
+0.89 ps, see its header).
 
-Half of the ``clk`` insertion is a chain of seven delay buffers between the
-``clk`` pin and the root of the ungated registers' tree (117.7 ps at SS and
-78.6 ps at FF, late), with which the tree builder matches the tree of the
-clock gates. ``ring_clk`` has a chain of four (69.4 ps at SS). Run 10's
-record gives the measurement.
+Half of the ``clk`` insertion is a chain of delay buffers between the ``clk``
+pin and the root of the ungated registers' tree, with which the tree builder
+matches the tree of the clock gates. It holds
+seven buffers (118.0 ps at SS and 79.1 ps at FF, late), and ``ring_clk`` has
+two (40.4 ps at SS). Release 1.1 had
+seven buffers on ``clk`` (117.7 ps at SS, late) and four on ``ring_clk``
+(69.4 ps at SS).
 
 The two clocks are asynchronous to each other. Every crossing passes a
 two-stage synchronizer or a handshake on a held register, described in the
@@ -245,10 +302,10 @@ Scan
 ----
 
 Every flip-flop except those of the reset synchronizers is an ``SDFHx1`` scan
-flip-flop on one of 12 chains, from ``scan_in[i]`` to ``scan_out[i]``.
-``SDFHx1`` has only an inverted output, so a chain inverts its data once per
-flip-flop, and ``views/are_slice.scan_chains`` gives each chain's flip-flops
-in shift order with the parity of the chain.
+flip-flop on one of 12 chains, from ``scan_in[i]`` to ``scan_out[i]``, the 40
+spare flip-flops included. ``SDFHx1`` has only an inverted output, so a chain
+inverts its data once per flip-flop, and ``views/are_slice.scan_chains.txt``
+gives each chain's flip-flops in shift order with the parity of the chain.
 
 .. list-table::
    :header-rows: 1
@@ -256,16 +313,16 @@ in shift order with the parity of the chain.
    * - Chains
      - Flip-flops
      - Lockup latches
-   * - 0 to 5
-     - 880 each
-     - none
-   * - 6, 8 to 11
-     - 879 each
+   * - 0 to 6, 8, 9
+     - 883 each
      - none
    * - 7
-     - 879
+     - 883
      - 2 (``DLLx1``), where the chain passes to the ``ring_clk`` flip-flops
        and back
+   * - 10, 11
+     - 882 each
+     - none
 
 Shifting runs at 100 MHz with both clocks in phase, ``scan_en`` high and both
 resets held deasserted, under ``constraints/are_slice.shift.sdc``. The
@@ -281,28 +338,59 @@ Cells and area
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Cells after synthesis (release 1.1's patched RTL)
-     - 44,107 (release 1.0: 44,025)
+     - Release 2.0
+     - Release 1.1
+   * - Cells after synthesis
+     - 44,107
+     - 44,107
    * - Placed cells without taps and fill
-     - 47,317 (release 1.0: 47,316)
-   * - SLVT share of those cells
-     - 14.82% (7,011), the rest LVT and RVT
+     - 47,927
+     - 47,317
+   * - Of which spare cells
+     - 560
+     - none
+   * - SLVT share of the placed cells
+     - 12.02% (5,759)
+     - 14.82% (7,011)
    * - Standard cell area, macro area
-     - 7,741.5 um2, 2,247.2 um2 (eight ``fakeregfile_128x64``)
+     - 7,797.2 um2, 2,247.2 um2 (eight ``fakeregfile_128x64``)
+     - 7,741.5 um2, 2,247.2 um2
    * - Utilization of the core (cells, taps and macros)
+     - 45.7%
      - 45.4%
 
 The figures are sign-off's ``size`` and ``placement`` checks and
-``scripts/clock_report.sh`` in runs 9 and 10. The ECO's gate adds 0.09 um2.
+``scripts/clock_report.sh``, in run 12 for release 2.0 and in runs 9 and 10
+for release 1.1.
+
+Spare cells
+-----------
+
+The base layers hold 40 groups of 13 spare cells on a lattice over the core,
+each with NAND2, NOR2, AND2, OR2, inverter, AO21, buffer, hold-delay and scan
+flip-flop cells and its own tie cell. Four more hold-delay cells and a tie
+cell stand beside each macro's pin edge, 560 cells in all (specification,
+section "Spare cells"). The gate inputs are tied low and the outputs left
+open. The spare flip-flops hang on the ungated ``clk`` tree, but for the four
+nearest the ring node, which hang on ``ring_clk``.
+
+A later fix of release 2.0 can use them and change metal only, so that the
+base-layer masks stand. ``views/are_slice.spares.txt`` lists every spare
+cell with its master, kind, group, clock and place.
+``views/are_slice.base_fingerprint.txt`` holds a checksum of every placement
+row and the place of each macro. ``make check-fingerprint`` compares a
+database with it, and ``make eco-function`` runs that compare on its start
+before it changes anything, so an ECO cannot start from a rebuild whose base
+layers differ from the masks of release 2.0.
 
 Checks
 ------
 
-Sign-off (``signoff run``) checked the following on release 1.0's database
-(``signoff/are_slice.toml``) and on the ECO database of release 1.1
-(``signoff/are_slice_eco.toml``), and every check passed at both. Timing was read with sign-off's own extraction and 5% on-chip
-variation, in ``func`` and ``shift``, each at SS, TT and FF.
+``make signoff`` runs sign-off (``signoff run signoff/are_slice.toml``) on
+the final database of release 2.0, and in run 12 it gave
+``SIGNOFF PASS are_slice: 30 passed; not applicable: frozen, antenna, levels, record``. Timing was read with sign-off's own
+extraction and 5% on-chip variation, in ``func`` and ``shift``, each at SS,
+TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -311,10 +399,10 @@ variation, in ``func`` and ``shift``, each at SS, TT and FF.
      - Checks
      - Notes from sign-off
    * - Function
-     - bench (11 runs on the RTL of release 1.0, 12 on the patched RTL of
-       release 1.1), coverage, mutants, gate-level simulation of the
-       netlists, equivalence of RTL and netlists, crossings, structure, and
-       for release 1.1 the items kept from release 1.0 (``frozen``)
+     - bench (12 runs on ``rtl/``, ``error_zero`` among them), coverage,
+       mutants, the faults of ``tests/faults`` (``zero_flag_on_error`` among
+       them), gate-level simulation of the netlists, equivalence of RTL and
+       netlists, crossings, structure
      - equivalence with ``scan_en`` low only, ``scan_out`` not compared;
        crossings searched in ``func`` only
    * - Timing
@@ -330,38 +418,84 @@ variation, in ``func`` and ``shift``, each at SS, TT and FF.
        blocks also break left unjudged. LVS traced metal and vias to the
        cells' pins, since ASAP7 has no LVS deck. The kit has no antenna
        rules. The macros are black boxes taken as their LEF pins.
+   * - Views
+     - the committed views, spare list and fingerprint equal to those just
+       built (``rebuilt``)
+     - the views are built from the final database by ``make views``
 
-The project's own scripts ran on the same database: a scan shift through
-every chain of the routed netlist (``scripts/scan_shift.sh``), a four-state
-simulation after reset (``scripts/four_state.sh``), the SLVT share and the
-clock slews (``scripts/clock_report.sh``), the floorplan, placement and chain
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Release 2.0
+     - Release 1.1
+   * - Setup at SS, 853 ps
+     - +3.8 ps
+     - +13.9 ps
+   * - Hold at FF, TT and SS, both modes
+     - +4.0, +14.3 and +29.4 ps
+     - +4.8, +13.6 and +22.0 ps
+   * - Clock-pin slew at TT
+     - 32.9 ps
+     - 36.7 ps
+
+``make signoff`` also runs the project's own scripts on the same database: a
+scan shift through every chain of the routed netlist
+(``scripts/scan_shift.sh``), a four-state simulation after reset
+(``scripts/four_state.sh``), the SLVT share and the clock slews
+(``scripts/clock_report.sh``), the floorplan, placement, chain and spare-cell
 rules (``scripts/check_floorplan.tcl``), the clock arrivals of each corner
-(``scripts/clock_corners.sh``) and the checks of the views (``make
-check-views``).
+with the stream port registers held to release 1.1's (``make
+clock-corners``), the checks of the views (``make check-views``), and the
+planted cases of the view, clock, fingerprint, spare-list and routed-layer
+checks. ``make compare-release`` runs apart from it. The verification plan
+lists each check with its planted case.
 
 Known limitations
 -----------------
 
-* The Liberty views keep only the late clock-to-output of each output
-  (``write_timing_model`` has no early arc). Hold at the top is therefore
-  optimistic at the outputs: by up to 23 ps at SS and 12 ps at FF on the
-  result bus, and by 79 ps (``m_axis_tvalid``, ``m_axis_tlast``) and 119 ps
-  (``s_axis_tready``) at SS, 41 and 65 ps at FF. Hold at those ports should
-  be checked with the netlist and SPEF, or with these figures as margin.
-  ``views/README.rst`` gives the check's numbers.
+* The late Liberty views keep only the late clock-to-output of each output
+  (``write_timing_model`` has no early arc). A top that reads each corner's
+  early library with ``-min`` beside the late one with ``-max`` takes hold
+  at the outputs from the early arcs and needs no margin there. A top that
+  reads one Liberty per corner is optimistic at the outputs by the margins
+  below. Hold at those ports should then be checked with the netlist and
+  SPEF, or with these figures as margin. ``views/README.rst`` gives the
+  check's numbers.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Outputs
+       - SS, release 2.0
+       - FF, release 2.0
+       - SS and FF, release 1.1
+     * - result bus
+       - 20.4 ps
+       - 11.1 ps
+       - 22.3 and 11.7 ps
+     * - ``m_axis_tvalid``, ``m_axis_tlast``
+       - 133.3 ps
+       - 91.2 ps
+       - 79.1 and 41.4 ps
+     * - ``s_axis_tready``
+       - 118.5 ps
+       - 82.4 ps
+       - 119.0 and 65.4 ps
+
 * The Liberty views carry no on-chip variation, and at the inputs the top's
   own 5% derates leave them about 5% of the path inside the block
-  optimistic (up to 55 ps on the ring inputs at SS, whose budget is 1.8 ns).
-  ``scan_out`` setup is up to 24 ps optimistic, because the view drives the
-  top's load from the output cell and leaves out 36 fF of wire to the pin.
+  optimistic (up to 50.6 ps on the ring inputs at SS, whose budget is
+  1.8 ns). ``scan_out`` setup is up to 32.3 ps at SS and 35.7 ps at FF
+  optimistic, because the view drives the
+  top's load from the output cell and leaves out the wire to the pin.
 * The accumulator macros have a typical-only timing view, so paths through
-  them and their power (63.5 mW of 78.8 mW) are estimates.
-* The ``clk`` branches are balanced by name and at SS only. Run 10 shows the
-  spread at 43.9, 37.5 and 36.5 ps at SS, TT and FF, so nothing grows at
-  the fast corner.
-* Release 1.1's gate was placed in the base layers, since release 1.0 has no
-  spare cells, so the ECO needed every mask. A later change would need the
-  same unless spare gates are added to the layout.
+  them and their power are estimates.
+* The ``clk`` branches are balanced by name and at SS only. Run 12 shows the
+  spread at 44.4, 36.0 and 32.2 ps at SS, TT and FF.
+* No metal-only ECO has been made with the spare cells. ``make eco-function``
+  places new cells in the base layers, as it did for release 1.1, and no
+  flow yet takes a change from the spares alone.
 * An FP32 block at a nonzero offset takes five beats, so one-block packets
   at such offsets run at five cycles a block (``same_slot``).
 * No ATPG patterns and no fault coverage are supplied.
@@ -384,11 +518,13 @@ figures with the committed ``runs/signoff.csv``:
    mkdir -p /var/cache/are_slice/build && ln -s /var/cache/are_slice/build build
    make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 12"
 
-This builds release 1.0 to its final database, its views into
-``build/views`` and its sign-off, then the ECO of release 1.1, its views into
-``build/eco/views`` and its sign-off, which compares the text views with
+On a clean clone this builds release 2.0 to its final database, its views
+into ``build/views`` and its sign-off, which compares the text views with
 those in ``views/``. The thread count must stay at 12 for the detailed
-routes to repeat. The tools are those named in the README. Run 9 took about
-3 h 50 min on 12 threads for release 1.0, 2 h 52 min of it in detailed
-routing, which peaked at 25.8 GB of memory. The ECO took 1 h 29 min more, at
-26.2 GB.
+routes to repeat. The tools are those named in the README. Run 12's
+detailed route took 2 h 21 min on 12 threads and peaked at 26.4 GB.
+
+The earlier releases are built in the same way from a clone checked out at
+their commits. At commit c8ae909, ``make signoff`` builds release 1.0. At
+commit c0d703c it builds release 1.0 and then release 1.1's ECO on it, which
+took 1 h 29 min and 1 h 42 min more in runs 10 and 11.
