@@ -285,8 +285,10 @@ their ``+test`` argument (``doc/verification.rst``).
        to release 1.1's and reports every Liberty arc, the chains and their
        polarity.
      - ``make clock-corners`` and its planted case in ``make signoff``;
-       ``make compare-release`` and ``compare-release-case``; the release
-       record of 2.0
+       ``make compare-release`` and ``compare-release-case``. Run 12: port
+       registers at 232.2 and 153.6 ps against 235.1 and 158.8 ps; outline,
+       pins, ports and clocks equal, every Liberty arc reported
+       (``runs/12_spare_cells.rst``)
    * - R5-2
      - Keeping release 1.1's ECO configuration makes CI's early run apply
        the zero-flag patch to RTL that already holds it, and ``patch``
@@ -309,7 +311,8 @@ their ``+test`` argument (``doc/verification.rst``).
        spare list.
      - ``scripts/check_floorplan.tcl`` (spare count by kind and place, delay
        cells beside each pin edge) and ``make check-spares-case``; the spare
-       list
+       list. No metal-only ECO with the spares was made (verification plan,
+       "Not run")
    * - R5-4
      - A control or status bit of the ring node needs a ``ring_clk``
        register. With every spare flip-flop on ``clk``, such a fix creates an
@@ -320,7 +323,7 @@ their ``+test`` argument (``doc/verification.rst``).
      - ``scripts/check_floorplan.tcl`` (4 on ``ring_clk``, near the ring
        node, chains change tree at most twice) and ``make
        check-spares-case``; the spare list's clock column; sign-off's
-       crossings at 2.0
+       crossings, which passed in run 12
    * - R5-5
      - No routed database is committed, so an ECO's start is always a
        rebuild, and ``[frozen]`` compares it with the same rebuild. A
@@ -331,4 +334,5 @@ their ``+test`` argument (``doc/verification.rst``).
        orientation, fill included, of the released base, compared by the ECO
        flow before it starts. The README names the tool versions.
      - ``make check-fingerprint`` and ``check-fingerprint-case`` in ``make
-       signoff``; ``make eco-function`` stops on a difference
+       signoff``; ``make eco-function`` stops on a difference; the committed
+       fingerprint of run 12 under sign-off's ``rebuilt``

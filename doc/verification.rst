@@ -801,6 +801,25 @@ on the final database, with legality and the layer count, in ``make
 signoff``. The committed spare list and fingerprint are compared with the
 ones just built by sign-off's ``rebuilt`` check.
 
+In run 12, ``make signoff-level`` ran every check above on release 2.0's
+final database, with ``make scripts-cases``, ``make compare-release`` and its
+planted case, and all passed. Two view checks passed close to their
+tolerance there, which was left as it is:
+
+* The boundary check of the late Liberty view read setup at ``scan_out[9]``
+  35.72 ps apart from sign-off at FF, against 37.1 ps allowed (96%), and
+  35.25 of 42.7 ps at TT. The late tables leave out the port net's
+  resistance, and the scan outputs have long port nets (``views/README.rst``,
+  "Timing at the top").
+* With the early libraries, output hold came within 2.90 ps of sign-off's
+  at TT (``ring_out_data[6]``), 2.80 ps at SS and 2.56 ps at FF, against
+  3 ps allowed.
+
+A later database whose scan output nets or ring outputs move further would
+fail these checks. ``views/README.rst`` derives both tolerances from the
+views' known errors, and a failure there is a view to correct, not a reason
+to widen them.
+
 Not run
 ~~~~~~~
 
@@ -809,10 +828,6 @@ Not run
   nearby register with about 50 ps of hold at FF taken from the spare delay
   cells, and none was built. Only the count, place and ties of those cells
   are checked, and no flow yet takes a change from the spares alone.
-* ``make scripts-cases`` and ``make compare-release`` with its planted case
-  run in ``make signoff`` from this revision on, and ``scripts-cases`` was
-  run once on release 1.1's database (run 11's build). Neither has run in a
-  sign-off of release 2.0 yet.
 
 Review findings and cases
 -------------------------
