@@ -16,38 +16,29 @@ stream enters on the west edge and the results leave on the east edge. The
 accumulator macros stand in back-to-back pairs on the north and south edges,
 each with its lane beside its pin edge.
 
-**Status: Release 1.1** (`RELEASES.rst`) is the current release, built
-from commit c0d703c: release 1.0's layout with one `AND2x2` added by a
-functional ECO, so that the zero flag (`m_axis_tuser` bit 15) is clear on
-every error block. Run 11 (`runs/11_zero_flag_eco_repeat.rst`) repeated its
-ECO in a fresh folder of a clean clone at 12 threads and signed it off with
-`--release` (`SIGNOFF PASS are_slice_eco: 31 passed`, `lock` not applicable
-in the clone): the same gate and site, the same 58 nets, router markers
-793, 527, 528, 25, 3, 3, 0 and 641 rerouted nets as run 10, and 170 of 171
-report figures equal, only the simulator's run time differing.
+**Status: Release 2.0** (`RELEASES.rst`) is the current release. Its
+figures are those of run 12 (`runs/12_spare_cells.rst`), whose views and
+`runs/signoff.csv` are committed at 578761d, the release commit. Release 2.0
+has release 1.1's function in `rtl/`, 560 spare cells in the base layers (40
+groups of 13 on a 20 um lattice, 4 spare flip-flops on `ring_clk`, and four
+delay cells beside each macro's pin edge), early-arc Liberty views, a spare
+list and a base fingerprint, in release 1.0's outline with its pins, ports
+and clocks. On run 12's final database, `make signoff-level` with
+`--record` gave `SIGNOFF PASS are_slice: 30 passed; not applicable: frozen,
+antenna, levels, record`, and the project's scripts passed. The stream port
+registers' `clk` arrival is 232.2 ps at SS and 153.6 ps at FF, within 10 ps
+of release 1.1's. The release run from a clean clone of 578761d with an
+empty build was running when this was written (see `RELEASES.rst`).
 
-**Release 2.0 is in implementation and not signed off.** The main line
-builds it: release 1.1's function in `rtl/`, 560 spare cells in the base
-layers (40 groups of 13 on a 20 um lattice, 4 flip-flops on `ring_clk`, and
-four delay cells beside each macro's pin edge), early-arc Liberty views, a
-spare list and a base fingerprint, in release 1.0's outline with its pins,
-ports and clocks. Run 12 (`runs/12_spare_cells.rst`) was restarted from
-global placement after CI's flow check found the spare gates unpowered,
-reached global route with no overflow, +19.2 ps of setup at SS and +9.5 ps
-of hold at FF, and routed to 0 markers in 2 h 21 min (26.4 GB). Its final
-and ECO stages, views and sign-off are open, so
-`make signoff` on the main line does not yet pass: `views/` still holds
-release 1.1's views, which sign-off's `rebuilt` check compares with 2.0's.
+Release 1.1 (commit c0d703c, run 10, repeated by run 11) and release 1.0
+(commit c8ae909, run 9) are built from their own commits (see Use).
 
-Release 1.0 (run 9, `runs/09_clean_clone.rst`) and release 1.1 are built
-from their own commits (see Use).
-
-Open: the cause of the ECO route's stops on pins without access points
-(DRT-1231) in runs 4, 5 and 7 is unknown. Release 1.1's Liberty views keep
-only the late clock-to-output, so hold at the top's outputs needs the
-margins in `doc/integration.rst`; release 2.0 adds early libraries. No
-metal-only ECO has been made with the spares. The bench's remaining
-weaknesses are listed in `doc/verification.rst`.
+Open: no metal-only ECO has been made with the spares. Two view checks
+passed close to their tolerance on release 2.0 (`scan_out[9]` setup at 96%
+of the boundary check's allowance at FF; early output hold within 2.90 of
+3 ps), as `doc/verification.rst` lists. The cause of the ECO route's stops
+on pins without access points (DRT-1231) in runs 4, 5 and 7 is unknown. The
+bench's remaining weaknesses are listed in `doc/verification.rst`.
 
 **RTL freeze.** The RTL is frozen at commit ea15090, which took release
 1.1's zero-flag change into `rtl/` with its model, cases and bench, the
@@ -59,43 +50,46 @@ eight-lane placement and confirmed by runs 7 to 9 (10,050 and 10,082 um2 of
 cells, taps and macros after the tree, the same outline at 46%): a die of
 181.44 x 129.6 um (23,514.6 um2) with a core of 177.12 x 125.28 um. The
 specification's physical plan derives it, and the locked goal on
-`die_area_um2` holds it. Release 2.0 keeps it with the spares (about 45.6%).
+`die_area_um2` holds it. Release 2.0 keeps it with the spares (45.7%).
 
 The 16-lane slice of runs 1 to 5 was withdrawn when `LANES` became 8. Its
 records stay in `runs/`.
 
 ## Targets and results
 
-Figures are those of release 1.1 (run 10, repeated by run 11), on the
-signed-off ECO database, read by `signoff run --record`, with release 1.0's
-(run 9) in parentheses where they differ. Release 2.0's follow its sign-off.
+Figures are those of release 2.0 (run 12), on its final database, read by
+`signoff run --record`, with release 1.1's (run 10, repeated by run 11) in
+parentheses where they differ.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 853 ps | 0 ps | +13.9 ps func (+12.4); shift met | signoff slack |
-| Hold at SS, TT and FF, both modes | 0 ps | +4.8 ps at FF (+4.7); TT +13.6 ps (+14.1), SS +22.0 ps (+22.4) | signoff slack |
+| Setup at SS, 5% OCV, 853 ps | 0 ps | +3.8 ps func (+13.9); TT +135.7, FF +189.8; shift met | signoff slack |
+| Hold at SS, TT and FF, both modes | 0 ps | +4.0 ps at FF (+4.8); TT +14.3 ps (+13.6), SS +29.4 ps (+22.0) | signoff slack |
 | Slew, load | Liberty limits | met at every corner | signoff electrical |
-| Clock-pin slew at TT | 60 ps | 36.7 ps (37.1) | signoff clocks |
-| Skew at port registers | 42.65 ps (`clk`) | 13.4 ps at SS (14.1) | signoff clocks |
+| Clock-pin slew at TT | 60 ps | 32.9 ps (36.7) | signoff clocks |
+| Skew at port registers | 42.65 ps (`clk`) | 20.6 ps at SS (13.4), 15.3 at TT, 12.5 at FF | signoff clocks |
+| `clk` at the stream port registers | within 10 ps of release 1.1's | 232.2 ps at SS (235.1), 153.6 at FF (158.8), 180.5 at TT (184.8) | `make clock-corners` |
 | BF16 throughput | 5 cycles a block | 4.011 | bench `workload_bf16` |
 | FP32 throughput | 5 cycles a block | 4.035 | bench `workload_fp32` |
 | One-block packets to one slot | 5 cycles a block | 4.086 wrap, 4.172 four peers, 4.344 one slot, 4.375 offsets, 4.406 FP32 one slot; FP32 at offset 5: 5.812 against 5.8125 (see below) | bench `same_slot` |
 | First beat in the port register to last accumulator write | 12 cycles | 11 (FP32 at a nonzero offset), 9 (BF16) | bench, every block of every run |
 | Zero flag of an error block | clear | clear in every result of `error_zero` and `values` (set in release 1.0) | bench `error_zero` |
-| Clock insertion delay at SS | 350 ps | 216.4 / 236.4 / 260.3 ps (min / mean / max); TT 168.1 / 184.5 / 205.6, FF 142.2 / 158.1 / 178.7 (run 9: 216.3 / 236.2 / 260.1) | `scripts/clock_corners.sh`, sign-off parasitics |
-| SLVT share | 25% of cells | 14.82% | `scripts/clock_report.sh` |
-| Static IR drop, macros at Liberty power plus 1.5 mW | 2% a rail | 1.32% | signoff ir |
-| Power on the BF16 workload | | 78.8 mW (macros 63.5 mW, an estimate) | signoff power |
-| Cells (estimate 52,000) | ceiling 104,000 | 44,107 synthesized (44,025); 47,317 placed without taps and fill (47,316) | signoff size |
-| Outline | 46%, 1.4:1, fixed at freeze | 181.44 x 129.6 um, 45.4% utilization | signoff placement, goals |
-| ECO: cells added, moved, removed, resized | 1, 0, 0, 0 | 1, 0, 0, 0 | signoff frozen, goals |
-| ECO: nets rerouted | one run of the ECO | 641 | signoff frozen, goals |
-| ECO: kept from release 1.0 | unchanged | ports, pins, pin order, outline, placement, clock tree, M8 and M9: 0 changes | signoff frozen |
-| Scan | 12 chains within 5% | 12 chains of 879 and 880 flip-flops, two lockup latches on chain 7 | `scripts/check_floorplan.tcl` |
+| Clock insertion delay at SS | 350 ps | 221.6 / 243.1 / 266.0 ps (min / mean / max) (216.4 / 236.4 / 260.3); TT 170.3 / 188.0 / 206.3, FF 143.8 / 159.4 / 176.0 | `make clock-corners`, sign-off parasitics |
+| SLVT share | 25% of cells | 12.02% (14.82%) | `scripts/clock_report.sh` |
+| Static IR drop, macros at Liberty power plus 1.5 mW | 2% a rail | 1.57% (1.32%) | signoff ir |
+| Power on the BF16 workload | | 79.1 mW (78.8), macros 63.5 mW, an estimate | signoff power |
+| Cells (estimate 52,000) | ceiling 104,000 | 44,107 synthesized; 47,927 placed without taps and fill (47,317), 560 of them spares | signoff size, placement |
+| Spare cells | about 1%, every cell within about 20 um of a group | 560 (1.2%), farthest cell 22.2 um from a group, 4 flip-flops on `ring_clk` | `scripts/check_floorplan.tcl` |
+| Outline | 46%, 1.4:1, fixed at freeze | 181.44 x 129.6 um, 45.7% utilization (45.4%) | signoff placement, goals |
+| Scan | 12 chains within 5% | 12 chains of 883 and 882 flip-flops (880 and 879), two lockup latches on chain 7 | `scripts/check_floorplan.tcl` |
 | Clock-domain crossings | none unlisted | passed | signoff crossings |
 | Routing and DRC | none | 0 router markers; no deck marker beyond stock rules; LVS clean | signoff routing, drc, lvs |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | signoff mutants |
+
+Release 1.1's ECO goals (1 cell added, none moved, removed or resized, 641
+nets rerouted, the base unchanged) were met by runs 10 and 11 and belong to
+release 1.1's configuration at c0d703c.
 
 An FP32 block at a nonzero offset arrives in five beats, so the `same_slot`
 part with FP32 at offset 5 is bounded by the input port at five cycles a block.
@@ -106,7 +100,7 @@ taken in 80 consecutive cycles and a block issued every five cycles, so there
 is no bubble in the slice. The bench holds this part to 5.8125, the least
 that this measurement can give.
 
-The cell count lies 9% under the requirements' estimate of 52,000 placed
+The cell count lies 8% under the requirements' estimate of 52,000 placed
 cells. The first eight-lane synthesis gave 44,033 cells against the plan's
 51,000 (`runs/06_eight_lanes.rst`), and nothing was added to approach it.
 
@@ -116,9 +110,11 @@ Run records are in `runs/`, with the table of all runs in `runs/runs.rst`.
 
 The project needs the tools of the ASAP7 kit installed with OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3, and the
-`signoff` command, which is the project's sign-off. Release 2.0 is being
+`signoff` command, which is the project's sign-off. Release 2.0 was
 built with OpenROAD 26Q2, Yosys 0.69+post (git sha1 v0.69) and the flow
-scripts in `/opt/orfs/flow`. The base fingerprint that `make views` writes
+scripts in `/opt/orfs/flow` (SHA-256 of its `scripts/` folder 64b94528...,
+in full in `views/are_slice.base_fingerprint.txt`), with 12 threads, at
+which the detailed route repeats. The base fingerprint that `make views` writes
 records these versions with a SHA-256 of the flow's `scripts/` folder, and a
 later metal-only ECO must start from a rebuild that matches it (`make
 check-fingerprint`).
@@ -139,10 +135,18 @@ check-fingerprint`).
 | `make eco-trial` | the ECO stage on a copy of the final database with its hold margin raised to 8 ps, so that it routes hold buffers |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
 
-Earlier releases are built from their own commits, each with a build folder of
-its own. `git checkout c8ae909 && make signoff` rebuilds release 1.0.
-`git checkout c0d703c && make signoff` rebuilds release 1.0 and then release 1.1
-as its ECO (`eco/zero_flag.patch`, `signoff/are_slice_eco.toml`), which run 11
+Release 2.0 is built by `make signoff NUM_CORES=12 SIGNOFF_ARGS="--release
+-j 12"` on a clean clone of its release commit, 578761d, with an empty
+`build/`. Earlier releases are built from their own commits,
+each in a clean clone with a build folder of its own:
+
+    git clone <repository> are_slice_1_0 && cd are_slice_1_0 && git checkout c8ae909
+    make signoff NUM_CORES=12                                   # release 1.0
+    git clone <repository> are_slice_1_1 && cd are_slice_1_1 && git checkout c0d703c
+    make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"    # release 1.0, then 1.1 as its ECO
+
+At c0d703c, `make signoff` builds release 1.0 and then release 1.1 as its
+ECO (`eco/zero_flag.patch`, `signoff/are_slice_eco.toml`), which run 11
 repeated. Both commits keep the locked limits of this one.
 
 ## Contents
