@@ -132,11 +132,11 @@ standard cells, taps and macros.
      - ``11_zero_flag_eco_repeat.rst``
    * - 12
      - ea15090
-     - release 2.0 with spare cells: restarted from global placement after the spares were found unpowered, then detailed route with 0 markers; final stage, views and sign-off in progress
-     - +19.2 (global route)
+     - release 2.0 with spare cells: restarted from global placement after the spares were found unpowered; routed with 0 markers, ECO stage 2 swaps, SIGNOFF PASS of ``are_slice`` with ``--record``, views committed at 578761d
+     - +3.8
      - 0.0
-     - +9.5 (global route)
+     - +4.0 at FF (both modes)
      - 0
-     - 0 (router); deck not run
-     - 9,618 (placement)
+     - 0 (router); no deck marker beyond stock rules
+     - 10,138
      - ``12_spare_cells.rst``
