@@ -666,7 +666,9 @@ change:
      - ``SDFHx1_ASAP7_75t_L``
      - 1
 
-A group is 13 cells in one row, named ``spare_g<N>_<role>``. Every gate
+A group is 13 cells named ``spare_g<N>_<role>``, placed together at its
+lattice point. Legalization spreads a group over two to five rows; in run 12
+every group lies within 1.8 x 1.1 um. Every gate
 input is tied low by the group's own tie cell, every gate output is open,
 and the gates and the tie cell are ``dont_touch``, so that repair, the scan
 swap and the ECO stage leave them alone. The flip-flop has D tied low, is
