@@ -716,7 +716,7 @@ spares are fixed after detailed placement, so no later legalization moves
 them.
 
 The spares add about 0.3% of the core area, which leaves the outline fixed
-at RTL freeze at about 45.6% utilization.
+at RTL freeze at 45.7% utilization (run 12's sign-off).
 
 Unit boundaries
 ---------------
