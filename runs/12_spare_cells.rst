@@ -405,8 +405,13 @@ global placement on, so these differences cannot be laid on the spares
 alone. The spare flip-flops add 40 clock pins (sign-off's tree count: 10,608
 against 10,568), and clock power rose by 0.36 mW. IR drop rose by 1.8 mV on the
 worst rail; its limit is 2%. The spare gates have their inputs tied and do
-not switch. How much of the 2,445 um of added wire is the spares' own (tie
-nets, clock and scan connections of the flip-flops) was not measured.
+not switch. Of the 2,445 um of added wire, the spares' own nets, the 48
+tie nets, hold 215.2 um. The 114 other nets that reach a spare (clock
+leaves, scan hops and scan enable of the flip-flops) hold 3,690.5 um in all,
+and the part of that owed to the spares was not separated. The figures come
+from a read-only probe of the final database in OpenROAD's Python
+(``dbWire.getLength`` of every signal net on a ``spare_*`` instance), which
+is not committed.
 
 Worst paths
 -----------
