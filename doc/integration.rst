@@ -389,7 +389,11 @@ Checks
 ``make signoff`` runs sign-off (``signoff run signoff/are_slice.toml``) on
 the final database of release 2.0. In run 12, with ``--record``, it gave
 ``SIGNOFF PASS are_slice: 30 passed; not applicable: frozen, antenna,
-levels, record``. Timing was read with sign-off's own
+levels, record``. The release run, a clean clone of the release commit
+578761d built with ``make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j
+12"``, gave ``SIGNOFF PASS are_slice: 31 passed; not applicable: frozen,
+antenna, levels``, with ``record`` comparing 41 figures with run 12's and
+every project script passing. Timing was read with sign-off's own
 extraction and 5% on-chip variation, in ``func`` and ``shift``, each at SS,
 TT and FF.
 
@@ -522,8 +526,10 @@ figures with the committed ``runs/signoff.csv``:
 On a clean clone this builds release 2.0 to its final database, its views
 into ``build/views`` and its sign-off, which compares the text views with
 those in ``views/``. The thread count must stay at 12 for the detailed
-routes to repeat. The tools are those named in the README. Run 12's
-detailed route took 2 h 21 min on 12 threads and peaked at 26.4 GB.
+routes to repeat. The tools are those named in the README. The release
+run of release 2.0 took 4 h 7 min on 12 threads from an empty build to the
+end of sign-off, 2 h 28 min of it in detailed routing, which peaked at
+26.7 GB (27.4 GB for the whole process).
 
 The earlier releases are built in the same way from a clone checked out at
 their commits. At commit c8ae909, ``make signoff`` builds release 1.0. At

@@ -595,5 +595,33 @@ The release run, from a clean clone of 578761d with an empty build::
 
     make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"
 
-started at 23:02 on the machine's clock and had not finished when this
-record was written.
+ran from 23:02 to 03:09 on the machine's clock, in a clone beside the
+working copy, where sign-off's ``lock`` check applies (run 11's clone, kept
+elsewhere, had it not applicable). It ended::
+
+    SIGNOFF PASS are_slice: 31 passed; not applicable: frozen, antenna, levels
+    check-views: passed
+    check-views-cases: the planted faults were found
+    clock corners: PASS SS port registers mean 232.2 ps against 235.1 ps (within 10.0 ps)
+    clock corners: PASS FF port registers mean 153.6 ps against 158.8 ps (within 10.0 ps)
+    compare-release: passed, the outline, pins, ports and clocks are equal
+    SCAN SHIFT PASS: 1774 cycles, 10706 scan_out bits and 9449848 flop states checked
+    FOUR-STATE PASS
+    CLOCK REPORT PASS
+    check_floorplan: passed
+    signoff are_slice: passed
+    signoff: passed
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 4:06:47
+    Maximum resident set size (kbytes): 27373496
+
+``lock`` passed (2 of 2), ``rebuilt`` found the 12 committed views equal
+to those just built, ``record`` found all 41 recorded figures within 2% of
+``runs/signoff.csv``, and ``faults`` caught all 6 planted faults. The
+placement, clock tree and global-route reports, the router markers by pass
+(19,857, 2,384, 1,674, 141, 74, 16, 14, 0), the ECO stage's two swaps and
+every view (the early libraries, spare list and fingerprint included) came
+out as in run 12; the SPEF and netlist differ only in the checkout path,
+which Yosys puts into one net's name. Of the sign-off report's 166
+figures, 165 are equal to run 12's; only the simulator's run time differs
+(1.076 and 1.357 s). The detailed route took 2 h 28 min (run 12: 2 h 21
+min) and peaked at 26.7 GB by the router's count (26.4 GB).

@@ -132,7 +132,7 @@ standard cells, taps and macros.
      - ``11_zero_flag_eco_repeat.rst``
    * - 12
      - ea15090
-     - release 2.0 with spare cells: restarted from global placement after the spares were found unpowered; routed with 0 markers, ECO stage 2 swaps, SIGNOFF PASS of ``are_slice`` with ``--record``, views committed at 578761d
+     - release 2.0 with spare cells: restarted from global placement after the spares were found unpowered; routed with 0 markers, ECO stage 2 swaps, SIGNOFF PASS of ``are_slice`` with ``--record``, views committed at 578761d; the release run from a clean clone of 578761d repeated it (SIGNOFF PASS with ``--release``, 165 of 166 figures equal)
      - +3.8
      - 0.0
      - +4.0 at FF (both modes)

@@ -27,8 +27,12 @@ and clocks. On run 12's final database, `make signoff-level` with
 `--record` gave `SIGNOFF PASS are_slice: 30 passed; not applicable: frozen,
 antenna, levels, record`, and the project's scripts passed. The stream port
 registers' `clk` arrival is 232.2 ps at SS and 153.6 ps at FF, within 10 ps
-of release 1.1's. The release run from a clean clone of 578761d with an
-empty build was running when this was written (see `RELEASES.rst`).
+of release 1.1's. The release run, `make signoff NUM_CORES=12
+SIGNOFF_ARGS="--release -j 12"` on a clean clone of 578761d with an empty
+build, gave `SIGNOFF PASS are_slice: 31 passed; not applicable: frozen,
+antenna, levels` in 4 h 7 min, the project's scripts passed, and 165 of its
+166 report figures equal run 12's (only the simulator's run time differs).
+The commits after 578761d change documents and run records only.
 
 Release 1.1 (commit c0d703c, run 10, repeated by run 11) and release 1.0
 (commit c8ae909, run 9) are built from their own commits (see Use).
