@@ -29,6 +29,17 @@ signoff_function() {
   signoff run signoff/are_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 }
 
+# release 2.1: the patched copy, its model, cases and bench
+eco_cases_current() {
+  rm -rf build/eco/cases_applied
+  cp -r build/eco/patched/tests/cases build/eco/cases_applied
+  python3 build/eco/patched/model/gen_cases.py >/dev/null && diff -r build/eco/cases_applied build/eco/patched/tests/cases
+}
+
+signoff_eco_function() {
+  signoff run signoff/are_slice_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_eco_function
+}
+
 bad_four_state() {
   scripts/four_state.sh --bad
 }
@@ -41,6 +52,10 @@ signoff_early() {
 step model python3 model/test_model.py
 step cases cases_current
 step function signoff_function
+step eco_patch make eco-patch
+step eco_model python3 build/eco/patched/model/test_model.py
+step eco_cases eco_cases_current
+step eco_function signoff_eco_function
 step four_state scripts/four_state.sh
 step four_state_bad bad_four_state
 step flow make ci-flow
