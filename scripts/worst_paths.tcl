@@ -123,6 +123,28 @@ foreach clock {clk ring_clk} {
     [llength $chain] [get_full_name $pin] [expr {$end - $start}] $start $end]
 }
 
+# every path through a net that a metal-only ECO created
+if {[info exists ::env(WORST_THROUGH)] && $::env(WORST_THROUGH) ne ""} {
+  set channel [open $::env(WORST_THROUGH)]
+  while {[gets $channel line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] ne "net" || [lindex $fields 2] ne "new"} {
+      continue
+    }
+    set name [lindex $fields 1]
+    set paths [find_timing_paths -through [get_nets $name] -path_delay $side]
+    if {![llength $paths]} {
+      puts "worst paths: FAIL no path through $name"
+      incr failed
+      continue
+    }
+    set path [lindex $paths 0]
+    puts [format "worst paths: %s %s through %s %.1f ps from %s to %s" $corner $check $name [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $channel
+}
+
 if {$failed} {
   exit 1
 }
