@@ -436,6 +436,23 @@ for {set x $core_left} {$x - $step < $core_right} {set x [expr {$x + $step}]} {
 verdict [expr {[dict size $spare_groups] == [llength $lattice]}] spares \
   "[dict size $spare_groups] spare groups (expected [llength $lattice] on the lattice)"
 
+# spares that a metal ECO's mapping uses
+set mapped [expr {[info exists ::env(CHECK_SPARE_MAP)] && $::env(CHECK_SPARE_MAP) ne ""}]
+set spare_map [dict create spares {} pins {} moves {}]
+if {$mapped} {
+  source [file join [file dirname [info script]] spare_map.tcl]
+  set spare_map [spare_map_read $::env(CHECK_SPARE_MAP) $block]
+  set faults [concat [dict get $spare_map faults] [spare_map_check $spare_map $block]]
+  foreach fault $faults {
+    verdict 0 spares $fault
+  }
+  if {[llength $faults] == 0} {
+    verdict 1 spares "[file tail $::env(CHECK_SPARE_MAP)]: spares [dict size [dict get $spare_map spares]],\
+      pins [dict size [dict get $spare_map pins]], moves [dict size [dict get $spare_map moves]],\
+      nets [dict size [dict get $spare_map nets]], all as mapped"
+  }
+}
+
 proc spare_tied {inst net} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne $net} {
@@ -529,7 +546,7 @@ dict for {group members} $spare_groups {
         if {[$inst isDoNotTouch]} {
           verdict 0 spares "spare_g${group}_flop is dont_touch, which stops the tree builder"
         }
-        if {[[$inst findITerm D] getNet] ne $low} {
+        if {![dict exists $spare_map pins [$inst getName]/D] && [[$inst findITerm D] getNet] ne $low} {
           verdict 0 spares "spare_g${group}_flop D is not tied low by its group"
         }
         set tree [clock_tree $inst]
@@ -544,7 +561,14 @@ dict for {group members} $spare_groups {
       if {![$inst isDoNotTouch]} {
         verdict 0 spares "[$inst getName] is not dont_touch"
       }
-      if {$role ne "tie" && (![spare_tied $inst $low] || ![spare_open $inst])} {
+      if {$role eq "tie"} {
+        continue
+      }
+      if {$mapped} {
+        foreach fault [spare_map_unlisted $inst $low $spare_map] {
+          verdict 0 spares $fault
+        }
+      } elseif {![spare_tied $inst $low] || ![spare_open $inst]} {
         verdict 0 spares "[$inst getName] has an input off its tie net or a connected output"
       }
     }
@@ -563,25 +587,53 @@ foreach entry $ring_spares {
 }
 verdict [expr {[llength $ring_spares] == 4}] spares "[llength $ring_spares] spare flip-flops on ring_clk (expected 4, nearest the ring node)"
 
+# With a mapping, every delay cell beside a macro is held like a group's gates.
+if {$mapped} {
+  dict for {edge_index members} $spare_edges {
+    if {![dict exists $members tie]} {
+      verdict 0 spares "spare_m$edge_index has no tie cell"
+      continue
+    }
+    set low [[[dict get $members tie] findITerm L] getNet]
+    dict for {role inst} $members {
+      if {![$inst isDoNotTouch]} {
+        verdict 0 spares "[$inst getName] is not dont_touch"
+      }
+      if {$role ne "tie"} {
+        foreach fault [spare_map_unlisted $inst $low $spare_map] {
+          verdict 0 spares $fault
+        }
+      }
+    }
+  }
+}
+
 # delay cells beside each macro's pin edge
 foreach macro $macros {
   regexp {g_bank\\?\[(\d+)\\?\]} [$macro getName] -> bank
   set box [$macro getBBox]
   set edge [expr {$bank % 2 ? [um [$box xMax]] : [um [$box xMin]]}]
   set delays 0
+  set used 0
   foreach edge_index [dict keys $spare_edges] {
     dict for {role inst} [dict get $spare_edges $edge_index] {
       set cell [$inst getBBox]
       set gap [expr {$bank % 2 ? [um [$cell xMin]] - $edge : $edge - [um [$cell xMax]]}]
       if {[string match delay_* $role] && $gap >= $halo_x - 0.001 && $gap <= $halo_x + 3.0
           && [um [$cell yMin]] >= [um [$box yMin]] && [um [$cell yMax]] <= [um [$box yMax]]} {
-        if {[$inst isDoNotTouch] && [spare_tied $inst [[[dict get $spare_edges $edge_index tie] findITerm L] getNet]]} {
+        if {[dict exists $spare_map spares [$inst getName]]} {
+          incr used
+        } elseif {[$inst isDoNotTouch] && [spare_tied $inst [[[dict get $spare_edges $edge_index tie] findITerm L] getNet]]} {
           incr delays
         }
       }
     }
   }
-  verdict [expr {$delays >= 4}] spares "[$macro getName]: $delays tied dont_touch delay cells beside its pin edge (expected 4)"
+  if {$mapped} {
+    verdict [expr {$delays + $used >= 4}] spares "[$macro getName]: $delays tied dont_touch and $used mapped delay cells beside its pin edge (expected 4)"
+  } else {
+    verdict [expr {$delays >= 4}] spares "[$macro getName]: $delays tied dont_touch delay cells beside its pin edge (expected 4)"
+  }
 }
 
 # reach of every placed cell
@@ -613,7 +665,11 @@ set counts {}
 foreach kind [lsort [dict keys $spare_kinds]] {
   lappend counts "$kind [dict get $spare_kinds $kind]"
 }
-puts "spares: [dict size $spare_groups] groups, [dict size $spare_edges] macro edges, [join $counts {, }]; flip-flops [join [lmap {tree count} $spare_clocks {list $tree $count}] {, }]"
+set summary "spares: [dict size $spare_groups] groups, [dict size $spare_edges] macro edges, [join $counts {, }]; flip-flops [join [lmap {tree count} $spare_clocks {list $tree $count}] {, }]"
+if {$mapped} {
+  append summary "; [dict size [dict get $spare_map spares]] used by [file tail $::env(CHECK_SPARE_MAP)]"
+}
+puts $summary
 
 switch $::env(CHECK_CHAINS) {
   absent {

@@ -13,6 +13,17 @@ if {![file exists $::env(SPARE_DB)]} {
 read_db $::env(SPARE_DB)
 set block [ord::get_db_block]
 
+# spares that a metal ECO's mapping uses
+set mapped [expr {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""}]
+set spare_map [dict create spares {} pins {} moves {}]
+if {$mapped} {
+  source [file join [file dirname [info script]] spare_map.tcl]
+  set spare_map [spare_map_read $::env(SPARE_MAP) $block]
+  foreach fault [concat [dict get $spare_map faults] [spare_map_check $spare_map $block]] {
+    fail $fault
+  }
+}
+
 # spare groups by name
 set group_roles {
   tie TIE nand2_0 NAND2 nand2_1 NAND2 nor2_0 NOR2 nor2_1 NOR2 and2 AND2 or2 OR2 inv_0 INV inv_1 INV
@@ -144,6 +155,9 @@ dict for {name spare} $spares {
       continue
     }
     set pin [[$iterm getMTerm] getName]
+    if {[dict exists $spare_map pins $name/$pin]} {
+      continue
+    }
     set net [$iterm getNet]
     set net_name [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
     if {$kind eq "FLOP"} {
@@ -184,8 +198,12 @@ dict for {name spare} $spares {
     }
   }
   lassign [$inst getLocation] x y
-  lappend rows [format "%s %s %s %s %s %.3f %.3f %s" $name $master $kind $group $clock \
+  set row [format "%s %s %s %s %s %.3f %.3f %s" $name $master $kind $group $clock \
     [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] [$inst getOrient]]
+  if {$mapped} {
+    append row [expr {[dict exists $spare_map spares $name] ? " used" : " -"}]
+  }
+  lappend rows $row
   dict incr kinds $kind
   if {$clock ne "-"} {
     dict incr clocks $clock
@@ -200,6 +218,11 @@ foreach group [dict keys $groups] {
   }
   foreach iterm [$net getITerms] {
     set owner [[$iterm getInst] getName]
+    set target $owner/[[$iterm getMTerm] getName]
+    if {([dict exists $spare_map pins $target] && [dict get $spare_map pins $target] eq [$net getName])
+        || ([dict exists $spare_map moves $target] && [lindex [dict get $spare_map moves $target] 1] eq [$net getName])} {
+      continue
+    }
     if {![string match spare_${group}_* $owner]} {
       fail "net spare_${group}_low reaches $owner/[[$iterm getMTerm] getName] outside its group"
     }
@@ -215,8 +238,13 @@ if {$failures > 0} {
 }
 
 set stream [open $::env(SPARE_LIST).part w]
-puts $stream "# written by scripts/spare_list.tcl from [file tail $::env(SPARE_DB)]"
-puts $stream "# instance master kind group clock x_um y_um orientation"
+if {$mapped} {
+  puts $stream "# written by scripts/spare_list.tcl from [file tail $::env(SPARE_DB)] and [file tail $::env(SPARE_MAP)]"
+  puts $stream "# instance master kind group clock x_um y_um orientation use (used by the mapping, or -)"
+} else {
+  puts $stream "# written by scripts/spare_list.tcl from [file tail $::env(SPARE_DB)]"
+  puts $stream "# instance master kind group clock x_um y_um orientation"
+}
 foreach row [lsort -dictionary $rows] {
   puts $stream $row
 }
@@ -228,4 +256,8 @@ foreach clock [lsort [dict keys $clocks]] {
 }
 close $stream
 file rename -force $::env(SPARE_LIST).part $::env(SPARE_LIST)
-puts "spares: [dict size $spares] cells in [dict size $groups] groups, [dict size $clocks] clocks"
+set summary "spares: [dict size $spares] cells in [dict size $groups] groups, [dict size $clocks] clocks"
+if {$mapped} {
+  append summary ", [dict size [dict get $spare_map spares]] used by [file tail $::env(SPARE_MAP)]"
+}
+puts $summary
