@@ -201,7 +201,7 @@ VIEW_MODES := func shift
 ODB_SCRIPT := FLOW_HOME=$(FLOW_HOME) openroad -no_splash -no_init -threads 2 -exit
 view-files:
 	mkdir -p $(VIEW_WORK)
-	SPARE_DB=$(RESULTS)/6_final.odb SPARE_LIST=$(VIEWS)/are_slice.spares.txt \
+	SPARE_DB=$(RESULTS)/6_final.odb SPARE_MAP=$(SPARE_MAP) SPARE_LIST=$(VIEWS)/are_slice.spares.txt \
 	  $(ODB_SCRIPT) scripts/spare_list.tcl 2>&1 | tee $(VIEW_WORK)/spare_list.log
 	FINGERPRINT_DB=$(RESULTS)/6_final.odb FINGERPRINT_WRITE=$(VIEWS)/are_slice.base_fingerprint.txt \
 	  $(ODB_SCRIPT) scripts/base_fingerprint.tcl 2>&1 | tee $(VIEW_WORK)/base_fingerprint.log
@@ -330,7 +330,7 @@ compare-release-case:
 # holds that ECO's patch and configuration). eco-patch applies ECO_PATCH, a patch of the RTL and
 # tests, to a copy of the project, eco-synth synthesizes the copy, and eco-function adds the
 # changed fan-in to a copy of the final database and routes it.
-ECO_PATCH ?=
+ECO_PATCH ?= eco/revision.patch
 ECO_COPY := $(CURDIR)/build/eco/patched
 ECO_BUILD := $(CURDIR)/build/eco/flow
 ECO_RESULTS := $(ECO_BUILD)/results/asap7/are_slice/base
@@ -383,12 +383,92 @@ $(ECO_STAMPS)/function.$(ECO_FUNCTION_HASH): | $(STAMPS)/eco.$(ECO_HASH) $(ECO_S
 	touch $@
 	$(MAKE) --no-print-directory report-final BUILD=$(ECO_BUILD)
 
+# Metal-only ECO on the spare cells, as release 2.1 is made on release 2.0's final database.
+# eco-logic derives the change as gates over the released netlist's nets, eco-map maps them onto
+# spares by measured distance and writes the mapping with each net's estimated length, slew and
+# hold, and eco-prove proves the mapped netlist against the patched RTL's synthesis. The
+# mapping is committed: eco-map fails when the one it derives differs, and eco-map-update
+# takes it.
+ECO_MAP := eco/revision_map.txt
+ECO_MAP_BUILT := $(ECO_BUILD)/revision_map.txt
+ECO_PROVE_LIBERTY := $(ECO_LIBERTY) $(wildcard $(KIT_LIBRARIES)/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib) $(KIT_LIBRARIES)/fakeregfile_128x64.lib
+ECO_METAL_INPUTS := flow/eco_revision.py flow/eco_map.tcl flow/eco_prove.py flow/eco_metal.tcl flow/eco_metal_route.py \
+  flow/eco_metal_splice.py flow/eco_final.tcl $(ECO_MAP)
+ECO_METAL_HASH := $(call hash,$(ECO_METAL_INPUTS),$(ECO_HASH) $(ECO_SYNTH_HASH))
+.PHONY: eco-logic eco-map-built eco-map eco-map-update eco-prove eco-prove-case eco-metal check-eco-map check-eco-map-case
+eco-logic: | $(STAMPS)/eco.$(ECO_HASH) $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
+	mkdir -p $(ECO_RESULTS)
+	python3 flow/eco_revision.py $(RESULTS)/6_final.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/eco_logic.txt $(ECO_PROVE_LIBERTY) \
+	  | tee $(ECO_BUILD)/eco_logic.log
+
+eco-map-built: eco-logic
+	for suffix in odb sdc spef; do cp $(RESULTS)/6_final.$$suffix $(ECO_RESULTS)/6_routed.$$suffix; done
+	ECO_MAP_OUT=$(ECO_MAP_BUILT) $(call ECO_RUN,flow/eco_map.tcl)
+
+eco-map: eco-map-built
+	diff $(ECO_MAP) $(ECO_MAP_BUILT) || { echo "eco-map: the derived mapping differs from $(ECO_MAP)"; exit 1; }
+
+eco-map-update: eco-map-built
+	cp $(ECO_MAP_BUILT) $(ECO_MAP)
+
+eco-prove: | $(STAMPS)/eco.$(ECO_HASH) $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
+	python3 flow/eco_prove.py $(RESULTS)/6_final.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_MAP) $(ECO_BUILD)/mapped.v $(ECO_PROVE_LIBERTY) \
+	  | grep -v '^eco_prove: proved u' | tee $(ECO_BUILD)/eco_prove.log
+	grep -q '^eco_prove: proved, ' $(ECO_BUILD)/eco_prove.log
+
+# The mapping with the inputs of one NOR2 swapped onto the wrong literal must fail the proof.
+eco-prove-case: | $(STAMPS)/eco.$(ECO_HASH) $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
+	mkdir -p $(CHECKS)
+	awk '$$1 == "pin" && $$2 ~ /nor2.*\/A$$/ && !done {held = $$0; done = 1; next} {print} END {split(held, f, " "); print "pin", f[2], "spare_g0_low"}' \
+	  $(ECO_MAP) > $(CHECKS)/bad_revision_map.txt
+	! diff -q $(ECO_MAP) $(CHECKS)/bad_revision_map.txt > /dev/null
+	! python3 flow/eco_prove.py $(RESULTS)/6_final.v $(ECO_RESULTS)/1_2_yosys.v $(CHECKS)/bad_revision_map.txt $(CHECKS)/bad_mapped.v \
+	  $(ECO_PROVE_LIBERTY) > $(CHECKS)/bad_revision_map.log 2>&1
+	tail -3 $(CHECKS)/bad_revision_map.log
+	grep -q '^eco_prove: .*differ' $(CHECKS)/bad_revision_map.log
+	@echo "eco-prove-case: the miswired spare was found"
+
+# The bound on rerouted nets in the ECO level is the count of the mapping's net lines. The case
+# raises the bound by one in a copy of the configuration, which must fail.
+ECO_TOML ?= signoff/are_slice_eco.toml
+check-eco-map:
+	@count=$$(grep -c '^net ' $(ECO_MAP)); \
+	bound=$$(awk '/figure = "nets_rerouted"/{found = 1} found && /^max = /{print $$3; exit}' $(ECO_TOML)); \
+	echo "check-eco-map: $$count nets in $(ECO_MAP), nets_rerouted at most $$bound in $(ECO_TOML)"; \
+	test -n "$$bound" && test "$$count" = "$$bound" || { echo "check-eco-map: FAIL"; exit 1; }
+
+check-eco-map-case:
+	mkdir -p $(CHECKS)
+	awk '/figure = "nets_rerouted"/{found = 1} found && /^max = /{$$3 = $$3 + 1; found = 0} {print}' $(ECO_TOML) > $(CHECKS)/bad_eco_bound.toml
+	! $(MAKE) --no-print-directory check-eco-map ECO_TOML=$(CHECKS)/bad_eco_bound.toml > $(CHECKS)/bad_eco_bound.log 2>&1
+	grep -q '^check-eco-map: FAIL' $(CHECKS)/bad_eco_bound.log
+	@echo "check-eco-map-case: the raised bound was found"
+
+# The base fingerprint is checked on the start and on the result. Only the mapping's nets are
+# routed, in a session of their own with every other net held (flow/eco_metal_route.py).
+eco-metal: $(ECO_STAMPS)/metal.$(ECO_METAL_HASH)
+$(ECO_STAMPS)/metal.$(ECO_METAL_HASH): | $(STAMPS)/eco.$(ECO_HASH) $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
+	$(MAKE) --no-print-directory check-fingerprint FINGERPRINT_DB=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-eco-map check-eco-map-case eco-map eco-prove eco-prove-case
+	rm -f $(ECO_STAMPS)/metal.* $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_eco_*
+	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	ECO_MAP=$(CURDIR)/$(ECO_MAP) $(call ECO_RUN,flow/eco_metal.tcl)
+	/usr/bin/time -v -o $(ECO_BUILD)/eco_metal_route.time $(call ECO_RUN,flow/eco_metal_route.py)
+	$(call ECO_RUN,flow/eco_metal_splice.py)
+	$(call ECO_RUN,flow/eco_final.tcl)
+	$(ECO_ORFS) do-gds
+	$(MAKE) --no-print-directory check-fingerprint FINGERPRINT_DB=$(ECO_RESULTS)/6_final.odb
+	{ grep -h '^eco_metal' $(ECO_BUILD)/logs/asap7/are_slice/base/eco_metal*.log; \
+	  grep 'Elapsed (wall clock)\|Maximum resident' $(ECO_BUILD)/eco_metal_route.time; } | tee $(ECO_BUILD)/eco_metal.txt
+	touch $@
+	$(MAKE) --no-print-directory report-final BUILD=$(ECO_BUILD)
+
 # Sign-off's worst path of each kind (register, input, output and macro paths at SS, and hold at
 # FF), reported in full on sign-off's netlist and parasitics for the run records, with the delay
 # chains at the clock ports. It reads the flip-flop libraries that the views use.
 worst_settings = WORST_CORNER=$(1) WORST_SIDE=$(2) WORST_LIBRARIES='$(call view_libraries,$(1))' \
   WORST_NETLIST=$(RESULTS)/6_final.v WORST_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef WORST_SDC=$(VIEWS)/are_slice.sdc WORST_WORK=$(VIEW_WORK) \
-  WORST_SIGNOFF=$(SIGNOFF_OUT)/timing/func/$(1)/sta.tsv
+  WORST_SIGNOFF=$(SIGNOFF_OUT)/timing/func/$(1)/sta.tsv WORST_THROUGH=$(SPARE_MAP)
 .PHONY: worst-paths
 worst-paths:
 	$(call worst_settings,SS,max) $(STA) scripts/worst_paths.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/worst_paths_SS.log
@@ -403,7 +483,10 @@ SIGNOFF_SCRIPTS := scripts/scan_shift.sh scripts/clock_corners.sh scripts/clock_
   scripts/check_view_timing.tcl scripts/check_view_model.tcl scripts/check_view_lef.tcl
 .PHONY: signoff-level eco-views eco-signoff
 signoff: views
-	@$(MAKE) --no-print-directory signoff-level || { echo "signoff: failed"; exit 1; }; \
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-level || failed="$$failed $(LEVEL)"; \
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed="$$failed $(ECO_LEVEL_NAME)"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
 signoff-level:
@@ -426,12 +509,18 @@ signoff-level:
 	  CLOCK_REPORT_TAG=$(LEVEL) scripts/clock_report.sh $(RESULTS)/6_final.odb || failed="$$failed clock_report"; \
 	fi; \
 	if [ -f scripts/check_floorplan.tcl ]; then \
-	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_LEGAL=1 CHECK_CHAINS=required $(call ORFS_RUN,scripts/check_floorplan.tcl,_final) \
+	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPARE_MAP=$(SPARE_MAP) CHECK_LEGAL=1 CHECK_CHAINS=required $(call ORFS_RUN,scripts/check_floorplan.tcl,_final) \
 	    || failed="$$failed check_floorplan"; \
 	  $(MAKE) --no-print-directory check-routed-case || failed="$$failed check_floorplan_routed_case"; \
 	fi; \
 	$(MAKE) --no-print-directory check-fingerprint-case || failed="$$failed check_fingerprint_case"; \
 	$(MAKE) --no-print-directory check-spare-list-case || failed="$$failed check_spare_list_case"; \
+	if [ -n "$(SPARE_MAP)" ]; then \
+	  $(MAKE) --no-print-directory check-spare-use-case || failed="$$failed check_spare_use_case"; \
+	fi; \
+	if [ -n "$(GDS_BASE)" ]; then \
+	  $(MAKE) --no-print-directory compare-gds compare-gds-case || failed="$$failed compare_gds"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff $(LEVEL): failed:$$failed"; exit 1; fi; \
 	echo "signoff $(LEVEL): passed"
 
@@ -468,10 +557,21 @@ scripts-cases:
 
 # a functional ECO's views and its level (ECO_LEVEL_NAME), with its own database, views and patched RTL
 ECO_VIEWS := $(CURDIR)/build/eco/views
-ECO_LEVEL := BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS)
+ECO_RELEASE_BASE := 578761d
+ECO_LEVEL := BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS) SPARE_MAP=$(CURDIR)/$(ECO_MAP) GDS_BASE=$(RESULTS)/6_final.gds \
+  RELEASE_BASE=$(ECO_RELEASE_BASE)
 ECO_LEVEL_NAME ?= are_slice_eco
-eco-views: eco-function
+eco-views: eco-metal
 	$(MAKE) --no-print-directory view-files $(ECO_LEVEL)
+
+# The scan chains and the base fingerprint of 2.1 must be 2.0's.
+ECO_COMMITTED_VIEWS := views/2.1
+.PHONY: eco-views-update
+eco-views-update: eco-views
+	cmp $(ECO_VIEWS)/are_slice.scan_chains.txt views/are_slice.scan_chains.txt
+	cmp $(ECO_VIEWS)/are_slice.base_fingerprint.txt views/are_slice.base_fingerprint.txt
+	mkdir -p $(ECO_COMMITTED_VIEWS)
+	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) $(ECO_COMMITTED_VIEWS)/
 
 eco-signoff: eco-views
 	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) LEVEL=$(ECO_LEVEL_NAME) FOUR_STATE_RTL=$(ECO_COPY)/rtl
@@ -535,7 +635,7 @@ check-spares-case: global-place
 check-routed-case:
 	mkdir -p $(CHECKS)
 	CHECK_DB=$(RESULTS)/6_final.odb CASE_DB=$(CHECKS)/bad_routed_layers.odb $(call ORFS_RUN,tests/cases/bad_routed_layers.tcl)
-	! CHECK_DB=$(CHECKS)/bad_routed_layers.odb CHECK_LEGAL=1 CHECK_CHAINS=required $(call ORFS_RUN,scripts/check_floorplan.tcl,_routed_case) > $(CHECKS)/bad_routed_layers.log 2>&1
+	! CHECK_DB=$(CHECKS)/bad_routed_layers.odb CHECK_SPARE_MAP=$(SPARE_MAP) CHECK_LEGAL=1 CHECK_CHAINS=required $(call ORFS_RUN,scripts/check_floorplan.tcl,_routed_case) > $(CHECKS)/bad_routed_layers.log 2>&1
 	grep -q "FAIL layers 1 signal wire segments above M7" $(CHECKS)/bad_routed_layers.log
 	@echo "check-routed-case: the planted wire was found"
 
@@ -569,13 +669,73 @@ check-spare-list-case:
 	mkdir -p $(CHECKS)
 	CHECK_DB=$(RESULTS)/6_final.odb CASE_DB=$(CHECKS)/bad_spare_list.odb $(ODB_SCRIPT) tests/cases/bad_spare_list.tcl \
 	  > $(CHECKS)/bad_spare_list_plant.log 2>&1
-	! SPARE_DB=$(CHECKS)/bad_spare_list.odb SPARE_LIST=$(CHECKS)/bad_spare_list.txt $(ODB_SCRIPT) scripts/spare_list.tcl \
+	! SPARE_DB=$(CHECKS)/bad_spare_list.odb SPARE_MAP=$(SPARE_MAP) SPARE_LIST=$(CHECKS)/bad_spare_list.txt $(ODB_SCRIPT) scripts/spare_list.tcl \
 	  > $(CHECKS)/bad_spare_list.log 2>&1
 	cat $(CHECKS)/bad_spare_list_plant.log $(CHECKS)/bad_spare_list.log
 	read -r _ instance pin < <(grep '^planted ' $(CHECKS)/bad_spare_list_plant.log) && \
 	  grep -qF "FAIL spares $$instance is not dont_touch" $(CHECKS)/bad_spare_list.log && \
 	  grep -qF "FAIL spares $$instance/$$pin is on no net" $(CHECKS)/bad_spare_list.log
 	@echo "check-spare-list-case: the planted faults were found"
+
+# A metal ECO's level names the mapping of the spares that it uses, and the spare list and the
+# floorplan check then accept exactly the mapping's spares and pins. Left empty, both behave as
+# release 2.0's.
+SPARE_MAP ?=
+
+# A tied spare input that the mapping does not list, moved onto one of the mapping's signal nets,
+# must fail the spare list and the floorplan check on that pin alone. The spare list must pass the
+# database without it; signoff-level runs the floorplan check on that database.
+.PHONY: check-spare-use-case
+check-spare-use-case:
+	@test -f "$(SPARE_MAP)" || { echo "check-spare-use-case: SPARE_MAP must name the ECO's mapping"; exit 1; }
+	mkdir -p $(CHECKS)
+	CHECK_DB=$(RESULTS)/6_final.odb SPARE_MAP=$(SPARE_MAP) CASE_DB=$(CHECKS)/bad_spare_use.odb $(ODB_SCRIPT) tests/cases/bad_spare_use.tcl \
+	  > $(CHECKS)/bad_spare_use_plant.log 2>&1
+	SPARE_DB=$(RESULTS)/6_final.odb SPARE_MAP=$(SPARE_MAP) SPARE_LIST=$(CHECKS)/spare_use.txt $(ODB_SCRIPT) scripts/spare_list.tcl \
+	  > $(CHECKS)/spare_use.log 2>&1
+	! SPARE_DB=$(CHECKS)/bad_spare_use.odb SPARE_MAP=$(SPARE_MAP) SPARE_LIST=$(CHECKS)/bad_spare_use.txt $(ODB_SCRIPT) scripts/spare_list.tcl \
+	  > $(CHECKS)/bad_spare_use.log 2>&1
+	! CHECK_DB=$(CHECKS)/bad_spare_use.odb CHECK_SPARE_MAP=$(SPARE_MAP) CHECK_LEGAL=1 CHECK_CHAINS=required \
+	  $(call ORFS_RUN,scripts/check_floorplan.tcl,_spare_use_case) > $(CHECKS)/bad_spare_use_floorplan.log 2>&1
+	cat $(CHECKS)/bad_spare_use_plant.log $(CHECKS)/spare_use.log $(CHECKS)/bad_spare_use.log
+	grep '^FAIL \|^check_floorplan: ' $(CHECKS)/bad_spare_use_floorplan.log
+	read -r _ instance pin net < <(grep '^planted ' $(CHECKS)/bad_spare_use_plant.log) && \
+	  grep -qF "FAIL spares $$instance/$$pin is on net $$net, not on " $(CHECKS)/bad_spare_use.log && \
+	  grep -qF "FAIL spares $$instance/$$pin is on net $$net, not on " $(CHECKS)/bad_spare_use_floorplan.log
+	grep -q '^FAIL spares: 1 faults in ' $(CHECKS)/bad_spare_use.log
+	grep -q '^check_floorplan: 1 failures$$' $(CHECKS)/bad_spare_use_floorplan.log
+	@echo "check-spare-use-case: the planted spare input was found"
+
+# The masks that a metal ECO changed, from every layer of its GDS against the base release's.
+# Only metal and via layers from M1 up may differ; no base layer, placed instance or cell
+# definition may.
+GDS_BASE ?=
+.PHONY: compare-gds compare-gds-case
+compare-gds:
+	@test -f "$(GDS_BASE)" || { echo "compare-gds: GDS_BASE must name the base release's GDS"; exit 1; }
+	mkdir -p $(VIEW_WORK)
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/compare_gds_layers.py $(GDS_BASE) $(RESULTS)/6_final.gds $(VIEW_WORK)/compare_gds.txt \
+	  | tee $(VIEW_WORK)/compare_gds.log
+
+# A 1 um Active box in the top cell and a logic instance moved by one site, each in a copy of the
+# GDS, must fail the comparison, which names the layer and the instance. The copies take 70 MB
+# each, so they are removed.
+compare-gds-case:
+	mkdir -p $(CHECKS)
+	python3 tests/cases/bad_gds_base.py $(RESULTS)/6_final.gds $(CHECKS)/bad_gds_shape.gds $(CHECKS)/bad_gds_instance.gds \
+	  > $(CHECKS)/bad_gds_base_plant.log 2>&1
+	! FLOW_HOME=$(FLOW_HOME) python3 scripts/compare_gds_layers.py $(RESULTS)/6_final.gds $(CHECKS)/bad_gds_shape.gds \
+	  $(CHECKS)/bad_gds_shape.txt > $(CHECKS)/bad_gds_shape.log 2>&1
+	! FLOW_HOME=$(FLOW_HOME) python3 scripts/compare_gds_layers.py $(RESULTS)/6_final.gds $(CHECKS)/bad_gds_instance.gds \
+	  $(CHECKS)/bad_gds_instance.txt > $(CHECKS)/bad_gds_instance.log 2>&1
+	rm -f $(CHECKS)/bad_gds_shape.gds $(CHECKS)/bad_gds_instance.gds
+	cat $(CHECKS)/bad_gds_base_plant.log $(CHECKS)/bad_gds_shape.log $(CHECKS)/bad_gds_instance.log
+	read -r _ _ layer _ < <(grep '^planted layer ' $(CHECKS)/bad_gds_base_plant.log) && \
+	  grep -q "^FAIL layer $$layer .* (below M1): differing shapes 1$$" $(CHECKS)/bad_gds_shape.log
+	grep -q '^compare_gds_layers: FAIL, 1 faults; ' $(CHECKS)/bad_gds_shape.log
+	read -r _ _ instance _ < <(grep '^planted instance ' $(CHECKS)/bad_gds_base_plant.log) && \
+	  grep -qF "FAIL instance $$instance moved: " $(CHECKS)/bad_gds_instance.log
+	@echo "compare-gds-case: the planted shape and the moved instance were found"
 
 clean:
 	rm -rf $(BUILD)
