@@ -201,6 +201,22 @@ index af010ac..86a6711 100644
      end else begin
        read_value = 16'd0;
      end
+diff --git a/tb/are_slice_tb.sv b/tb/are_slice_tb.sv
+index 8596a44..d1557df 100644
+--- a/tb/are_slice_tb.sv
++++ b/tb/are_slice_tb.sv
+@@ -936,9 +936,9 @@ module are_slice_tb;
+     if (test_name == "")
+       fail("no +test=NAME given");
+     else
+-      file = $fopen({"tests/cases/", test_name, ".txt"}, "r");
++      file = $fopen({"build/eco/patched/tests/cases/", test_name, ".txt"}, "r");
+     if (!finished && file == 0)
+-      fail({"cannot open tests/cases/", test_name, ".txt"});
++      fail({"cannot open build/eco/patched/tests/cases/", test_name, ".txt"});
+     if (!finished)
+       $display("NOTE test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period_ns);
+ 
 diff --git a/tests/cases/ring.txt b/tests/cases/ring.txt
 index e4d0085..4a1ee20 100644
 --- a/tests/cases/ring.txt
