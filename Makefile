@@ -243,6 +243,7 @@ same_parasitics = { test -s $(1) && test -s $(2) && cmp -s <(grep -v '^\*DATE ' 
 # LEF against the routed database. views/README.rst derives the tolerances.
 STA := sta -no_splash -threads $(NUM_CORES) -exit
 VIEW_SLACK_TOLERANCE_PS := 1
+VIEW_REFERENCE_TOLERANCE_PS := 2.5
 VIEW_BOUNDARY_TOLERANCE_PS := 2
 VIEW_BOUNDARY_SPAN_SHARE := 0.1
 # Early and late views together gave every output's hold within 2.4 ps of sign-off at each
@@ -252,6 +253,7 @@ VIEW_SUPPLY_LAYER := M9
 view_check_settings = VIEWS=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_CORNER=$(1) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing \
   VIEW_LIBRARIES='$(call view_libraries,$(1))'
 view_timing = $(call view_check_settings,$(1)) VIEW_MODE=$(or $(4),func) VIEW_SDC=$(2) VIEW_TOLERANCE_PS=$(VIEW_SLACK_TOLERANCE_PS) \
+  VIEW_REFERENCE_TOLERANCE_PS=$(VIEW_REFERENCE_TOLERANCE_PS) \
   $(STA) scripts/check_view_timing.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/$(3).log
 view_model = $(call view_check_settings,$(1)) VIEW_LIBERTY=$(2) VIEW_EARLY_LIBERTY=$(4) VIEW_HARNESS=$(CURDIR)/tests/cases/are_slice_harness.v \
   VIEW_TOLERANCE_PS=$(VIEW_BOUNDARY_TOLERANCE_PS) VIEW_TOLERANCE_SPAN=$(VIEW_BOUNDARY_SPAN_SHARE) VIEW_EARLY_TOLERANCE_PS=$(VIEW_EARLY_TOLERANCE_PS) \
@@ -279,6 +281,10 @@ check-views-cases: check-views
 	rm $(VIEW_WORK)/bad_parasitics.spef
 	! $(call view_timing,SS,$(CURDIR)/tests/cases/bad_view_source.sdc,bad_view_source)
 	grep -q 'FAIL plain SDC bad_view_source.sdc line 1: invalid command name "source"' $(VIEW_WORK)/bad_view_source.log
+	sed 's/\(-clock ring_clk -reference_pin \[get_pins {\)[^}]*/\1u_ring_node.out_word[0]$$_DFF_P_\/CLK/' $(VIEWS)/are_slice.sdc > $(VIEW_WORK)/bad_view_reference.sdc
+	grep -q 'ring_clk -reference_pin \[get_pins {u_ring_node.out_word\[0\]' $(VIEW_WORK)/bad_view_reference.sdc
+	! $(call view_timing,SS,$(VIEW_WORK)/bad_view_reference.sdc,bad_view_reference)
+	grep -q '^FAIL reference ring_clk SS: the hand-off pin lies ' $(VIEW_WORK)/bad_view_reference.log
 	grep -v '^set_false_path -hold' $(VIEWS)/are_slice_shift.sdc > $(VIEW_WORK)/bad_view_shift.sdc
 	! $(call view_timing,FF,$(VIEW_WORK)/bad_view_shift.sdc,bad_view_shift,shift)
 	grep -q '^FAIL hold FF ' $(VIEW_WORK)/bad_view_shift.log
@@ -393,7 +399,7 @@ ECO_MAP := eco/revision_map.txt
 ECO_MAP_BUILT := $(ECO_BUILD)/revision_map.txt
 ECO_PROVE_LIBERTY := $(ECO_LIBERTY) $(wildcard $(KIT_LIBRARIES)/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib) $(KIT_LIBRARIES)/fakeregfile_128x64.lib
 ECO_METAL_INPUTS := flow/eco_revision.py flow/eco_map.tcl flow/eco_prove.py flow/eco_metal.tcl flow/eco_metal_route.py \
-  flow/eco_metal_splice.py flow/eco_final.tcl $(ECO_MAP)
+  flow/eco_metal_splice.py flow/eco_metal_check.tcl flow/eco_final.tcl $(ECO_MAP)
 ECO_METAL_HASH := $(call hash,$(ECO_METAL_INPUTS),$(ECO_HASH) $(ECO_SYNTH_HASH))
 .PHONY: eco-logic eco-map-built eco-map eco-map-update eco-prove eco-prove-case eco-metal check-eco-map check-eco-map-case
 eco-logic: | $(STAMPS)/eco.$(ECO_HASH) $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
@@ -450,16 +456,23 @@ eco-metal: $(ECO_STAMPS)/metal.$(ECO_METAL_HASH)
 $(ECO_STAMPS)/metal.$(ECO_METAL_HASH): | $(STAMPS)/eco.$(ECO_HASH) $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
 	$(MAKE) --no-print-directory check-fingerprint FINGERPRINT_DB=$(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-eco-map check-eco-map-case eco-map eco-prove eco-prove-case
-	rm -f $(ECO_STAMPS)/metal.* $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_eco_*
+	rm -f $(ECO_STAMPS)/metal.* $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_eco_* $(ECO_RESULTS)/eco_metal_*
 	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	ECO_MAP=$(CURDIR)/$(ECO_MAP) $(call ECO_RUN,flow/eco_metal.tcl)
-	/usr/bin/time -v -o $(ECO_BUILD)/eco_metal_route.time $(call ECO_RUN,flow/eco_metal_route.py)
-	$(call ECO_RUN,flow/eco_metal_splice.py)
+	for round in 1 2 3; do \
+	  /usr/bin/time -v -o $(ECO_BUILD)/eco_metal_route_$$round.time $(call ECO_RUN,flow/eco_metal_route.py,_$$round) && \
+	  $(call ECO_RUN,flow/eco_metal_splice.py,_$$round) && \
+	  ECO_CHECK=final $(call ECO_RUN,flow/eco_metal_check.tcl,_final_$$round) || exit 1; \
+	  if [ $$round = 1 ]; then ECO_CHECK=start $(call ECO_RUN,flow/eco_metal_check.tcl,_start) || exit 1; fi; \
+	  if [ ! -s $(ECO_RESULTS)/eco_metal_markers.txt ]; then echo "eco-metal: round $$round left no new marker"; break; fi; \
+	  if [ $$round = 3 ]; then echo "eco-metal: new markers remain after 3 routing rounds"; exit 1; fi; \
+	  cat $(ECO_RESULTS)/eco_metal_markers.txt >> $(ECO_RESULTS)/eco_metal_avoid.txt; \
+	done
 	$(call ECO_RUN,flow/eco_final.tcl)
 	$(ECO_ORFS) do-gds
 	$(MAKE) --no-print-directory check-fingerprint FINGERPRINT_DB=$(ECO_RESULTS)/6_final.odb
 	{ grep -h '^eco_metal' $(ECO_BUILD)/logs/asap7/are_slice/base/eco_metal*.log; \
-	  grep 'Elapsed (wall clock)\|Maximum resident' $(ECO_BUILD)/eco_metal_route.time; } | tee $(ECO_BUILD)/eco_metal.txt
+	  grep 'Elapsed (wall clock)\|Maximum resident' $(ECO_BUILD)/eco_metal_route_*.time; } | tee $(ECO_BUILD)/eco_metal.txt
 	touch $@
 	$(MAKE) --no-print-directory report-final BUILD=$(ECO_BUILD)
 

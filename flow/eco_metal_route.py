@@ -54,6 +54,26 @@ for net in block.getNets():
     held += 1
 print(f"eco_metal_route: {held} nets held as special wiring ({shapes} shapes), {len(routed)} nets to route")
 
+# Markers that the rule check found after an earlier round get a small obstruction on their
+# layer, so that the router takes another track there.
+avoid = f"{results}/eco_metal_avoid.txt"
+obstructions = 0
+if os.path.exists(avoid):
+    microns = block.getDbUnitsPerMicron()
+    margin = 0.05
+    for line in open(avoid):
+        fields = line.split()
+        if not fields:
+            continue
+        layer = block.getTech().findLayer(fields[0])
+        if layer is None:
+            sys.exit(f"eco_metal_route: no layer {fields[0]} in {avoid}")
+        x1, y1, x2, y2 = (float(value) for value in fields[1:5])
+        odb.dbObstruction.create(block, layer, int((x1 - margin) * microns), int((y1 - margin) * microns),
+                                 int((x2 + margin) * microns), int((y2 + margin) * microns))
+        obstructions += 1
+print(f"eco_metal_route: {obstructions} obstructions from earlier markers")
+
 # route
 design.evalTclString(f"source {os.environ['FASTROUTE_TCL']}" if os.environ.get("FASTROUTE_TCL") else "")
 design.evalTclString("global_route -congestion_report_file " + f"{reports}/eco_metal_congestion.rpt")

@@ -54,13 +54,34 @@ foreach line [split $text \n] {
 }
 puts "plain SDC [file tail $sdc]"
 
+# Sign-off counts the port budgets at each corner from its own register nearest the mean, and
+# two registers with the same midway arrival can differ by a few ps in early and late arrival.
+# The endpoints are therefore compared with that register as -reference_pin, and the hand-off
+# pin is held to it by VIEW_REFERENCE_TOLERANCE_PS below.
+set chosen {}
+set channel [open $::env(SIGNOFF_TIMING)/$mode/$corner/sta.tsv]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^nearest\t([^,]+),(.*)$} $line -> clock pin]} {
+    dict set chosen $clock $pin
+  }
+}
+close $channel
+set compared $text
+dict for {clock pin} $chosen {
+  set compared [regsub -all "(-clock $clock -reference_pin \\\[get_pins \\{)\[^\\}\]*" $compared "\\1$pin"]
+}
+set compared_sdc [file join $::env(VIEW_WORK) check_view_timing_$tag.sdc]
+set channel [open $compared_sdc w]
+puts -nonewline $channel $compared
+close $channel
+
 # the hand-off views in a plain session
 foreach library $::env(VIEW_LIBRARIES) {
   read_liberty $library
 }
 read_verilog $views/are_slice.v
 link_design are_slice
-read_sdc $sdc
+read_sdc $compared_sdc
 read_spef $views/are_slice_$corner.spef
 set_operating_conditions -analysis_type on_chip_variation
 report_parasitic_annotation
@@ -235,14 +256,7 @@ puts "port slacks: [dict get $sources signoff] from sign-off's endpoints, [dict 
 
 # Reference pins: early and late arrival at this corner, for the harness, beside those of the
 # register that sign-off chose at this corner alone.
-set chosen {}
-set channel [open $::env(SIGNOFF_TIMING)/$mode/$corner/sta.tsv]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^nearest\t([^,]+),(.*)$} $line -> clock pin]} {
-    dict set chosen $clock $pin
-  }
-}
-close $channel
+set reference_tolerance $::env(VIEW_REFERENCE_TOLERANCE_PS)
 set channel [open $::env(VIEW_WORK)/reference_$tag.tsv w]
 foreach {- clock pin} [lsort -unique -stride 3 -index 1 [regexp -all -inline {\-clock (\S+) -reference_pin \[get_pins \{([^\}]*)\}\]} $text]] {
   set early [get_property [get_pins $pin] arrival_min_rise]
@@ -251,8 +265,13 @@ foreach {- clock pin} [lsort -unique -stride 3 -index 1 [regexp -all -inline {\-
   set line [format "reference %s %s: %.2f to %.2f ps" $clock $corner $early $late]
   if {[dict exists $chosen $clock] && [dict get $chosen $clock] ne $pin} {
     set other [get_pins [dict get $chosen $clock]]
-    append line [format ", sign-off's %s %.2f to %.2f ps" [dict get $chosen $clock] \
-      [get_property $other arrival_min_rise] [get_property $other arrival_max_rise]]
+    set other_early [get_property $other arrival_min_rise]
+    set other_late [get_property $other arrival_max_rise]
+    append line [format ", sign-off's %s %.2f to %.2f ps" [dict get $chosen $clock] $other_early $other_late]
+    set off [expr {max(abs($early - $other_early), abs($late - $other_late))}]
+    if {$off > $reference_tolerance} {
+      fail [format "reference %s %s: the hand-off pin lies %.2f ps from sign-off's, %.2f ps allowed" $clock $corner $off $reference_tolerance]
+    }
   }
   puts $line
 }
