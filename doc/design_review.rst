@@ -3,8 +3,9 @@ Design review
 
 The slice plan was reviewed against the requirements in three rounds, the
 third after ``LANES`` moved to 8, the plan of the zero-flag ECO of
-release 1.1 in a fourth, and the plan of release 2.0 (the zero flag in the
-RTL and spare cells in the base layers) in a fifth. Each
+release 1.1 in a fourth, the plan of release 2.0 (the zero flag in the
+RTL and spare cells in the base layers) in a fifth, and the plan of release
+2.1 (a metal-only ECO on the spare cells) in a sixth. Each
 finding below has a failing case that was worked through the plan. The plan was changed where a fix is named, and
 the test or run in the last column must cover it. Bench runs are named by
 their ``+test`` argument (``doc/verification.rst``).
@@ -336,3 +337,76 @@ their ``+test`` argument (``doc/verification.rst``).
      - ``make check-fingerprint`` and ``check-fingerprint-case`` in ``make
        signoff``; ``make eco-function`` stops on a difference; the committed
        fingerprint of run 12 under sign-off's ``rebuilt``
+
+.. list-table:: Sixth round, release 2.1
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - The plan first added a sticky STATUS bit for a COMMIT refused during a
+       load, on a ``ring_clk`` spare flip-flop. It reports what the master
+       already sees. With four slices and slice 1 loading, a COMMIT with hop
+       1 is refused, leaves slice 1 with hop 63 and returns with hop 61,
+       while an unclaimed COMMIT with hop 5 returns with hop 1.
+     - serious
+     - The change is a read-only REVISION register at ring address 0x04,
+       reading 0x0201. Software cannot otherwise tell the releases apart,
+       and their zero flags differ.
+     - bench ``ring`` of the patched copy (the REVISION steps), with the
+       ``[[fault]]`` ``revision_removed`` (release 2.0's ring node in the
+       copy) failing it
+   * - R6-2
+     - Release 1.1's ECO route reran the detailed router over the block. It
+       rewired 641 nets in 1 h 29 min, which moves neighbours and clock
+       trunks against release 2.0's +3.8 ps of setup and +4.0 ps of hold,
+       and after two DRT-1231 stops the stage clears every signal wire.
+     - serious
+     - ``make eco-metal`` routes only the mapping's nets, with every other
+       net held as special wiring in a DEF session, and splices the new
+       wires in. A router stop names the pins and fails the step without
+       clearing any wiring. ``nets_rerouted`` is bounded by the mapping's
+       net count.
+     - ``make check-eco-map`` and its case; the ECO level's ``[frozen]`` figures and the
+       timing of each path kind against release 2.0 in the run record of
+       release 2.1
+   * - R6-3
+     - The four ``ring_clk`` spare flip-flops stand about 100 um from the
+       ring node's decode and ``out_word`` registers, since their groups were
+       placed by the median of every ring node cell. An x1 gate reaches the
+       320 ps slew limit at SS at about 22 fF, some 120 um of wire, so x1
+       spare gates there would come close to it.
+     - serious
+     - The change needs no register. Its gates come from the groups nearest
+       the nets that they tap, by measured distance, and the mapping gives
+       each net's length, slew at SS and hold at FF before routing, with a
+       group's ``BUFx2`` on any new net over 60 um. The placement of the
+       ``ring_clk`` spare flip-flops stays a listed weakness of release 2.0.
+     - the committed mapping, which ``make eco-map`` derives again and
+       compares; sign-off's slew and hold checks on ``are_slice_eco``
+   * - R6-4
+     - One ``views/`` folder cannot pass sign-off's ``rebuilt`` at both
+       levels, since release 2.1's spare list and ring arcs differ from
+       release 2.0's.
+     - serious
+     - Release 2.1's views are committed in ``views/2.1/``, apart from
+       release 2.0's, each level's ``rebuilt`` compares its own set, and
+       the integration notes say that the top reads release 2.1's.
+       ``make compare-release`` runs against release 2.0's commit.
+     - ``rebuilt`` of both levels in ``make signoff``; ``make
+       eco-views-update``, which requires the scan chains and the base
+       fingerprint to equal release 2.0's
+   * - R6-5
+     - The spare list and the floorplan check fail on any used spare (an
+       input off its tie net, a connected output, no ``dont_touch``), so
+       release 2.1 would fail its own checks by construction.
+     - serious
+     - Both scripts read the mapping, accept exactly its spares and pins,
+       and still hold every other spare tied, open and ``dont_touch``.
+     - ``make check-spare-use-case`` in the ECO level of ``make signoff``
+       (one more tied spare input moved onto a mapped net fails both
+       scripts on that pin)

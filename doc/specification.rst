@@ -75,7 +75,8 @@ configured peer count. The finished block is requantized and sent on
      - Eight-entry FIFO with credits, registered ``m_axis_*``.
    * - Ring node
      - ``are_ring_node``
-     - Ring protocol, configuration registers, status.
+     - Ring protocol, configuration registers, status, and from release 2.1
+       the read-only REVISION register.
    * - Crossings
      - ``are_cfg_cdc``, ``are_sync``, ``are_reset_sync``
      - Configuration load and status clear handshakes, synchronizers, reset
@@ -392,6 +393,10 @@ that is still being written never reaches the accumulator:
 
 The output buffer is not drained for a load, since results no longer depend
 on the configuration once requantized.
+
+From release 2.1 the ring node also holds REVISION, a read-only constant that
+names the release (section "Releases"). It is no part of the configuration, so
+a COMMIT does not copy it and a write to it is refused.
 
 A COMMIT that arrives while a load handshake is in progress is not executed,
 and its word leaves the node with the done bit clear. The ring master retries
@@ -858,6 +863,29 @@ requantizer's round stage. Release 2.0 is a new implementation of release
 clocks, so the top keeps its floorplan and constraints, but its timing is new
 and the top must time it again from its views.
 
+Release 2.1 adds a read-only REVISION register to the ring node at address
+0x04, which reads 0x0201: the major release 2 in bits 15:8 and the minor
+release 1 in bits 7:0 (Lilyturf-ARE slice interface, section "Registers").
+Software on the NIC has no other way to tell the releases apart, and their
+zero flags differ: release 1.0 sets the zero flag on an error block whose sums
+are all zero, and releases 1.1 and 2.0 do not (section "Requantization"). A
+read of REVISION is executed like any other read, and a write to it is
+refused like a write to an unknown address. Release 2.0 and older releases
+have no register at 0x04 and answer a read of it with done clear and hop 63,
+which the ring master takes as release 2.0 or older. Every other register,
+ring word and result is release 2.0's.
+
+Release 2.1 is a metal-only ECO on release 2.0's final database. The register
+is built from release 2.0's spare cells, connected and routed on M1 to M7, so
+only the metal and via masks change. No cell is added, removed, moved or
+resized, and the outline, pins, placement, clock tree and the supply layers
+M8 and M9 are release 2.0's. ``rtl/`` stays release 2.0's and its freeze
+stands. The change to the RTL, the model and the cases is
+``eco/revision.patch``, which is applied to a copy of the project as release
+1.1's change was. The new logic has no register and all of its inputs are
+on ``ring_clk``, so it adds no crossing and leaves the scan chains as they
+are.
+
 .. list-table::
    :header-rows: 1
 
@@ -877,3 +905,7 @@ and the top must time it again from its views.
      - sums all zero and error flag clear
      - ``rtl/``, frozen at commit ea15090
      - the flow's final database, with spare cells
+   * - 2.1
+     - sums all zero and error flag clear
+     - ``rtl/`` of release 2.0 with ``eco/revision.patch``
+     - release 2.0's final database with a metal-only ECO on its spare cells

@@ -75,6 +75,12 @@ hand from the specification and with properties against exact arithmetic:
    * - unknown addresses, COMMIT during a load, STATUS write during a clear
      - the word leaves with done clear and hop 63, and passes the next 63
        nodes of a chain without being executed
+   * - REVISION, in release 2.1's model (``Ring.test_revision``)
+     - a read at hop 0 leaves with done set and 0x0201, reads at hops 1, 2
+       and 63 leave with the hop decremented, a done word passes unchanged,
+       writes at hop 0 leave with hop 63 and one at hop 4 with hop 3, and
+       afterwards every register, the holding register and the load count
+       are as before
 
 Case files
 ----------
@@ -555,7 +561,8 @@ block every four cycles.
        the load, no clear handshake without bits 11 to 8, then one started
        and a STATUS write refused), status clears against new errors and a
        refused STATUS write, a ring reset while words pass, commands lost in
-       a node in reset.
+       a node in reset. In release 2.1's patched copy the case goes on with
+       the REVISION steps (section "REVISION register of release 2.1").
      - 4,200
    * - ``latency``
      - Single-peer one-block packets, each alone in an empty pipeline, in
@@ -680,14 +687,100 @@ cases, the fault made ``values`` fail at ``OUT line 236`` and ``error_zero``
 at ``OUT line 69`` (expected tuser ``4fff``, got ``cfff``). On ``rtl/`` it
 runs in the full sign-off of ``make signoff``, and not in CI.
 
+REVISION register of release 2.1
+--------------------------------
+
+Release 2.1 adds the read-only REVISION register at ring address 0x04
+(Lilyturf-ARE slice interface, section "Registers"). ``rtl/`` stays release
+2.0's, so the change to the ring node, the model, the case generator and the
+regenerated ``ring`` case is ``eco/revision.patch``. ``make eco-patch``
+applies it to a copy of the project in ``build/eco/patched``, as release
+1.1's patch was, and ``eco/design.json`` names the copy's RTL, testbench,
+cases and model for the level ``are_slice_eco``. The bench runs from the
+project's root, so the patched testbench opens its cases in the copy
+(``build/eco/patched/tests/cases``). Without that it read release 2.0's
+``ring`` case, and the first sign-off run of the ECO level failed on its
+line 92.
+
+Sign-off's bench takes at most 12 runs and the design already has 12, so the
+REVISION steps are appended to the ``ring`` case of the patched copy instead
+of forming a case of their own. After a load of FP32 with three peers and a
+first contribution to one slot, they check that:
+
+* reads of REVISION at hop 0 leave with done set, the hop kept and 0x0201,
+* reads and writes of REVISION at hops 1, 2, 5, 32, 62 and 63 leave with the
+  hop decremented,
+* done REVISION words, reads and writes, pass unchanged,
+* reads of the addresses one bit away from 0x04 (0x05, 0x06, 0x07, 0x0C,
+  0x24, 0x44 and 0x84) are refused with done clear and hop 63,
+* five writes to REVISION (0xFFFF, 0x0F07, 0x0201, a random value and
+  0x0000) are refused with hop 63, each followed by a read of REVISION,
+* FORMAT, PEERS, the eight seeds and STATUS read back unchanged after the
+  writes and a wait long enough for any load or clear that a write had
+  started by mistake,
+* the slot then completes with the configuration committed before the
+  writes.
+
+The registers read back all hold nonzero data and the last write is zero, so
+a write that reached one of them would show. 0x0F07 is the value that clears
+every sticky bit when written to STATUS. One line of the earlier ``ring``
+case changes with the patch: in its step of unknown addresses, the read of
+0x04 that release 2.0 refused (``RINGOUT 3f0426c6``) now executes
+(``RINGOUT 80040201``). The write to 0x04 in the same step is still refused.
+``Ring.test_revision`` of the patched model checks the same rules (section
+"Reference model").
+
+The ``[[fault]]`` ``revision_removed`` of ``signoff/are_slice_eco.toml``
+(``tests/faults/revision_removed.patch``) puts release 2.0's ring node back
+into the patched copy, and sign-off's ``faults`` check requires
+``bench:run/test=ring`` to fail with it. Sign-off's mutant draw on the ECO
+level did not land on the new lines. Eighteen mutants of the new lines were
+made by hand in copies outside the repository, and the REVISION steps of the
+``ring`` case caught each one. The copies are not part of the repository.
+
+CI runs the ECO level after the main one: ``make eco-patch`` (step
+``eco_patch``), the patched copy's model self-test (``eco_model``), the
+patched generator, whose cases must equal those of the patch (``eco_cases``),
+and ``signoff run signoff/are_slice_eco.toml --only
+lock,design,bench,coverage,mutants`` (``eco_function``).
+
+The change in gates is derived and proved before anything is routed.
+``make eco-logic`` (``flow/eco_revision.py``) simulates release 2.0's final
+netlist against the synthesis of the patched copy and finds the 23
+``out_word`` registers whose next state differs (done bit 31, hop bits 29:24
+and data bits 15:0). It builds ``revision_read`` from eight literals of the
+ring word, taken from nets of the released netlist that decode done and the
+hop, the address and the write bit, with four NOR2, two NAND2, an OR2 and an
+inverter. An AND2 holds one released net of the address decode (``_11954_``)
+low during a REVISION read, which turns the read into an executed read like
+one of FORMAT with data 0, and ``revision_read`` is ORed into data bits 0 and
+9 at the D inputs of ``out_word[0]`` and ``out_word[9]``. ``make eco-map``
+(``flow/eco_map.tcl``) maps these gates onto the free spares nearest the nets
+that they tap, by measured distance, adds a spare inverter where the nearest
+net of a literal has the other polarity and a group's ``BUFx2`` on any new net
+longer than 60 um, and fails when its mapping differs from the committed
+``eco/revision_map.txt``. The mapping lists each changed net's estimated
+length, slew at SS and hold at FF. ``make eco-prove`` (``flow/eco_prove.py``)
+applies the mapping to release 2.0's final netlist, proves every flip-flop and
+clock-gate input that the new nets reach equal to the patched synthesis with
+Yosys's SAT solver, and compares every other register by simulation.
+
+``make eco-metal`` checks release 2.0's base fingerprint on its start, runs
+``check-eco-map``, ``eco-map``, ``eco-prove`` and ``eco-prove-case``, then
+connects the spares, routes only the mapping's nets with every other net held
+as special wiring, splices the new wires into the connected database, and
+checks the base fingerprint again on release 2.1's database.
+
 Checks outside the testbench
 ----------------------------
 
 The project's own scripts cover what the testbench and sign-off do not.
 Each must fail on a bad input, and its planted case is a make target or a CI
-step that requires the failure line. ``make signoff`` runs its checks and cases after sign-off, on the final
-database, and fails if one fails. CI runs its own on the RTL and on the
-database after global placement (``make ci-flow``).
+step that requires the failure line. ``make signoff`` runs its checks and
+cases after sign-off, on the final database of each level (``are_slice`` for
+release 2.0, then ``are_slice_eco`` for release 2.1), and fails if one
+fails. CI runs its own on the RTL and on the database after global placement
+(``make ci-flow``).
 
 .. list-table::
    :header-rows: 1
@@ -751,11 +844,13 @@ database after global placement (``make ci-flow``).
        LEF
      - ``make signoff``
      - ``make check-views-cases``, in ``make signoff``: one net's
-       capacitance changed, an SDC that sources a file, a shift SDC without
-       its hold exceptions, the arc of ``m_axis_tvalid`` removed,
-       ``s_axis_tvalid`` moved in the LEF
-     - ``FAIL parasitics``, ``FAIL plain SDC``, ``FAIL hold FF``, ``FAIL
-       setup SS m_axis_tvalid``, ``FAIL pin s_axis_tvalid``
+       capacitance changed, an SDC that sources a file, ``ring_clk``'s
+       reference pin moved to ``out_word[0]``, a shift SDC without its hold
+       exceptions, the arc of ``m_axis_tvalid`` removed, ``s_axis_tvalid``
+       moved in the LEF
+     - ``FAIL parasitics``, ``FAIL plain SDC``, ``FAIL reference ring_clk
+       SS``, ``FAIL hold FF``, ``FAIL setup SS m_axis_tvalid``, ``FAIL pin
+       s_axis_tvalid``
    * - Early libraries: with the early view read with ``-min``, every
        output's hold slack within 3 ps of sign-off's at each corner
      - ``make signoff`` (in ``make check-views``)
@@ -779,8 +874,9 @@ database after global placement (``make ci-flow``).
      - ``FAIL spares <cell> is not dont_touch``, ``FAIL spares <cell>/<pin>
        is on no net``
    * - Base fingerprint against a database (``make check-fingerprint``,
-       first step of ``make eco-function``)
-     - ``make eco-function``
+       first step of ``make eco-function`` and ``make eco-metal``, which
+       also checks release 2.1's database after the ECO)
+     - ``make eco-function``, ``make eco-metal``
      - ``make check-fingerprint-case``, in ``make signoff``: a tap cell
        moved by one site
      - ``FAIL fingerprint row <row>``, ``FAIL fingerprint instance
@@ -795,16 +891,57 @@ database after global placement (``make ci-flow``).
      - ``FAIL lef pin s_axis_tvalid shapes: M4``, ``compare-release:
        failed, 1 FAIL line``, ``FAIL sdc func clock clk period: 853 in
        base, 800 in new``
+   * - Mapped spares against the patched synthesis (``make eco-prove``):
+       every flip-flop and clock-gate input that the new nets reach proved
+       equal with Yosys's SAT solver, every other register compared by
+       simulation
+     - ``make eco-metal``
+     - ``make eco-prove-case``, in ``make eco-metal``: the A input of the
+       mapping's first NOR2 moved onto a tie net
+     - an ``eco_prove:`` line that names a difference, in simulation or in
+       the proof
+   * - ECO level's ``nets_rerouted`` bound equal to the mapping's net lines
+       (``make check-eco-map``)
+     - ``make eco-metal``
+     - ``make check-eco-map-case``, in ``make eco-metal``: the bound raised
+       by one in a copy of the configuration
+     - ``check-eco-map: FAIL`` after the line with the count and the bound
+   * - Spares used by a metal ECO: with the ECO's mapping (``SPARE_MAP``,
+       ``CHECK_SPARE_MAP``), the spare list and the floorplan check accept
+       exactly the mapping's spares and pins and still hold every other
+       spare tied, open and ``dont_touch``
+     - ``make signoff``, level ``are_slice_eco``
+     - ``make check-spare-use-case``, in the same level: one more tied
+       input of a spare in a used group moved onto a mapped net
+     - ``FAIL spares <cell>/<pin> is on net <net>, not on ...`` from both
+       scripts, with ``FAIL spares: 1 faults in`` and ``check_floorplan: 1
+       failures``
+   * - GDS of release 2.1 against release 2.0's, layer by layer (``make
+       compare-gds``): no difference below M1, no moved, added or removed
+       instance and no changed cell definition
+     - ``make signoff``, level ``are_slice_eco``
+     - ``make compare-gds-case``, in the same level: a 1 um box on Active
+       in the top cell, and a logic instance moved by one site
+     - ``FAIL layer <layer> ... (below M1): differing shapes 1`` with
+       ``compare_gds_layers: FAIL, 1 faults``, and ``FAIL instance <cell>
+       moved:``
 
 The floorplan, chain and spare checks run on the placed database in CI and
 on the final database, with legality and the layer count, in ``make
 signoff``. The committed spare list and fingerprint are compared with the
-ones just built by sign-off's ``rebuilt`` check.
+ones just built by sign-off's ``rebuilt`` check. Each level compares its own
+set of views. Release 2.1's are committed in ``views/2.1/``, apart from
+release 2.0's, and its base fingerprint is compared with release 2.0's
+committed one. ``make eco-views-update`` requires release 2.1's scan chain
+file and base fingerprint to equal release 2.0's before it copies the views.
+On the ECO level ``make compare-release`` runs against release 2.0's commit
+578761d.
 
-In run 12, ``make signoff-level`` ran every check above on release 2.0's
-final database, with ``make scripts-cases``, ``make compare-release`` and its
-planted case, and all passed. Two view checks passed close to their
-tolerance there, which was left as it is:
+In run 12, ``make signoff-level`` ran every check above but those of release
+2.1 (``eco-prove``, ``check-eco-map``, the mapped spares and the GDS
+comparison) on release 2.0's final database, with ``make scripts-cases``,
+``make compare-release`` and its planted case, and all passed. Two view checks
+passed close to their tolerance there, which was left as it is:
 
 * The boundary check of the late Liberty view read setup at ``scan_out[9]``
   35.72 ps apart from sign-off at FF, against 37.1 ps allowed (96%), and
@@ -823,11 +960,12 @@ to widen them.
 Not run
 ~~~~~~~
 
-* No metal-only ECO that uses the spare cells has been made. The design
-  review's finding R5-3 works through one, a macro write enable gated from a
-  nearby register with about 50 ps of hold at FF taken from the spare delay
-  cells, and none was built. Only the count, place and ties of those cells
-  are checked, and no flow yet takes a change from the spares alone.
+* The spare buffers and delay cells have not been used. The design review's
+  finding R5-3 works through a macro write enable gated from a nearby
+  register with about 50 ps of hold at FF taken from the spare delay cells,
+  and none was built. Release 2.1's mapping takes only gates of the spare
+  groups, so of the buffers and delay cells only the count, place and ties
+  are checked.
 
 Review findings and cases
 -------------------------
@@ -876,6 +1014,9 @@ Review findings and cases
        held to 5 cycles a block and matched with the model, and the macro
        model's assertion of both accumulator rules on every access in every
        run
+   * - R6-1 a sticky bit for a refused COMMIT repeats what the master sees
+     - ``ring`` of release 2.1's patched copy: the REVISION steps. The fault
+       ``revision_removed`` fails it.
 
 .. list-table::
    :header-rows: 1

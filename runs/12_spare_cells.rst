@@ -409,9 +409,10 @@ not switch. Of the 2,445 um of added wire, the spares' own nets, the 48
 tie nets, hold 215.2 um. The 114 other nets that reach a spare (clock
 leaves, scan hops and scan enable of the flip-flops) hold 3,690.5 um in all,
 and the part of that owed to the spares was not separated. The figures come
-from a read-only probe of the final database in OpenROAD's Python
-(``dbWire.getLength`` of every signal net on a ``spare_*`` instance), which
-is not committed.
+from ``openroad -python scripts/spare_wire.py`` on the final database, a
+read-only pass that adds up ``dbWire.getLength`` of every signal and clock
+net on a ``spare_*`` instance. The script was committed with release 2.1 and
+gave the same two figures on run 12's database.
 
 Worst paths
 -----------

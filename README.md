@@ -116,7 +116,7 @@ The project needs the tools of the ASAP7 kit installed with OpenROAD-flow-script
 (`$FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3, and the
 `signoff` command, which is the project's sign-off. Release 2.0 was
 built with OpenROAD 26Q2, Yosys 0.69+post (git sha1 v0.69) and the flow
-scripts in `/opt/orfs/flow` (SHA-256 of its `scripts/` folder 64b94528...,
+scripts in `$FLOW_HOME` (SHA-256 of its `scripts/` folder 64b94528...,
 in full in `views/are_slice.base_fingerprint.txt`), with 12 threads, at
 which the detailed route repeats. The base fingerprint that `make views` writes
 records these versions with a SHA-256 of the flow's `scripts/` folder, and a
