@@ -26,8 +26,8 @@ if {$early_liberty eq ""} {
 read_verilog $::env(VIEW_HARNESS)
 link_design are_slice_harness
 
-# The neighbours' budgets are the hand-off SDC's, counted from the reference pin's arrival at
-# this corner, early and late as the plain session measured it. The top keeps the block's two
+# The neighbours' budgets are the hand-off SDC's, counted from the arrival of the register that
+# sign-off counts them from at this corner, early and late as the plain session measured it. The top keeps the block's two
 # global derates, which reach the view's delay arcs. The macro derates act inside the block only.
 set reference {}
 set channel [open $::env(VIEW_WORK)/reference_$corner.tsv]

@@ -254,14 +254,15 @@ close $channel
 puts "port slacks: [dict get $sources signoff] from sign-off's endpoints, [dict get $sources plain] from this session,\
   [dict get $sources latest] held to their latest path"
 
-# Reference pins: early and late arrival at this corner, for the harness, beside those of the
-# register that sign-off chose at this corner alone.
+# Reference pins: early and late arrival of the hand-off pin at this corner beside those of the
+# register that sign-off chose at this corner alone, whose arrivals the harness counts from.
 set reference_tolerance $::env(VIEW_REFERENCE_TOLERANCE_PS)
 set channel [open $::env(VIEW_WORK)/reference_$tag.tsv w]
 foreach {- clock pin} [lsort -unique -stride 3 -index 1 [regexp -all -inline {\-clock (\S+) -reference_pin \[get_pins \{([^\}]*)\}\]} $text]] {
   set early [get_property [get_pins $pin] arrival_min_rise]
   set late [get_property [get_pins $pin] arrival_max_rise]
-  puts $channel [join [list $clock $early $late] \t]
+  set counted [expr {[dict exists $chosen $clock] ? [get_pins [dict get $chosen $clock]] : [get_pins $pin]}]
+  puts $channel [join [list $clock [get_property $counted arrival_min_rise] [get_property $counted arrival_max_rise]] \t]
   set line [format "reference %s %s: %.2f to %.2f ps" $clock $corner $early $late]
   if {[dict exists $chosen $clock] && [dict get $chosen $clock] ne $pin} {
     set other [get_pins [dict get $chosen $clock]]
