@@ -64,16 +64,16 @@ are_slice_eco,bench_same_slot_one_slot_stop_ns,336.509
 are_slice_eco,bench_same_slot_wrap,4.086
 are_slice_eco,bench_same_slot_wrap_start_ns,1089.71
 are_slice_eco,bench_same_slot_wrap_stop_ns,1535.83
-are_slice_eco,cell_area_um2,7741.57
+are_slice_eco,cell_area_um2,7797.21
 are_slice_eco,core_area_um2,22189.6
 are_slice_eco,die_area_um2,23514.6
 are_slice_eco,excepted_endpoints,459
 are_slice_eco,exceptions,14
-are_slice_eco,hold_slack_ns,0.004754
+are_slice_eco,hold_slack_ns,0.003962
 are_slice_eco,max_delays_ns,0.853
 are_slice_eco,period_ns,0.853
-are_slice_eco,power_mw,78.7832
-are_slice_eco,setup_slack_ns,0.013927
-are_slice_eco,synth_cells,44107
-are_slice_eco,timed_endpoints,45418
-are_slice_eco,wire_length_um,296505
+are_slice_eco,power_mw,79.1143
+are_slice_eco,setup_slack_ns,0.00377
+are_slice_eco,synth_cells,44283
+are_slice_eco,timed_endpoints,45498
+are_slice_eco,wire_length_um,299177
