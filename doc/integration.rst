@@ -4,16 +4,46 @@ Lilyturf-ARE slice integration
 The slice is a flat hard macro, ``are_slice``, for the top level of the NIC.
 It takes the receive transport's stream on its west edge and gives results to
 the transmit scheduler on its east edge. Ring, clocks, resets and scan enter
-on the south edge. This is release 2.0, the flow's implementation of the RTL
-frozen at commit ea15090, with spare cells in the base layers. Its views are
-written by ``make views`` from the final database and copied into ``views/``
-by ``make views-update`` (see Views). Figures below are from run 12, the
-implementation run of release 2.0, unless a row names another run. Release
-1.1's figures are given for comparison. They are those of run 10
+on the south edge. The current release is 2.1, a metal-only ECO on release
+2.0 that adds the REVISION register (see Release 2.1). Release 2.0 is the
+flow's implementation of the RTL frozen at commit ea15090, with spare cells
+in the base layers. Release 2.0's views are written by ``make views`` from
+its final database and copied into ``views/`` by ``make views-update``, and
+release 2.1's by ``make eco-views-update`` into ``views/2.1/`` (see Views).
+The top reads release 2.1's. Figures below are from run 12, the
+implementation run of release 2.0, unless a row names another run, and
+release 2.1's differences are those of run 13. Release 1.1's figures are
+given for comparison. They are those of run 10
 (``runs/10_zero_flag_eco.rst``), which run 11 repeated in every figure but
 the run time. Ports and their timing are defined in the Lilyturf-ARE slice
 interface and the Lilyturf-ARE slice specification, section "Ports and
 neighbours".
+
+Release 2.1
+-----------
+
+Release 2.1 answers a read of ring address 0x04 with 0x0201, the REVISION
+register (Lilyturf-ARE slice interface, section "Registers"). Every other
+register, ring word and result is release 2.0's. The register was made
+from 12 of release 2.0's spare cells and new wires on M2 to M6, so the base
+layers, the placement, the clock tree, the supply mesh, the pins and the
+outline are release 2.0's, and only the masks of M1 to M7 and V1 to V6
+changed (run 13, ``runs/13_revision_eco.rst``). The top keeps its floorplan,
+routing and constraints, and reads the views in ``views/2.1/``, whose LEF,
+ports and clocks equal release 2.0's.
+
+``make compare-release`` compares release 2.1's views with release 2.0's
+(commit 578761d). The LEF is release 2.0's byte for byte, and the ports and
+clocks of both SDC modes and every Liberty pin are equal. Every Liberty arc
+differs, the stream and scan arcs by under 0.25 ps. The ring inputs' setup
+values grew by up to 247.8 ps at SS, 168.0 ps at TT and 125.5 ps at FF
+(``ring_in_data[30]``, 553.5 ps at SS), since the REVISION decode lengthens
+their paths, against a ring input budget of 1.8 ns. 63 pin capacitances,
+mostly of ring pins, changed by -1.45 to +0.89 fF. The scan chains are
+identical. The stream port registers' mean ``clk`` arrival is 232.2 ps at
+SS and 153.6 ps at FF, as in release 2.0. The top must read release 2.1's
+Liberty views; with release 2.0's it would time the ring inputs up to
+247.8 ps optimistic.
 
 Release 2.0
 -----------
@@ -85,6 +115,9 @@ the header of ``views/are_slice.sdc`` (``views/README.rst``, section
 Views
 -----
 
+The top reads release 2.1's views, in ``views/2.1/``. Release 2.0's stand in
+``views/`` under the same names.
+
 .. list-table::
    :header-rows: 1
 
@@ -92,30 +125,30 @@ Views
      - Where
      - Use
    * - Abstract LEF
-     - ``views/are_slice.lef``
+     - ``views/2.1/are_slice.lef``
      - placement and routing at the top
    * - Liberty at SS, TT and FF
-     - ``views/are_slice_{SS,TT,FF}.lib``
+     - ``views/2.1/are_slice_{SS,TT,FF}.lib``
      - timing at the top, each written in a session with only its corner
    * - Early Liberty at SS, TT and FF
-     - ``views/are_slice_{SS,TT,FF}_early.lib``
+     - ``views/2.1/are_slice_{SS,TT,FF}_early.lib``
      - the early clock-to-output of each output, read with
        ``read_liberty -min`` beside the late library read with ``-max``
    * - Standalone SDC
-     - ``views/are_slice.sdc``, ``views/are_slice_shift.sdc``
+     - ``views/2.1/are_slice.sdc``, ``views/2.1/are_slice_shift.sdc``
      - the block's ``func`` and ``shift`` constraints in plain SDC, times in ps
    * - Scan chains
-     - ``views/are_slice.scan_chains.txt``
+     - ``views/2.1/are_slice.scan_chains.txt``
      - chain order, lockup latches and parity
    * - Spare list
-     - ``views/are_slice.spares.txt``
+     - ``views/2.1/are_slice.spares.txt``
      - every spare cell with its master, kind, group, clock and place
    * - Base fingerprint
-     - ``views/are_slice.base_fingerprint.txt``
+     - ``views/2.1/are_slice.base_fingerprint.txt``
      - the placement of the base layers, against which a later ECO's start
        is checked
    * - GDS, netlist, SPEF at SS, TT and FF
-     - ``build/views`` after ``make views``
+     - ``build/eco/views`` after ``make eco-views-update``
      - layout, flat timing and simulation (the netlist leaves out taps,
        fill and decaps and the supplies, so LVS runs on the GDS)
 

@@ -769,7 +769,17 @@ Yosys's SAT solver, and compares every other register by simulation.
 ``check-eco-map``, ``eco-map``, ``eco-prove`` and ``eco-prove-case``, then
 connects the spares, routes only the mapping's nets with every other net held
 as special wiring, splices the new wires into the connected database, and
-checks the base fingerprint again on release 2.1's database.
+checks the base fingerprint again on release 2.1's database. The routing
+session sees the held nets only as special wiring, and its router missed
+three corner-spacing markers on M3 against them in the first run, which
+sign-off's routing check found. The stage therefore routes in up to three
+rounds: after each splice, ``flow/eco_metal_check.tcl`` runs the router's
+rule check around the routed nets on the ECO's database and on its start,
+and each new marker between a routed and a held net becomes a small
+obstruction in the next round. Run 13 needed two rounds. Ten new markers on
+two routed nets alone (end-of-line and spacing on M2 and M5) are listed and
+do not stop the stage; their cause was not found, and sign-off's routing
+and DRC checks passed with them.
 
 Checks outside the testbench
 ----------------------------

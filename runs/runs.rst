@@ -140,3 +140,13 @@ standard cells, taps and macros.
      - 0 (router); no deck marker beyond stock rules
      - 10,138
      - ``12_spare_cells.rst``
+   * - 13
+     - ea15090 with ``eco/revision.patch``
+     - release 2.1: metal-only ECO on run 12's database, the REVISION register from 12 spares and 26 routed nets with every other net held, two routing rounds; SIGNOFF PASS of ``are_slice_eco`` with ``--record`` (no cell added, removed, moved or resized, 26 nets rerouted), and of ``are_slice`` again
+     - +3.8
+     - 0.0
+     - +4.0 at FF (both modes)
+     - 0
+     - 0 (router); 10 markers of the router's check on two new nets; no deck marker beyond stock rules
+     - 10,138
+     - ``13_revision_eco.rst``

@@ -11,37 +11,51 @@ own 250 MHz clock.
 
 ![routed are_slice](doc/images/routed.png)
 
-The picture shows the routed design of release 2.0 (run 12). The input
+The picture shows the routed design of release 2.0 (run 12); release 2.1
+adds 675 um of wire to it. The input
 stream enters on the west edge and the results leave on the east edge. The
 accumulator macros stand in back-to-back pairs on the north and south edges,
 each with its lane beside its pin edge.
 
-**Status: Release 2.0** (`RELEASES.rst`) is the current release. Its
-figures are those of run 12 (`runs/12_spare_cells.rst`), whose views and
-`runs/signoff.csv` are committed at 578761d, the release commit. Release 2.0
-has release 1.1's function in `rtl/`, 560 spare cells in the base layers (40
-groups of 13 on a 20 um lattice, 4 spare flip-flops on `ring_clk`, and four
-delay cells beside each macro's pin edge), early-arc Liberty views, a spare
-list and a base fingerprint, in release 1.0's outline with its pins, ports
-and clocks. On run 12's final database, `make signoff-level` with
-`--record` gave `SIGNOFF PASS are_slice: 30 passed; not applicable: frozen,
-antenna, levels, record`, and the project's scripts passed. The stream port
-registers' `clk` arrival is 232.2 ps at SS and 153.6 ps at FF, within 10 ps
-of release 1.1's. The release run, `make signoff NUM_CORES=12
+**Status: Release 2.1** (`RELEASES.rst`) is the current release, signed off
+on run 13 (`runs/13_revision_eco.rst`); its release run from a clean clone
+is still to be made. Release 2.1 adds a read-only REVISION register (ring
+address 0x04, reading 0x0201) to release 2.0 by a metal-only ECO: 12 of
+release 2.0's spare cells connected by 26 nets routed on M2 to M6 (with
+vias to M1 and M7), with every other net, every cell and the base layers
+unchanged. Its views are in
+`views/2.1/`, which the top reads. On run 13's database, `make
+signoff-level` of the ECO level with `--record` gave `SIGNOFF PASS
+are_slice_eco: 31 passed; not applicable: antenna, levels, record` (no cell
+added, removed, moved or resized, 26 nets rerouted), and the project's
+scripts passed. Release 2.0's level was signed off again on run 12's database
+in the same session (`SIGNOFF PASS are_slice: 30 passed`), with
+`runs/signoff.csv` unchanged for it. Setup at SS is +3.8 ps and hold at FF
++4.0 ps in both releases, and every new path has at least 1,253 ps of setup
+at SS and 53.6 ps of hold at FF.
+
+Release 2.0 (commit 578761d, run 12) is the flow's implementation of the
+RTL, with release 1.1's function in `rtl/`, 560 spare cells in the base
+layers (40 groups of 13 on a 20 um lattice, 4 spare flip-flops on
+`ring_clk`, and four delay cells beside each macro's pin edge), early-arc
+Liberty views, a spare list and a base fingerprint, in release 1.0's outline
+with its pins, ports and clocks. Its release run, `make signoff NUM_CORES=12
 SIGNOFF_ARGS="--release -j 12"` on a clean clone of 578761d with an empty
 build, gave `SIGNOFF PASS are_slice: 31 passed; not applicable: frozen,
-antenna, levels` in 4 h 7 min, the project's scripts passed, and 165 of its
-166 report figures equal run 12's (only the simulator's run time differs).
-The commits after 578761d change documents and run records only.
+antenna, levels` in 4 h 7 min. The stream port registers' `clk` arrival is
+232.2 ps at SS and 153.6 ps at FF, within 10 ps of release 1.1's, in both
+releases. Release 1.1 (commit c0d703c, run 10, repeated by run 11) and
+release 1.0 (commit c8ae909, run 9) are built from their own commits (see
+Use).
 
-Release 1.1 (commit c0d703c, run 10, repeated by run 11) and release 1.0
-(commit c8ae909, run 9) are built from their own commits (see Use).
-
-Open: no metal-only ECO has been made with the spares. Two view checks
-passed close to their tolerance on release 2.0 (`scan_out[9]` setup at 96%
-of the boundary check's allowance at FF; early output hold within 2.90 of
-3 ps), as `doc/verification.rst` lists. The cause of the ECO route's stops
-on pins without access points (DRT-1231) in runs 4, 5 and 7 is unknown. The
+Open: the release run of release 2.1 from a clean clone. The router's rule
+check leaves 10 markers on two of the new nets (end-of-line and spacing on
+M2 and M5) that the routing session did not report; sign-off's routing and
+DRC checks passed with them. Two view checks passed close to their tolerance
+on release 2.0 (`scan_out[9]` setup at 96% of the boundary check's
+allowance at FF; early output hold within 2.90 of 3 ps), as
+`doc/verification.rst` lists. The cause of the ECO route's stops on pins
+without access points (DRT-1231) in runs 4, 5 and 7 is unknown. The
 bench's remaining weaknesses are listed in `doc/verification.rst`.
 
 **RTL freeze.** The RTL is frozen at commit ea15090, which took release
@@ -63,7 +77,10 @@ records stay in `runs/`.
 
 Figures are those of release 2.0 (run 12), on its final database, read by
 `signoff run --record`, with release 1.1's (run 10, repeated by run 11) in
-parentheses where they differ.
+parentheses where they differ. Release 2.1's (run 13) equal release 2.0's at
+the precision of the table, but for setup at TT (+135.1 ps), the cells of
+the patched synthesis that its `equiv` reads (44,283), 12 spares in use,
+and the ring case's REVISION steps.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -128,22 +145,28 @@ check-fingerprint`).
 | `make ci` | the test command: model self-checks, generated cases up to date, `signoff` lock, design, bench, coverage and mutants, the four-state run, the flow through global placement with its constraint, floorplan, chain and spare-cell checks and their planted cases, and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and spare cells into `build/flow` |
 | `make units` | a synthesis that keeps each unit whole, for the cell count by unit in `build/units` |
-| `make signoff` | the whole flow to GDS, the ECO stage, the views, the full sign-off run and the project's own checks (view checks, stream port arrival, fingerprint and spare-list cases, scan shift, four-state run, clock report, floorplan and chains) |
+| `make signoff` | release 2.0 and then release 2.1: the whole flow to GDS, the ECO stage, the views, the full sign-off run of `are_slice` and the project's own checks (view checks, stream port arrival, fingerprint and spare-list cases, scan shift, four-state run, clock report, floorplan and chains), then the metal-only ECO, its views, the sign-off run of `are_slice_eco` and the same checks with the spare-use and GDS comparisons; it fails if either level fails |
+| `make eco-metal` | release 2.1's metal-only ECO on a copy of the final database: the fingerprint check, the change derived as gates (`eco-logic`), mapped onto spares (`eco-map`, against the committed `eco/revision_map.txt`; `eco-map-update` takes a new one), proved (`eco-prove` and its planted case), the mapping's nets routed with every other net held, and the fingerprint check of the result |
+| `make eco-views-update`, `make eco-signoff` | release 2.1's views into `build/eco/views` and `views/2.1/`; the sign-off of `are_slice_eco` with the project's checks |
+| `make compare-gds`, `make compare-gds-case` | release 2.1's GDS against release 2.0's layer by layer, failing on any difference below M1, and its planted cases (both in the sign-off of `are_slice_eco`) |
 | `make views` | the hand-off views (GDS, LEF, late and early Liberty and SPEF at SS, TT and FF, netlist, standalone SDC of `func` and `shift`, scan chains, spare list, base fingerprint) into `build/views`, each corner in a session of its own; `make views-update` copies the text views into `views/` |
 | `make check-views`, `make check-views-cases` | the views against sign-off's timing and the routed database, and the planted fault of each check (both run by `make signoff`) |
 | `make clock-corners` | clock arrivals at SS, TT and FF on sign-off's parasitics, with the stream port registers' mean held within 10 ps of release 1.1's at SS and FF |
 | `make compare-release` | the views just built against an earlier release's (`RELEASE_BASE`, release 1.1's commit by default): LEF outline and pins, SDC ports and clocks equal, every Liberty arc, the chains and their polarity reported |
 | `make check-fingerprint` | the final database, or `FINGERPRINT_DB`, against the committed base fingerprint |
 | `make worst-paths` | sign-off's worst path of each kind reported in full |
-| `make eco-function ECO_PATCH=...` | a functional ECO on a copy of the final database, after the fingerprint check: the patched copy synthesized, the changed gate proved between the netlists, placed and routed (as release 1.1 was made) |
+| `make eco-function ECO_PATCH=...` | a functional ECO in the base layers on a copy of the final database, after the fingerprint check: the patched copy synthesized, the changed gate proved between the netlists, placed and routed (as release 1.1 was made) |
 | `make eco-trial` | the ECO stage on a copy of the final database with its hold margin raised to 8 ps, so that it routes hold buffers |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
 
-Release 2.0 is built by `make signoff NUM_CORES=12 SIGNOFF_ARGS="--release
--j 12"` on a clean clone of its release commit, 578761d, with an empty
-`build/`. Earlier releases are built from their own commits,
-each in a clean clone with a build folder of its own:
+Release 2.1 is built by `make signoff NUM_CORES=12 SIGNOFF_ARGS="--release
+-j 12"` on a clean clone of this commit with an empty `build/`: it builds
+release 2.0 from `rtl/` and then release 2.1 as its metal-only ECO. Earlier
+releases are built from their own commits, each in a clean clone with a
+build folder of its own:
 
+    git clone <repository> are_slice_2_0 && cd are_slice_2_0 && git checkout 578761d
+    make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"    # release 2.0
     git clone <repository> are_slice_1_0 && cd are_slice_1_0 && git checkout c8ae909
     make signoff NUM_CORES=12                                   # release 1.0
     git clone <repository> are_slice_1_1 && cd are_slice_1_1 && git checkout c0d703c
@@ -158,7 +181,8 @@ repeated. Both commits keep the locked limits of this one.
 | Path | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, verification plan, design review |
-| `views/` | the committed text views for integration (LEF, late and early Liberty at SS, TT and FF, SDC of `func` and `shift`, scan chains, spare list, base fingerprint) |
+| `views/` | the committed text views of release 2.0 (LEF, late and early Liberty at SS, TT and FF, SDC of `func` and `shift`, scan chains, spare list, base fingerprint), and release 2.1's full set in `views/2.1/`, which the top reads |
+| `eco/` | release 2.1's change as a patch of the project, the ECO level's design file, and the spare mapping |
 | `RELEASES.rst` | release notes |
 | `rtl/` | Verilog of the slice, one module a file |
 | `tb/` | testbench, memory model, four-state bench, cell models for own simulations |
@@ -168,5 +192,5 @@ repeated. Both commits keep the locked limits of this one.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `Makefile` | the flow by stage on OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks and the CI script |
-| `signoff/` | the sign-off configuration of `are_slice` and its common part, the locked limits (with those kept for the next ECO, `are_slice_eco.limits.toml`) and open items |
+| `signoff/` | the sign-off configurations of `are_slice` (release 2.0) and `are_slice_eco` (release 2.1) and their common part, the locked limits and open items |
 | `runs/` | table of runs and a record of each run that decided something |
