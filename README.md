@@ -28,7 +28,8 @@ unchanged. Its views are in
 signoff-level` of the ECO level with `--record` gave `SIGNOFF PASS
 are_slice_eco: 31 passed; not applicable: antenna, levels, record` (no cell
 added, removed, moved or resized, 26 nets rerouted), and the project's
-scripts passed. Release 2.0's level was signed off again on run 12's database
+scripts passed, the view checks after a change to their reference register
+that run 13's record describes. Release 2.0's level was signed off again on run 12's database
 in the same session (`SIGNOFF PASS are_slice: 30 passed`), with
 `runs/signoff.csv` unchanged for it. Setup at SS is +3.8 ps and hold at FF
 +4.0 ps in both releases, and every new path has at least 1,253 ps of setup
