@@ -408,13 +408,19 @@ open. The spare flip-flops hang on the ungated ``clk`` tree, but for the four
 nearest the ring node, which hang on ``ring_clk``.
 
 A later fix of release 2.0 can use them and change metal only, so that the
-base-layer masks stand. ``views/are_slice.spares.txt`` lists every spare
-cell with its master, kind, group, clock and place.
+base-layer masks stand. Release 2.1 is such a fix: it used 12 of them, all
+combinational, in groups ``g8``, ``g12`` and ``g13`` (``eco/revision_map.txt``,
+run 13). ``views/are_slice.spares.txt`` lists every spare cell with its
+master, kind, group, clock and place, and ``views/2.1/are_slice.spares.txt``
+marks the 12 that release 2.1 used. The ``ring_clk`` spare flip-flops stand
+94 to 134 um from the ``out_word`` registers, so a later ring fix that needs
+a register also needs a group buffer on its data net.
 ``views/are_slice.base_fingerprint.txt`` holds a checksum of every placement
 row and the place of each macro. ``make check-fingerprint`` compares a
-database with it, and ``make eco-function`` runs that compare on its start
-before it changes anything, so an ECO cannot start from a rebuild whose base
-layers differ from the masks of release 2.0.
+database with it, and ``make eco-function`` and ``make eco-metal`` run that
+compare on their start before they change anything, so an ECO cannot start
+from a rebuild whose base layers differ from the masks of release 2.0.
+Release 2.1's database gives the same fingerprint.
 
 Checks
 ------
@@ -531,9 +537,22 @@ Known limitations
   them and their power are estimates.
 * The ``clk`` branches are balanced by name and at SS only. Run 12 shows the
   spread at 44.4, 36.0 and 32.2 ps at SS, TT and FF.
-* No metal-only ECO has been made with the spare cells. ``make eco-function``
-  places new cells in the base layers, as it did for release 1.1, and no
-  flow yet takes a change from the spares alone.
+* Hold inside the block has +4.0 ps at FF (run 12, a scan hop between two
+  block-state entries), against the hand-off SDC's clock driver
+  (``BUFx8_ASAP7_75t_L`` on ``clk`` and ``ring_clk``). A top whose clock
+  reaches the ports with another slew, or a flat timing run of the top with
+  the block's netlist and parasitics, can read that hold worse than the
+  block alone. No top-level run was made here to measure it. The Liberty
+  views do not show internal paths, so the top's flat timing, if it runs
+  one, must judge internal hold at FF.
+* ``make eco-metal`` takes a change from the spare cells alone, routing
+  only its nets with every other wire held (run 13). ``make eco-function``
+  places new cells in the base layers, as it did for release 1.1.
+* The router's own rule check (``drt::check_drc``) reports 10 markers on two
+  of release 2.1's new nets. It reports the same kinds, among 100 markers,
+  on release 2.0's own wiring in the same area, which a full detailed route
+  left (run 13's record, "Route"). Sign-off's routing and DRC checks passed
+  both releases with them.
 * An FP32 block at a nonzero offset takes five beats, so one-block packets
   at such offsets run at five cycles a block (``same_slot``).
 * No ATPG patterns and no fault coverage are supplied.

@@ -778,8 +778,11 @@ rule check around the routed nets on the ECO's database and on its start,
 and each new marker between a routed and a held net becomes a small
 obstruction in the next round. Run 13 needed two rounds. Ten new markers on
 two routed nets alone (end-of-line and spacing on M2 and M5) are listed and
-do not stop the stage; their cause was not found, and sign-off's routing
-and DRC checks passed with them.
+do not stop the stage. The same check reports the same kinds on release
+2.0's own wiring in the same box (100 markers, run 13's record, "Route"),
+so they are of forms that a full detailed route also leaves; why the check
+reports what the router's last pass did not count was not found out.
+Sign-off's routing and DRC checks passed with them.
 
 Checks outside the testbench
 ----------------------------

@@ -202,10 +202,23 @@ rounds: end-of-line and spacing rules on M2 at 59.06, 31.93 um on
 ``eco_revision_revision_read``, within group ``g13`` (centre 59.0, 32.1
 um), and on M5 at 83.81, 42.80 um on
 ``u_ring_node.out_data[9]``. The routing session reported no marker on
-these nets, and they do not block the loop. Whether they are owed to the
-copy of the wires into the database or to the router was not found out.
-Sign-off's routing and DRC checks judge the database with them (see
-Sign-off).
+these nets, and they do not block the loop. Sign-off's routing and DRC
+checks judge the database with them (see Sign-off).
+
+The same check over the same box on the start, release 2.0's database,
+whose wiring a full detailed route made, reports 100 markers
+(``eco_metal_check_start.txt``), of the same kinds: among them 14 spacing
+markers of 8 by 18 nm on M2 on a single net, and 4 end-of-line markers on
+M5. The wires of both releases, read back from the databases, show the
+M2 form: a VIA12 and a VIA23 36 nm apart on one M2 wire, whose M2
+enclosures, 4 nm wider than the wire, stand 8 nm apart (release 2.0's
+``_26265_`` at 30.59, 31.94 um and ``_06645_`` at 34.87, 31.94 um; release
+2.1's ``eco_revision_revision_read`` at 59.07, 31.94 um). On M5,
+``u_ring_node.out_data[9]`` has a VIA56 and a VIA45 60 nm apart on one M5
+wire, whose enclosures stand 10 nm apart. So the 10 markers are of forms
+that the router also leaves in a full route; why its check reports what
+its last pass did not count was not found out. The wires were read with a
+path iterator over the two databases; the router was not run again.
 
 A round took 2 min 46 s of routing on 8 threads and 5.1 GB, and the two
 checks about 1.5 min each. The 26 nets took 675 um of wire (162 um on M2,
