@@ -476,6 +476,14 @@ $(ECO_STAMPS)/metal.$(ECO_METAL_HASH): | $(STAMPS)/eco.$(ECO_HASH) $(ECO_STAMPS)
 	touch $@
 	$(MAKE) --no-print-directory report-final BUILD=$(ECO_BUILD)
 
+# Picture of the metal-only ECO for the release notes: the box of the ECO's rule check, with the
+# routed nets' wires and the spares used. doc/images/eco_2_1.png is written by this target.
+ECO_IMAGE := doc/images/eco_2_1.png
+.PHONY: eco-image
+eco-image: eco-metal
+	ECO_MAP=$(CURDIR)/$(ECO_MAP) ECO_IMAGE_SHAPES=$(ECO_BUILD)/eco_image_shapes.txt $(call ECO_RUN,flow/eco_image_shapes.py)
+	python3 flow/eco_image.py $(ECO_BUILD)/eco_image_shapes.txt $(ECO_IMAGE)
+
 # Sign-off's worst path of each kind (register, input, output and macro paths at SS, and hold at
 # FF), reported in full on sign-off's netlist and parasitics for the run records, with the delay
 # chains at the clock ports. It reads the flip-flop libraries that the views use.
