@@ -28,7 +28,8 @@ register, ring word and result is release 2.0's. The register was made
 from 12 of release 2.0's spare cells and new wires on M2 to M6, so the base
 layers, the placement, the clock tree, the supply mesh, the pins and the
 outline are release 2.0's, and only the masks of M1 to M7 and V1 to V6
-changed (run 13, ``runs/13_revision_eco.rst``). The top keeps its floorplan,
+changed (run 13, ``runs/13_revision_eco.rst``; ``doc/images/eco_2_1.png``
+shows the new wires and the spares used). The top keeps its floorplan,
 routing and constraints, and reads the views in ``views/2.1/``, whose LEF,
 ports and clocks equal release 2.0's.
 
@@ -425,8 +426,19 @@ Release 2.1's database gives the same fingerprint.
 Checks
 ------
 
-``make signoff`` runs sign-off (``signoff run signoff/are_slice.toml``) on
-the final database of release 2.0. In run 12, with ``--record``, it gave
+``make signoff`` runs sign-off on the final database of release 2.0
+(``signoff run signoff/are_slice.toml``) and then on release 2.1's
+(``signoff/are_slice_eco.toml``). The release run of release 2.1, a clean
+clone of its release commit 77fa424 whose base stages came from release
+2.0's release-run build, gave ``SIGNOFF PASS are_slice: 31 passed; not
+applicable: frozen, antenna, levels`` and ``SIGNOFF PASS are_slice_eco: 32
+passed; not applicable: antenna, levels``, with every project script
+passing (run 13's record, "Release run"). The ECO level adds ``[frozen]``
+against release 2.0's database (ports, placement, clock tree, base layers,
+pins, pin order, outline, M8 and M9 kept; no cell added, removed, moved or
+resized; 26 nets rerouted). The rest of this section gives release 2.0's
+checks, which both levels run. In run 12, with ``--record``, release 2.0's
+gave
 ``SIGNOFF PASS are_slice: 30 passed; not applicable: frozen, antenna,
 levels, record``. The release run, a clean clone of the release commit
 578761d built with ``make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j
@@ -582,6 +594,12 @@ routes to repeat. The tools are those named in the README. The release
 run of release 2.0 took 4 h 7 min on 12 threads from an empty build to the
 end of sign-off, 2 h 28 min of it in detailed routing, which peaked at
 26.7 GB (27.4 GB for the whole process).
+
+On a clean clone, ``make signoff`` then builds release 2.1 as the ECO of
+that database, its views and its sign-off. Release 2.1's release run took
+2 h 9 min for that and release 2.0's views and sign-off, with release 2.0's
+stages taken from the build of its own release run (run 13's record,
+"Release run").
 
 The earlier releases are built in the same way from a clone checked out at
 their commits. At commit c8ae909, ``make signoff`` builds release 1.0. At

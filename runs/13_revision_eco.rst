@@ -374,6 +374,70 @@ OR2 to ``out_word[0]``), where the mapping's estimate was 53.9 ps.
      - 1,366.3, 1,346.0
      - 53.6, 54.3
 
+Release run
+-----------
+
+The release run was made at the start of the next session, on a clean clone
+of the release commit 77fa424 beside the working copy, where sign-off's
+``lock`` check applies::
+
+    make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"
+
+Its base stages were not rebuilt. The clone's ``build/flow`` was a copy of
+the flow folder of the release run of release 2.0 (a clean clone of 578761d
+built from an empty folder, ``runs/12_spare_cells.rst``, "Release run"). Its
+stage stamps are named by the content of their inputs, and every one of
+them, synthesis to the ECO stage, matched 77fa424's, so no stage up to
+release 2.0's final database ran again. Everything after it ran from empty:
+release 2.0's views, the sign-off of ``are_slice`` with its scripts, the
+patch and synthesis of the patched copy, ``make eco-metal``, release 2.1's
+views and the sign-off of ``are_slice_eco`` with its scripts. It ran from
+10:08 to 12:17 on the machine's clock and ended::
+
+    SIGNOFF PASS are_slice: 31 passed; not applicable: frozen, antenna, levels
+    signoff are_slice: passed
+    SIGNOFF PASS are_slice_eco: 32 passed; not applicable: antenna, levels
+    signoff are_slice_eco: passed
+    signoff: passed
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 2:08:35
+    Maximum resident set size (kbytes): 13021420
+
+At both levels ``lock`` passed (2 of 2), ``rebuilt`` found the 12 committed
+views equal to those just built (``views/`` and ``views/2.1/``), ``record``
+found all 41 recorded figures within 2% of ``runs/signoff.csv``, and
+``faults`` caught every planted fault (6 and 1). ``[frozen]`` passed 9 of 9
+with the same figures as above. Every project script passed at both levels,
+each planted case failing as it must: the view checks, ``make
+clock-corners`` (232.2 ps at SS and 153.6 ps at FF), ``make
+compare-release``, the scan shift (``SCAN SHIFT PASS: 1774 cycles``), the
+four-state run, the clock report, the floorplan check, the fingerprint,
+spare-list and routed-layer cases, and at the ECO level the spare-use case
+and ``make compare-gds`` (``PASS, 0 faults; 13 of 43 layers differ``).
+
+``make eco-metal`` repeated this run's stage: the mapping equal to
+``eco/revision_map.txt`` (12 spares, 35 spare pins, 26 nets), the proof
+(48 inputs over 185 sources) and its planted case, the same three held-net
+markers after the first routing round and none after the second, the same
+10 markers on two routed nets alone, and the fingerprint check on the
+result. A routing round took 2 min 15 s on 12 threads and 5.8 GB. Of the
+sign-off reports' figures, 165 of 166 (``are_slice``) and 170 of 171
+(``are_slice_eco``) are equal to this run's, only the simulator's run time
+differing. The ECO's final DEF, netlist and SPEF differ from this run's
+only in the checkout path, which Yosys puts into one net's name. The GDS
+differs in the dates of its 208 library and structure headers and in the
+4 properties that carry that net's name, and in no shape; its SHA-256 is
+therefore another
+(``ebeae431ccecfbe29528159d6924054393a824f1e42db58cbeb25f43ce61fed1``).
+
+Picture
+-------
+
+``doc/images/eco_2_1.png`` (``make eco-image``, from this run's database)
+shows the box of the router's check, 94.2 by 52.6 um from (29.2, -2.8) um:
+the 26 routed nets' wires in red, the 12 spares used in orange (drawn with
+0.5 um around them), the other spares outlined in blue, the accumulator
+macros in lavender, and the held wires and other cells in grey.
+
 Open
 ----
 

@@ -142,7 +142,7 @@ standard cells, taps and macros.
      - ``12_spare_cells.rst``
    * - 13
      - ea15090 with ``eco/revision.patch``
-     - release 2.1: metal-only ECO on run 12's database, the REVISION register from 12 spares and 26 routed nets with every other net held, two routing rounds; SIGNOFF PASS of ``are_slice_eco`` with ``--record`` (no cell added, removed, moved or resized, 26 nets rerouted), and of ``are_slice`` again
+     - release 2.1: metal-only ECO on run 12's database, the REVISION register from 12 spares and 26 routed nets with every other net held, two routing rounds; SIGNOFF PASS of ``are_slice_eco`` with ``--record`` (no cell added, removed, moved or resized, 26 nets rerouted), and of ``are_slice`` again; the release run from a clean clone of 77fa424, its base from release 2.0's release-run build, repeated it (SIGNOFF PASS of both levels with ``--release``, 165 of 166 and 170 of 171 figures equal)
      - +3.8
      - 0.0
      - +4.0 at FF (both modes)

@@ -17,9 +17,9 @@ stream enters on the west edge and the results leave on the east edge. The
 accumulator macros stand in back-to-back pairs on the north and south edges,
 each with its lane beside its pin edge.
 
-**Status: Release 2.1** (`RELEASES.rst`) is the current release, signed off
-on run 13 (`runs/13_revision_eco.rst`); its release run from a clean clone
-is still to be made. Release 2.1 adds a read-only REVISION register (ring
+**Status: Release 2.1** (`RELEASES.rst`, release commit 77fa424) is the
+current release, signed off on run 13 (`runs/13_revision_eco.rst`) and by
+its release run. Release 2.1 adds a read-only REVISION register (ring
 address 0x04, reading 0x0201) to release 2.0 by a metal-only ECO: 12 of
 release 2.0's spare cells connected by 26 nets routed on M2 to M6 (with
 vias to M1 and M7), with every other net, every cell and the base layers
@@ -33,7 +33,17 @@ that run 13's record describes. Release 2.0's level was signed off again on run 
 in the same session (`SIGNOFF PASS are_slice: 30 passed`), with
 `runs/signoff.csv` unchanged for it. Setup at SS is +3.8 ps and hold at FF
 +4.0 ps in both releases, and every new path has at least 1,253 ps of setup
-at SS and 53.6 ps of hold at FF.
+at SS and 53.6 ps of hold at FF. The release run, `make signoff NUM_CORES=12
+SIGNOFF_ARGS="--release -j 12"` on a clean clone of 77fa424, gave `SIGNOFF
+PASS are_slice: 31 passed; not applicable: frozen, antenna, levels` and
+`SIGNOFF PASS are_slice_eco: 32 passed; not applicable: antenna, levels`,
+with every project script passing, in 2 h 9 min. Its base was not built
+from an empty folder: `build/flow` was a copy of release 2.0's release-run
+build (a clean clone of 578761d built from empty), whose stage stamps all
+matched by content, so release 2.0's database was taken from it and
+everything after it (views, both sign-offs, the ECO) ran anew. Every
+sign-off figure but the simulator's run time repeated run 13's. The new
+wires and the spares used are pictured in `doc/images/eco_2_1.png`.
 
 Release 2.0 (commit 578761d, run 12) is the flow's implementation of the
 RTL, with release 1.1's function in `rtl/`, 560 spare cells in the base
@@ -49,10 +59,13 @@ releases. Release 1.1 (commit c0d703c, run 10, repeated by run 11) and
 release 1.0 (commit c8ae909, run 9) are built from their own commits (see
 Use).
 
-Open: the release run of release 2.1 from a clean clone. The router's rule
-check leaves 10 markers on two of the new nets (end-of-line and spacing on
-M2 and M5) that the routing session did not report; sign-off's routing and
-DRC checks passed with them. Two view checks passed close to their tolerance
+Open: the router's rule check leaves 10 markers on two of the new nets
+(end-of-line and spacing on M2 and M5) that the routing session did not
+report. The same check reports the same kinds on release 2.0's own wiring
+around them (100 markers), and sign-off's routing and DRC checks passed
+both releases; why the check reports them is not known. Hold inside the
+block is +4.0 ps at FF, which a top's flat timing may read lower
+(`doc/integration.rst`, "Known limitations"). Two view checks passed close to their tolerance
 on release 2.0 (`scan_out[9]` setup at 96% of the boundary check's
 allowance at FF; early output hold within 2.90 of 3 ps), as
 `doc/verification.rst` lists. The cause of the ECO route's stops on pins
@@ -149,6 +162,7 @@ check-fingerprint`).
 | `make signoff` | release 2.0 and then release 2.1: the whole flow to GDS, the ECO stage, the views, the full sign-off run of `are_slice` and the project's own checks (view checks, stream port arrival, fingerprint and spare-list cases, scan shift, four-state run, clock report, floorplan and chains), then the metal-only ECO, its views, the sign-off run of `are_slice_eco` and the same checks with the spare-use and GDS comparisons; it fails if either level fails |
 | `make eco-metal` | release 2.1's metal-only ECO on a copy of the final database: the fingerprint check, the change derived as gates (`eco-logic`), mapped onto spares (`eco-map`, against the committed `eco/revision_map.txt`; `eco-map-update` takes a new one), proved (`eco-prove` and its planted case), the mapping's nets routed with every other net held, and the fingerprint check of the result |
 | `make eco-views-update`, `make eco-signoff` | release 2.1's views into `build/eco/views` and `views/2.1/`; the sign-off of `are_slice_eco` with the project's checks |
+| `make eco-image` | the picture of release 2.1's ECO, `doc/images/eco_2_1.png`: the new wires and the spares used over the area around the ring node, from the ECO's final database (`flow/eco_image_shapes.py`, then `flow/eco_image.py` in KLayout) |
 | `make compare-gds`, `make compare-gds-case` | release 2.1's GDS against release 2.0's layer by layer, failing on any difference below M1, and its planted cases (both in the sign-off of `are_slice_eco`) |
 | `make views` | the hand-off views (GDS, LEF, late and early Liberty and SPEF at SS, TT and FF, netlist, standalone SDC of `func` and `shift`, scan chains, spare list, base fingerprint) into `build/views`, each corner in a session of its own; `make views-update` copies the text views into `views/` |
 | `make check-views`, `make check-views-cases` | the views against sign-off's timing and the routed database, and the planted fault of each check (both run by `make signoff`) |
