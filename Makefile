@@ -21,7 +21,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 
 # stage stamps, named by a hash of their inputs' content and of the stage before
 hash = $(shell { cat $(1) /dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
-SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/are_slice.func.sdc flow/config.mk flow/setup.tcl
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/are_slice_1250.func.sdc flow/config.mk flow/setup.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS := flow/place.mk flow/global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := flow/place.tcl

@@ -6,7 +6,8 @@ export DESIGN_NICKNAME = are_slice
 export PLATFORM = asap7
 
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/are_slice.func.sdc
+# the flow closes the 1250 MHz grade, and the standard grade signs off the same database
+export SDC_FILE = $(PROJECT_ROOT)/constraints/are_slice_1250.func.sdc
 export FLOW_SCAN_EN_FREE = 1
 
 # macros
@@ -31,7 +32,7 @@ export SKIP_REPORT_METRICS = 1
 # this size, so both are left out and ABC maps for delay at the clock period.
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 853
+export ABC_CLOCK_PERIOD_IN_PS = 800
 export SYNTH_MEMORY_MAX_BITS = 4096
 
 # routing

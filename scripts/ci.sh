@@ -49,7 +49,24 @@ signoff_early() {
     --out build/signoff/ci_early
 }
 
+grade_sdc_current() {
+  python3 scripts/grade_sdc.py --check constraints
+}
+
+# a copy of the 1250 grade's SDC with one bound left at the standard period must fail
+grade_sdc_bad() {
+  local folder=build/checks/grade_sdc_bad
+  rm -rf $folder && mkdir -p $folder
+  cp constraints/are_slice.func.sdc $folder/
+  sed '0,/-from \[get_ports rst_n\] 800$/s//-from [get_ports rst_n] 853/' constraints/are_slice_1250.func.sdc > $folder/are_slice_1250.func.sdc
+  grep -q 'rst_n\] 853$' $folder/are_slice_1250.func.sdc || return 1
+  ! python3 scripts/grade_sdc.py --check $folder > $folder/check.log
+  grep -q 'FAIL .*are_slice_1250.func.sdc differs from the template at 800 ps' $folder/check.log
+}
+
 step model python3 model/test_model.py
+step grade_sdc grade_sdc_current
+step grade_sdc_bad grade_sdc_bad
 step cases cases_current
 step function signoff_function
 step eco_patch make eco-patch

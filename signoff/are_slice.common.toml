@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/are_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/are_slice.shift.sdc"]
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.v"]

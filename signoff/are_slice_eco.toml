@@ -2,6 +2,15 @@ include = ["signoff/are_slice_eco.limits.toml", "signoff/are_slice.common.toml"]
 design = "eco/design.json"
 patience = 4
 
+# modes: the standard grade's func SDC (clk at 853 ps) and the shift SDC
+[[mode]]
+name = "func"
+sdc = ["constraints/are_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/are_slice.shift.sdc"]
+
 [files]
 synth = "build/eco/flow/results/asap7/are_slice/base/1_2_yosys.v"
 odb = "build/eco/flow/results/asap7/are_slice/base/6_final.odb"

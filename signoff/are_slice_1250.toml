@@ -1,0 +1,20 @@
+# The 1250 MHz grade: the same database as signoff/are_slice.toml, timed with clk at 800 ps.
+# The bench runs at the standard period (design_1250.json), since at 800 ps the 4 ns ring
+# clock is exactly five clk periods and a crossing would be simulated at one phase only.
+include = ["signoff/are_slice_1250.limits.toml", "signoff/are_slice.common.toml"]
+design = "design_1250.json"
+patience = 4
+
+# modes: the 1250 grade's func SDC (clk at 800 ps) and the shift SDC, which both grades share
+[[mode]]
+name = "func"
+sdc = ["constraints/are_slice_1250.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/are_slice.shift.sdc"]
+
+[files]
+synth = "build/flow/results/asap7/are_slice/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/are_slice/base/6_final.odb"
+gds = "build/flow/results/asap7/are_slice/base/6_final.gds"
