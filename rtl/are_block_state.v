@@ -3,14 +3,13 @@ module are_block_state (
   input  wire       reset_n,
   input  wire       scan_en,
   input  wire [6:0] cfg_peers_minus_one,
-  input  wire [5:0] read_slot,
+  input  wire [63:0] slot_select,
   output wire [7:0] read_exponent,
   output wire [6:0] read_count,
   output wire       read_error,
   output wire       read_occupied,
   output wire       read_complete,
   input  wire       write_enable,
-  input  wire [5:0] write_slot,
   input  wire [7:0] write_exponent,
   input  wire [6:0] write_count,
   input  wire       write_error,
@@ -19,7 +18,9 @@ module are_block_state (
   output wire       occupied
 );
 
-  // a slot that reaches its peer count is emptied, so a stored count stays below 128
+  // slot_select is the one-hot register of the head slot, the slot both read and written,
+  // so that the read is an AND-OR from flip-flops and each entry's write enable one gate.
+  // A slot that reaches its peer count is emptied, so a stored count stays below 128
   wire [7:0] entry_exponent [0:63];
   wire [6:0] entry_count [0:63];
   wire [63:0] entry_error;
@@ -43,7 +44,7 @@ module are_block_state (
 
       are_clock_gate u_gate (
         .clk        (clk),
-        .enable     (wipe | (write_enable & (write_slot == s))),
+        .enable     (wipe | (write_enable & slot_select[s])),
         .test_enable(scan_en),
         .gated_clock(entry_clock)
       );
@@ -68,11 +69,24 @@ module are_block_state (
     end
   endgenerate
 
-  assign read_exponent = entry_exponent[read_slot];
-  assign read_count = entry_count[read_slot];
-  assign read_error = entry_error[read_slot];
-  assign read_occupied = entry_occupied[read_slot];
-  assign read_complete = entry_complete[read_slot];
+  reg [7:0] selected_exponent;
+  reg [6:0] selected_count;
+  integer k;
+
+  always @(*) begin
+    selected_exponent = 8'd0;
+    selected_count = 7'd0;
+    for (k = 0; k < 64; k = k + 1) begin
+      selected_exponent = selected_exponent | (entry_exponent[k] & {8{slot_select[k]}});
+      selected_count = selected_count | (entry_count[k] & {7{slot_select[k]}});
+    end
+  end
+
+  assign read_exponent = selected_exponent;
+  assign read_count = selected_count;
+  assign read_error = |(entry_error & slot_select);
+  assign read_occupied = |(entry_occupied & slot_select);
+  assign read_complete = |(entry_complete & slot_select);
   assign occupied = |entry_occupied;
 
 endmodule

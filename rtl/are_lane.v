@@ -65,9 +65,37 @@ module are_lane (
 
   // add
   // The contribution is negated as its ones' complement plus a carry into the adder.
-  // The sum goes unregistered to the macro, which registers its write inputs.
+  // The sum goes unregistered to the macro, which registers its write inputs, so the adder
+  // is a Kogge-Stone prefix tree: five levels over generate and propagate, with the carry
+  // in folded into bit 0's generate.
   wire [31:0] addend = {9'd0, add_magnitude} ^ {32{add_sign}};
-  wire [31:0] total = add_base + addend + {31'd0, add_sign};
+  wire [31:0] bit_generate = add_base & addend;
+  wire [31:0] bit_propagate = add_base ^ addend;
+  wire [31:0] prefix_generate [0:5];
+  wire [31:0] prefix_propagate [0:5];
+
+  assign prefix_generate[0] = {bit_generate[31:1], bit_generate[0] | (bit_propagate[0] & add_sign)};
+  assign prefix_propagate[0] = bit_propagate;
+
+  genvar level, position;
+  generate
+    for (level = 0; level < 5; level = level + 1) begin : g_prefix
+      for (position = 0; position < 32; position = position + 1) begin : g_position
+        if (position < (1 << level)) begin : g_pass
+          assign prefix_generate[level+1][position] = prefix_generate[level][position];
+          assign prefix_propagate[level+1][position] = prefix_propagate[level][position];
+        end else begin : g_merge
+          assign prefix_generate[level+1][position] = prefix_generate[level][position]
+            | (prefix_propagate[level][position] & prefix_generate[level][position-(1<<level)]);
+          assign prefix_propagate[level+1][position] = prefix_propagate[level][position]
+            & prefix_propagate[level][position-(1<<level)];
+        end
+      end
+    end
+  endgenerate
+
+  // the carry into bit i is the group generate of bits 0 to i-1, and the carry in at bit 0
+  wire [31:0] total = bit_propagate ^ {prefix_generate[5][30:0], add_sign};
 
   assign sum = total;
   assign write_enable = add_valid;

@@ -29,7 +29,9 @@ module are_out_fifo (
   wire output_free = ~output_valid | m_axis_tready;
   wire pop = output_free & ~queue_empty;
   wire push = result_valid & ~(output_free & queue_empty);
-  wire output_load = output_free & (result_valid | ~queue_empty);
+  // m_axis_tready reaches no clock-gate enable, only data-flop inputs and the pointers: the
+  // gates open on what arrives or is queued, and output_free picks what the registers take
+  wire output_fill = result_valid | ~queue_empty;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -54,6 +56,9 @@ module are_out_fifo (
   end
 
   // queue entries
+  // An arriving result is written at the write pointer even when it goes straight to the
+  // output register. That entry is free then, since the queue is empty, and the pointer
+  // stays, so the next result written there replaces it.
   wire [271:0] incoming = {result_user, result_data};
   wire [271:0] stored [0:DEPTH-1];
 
@@ -64,7 +69,7 @@ module are_out_fifo (
 
       are_clock_gate u_gate (
         .clk        (clk),
-        .enable     (push & write_select[i]),
+        .enable     (result_valid & write_select[i]),
         .test_enable(scan_en),
         .gated_clock(entry_clock)
       );
@@ -90,7 +95,7 @@ module are_out_fifo (
 
   are_clock_gate u_output_gate (
     .clk        (clk),
-    .enable     (output_load),
+    .enable     (output_fill),
     .test_enable(scan_en),
     .gated_clock(output_clock)
   );
@@ -98,7 +103,8 @@ module are_out_fifo (
   reg [271:0] output_beat;
 
   always @(posedge output_clock) begin
-    output_beat <= queue_empty ? incoming : head;
+    if (output_free)
+      output_beat <= queue_empty ? incoming : head;
   end
 
   assign m_axis_tdata = output_beat[255:0];

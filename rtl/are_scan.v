@@ -104,6 +104,7 @@ module are_scan (
   reg        credit_available;
   reg  [3:0] credits;
   reg  [5:0] head_slot;
+  reg  [63:0] head_slot_select;
   reg  [7:0] prior_exponent;
   reg  [6:0] prior_count;
   reg        prior_occupied;
@@ -178,14 +179,13 @@ module are_scan (
     .reset_n            (reset_n),
     .scan_en            (scan_en),
     .cfg_peers_minus_one(cfg_peers_minus_one),
-    .read_slot          (head_slot),
+    .slot_select        (head_slot_select),
     .read_exponent      (state_exponent),
     .read_count         (state_count),
     .read_error         (state_error),
     .read_occupied      (state_occupied),
     .read_complete      (state_complete),
     .write_enable       (issue),
-    .write_slot         (head_slot),
     .write_exponent     (exponent),
     .write_count        (prior_complete ? 7'd0 : prior_count + 7'd1),
     .write_error        (~prior_complete & error),
@@ -203,6 +203,16 @@ module are_scan (
   wire [1:0] head_next = issue ? head_step : head;
   wire       slot_arriving = row_valid & (write_entry == head_next);
   wire [5:0] head_slot_next = slot_arriving ? row_slot : entry_slot[head_next];
+
+  // the same choice over one-hot copies: each candidate slot is decoded from its own
+  // register or input in parallel with the issue, so that head_slot_select loads in the
+  // cycle that head_slot does and always holds its one-hot
+  wire [63:0] row_slot_decoded = 64'd1 << row_slot;
+  wire [63:0] entry_slot_decoded [0:2];
+  assign entry_slot_decoded[0] = 64'd1 << entry_slot[0];
+  assign entry_slot_decoded[1] = 64'd1 << entry_slot[1];
+  assign entry_slot_decoded[2] = 64'd1 << entry_slot[2];
+  wire [63:0] head_slot_select_next = slot_arriving ? row_slot_decoded : entry_slot_decoded[head_next];
 
   // control
   // The slot state is read one cycle ahead for the block at the head. A block writes
@@ -244,6 +254,7 @@ module are_scan (
 
   always @(posedge clk) begin
     head_slot <= head_slot_next;
+    head_slot_select <= head_slot_select_next;
     prior_exponent <= state_exponent & {8{state_occupied}};
     prior_count <= state_count;
     prior_error <= state_error;
