@@ -34,6 +34,7 @@ module are_ring_node (
   wire address_commit = in_address == 8'h02;
   wire address_status = in_address == 8'h03;
   wire address_seed = in_address[7:3] == 5'b00010;
+  wire address_revision = in_address == 8'h04;
   wire address_known = address_format | address_peers | address_commit | address_status | address_seed;
 
   // execution
@@ -42,7 +43,8 @@ module are_ring_node (
 
   wire for_node = !in_done & (in_hop == 6'd0);
   wire refused = in_write & ((address_commit & load_pending) | (address_status & clear_pending));
-  wire execute = for_node & address_known & !refused;
+  wire revision_read = for_node & address_revision & !in_write;
+  wire execute = (for_node & address_known & !refused) | revision_read;
   wire write = ring_in_valid & ring_reset_n & execute & in_write;
 
   wire write_format = write & address_format;
@@ -147,6 +149,8 @@ module are_ring_node (
   end
 
   // read data
+  localparam [15:0] REVISION = 16'h0300;
+
   wire [15:0] status_value = {4'd0, status, 4'd0, clk_ready, loaded, load_pending, committed};
   wire [15:0] seed_value = seeds[16*in_address[2:0] +: 16];
 
@@ -161,6 +165,8 @@ module are_ring_node (
       read_value = {9'd0, peers_minus_one};
     end else if (address_status) begin
       read_value = status_value;
+    end else if (address_revision) begin
+      read_value = REVISION;
     end else begin
       read_value = 16'd0;
     end
