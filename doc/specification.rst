@@ -864,27 +864,33 @@ clocks, so the top keeps its floorplan and constraints, but its timing is new
 and the top must time it again from its views.
 
 Release 2.1 adds a read-only REVISION register to the ring node at address
-0x04, which reads 0x0201: the major release 2 in bits 15:8 and the minor
-release 1 in bits 7:0 (Lilyturf-ARE slice interface, section "Registers").
-Software on the NIC has no other way to tell the releases apart, and their
-zero flags differ: release 1.0 sets the zero flag on an error block whose sums
-are all zero, and releases 1.1 and 2.0 do not (section "Requantization"). A
-read of REVISION is executed like any other read, and a write to it is
-refused like a write to an unknown address. Release 2.0 and older releases
-have no register at 0x04 and answer a read of it with done clear and hop 63,
-which the ring master takes as release 2.0 or older. Every other register,
-ring word and result is release 2.0's.
+0x04. It holds the major release in bits 15:8 and the minor release in bits
+7:0 (Lilyturf-ARE slice interface, section "Registers"), so release 2.1 reads
+0x0201 and release 3.0 reads 0x0300. Software on the NIC has no other way to
+tell the releases apart, and their zero flags differ: release 1.0 sets the
+zero flag on an error block whose sums are all zero, and releases 1.1 and 2.0
+do not (section "Requantization"). A read of REVISION is executed like any
+other read, and a write to it is refused like a write to an unknown address.
+Release 2.0 and older releases have no register at 0x04 and answer a read of
+it with done clear and hop 63, which the ring master takes as release 2.0 or
+older. Every other register, ring word and result of release 2.1 is release
+2.0's.
 
 Release 2.1 is a metal-only ECO on release 2.0's final database. The register
 is built from release 2.0's spare cells, connected and routed on M1 to M7, so
 only the metal and via masks change. No cell is added, removed, moved or
 resized, and the outline, pins, placement, clock tree and the supply layers
-M8 and M9 are release 2.0's. ``rtl/`` stays release 2.0's and its freeze
-stands. The change to the RTL, the model and the cases is
-``eco/revision.patch``, which is applied to a copy of the project as release
-1.1's change was. The new logic has no register and all of its inputs are
-on ``ring_clk``, so it adds no crossing and leaves the scan chains as they
-are.
+M8 and M9 are release 2.0's. Its RTL is release 2.0's, whose freeze stands,
+and its change to the RTL, the model and the cases is ``eco/revision.patch``,
+which is applied to a copy of the project as release 1.1's change was. The
+new logic has no register and all of its inputs are on ``ring_clk``, so it
+adds no crossing and leaves the scan chains as they are.
+
+Release 3.0 takes the REVISION register into ``rtl/``, the model and the
+cases with the value 0x0300, as release 2.0 took release 1.1's change. A read
+of 0x04 thus returns 0x0300 from release 3.0, 0x0201 from release 2.1, and
+done clear with hop 63 from release 2.0 and older. Writes to REVISION and
+every other register, ring word and result are release 2.1's.
 
 .. list-table::
    :header-rows: 1
@@ -909,3 +915,7 @@ are.
      - sums all zero and error flag clear
      - ``rtl/`` of release 2.0 with ``eco/revision.patch``
      - release 2.0's final database with a metal-only ECO on its spare cells
+   * - 3.0
+     - sums all zero and error flag clear
+     - ``rtl/``, with REVISION reading 0x0300
+     - the flow's final database, with spare cells

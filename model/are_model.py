@@ -22,7 +22,11 @@ FORMAT = 0x00
 PEERS = 0x01
 COMMIT = 0x02
 STATUS = 0x03
+REVISION = 0x04
 SEED0 = 0x10
+
+# release 3.0 reads 0x0300 (major 3, minor 0), release 2.1 reads 0x0201, and 2.0 and earlier refuse the address
+REVISION_VALUE = 0x0300
 
 DONE = 1 << 31
 WRITE = 1 << 30
@@ -409,6 +413,8 @@ class RingNode:
             return 0
         if address == STATUS:
             return self.status()
+        if address == REVISION:
+            return REVISION_VALUE
         if SEED0 <= address < SEED0 + LANES:
             return self.seeds[address - SEED0]
         return None

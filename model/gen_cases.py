@@ -1270,7 +1270,7 @@ def resets():
 
 
 def ring():
-    case = Case("ring", 109, "ring word rules, register fields, refused commands and ring resets")
+    case = Case("ring", 109, "ring word rules, register fields, refused commands, ring resets and REVISION")
     rng = case.rng
     case.start(m.BF16, 1)
     case.clear_status(m.STATUS_CLK_STICKY)
@@ -1393,6 +1393,9 @@ def ring():
     case.packet([gradient_block(rng, m.BF16, 120)], 0)
     case.configure(m.BF16, 1)
     case.status(SETTLED)
+
+    case.note("REVISION, read-only, 0x0300 in release 3.0")
+    revision_reads(case)
     return case
 
 
@@ -1605,6 +1608,71 @@ def error_zero():
         case.status(SETTLED | m.STATUS_NAN_INF)
         case.clear_status()
     return case
+
+
+def revision_reads(case):
+    rng = case.rng
+    revision_word = m.ring_word(m.REVISION, m.REVISION_VALUE, done=True)
+    readable = [m.FORMAT, m.PEERS] + [m.SEED0 + lane for lane in range(m.LANES)]
+    case.start(m.FP32, 3)
+    case.clear_status()
+
+    # a slot left at count 1 makes a stray load show as slots_dropped
+    slot = rng.randrange(m.SLOTS)
+    contributions = [with_specials(rng, m.FP32, [special_words(m.FP32)["nan"]])]
+    contributions += [gradient_block(rng, m.FP32, rng.randrange(115, 125), zeros=0) for _ in range(2)]
+    case.packet(contributions[:1], slot, rng.randrange(16))
+    status = case.status(SETTLED & ~m.STATUS_LOADED | m.STATUS_NAN_INF)
+
+    case.note("REVISION read by this node")
+    for _ in range(3):
+        assert case.read(m.REVISION) == revision_word
+
+    case.note("REVISION words for later nodes leave with the hop count decremented")
+    for hop in (1, 2, 5, 32, 62, 63):
+        data = rng.randrange(1 << 16)
+        assert case.read(m.REVISION, hop=hop) & ~0xFFFF == m.ring_word(m.REVISION, hop=hop - 1)
+        assert case.write(m.REVISION, data, hop=hop) == m.ring_word(m.REVISION, data, write=True, hop=hop - 1)
+
+    case.note("done REVISION words pass unchanged")
+    for hop in (0, 0, 1, 63):
+        for write in (False, True):
+            word = m.ring_word(m.REVISION, rng.randrange(1 << 16), write=write, hop=hop, done=True)
+            assert case.ring(word) == word
+
+    case.note("addresses one bit from REVISION stay unknown")
+    for address in (0x05, 0x06, 0x07, 0x0C, 0x24, 0x44, 0x84):
+        assert case.read(address) & (m.DONE | m.HOP_MASK) == m.HOP_MASK
+
+    case.note("COMMIT still reads 0")
+    assert case.read(m.COMMIT) == m.ring_word(m.COMMIT, 0, done=True)
+
+    case.note("registers before the writes to REVISION")
+    before = [case.read(address) for address in readable]
+
+    # The last write is zero and every register read here is not, so a write that reached one of
+    # them would show in the read-back. 0x0F07 would clear the sticky bits as a STATUS write.
+    assert all(word & 0xFFFF for word in before)
+
+    case.note("writes to REVISION are refused and leave with hop 63")
+    for data in (0xFFFF, 0x0F07, m.REVISION_VALUE, rng.randrange(1 << 16), 0x0000):
+        word = m.ring_word(m.REVISION, data, write=True)
+        assert case.write(m.REVISION, data) == word | m.HOP_MASK
+        assert case.read(m.REVISION) == revision_word
+
+    # long enough for a COMMIT or a status clear that a write had started by mistake to finish
+    case.sync()
+    case.wait(COMMIT_WAIT)
+
+    case.note("registers after the writes to REVISION")
+    assert [case.read(address) for address in readable] == before
+    case.status(status)
+
+    case.note("the slot completes with the configuration committed at the start")
+    for contribution in contributions[1:]:
+        results = case.packet([contribution], slot, rng.randrange(16))
+    assert len(results) == 1 and results[0].error
+    case.status(status)
 
 
 def bad_result():

@@ -379,6 +379,38 @@ class Ring(unittest.TestCase):
         self.assertTrue(all(model.node.holding is None for model in chain[1:]))
         self.assertEqual(chain[1].ring(word), word | m.DONE)
 
+    def test_revision(self):
+        model = m.Model()
+        for address, data in ((m.FORMAT, 1), (m.PEERS, 0x2A), (m.SEED0, 0x1234), (m.SEED0 + 7, 0xBEEF)):
+            model.ring(m.ring_word(address, data, write=True))
+        model.ring(m.ring_word(m.COMMIT, 0, write=True))
+        model.settle()
+        model.slice.sticky |= m.STATUS_NAN_INF
+        readable = [m.FORMAT, m.PEERS, m.STATUS] + [m.SEED0 + lane for lane in range(m.LANES)]
+        before = [model.ring(m.ring_word(address)) for address in readable]
+        holding = model.node.holding
+
+        # read for this node, for later nodes and already done
+        self.assertEqual(model.ring(m.ring_word(m.REVISION, 0xFFFF)), m.ring_word(m.REVISION, 0x0300, done=True))
+        for hop in (1, 2, 63):
+            self.assertEqual(model.ring(m.ring_word(m.REVISION, 0x5A5A, hop=hop)),
+                             m.ring_word(m.REVISION, 0x5A5A, hop=hop - 1))
+        passing = m.ring_word(m.REVISION, 0x1111, done=True)
+        self.assertEqual(model.ring(passing), passing)
+
+        # writes are refused like those to an unknown address
+        for data in (0x0000, 0xFFFF, 0x0300, 0x0F04):
+            write = m.ring_word(m.REVISION, data, write=True)
+            self.assertEqual(model.ring(write), write | m.HOP_MASK)
+        self.assertEqual(model.ring(m.ring_word(m.REVISION, 0xFFFF, write=True, hop=4)),
+                         m.ring_word(m.REVISION, 0xFFFF, write=True, hop=3))
+        model.settle()
+
+        self.assertEqual([model.ring(m.ring_word(address)) for address in readable], before)
+        self.assertIs(model.node.holding, holding)
+        self.assertEqual(model.slice.loads, 1)
+        self.assertEqual(model.ring(m.ring_word(m.REVISION)) & 0xFFFF, 0x0300)
+
     def test_seed_registers(self):
         model = m.Model()
         model.ring(m.ring_word(m.SEED0 + 7, 0xBEEF, write=True))
