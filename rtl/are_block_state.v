@@ -27,11 +27,34 @@ module are_block_state (
   wire [63:0] entry_occupied;
   wire [63:0] entry_complete;
 
+  // updates one cycle late
+  // Writes and wipes are registered and applied in the next cycle, so that each entry's gate
+  // enable and write data come from flip-flops. A slot is read for its next block four cycles
+  // after its write at the soonest, so no read sees a write still pending; a read in the
+  // cycle after a wipe returns the wiped state, and occupied counts a pending write.
+  reg        wipe;
+  reg        write_pending;
+  reg [63:0] pending_select;
+  reg [7:0]  pending_exponent;
+  reg [6:0]  pending_count;
+  reg        pending_error;
+  reg        pending_complete;
+
+  always @(posedge clk) begin
+    wipe <= ~reset_n | clear;
+    write_pending <= write_enable;
+    pending_select <= slot_select;
+    pending_exponent <= write_exponent;
+    pending_count <= write_count;
+    pending_error <= write_error;
+    pending_complete <= write_complete;
+  end
+
   // each entry keeps whether one more contribution completes it, so the scan does not
   // compare the count behind the read multiplexer. The peer count only changes at a
   // clear, which sets the flag of every entry for a count of zero.
-  wire wipe = ~reset_n | clear;
-  wire next_complete = wipe ? (cfg_peers_minus_one == 7'd0) : write_complete;
+  wire wiped_complete = cfg_peers_minus_one == 7'd0;
+  wire next_complete = wipe ? wiped_complete : pending_complete;
 
   genvar s;
   generate
@@ -44,7 +67,7 @@ module are_block_state (
 
       are_clock_gate u_gate (
         .clk        (clk),
-        .enable     (wipe | (write_enable & slot_select[s])),
+        .enable     (wipe | (write_pending & pending_select[s])),
         .test_enable(scan_en),
         .gated_clock(entry_clock)
       );
@@ -54,10 +77,10 @@ module are_block_state (
           count <= 7'd0;
           error <= 1'b0;
         end else begin
-          count <= write_count;
-          error <= write_error;
+          count <= pending_count;
+          error <= pending_error;
         end
-        exponent <= write_exponent;
+        exponent <= pending_exponent;
         complete <= next_complete;
       end
 
@@ -82,11 +105,13 @@ module are_block_state (
     end
   end
 
+  wire [63:0] pending_mask = pending_select & {64{write_pending}};
+
   assign read_exponent = selected_exponent;
-  assign read_count = selected_count;
-  assign read_error = |(entry_error & slot_select);
-  assign read_occupied = |(entry_occupied & slot_select);
-  assign read_complete = |(entry_complete & slot_select);
-  assign occupied = |entry_occupied;
+  assign read_count = selected_count & {7{~wipe}};
+  assign read_error = ~wipe & |(entry_error & slot_select);
+  assign read_occupied = ~wipe & |(entry_occupied & slot_select);
+  assign read_complete = wipe ? wiped_complete : |(entry_complete & slot_select);
+  assign occupied = ~wipe & (|(entry_occupied & ~pending_mask) | (write_pending & |pending_count));
 
 endmodule
