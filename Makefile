@@ -490,6 +490,18 @@ eco-image: eco-metal
 worst_settings = WORST_CORNER=$(1) WORST_SIDE=$(2) WORST_LIBRARIES='$(call view_libraries,$(1))' \
   WORST_NETLIST=$(RESULTS)/6_final.v WORST_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef WORST_SDC=$(VIEWS)/are_slice.sdc WORST_WORK=$(VIEW_WORK) \
   WORST_SIGNOFF=$(SIGNOFF_OUT)/timing/func/$(1)/sta.tsv WORST_THROUGH=$(SPARE_MAP)
+# Every setup endpoint under GRADE_THRESHOLD_PS at SS in sign-off's table of a level, grouped by
+# launching and capturing register with the cause of each group's worst path, and every clock-gate
+# enable that a port reaches, with its slack. The 1250 grade's sign-off and plain SDC by default.
+GRADE_THRESHOLD_PS ?= 25
+GRADE_SIGNOFF_OUT ?= $(CURDIR)/build/signoff/are_slice_1250
+GRADE_SDC ?= $(VIEWS)/are_slice_1250.sdc
+.PHONY: grade-paths
+grade-paths:
+	GRADE_LIBRARIES='$(call view_libraries,SS)' GRADE_NETLIST=$(RESULTS)/6_final.v GRADE_SPEF=$(GRADE_SIGNOFF_OUT)/parasitics/SS.spef \
+	  GRADE_SDC=$(GRADE_SDC) GRADE_SIGNOFF=$(GRADE_SIGNOFF_OUT)/timing/func/SS/sta.tsv GRADE_THRESHOLD_PS=$(GRADE_THRESHOLD_PS) \
+	  GRADE_WORK=$(VIEW_WORK) $(STA) scripts/grade_paths.tcl 2>&1 | grep -v '^Warning' | tee $(VIEW_WORK)/grade_paths.log
+
 .PHONY: worst-paths
 worst-paths:
 	$(call worst_settings,SS,max) $(STA) scripts/worst_paths.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/worst_paths_SS.log
