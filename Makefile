@@ -212,6 +212,8 @@ view-files:
 	  VIEW_MODE_SDC=$(CURDIR)/constraints/are_slice.$(mode).sdc $(call ORFS_RUN,scripts/register_arrival.tcl,_$(mode)_$(corner)) && )) true
 	tclsh scripts/write_sdc.tcl func constraints/are_slice.func.sdc $(VIEW_WORK) $(VIEWS)/are_slice.sdc $(VIEW_CORNERS)
 	tclsh scripts/write_sdc.tcl shift constraints/are_slice.shift.sdc $(VIEW_WORK) $(VIEWS)/are_slice_shift.sdc $(VIEW_CORNERS)
+	tclsh scripts/write_sdc.tcl func constraints/are_slice_1250.func.sdc $(VIEW_WORK) $(VIEWS)/are_slice_1250.sdc $(VIEW_CORNERS)
+	tclsh scripts/write_sdc.tcl shift constraints/are_slice.shift.sdc $(VIEW_WORK) $(VIEWS)/are_slice_1250_shift.sdc $(VIEW_CORNERS)
 	grep -v '^set_driving_cell' $(VIEWS)/are_slice.sdc > $(VIEW_WORK)/are_slice_model.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call view_settings,$(corner)) $(call ORFS_RUN,flow/views.tcl,_$(corner)) && ) true
 	$(foreach corner,$(VIEW_CORNERS),tclsh scripts/write_early_liberty.tcl $(VIEWS)/are_slice_$(corner).lib \
@@ -221,7 +223,7 @@ view-files:
 
 # The text views an integrator reads are committed in views/, and sign-off compares them with
 # the ones just built.
-COMMITTED_VIEWS := are_slice.lef are_slice.sdc are_slice_shift.sdc are_slice.scan_chains.txt \
+COMMITTED_VIEWS := are_slice.lef are_slice.sdc are_slice_shift.sdc are_slice_1250.sdc are_slice_1250_shift.sdc are_slice.scan_chains.txt \
   $(foreach corner,$(VIEW_CORNERS),are_slice_$(corner).lib are_slice_$(corner)_early.lib) \
   are_slice.spares.txt are_slice.base_fingerprint.txt
 views-update: views
@@ -232,6 +234,8 @@ views-update: views
 # must have run on this 6_final.odb and extracted the same parasitics at every corner. Only the
 # header's date may differ.
 SIGNOFF_OUT := $(CURDIR)/build/signoff/$(LEVEL)
+# the hand-off SDC of the level's grade: are_slice (853 ps) or are_slice_1250 (800 ps)
+VIEW_GRADE ?= are_slice
 signed_database = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"][sys.argv[2]], sys.argv[2])' \
   $(SIGNOFF_OUT)/report.json $(patsubst $(CURDIR)/%,%,$(RESULTS))/6_final.odb | sha256sum --check --quiet \
   || { echo "$(1): build/signoff holds no sign-off run of this 6_final.odb"; exit 1; }
@@ -256,6 +260,7 @@ view_timing = $(call view_check_settings,$(1)) VIEW_MODE=$(or $(4),func) VIEW_SD
   VIEW_REFERENCE_TOLERANCE_PS=$(VIEW_REFERENCE_TOLERANCE_PS) \
   $(STA) scripts/check_view_timing.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/$(3).log
 view_model = $(call view_check_settings,$(1)) VIEW_LIBERTY=$(2) VIEW_EARLY_LIBERTY=$(4) VIEW_HARNESS=$(CURDIR)/tests/cases/are_slice_harness.v \
+  VIEW_MODEL_SDC=$(VIEWS)/$(VIEW_GRADE).sdc \
   VIEW_TOLERANCE_PS=$(VIEW_BOUNDARY_TOLERANCE_PS) VIEW_TOLERANCE_SPAN=$(VIEW_BOUNDARY_SPAN_SHARE) VIEW_EARLY_TOLERANCE_PS=$(VIEW_EARLY_TOLERANCE_PS) \
   $(STA) scripts/check_view_model.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/$(3).log
 view_lef = VIEW_DB=$(RESULTS)/6_final.odb VIEW_LEF=$(1) VIEW_SUPPLY_LAYER=$(VIEW_SUPPLY_LAYER) \
@@ -263,8 +268,8 @@ view_lef = VIEW_DB=$(RESULTS)/6_final.odb VIEW_LEF=$(1) VIEW_SUPPLY_LAYER=$(VIEW
 check-views:
 	$(foreach corner,$(VIEW_CORNERS),$(call same_parasitics,$(SIGNOFF_OUT)/parasitics/$(corner).spef,$(RESULTS)/6_final.spef) && ) true
 	$(call signed_database,check-views)
-	$(foreach corner,$(VIEW_CORNERS),$(call view_timing,$(corner),$(VIEWS)/are_slice.sdc,check_view_timing_$(corner)) && ) true
-	$(foreach corner,$(VIEW_CORNERS),$(call view_timing,$(corner),$(VIEWS)/are_slice_shift.sdc,check_view_timing_shift_$(corner),shift) && ) true
+	$(foreach corner,$(VIEW_CORNERS),$(call view_timing,$(corner),$(VIEWS)/$(VIEW_GRADE).sdc,check_view_timing_$(corner)) && ) true
+	$(foreach corner,$(VIEW_CORNERS),$(call view_timing,$(corner),$(VIEWS)/$(VIEW_GRADE)_shift.sdc,check_view_timing_shift_$(corner),shift) && ) true
 	$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner),$(VIEWS)/are_slice_$(corner).lib,check_view_model_$(corner)) && ) true
 	$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner),$(VIEWS)/are_slice_$(corner).lib,check_view_early_$(corner),$(VIEWS)/are_slice_$(corner)_early.lib) && ) true
 	$(call view_lef,$(VIEWS)/are_slice.lef,check_view_lef)
@@ -299,9 +304,11 @@ check-views-cases: check-views
 	@echo "check-views-cases: the planted faults were found"
 
 # The views of an earlier release against the ones just built. The outline, pins, ports and
-# clocks must be equal, and every other change is reported for the top. RELEASE_BASE
-# is the commit whose views/ is the earlier release (c0d703c holds release 1.1's).
-RELEASE_BASE ?= c0d703c
+# clocks must be equal, and every other change is reported for the top. RELEASE_BASE is the
+# commit that holds the earlier release's views in RELEASE_BASE_VIEWS (77fa424 holds release
+# 2.1's in views/2.1).
+RELEASE_BASE ?= 77fa424
+RELEASE_BASE_VIEWS ?= views/2.1
 RELEASE_VIEWS := $(VIEW_WORK)/release_$(RELEASE_BASE)
 compare_views = python3 scripts/compare_views.py --base-label $(3) $(1) $(2) \
   $(VIEW_WORK)/$(4).txt $(VIEW_WORK)/$(4)_arcs.tsv $(VIEW_WORK)/$(4)_pins.tsv
@@ -309,9 +316,9 @@ compare_views = python3 scripts/compare_views.py --base-label $(3) $(1) $(2) \
 compare-release:
 	rm -rf $(RELEASE_VIEWS)
 	mkdir -p $(RELEASE_VIEWS)
-	git archive -o $(RELEASE_VIEWS)/views.tar $(RELEASE_BASE) views
+	git archive -o $(RELEASE_VIEWS)/views.tar $(RELEASE_BASE) $(RELEASE_BASE_VIEWS)
 	tar -xf $(RELEASE_VIEWS)/views.tar -C $(RELEASE_VIEWS)
-	$(call compare_views,$(RELEASE_VIEWS)/views,$(VIEWS),$(RELEASE_BASE),compare_release)
+	$(call compare_views,$(RELEASE_VIEWS)/$(RELEASE_BASE_VIEWS),$(VIEWS),$(RELEASE_BASE),compare_release)
 
 # The views compared with copies of themselves must pass, and fail once s_axis_tvalid is moved
 # along its edge in the LEF or clk gets another period in the func SDC.
@@ -332,11 +339,39 @@ compare-release-case:
 	grep -q '^FAIL sdc func clock clk period: 853 in base, 800 in new' $(VIEW_WORK)/compare_release_clock.log
 	@echo "compare-release-case: the planted faults were found"
 
-# Functional ECO on the final database, as release 1.1 was made on release 1.0's (its commit
-# holds that ECO's patch and configuration). eco-patch applies ECO_PATCH, a patch of the RTL and
-# tests, to a copy of the project, eco-synth synthesizes the copy, and eco-function adds the
-# changed fan-in to a copy of the final database and routes it.
-ECO_PATCH ?= eco/revision.patch
+# Ports cycle by cycle against release 2.1's RTL under the bench: every output and input of the
+# slice at each clk and ring_clk edge in all twelve tests, with 2.1's REVISION value set to this
+# release's. The case plants two one-cycle slips in the output queue, which must each fail.
+.PHONY: port-trace port-trace-case
+port-trace:
+	scripts/port_trace.sh --release-2.1 build/port_trace/release_2_1
+
+port-trace-case:
+	scripts/port_trace.sh --case build/port_trace/case
+
+# The 1250 grade's hand-off SDC against the standard grade's: in func only the clk period and its
+# four one-period bounds may differ, and in shift nothing. The case changes the 1250 SDC's setup
+# uncertainty in a copy, which must fail.
+.PHONY: compare-grades compare-grades-case
+compare-grades:
+	mkdir -p $(VIEW_WORK)
+	python3 scripts/compare_grades.py $(VIEWS) | tee $(VIEW_WORK)/compare_grades.log
+
+compare-grades-case:
+	rm -rf $(VIEW_WORK)/grades_case
+	mkdir -p $(VIEW_WORK)/grades_case
+	cp $(VIEWS)/are_slice.sdc $(VIEWS)/are_slice_shift.sdc $(VIEWS)/are_slice_1250_shift.sdc $(VIEW_WORK)/grades_case/
+	sed 's/^set_clock_uncertainty -setup 26 /set_clock_uncertainty -setup 20 /' $(VIEWS)/are_slice_1250.sdc > $(VIEW_WORK)/grades_case/are_slice_1250.sdc
+	grep -q '^set_clock_uncertainty -setup 20 ' $(VIEW_WORK)/grades_case/are_slice_1250.sdc
+	! python3 scripts/compare_grades.py $(VIEW_WORK)/grades_case > $(VIEW_WORK)/compare_grades_case.log
+	grep -q "^FAIL func command [0-9]*: 'set_clock_uncertainty -setup 26" $(VIEW_WORK)/compare_grades_case.log
+	@echo "compare-grades-case: the changed uncertainty was found"
+
+# Functional ECO on the final database, as release 1.1 was made on release 1.0's and release 2.1
+# on release 2.0's (their commits hold each ECO's patch, mapping and configuration). eco-patch
+# applies ECO_PATCH, a patch of the RTL and tests, to a copy of the project, eco-synth synthesizes
+# the copy, and eco-function adds the changed fan-in to a copy of the final database and routes it.
+ECO_PATCH ?=
 ECO_COPY := $(CURDIR)/build/eco/patched
 ECO_BUILD := $(CURDIR)/build/eco/flow
 ECO_RESULTS := $(ECO_BUILD)/results/asap7/are_slice/base
@@ -389,13 +424,14 @@ $(ECO_STAMPS)/function.$(ECO_FUNCTION_HASH): | $(STAMPS)/eco.$(ECO_HASH) $(ECO_S
 	touch $@
 	$(MAKE) --no-print-directory report-final BUILD=$(ECO_BUILD)
 
-# Metal-only ECO on the spare cells, as release 2.1 is made on release 2.0's final database.
-# eco-logic derives the change as gates over the released netlist's nets, eco-map maps them onto
+# Metal-only ECO on the spare cells, as release 2.1 was made on release 2.0's final database.
+# eco-logic derives the change as gates over the released netlist's nets (flow/eco_revision.py
+# holds release 2.1's derivation, to be written anew for another change), eco-map maps them onto
 # spares by measured distance and writes the mapping with each net's estimated length, slew and
 # hold, and eco-prove proves the mapped netlist against the patched RTL's synthesis. The
 # mapping is committed: eco-map fails when the one it derives differs, and eco-map-update
 # takes it.
-ECO_MAP := eco/revision_map.txt
+ECO_MAP ?=
 ECO_MAP_BUILT := $(ECO_BUILD)/revision_map.txt
 ECO_PROVE_LIBERTY := $(ECO_LIBERTY) $(wildcard $(KIT_LIBRARIES)/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib) $(KIT_LIBRARIES)/fakeregfile_128x64.lib
 ECO_METAL_INPUTS := flow/eco_revision.py flow/eco_map.tcl flow/eco_prove.py flow/eco_metal.tcl flow/eco_metal_route.py \
@@ -436,7 +472,7 @@ eco-prove-case: | $(STAMPS)/eco.$(ECO_HASH) $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH
 
 # The bound on rerouted nets in the ECO level is the count of the mapping's net lines. The case
 # raises the bound by one in a copy of the configuration, which must fail.
-ECO_TOML ?= signoff/are_slice_eco.toml
+ECO_TOML ?= signoff/$(ECO_LEVEL_NAME).toml
 check-eco-map:
 	@count=$$(grep -c '^net ' $(ECO_MAP)); \
 	bound=$$(awk '/figure = "nets_rerouted"/{found = 1} found && /^max = /{print $$3; exit}' $(ECO_TOML)); \
@@ -477,10 +513,12 @@ $(ECO_STAMPS)/metal.$(ECO_METAL_HASH): | $(STAMPS)/eco.$(ECO_HASH) $(ECO_STAMPS)
 	$(MAKE) --no-print-directory report-final BUILD=$(ECO_BUILD)
 
 # Picture of the metal-only ECO for the release notes: the box of the ECO's rule check, with the
-# routed nets' wires and the spares used. doc/images/eco_2_1.png is written by this target.
-ECO_IMAGE := doc/images/eco_2_1.png
+# routed nets' wires and the spares used. doc/images/eco_2_1.png was written by this target at
+# release 2.1's commit.
+ECO_IMAGE ?=
 .PHONY: eco-image
 eco-image: eco-metal
+	@test -n "$(ECO_IMAGE)" || { echo "eco-image: ECO_IMAGE must name the picture"; exit 1; }
 	ECO_MAP=$(CURDIR)/$(ECO_MAP) ECO_IMAGE_SHAPES=$(ECO_BUILD)/eco_image_shapes.txt $(call ECO_RUN,flow/eco_image_shapes.py)
 	python3 flow/eco_image.py $(ECO_BUILD)/eco_image_shapes.txt $(ECO_IMAGE)
 
@@ -508,17 +546,19 @@ worst-paths:
 	$(call worst_settings,FF,min) $(STA) scripts/worst_paths.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/worst_paths_FF.log
 
 # Sign-off rebuilds every stage to GDS, the ECO stage included, and the hand-off views, then runs
-# the sign-off command and the project's own scripts. A script that is missing fails the level
-# like one that fails. The view cases run with -o check-views, since the checks have just run.
+# the sign-off command and the project's own scripts at both grades on the one database: level
+# are_slice with the standard grade's SDC and are_slice_1250 with the 800 ps one. A script that is
+# missing fails the level like one that fails. The view cases run with -o check-views, since the
+# checks have just run.
 SIGNOFF_ARGS ?=
 FOUR_STATE_RTL ?= rtl
-SIGNOFF_SCRIPTS := scripts/scan_shift.sh scripts/clock_corners.sh scripts/clock_corners.tcl scripts/clock_report.sh scripts/clock_report.tcl scripts/four_state.sh scripts/check_floorplan.tcl \
+SIGNOFF_SCRIPTS := scripts/compare_grades.py scripts/port_trace.sh scripts/port_trace.sv scripts/scan_shift.sh scripts/clock_corners.sh scripts/clock_corners.tcl scripts/clock_report.sh scripts/clock_report.tcl scripts/four_state.sh scripts/check_floorplan.tcl \
   scripts/check_view_timing.tcl scripts/check_view_model.tcl scripts/check_view_lef.tcl
 .PHONY: signoff-level eco-views eco-signoff
 signoff: views
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-level || failed="$$failed $(LEVEL)"; \
-	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed="$$failed $(ECO_LEVEL_NAME)"; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=are_slice_1250 VIEW_GRADE=are_slice_1250 || failed="$$failed are_slice_1250"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
@@ -536,6 +576,8 @@ signoff-level:
 	if [ -f scripts/four_state.sh ]; then FOUR_STATE_RTL=$(FOUR_STATE_RTL) scripts/four_state.sh || failed="$$failed four_state"; fi; \
 	$(MAKE) --no-print-directory clock-corners || failed="$$failed clock_corners"; \
 	$(MAKE) --no-print-directory compare-release compare-release-case || failed="$$failed compare_release"; \
+	$(MAKE) --no-print-directory compare-grades compare-grades-case || failed="$$failed compare_grades"; \
+	$(MAKE) --no-print-directory port-trace port-trace-case || failed="$$failed port_trace"; \
 	$(MAKE) --no-print-directory scripts-cases || failed="$$failed scripts_cases"; \
 	$(MAKE) --no-print-directory clock-corners-case || failed="$$failed clock_corners_case"; \
 	if [ -f scripts/clock_report.sh ] && [ -f scripts/clock_report.tcl ]; then \
@@ -588,26 +630,37 @@ scripts-cases:
 	grep -q 'CLOCK REPORT FAIL .*clk insertion delay .* over 100' $(CHECKS)/clock_report_tight.log
 	@echo "scripts-cases: the planted faults were found"
 
-# a functional ECO's views and its level (ECO_LEVEL_NAME), with its own database, views and patched RTL
+# A functional ECO's views and its levels, with its own database, views and patched RTL. The ECO of
+# a release that has two speed grades is signed off at both: ECO_LEVEL_NAME at the standard
+# grade's SDC and ECO_LEVEL_NAME_1250 at the 1250 grade's, whose limits are locked with the ECO's
+# plan. ECO_RELEASE_BASE is the commit of the release that the ECO starts from.
 ECO_VIEWS := $(CURDIR)/build/eco/views
-ECO_RELEASE_BASE := 578761d
+ECO_RELEASE_BASE ?=
 ECO_LEVEL := BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS) SPARE_MAP=$(CURDIR)/$(ECO_MAP) GDS_BASE=$(RESULTS)/6_final.gds \
-  RELEASE_BASE=$(ECO_RELEASE_BASE)
+  RELEASE_BASE=$(ECO_RELEASE_BASE) RELEASE_BASE_VIEWS=views
 ECO_LEVEL_NAME ?= are_slice_eco
 eco-views: eco-metal
 	$(MAKE) --no-print-directory view-files $(ECO_LEVEL)
 
-# The scan chains and the base fingerprint of 2.1 must be 2.0's.
-ECO_COMMITTED_VIEWS := views/2.1
+# The scan chains and the base fingerprint of the ECO must be its base release's.
+ECO_COMMITTED_VIEWS ?=
 .PHONY: eco-views-update
 eco-views-update: eco-views
+	@test -n "$(ECO_COMMITTED_VIEWS)" || { echo "eco-views-update: ECO_COMMITTED_VIEWS must name the folder"; exit 1; }
 	cmp $(ECO_VIEWS)/are_slice.scan_chains.txt views/are_slice.scan_chains.txt
 	cmp $(ECO_VIEWS)/are_slice.base_fingerprint.txt views/are_slice.base_fingerprint.txt
 	mkdir -p $(ECO_COMMITTED_VIEWS)
 	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) $(ECO_COMMITTED_VIEWS)/
 
 eco-signoff: eco-views
-	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) LEVEL=$(ECO_LEVEL_NAME) FOUR_STATE_RTL=$(ECO_COPY)/rtl
+	@test -n "$(ECO_RELEASE_BASE)" || { echo "eco-signoff: ECO_RELEASE_BASE must name the base release's commit"; exit 1; }
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) LEVEL=$(ECO_LEVEL_NAME) FOUR_STATE_RTL=$(ECO_COPY)/rtl \
+	  || failed="$$failed $(ECO_LEVEL_NAME)"; \
+	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) LEVEL=$(ECO_LEVEL_NAME)_1250 VIEW_GRADE=are_slice_1250 \
+	  FOUR_STATE_RTL=$(ECO_COPY)/rtl || failed="$$failed $(ECO_LEVEL_NAME)_1250"; \
+	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; \
+	echo "eco-signoff: passed"
 
 report-place:
 	$(call ORFS_RUN,flow/report_place.tcl)

@@ -7,7 +7,8 @@ elements as MXFP8: one E8M0 scale and 32 E4M3 elements. Four slices sit behind
 the NIC's 800G port and each takes a quarter of a collective's gradient
 traffic. The slice runs ``clk`` at 1171.875 MHz (853 ps) and takes a block of
 32 elements every four cycles at best, in BF16 and in FP32, which is 150 Gb/s
-of BF16. The limit is five cycles a block in both formats (120 Gb/s of BF16),
+of BF16. From release 3.0 the same macro also serves a 1250 MHz grade (800
+ps, 160 Gb/s of BF16); see Speed grades. The limit is five cycles a block in both formats (120 Gb/s of BF16),
 and the NIC adds slices to reach its port rate.
 
 The slice is one flat hard macro in the ASAP7 PDK. It contains 8 accumulate
@@ -56,7 +57,8 @@ configured peer count. The finished block is requantized and sent on
    * - Block state
      - ``are_block_state``
      - 64 entries of exponent (8 bits), count (7 bits) and error (1 bit) in
-       flip-flops, one read and one write a cycle. A slot that reaches its peer
+       flip-flops, one read and one write a cycle, each write applied in the
+       cycle after the scan cycle that makes it. A slot that reaches its peer
        count is emptied, so a stored count never exceeds 127.
    * - Lane
      - ``are_lane`` (8)
@@ -250,7 +252,8 @@ block.
        into the row buffer.
    * - t = L+2
      - Scan cycle: E_in from the maxima of the block's four rows, E computed
-       with the block state, block state read, updated and written, credit
+       with the block state, block state read and updated (the write lands
+       at the end of t+1, before the slot's next read for a block), credit
        check, issue. Read address of row 0.
    * - t+1
      - Row 0 aligned to E. Row 0 read data shifted right arithmetically by
@@ -538,6 +541,39 @@ In ``shift`` both clocks run at 10 ns and the stream and ring ports keep their
 latches, which are timed. The functional crossings into D pins are not checked
 for hold in ``shift``, because no D pin is captured while ``scan_en`` is high. ``rst_n`` and ``ring_rst_n`` are bounded by one ``clk``
 period from the port to their synchronizers.
+
+Speed grades
+------------
+
+The NIC derives ``clk`` from its 156.25 MHz reference. The standard grade
+multiplies it by 7.5, a faster grade by 8. One database, GDS, LEF and
+Liberty set serve both, and each grade has its own ``func`` SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - BF16 a slice
+     - ``func`` SDC
+   * - standard
+     - 1171.875 MHz, 853 ps
+     - 150 Gb/s
+     - ``constraints/are_slice.func.sdc``
+   * - 1250
+     - 1250 MHz, 800 ps
+     - 160 Gb/s
+     - ``constraints/are_slice_1250.func.sdc``
+
+Every other figure is the same at both grades and in the same units: 5% OCV,
+26 ps of setup and 8 ps of hold uncertainty, ``ring_clk`` at 250 MHz, the
+port budgets above in ps (so the block's own share of the cycle is 53 ps
+less at 1250 MHz), insertion of at most 350 ps at SS, and IR drop of at most
+2% a rail at each grade's activity. The SDCs differ only in the ``clk``
+period and in the four bounds that are one ``clk`` period: ``rst_n`` and
+``ring_rst_n`` to their synchronizers, and the crossings each way.
+``scripts/grade_sdc.py`` writes both from ``constraints/are_slice.func.sdc.in``.
+``shift`` is the same at both grades.
 
 Physical plan
 -------------

@@ -1,6 +1,7 @@
 # sta scripts/check_view_model.tcl, with VIEWS, VIEW_WORK, VIEW_CORNER, VIEW_LIBRARIES,
 # VIEW_LIBERTY (the corner's view unless a case names another), VIEW_EARLY_LIBERTY (empty, or the
-# library read with -min beside VIEW_LIBERTY read with -max), VIEW_HARNESS, SIGNOFF_TIMING and
+# library read with -min beside VIEW_LIBERTY read with -max), VIEW_HARNESS, VIEW_MODEL_SDC (the
+# hand-off SDC of the grade whose sign-off is compared), SIGNOFF_TIMING and
 # VIEW_TOLERANCE_PS, and VIEW_EARLY_TOLERANCE_PS for hold at the outputs with an early view
 set corner $::env(VIEW_CORNER)
 set early_liberty $::env(VIEW_EARLY_LIBERTY)
@@ -36,7 +37,7 @@ foreach line [split [string trim [read $channel]] \n] {
   dict set reference $clock [list $early $late]
 }
 close $channel
-set channel [open $::env(VIEWS)/are_slice.sdc]
+set channel [open $::env(VIEW_MODEL_SDC)]
 set lines [split [read $channel] \n]
 close $channel
 set constraints {}

@@ -29,15 +29,9 @@ signoff_function() {
   signoff run signoff/are_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 }
 
-# release 2.1: the patched copy, its model, cases and bench
-eco_cases_current() {
-  rm -rf build/eco/cases_applied
-  cp -r build/eco/patched/tests/cases build/eco/cases_applied
-  python3 build/eco/patched/model/gen_cases.py >/dev/null && diff -r build/eco/cases_applied build/eco/patched/tests/cases
-}
-
-signoff_eco_function() {
-  signoff run signoff/are_slice_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_eco_function
+# the 1250 grade's level: its lock, design file and the bench at the standard period
+signoff_function_1250() {
+  signoff run signoff/are_slice_1250.toml --only lock,design,bench -j 8 --out build/signoff/ci_function_1250
 }
 
 bad_four_state() {
@@ -47,6 +41,11 @@ bad_four_state() {
 signoff_early() {
   signoff run signoff/are_slice.toml --early build/flow/results/asap7/are_slice/base/3_3_place_gp.odb \
     --out build/signoff/ci_early
+}
+
+signoff_early_1250() {
+  signoff run signoff/are_slice_1250.toml --early build/flow/results/asap7/are_slice/base/3_3_place_gp.odb \
+    --out build/signoff/ci_early_1250
 }
 
 grade_sdc_current() {
@@ -69,14 +68,14 @@ step grade_sdc grade_sdc_current
 step grade_sdc_bad grade_sdc_bad
 step cases cases_current
 step function signoff_function
-step eco_patch make eco-patch
-step eco_model python3 build/eco/patched/model/test_model.py
-step eco_cases eco_cases_current
-step eco_function signoff_eco_function
+step function_1250 signoff_function_1250
+step port_trace make port-trace
+step port_trace_case make port-trace-case
 step four_state scripts/four_state.sh
 step four_state_bad bad_four_state
 step flow make ci-flow
 step early signoff_early
+step early_1250 signoff_early_1250
 
 echo "ci:$failures"
 echo "$passed passed, $failed failed"

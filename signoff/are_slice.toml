@@ -18,7 +18,8 @@ gds = "build/flow/results/asap7/are_slice/base/6_final.gds"
 
 # faults of this design: a crossing synchronizer cut to one stage, the LFSR feedback and the seed
 # order changed, two lanes reading each other's stored sums, a block-state clock gate that no
-# longer opens on a wipe, and release 1.0's requantizer, which flags an error block zero
+# longer opens on a wipe, release 1.0's requantizer, which flags an error block zero, and
+# release 2.0's ring node
 [[fault]]
 patch = "tests/faults/load_request_one_stage.patch"
 build = "make synth NUM_CORES=2 && cp build/flow/results/asap7/are_slice/base/1_synth.odb build/flow/results/asap7/are_slice/base/6_final.odb"
@@ -45,6 +46,11 @@ fails = "bench:run/test=config"
 patch = "tests/faults/zero_flag_on_error.patch"
 fails = "bench:run/test=error_zero"
 
+# release 2.0's ring node, which refuses a read of REVISION
+[[fault]]
+patch = "tests/faults/revision_removed.patch"
+fails = "bench:run/test=ring"
+
 # hand-off views, written by make views-update
 [[rebuilt]]
 committed = "views/are_slice.lef"
@@ -61,6 +67,14 @@ built = "build/views/are_slice.sdc"
 [[rebuilt]]
 committed = "views/are_slice_shift.sdc"
 built = "build/views/are_slice_shift.sdc"
+
+[[rebuilt]]
+committed = "views/are_slice_1250.sdc"
+built = "build/views/are_slice_1250.sdc"
+
+[[rebuilt]]
+committed = "views/are_slice_1250_shift.sdc"
+built = "build/views/are_slice_1250_shift.sdc"
 
 [[rebuilt]]
 committed = "views/are_slice.scan_chains.txt"

@@ -18,3 +18,40 @@ sdc = ["constraints/are_slice.shift.sdc"]
 synth = "build/flow/results/asap7/are_slice/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/are_slice/base/6_final.odb"
 gds = "build/flow/results/asap7/are_slice/base/6_final.gds"
+
+# hand-off views of both grades, written by make views-update
+[[rebuilt]]
+committed = "views/are_slice.lef"
+built = "build/views/are_slice.lef"
+
+[[rebuilt]]
+committed = "views/are_slice_*.lib"
+built = "build/views/are_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/are_slice.sdc"
+built = "build/views/are_slice.sdc"
+
+[[rebuilt]]
+committed = "views/are_slice_shift.sdc"
+built = "build/views/are_slice_shift.sdc"
+
+[[rebuilt]]
+committed = "views/are_slice_1250.sdc"
+built = "build/views/are_slice_1250.sdc"
+
+[[rebuilt]]
+committed = "views/are_slice_1250_shift.sdc"
+built = "build/views/are_slice_1250_shift.sdc"
+
+[[rebuilt]]
+committed = "views/are_slice.scan_chains.txt"
+built = "build/views/are_slice.scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/are_slice.spares.txt"
+built = "build/views/are_slice.spares.txt"
+
+[[rebuilt]]
+committed = "views/are_slice.base_fingerprint.txt"
+built = "build/views/are_slice.base_fingerprint.txt"
