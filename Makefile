@@ -45,7 +45,7 @@ STAGES := synth floorplan global_place place cts global_route route final eco
 clear_stamps = rm -f $(foreach stage,$(wordlist $(1),9,$(STAGES)),$(STAMPS)/$(stage).*)
 
 .PHONY: ci synth units floorplan global-place place cts global-route route final eco eco-trial signoff views
-.PHONY: report-place report-cts report-global-route report-final ci-flow check-floorplan check-floorplan-case check-chains-case check-spares-case check-routed-case check-flow-case clean
+.PHONY: report-place report-groups report-cts report-global-route report-final ci-flow check-floorplan check-floorplan-case check-chains-case check-spares-case check-routed-case check-flow-case clean
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 global-place: $(STAMPS)/global_place.$(GLOBAL_PLACE_HASH)
@@ -163,6 +163,15 @@ endif
 	{ echo "changes: $$(grep -c '^buffer ' $(ECO_TRIAL_RESULTS)/eco_changes.txt) buffers, $$(grep -c '^swap ' $(ECO_TRIAL_RESULTS)/eco_changes.txt) swaps, $$(grep -c '^resize ' $(ECO_TRIAL_RESULTS)/eco_changes.txt) resizes"; \
 	  grep -h '^eco_route: markers\|^eco_apply: ' $(ECO_TRIAL)/logs/asap7/are_slice/base/eco_apply.log; \
 	  grep 'Elapsed (wall clock)\|Maximum resident' $(ECO_TRIAL)/eco_apply.time; } | tee $(ECO_TRIAL)/eco_trial.txt
+
+# setup endpoints under REPORT_GROUPS_PS at a stage, grouped by register as in make grade-paths
+REPORT_GROUPS_PS ?= 35
+REPORT_GROUPS_DB ?= 5_1_grt.odb
+REPORT_GROUPS_PATHS ?= 6
+report-groups:
+	REPORT_GROUPS_DB=$(REPORT_GROUPS_DB) REPORT_GROUPS_PS=$(REPORT_GROUPS_PS) REPORT_GROUPS_PATHS=$(REPORT_GROUPS_PATHS) \
+	  REPORT_GROUPS_PARASITICS=$(if $(filter 5_%,$(REPORT_GROUPS_DB)),global_routing,placement) \
+	  $(call ORFS_RUN,flow/report_groups.tcl,_$(basename $(REPORT_GROUPS_DB)))
 
 report-cts:
 	cat $(BUILD)/cts_clock.txt

@@ -11,6 +11,8 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # The margin covers the difference between the flow's parasitics and extraction at FF. At
 # 15 ps nearly every stitched scan input took a hold buffer, and repair ran out of them.
 export HOLD_SLACK_MARGIN = 5
-# Run 4 lost 15 ps of setup between global and detailed routing (+0.7 to -14.7 ps at SS),
-# so repair after the tree and after global routing aims 20 ps above zero.
-export SETUP_SLACK_MARGIN = 20
+# Run 4 lost 15 ps of setup between global and detailed routing (+0.7 to -14.7 ps at SS), and
+# run 12 lost 28 ps. Detailed routing starts only at +30 ps or better after global route, and
+# run 15's repair at a 20 ps margin stopped at +19.7 there with every group of the 800 ps grade
+# near that margin, so repair after the tree and after global routing aims 45 ps above zero.
+export SETUP_SLACK_MARGIN = 45
