@@ -410,3 +410,54 @@ their ``+test`` argument (``doc/verification.rst``).
      - ``make check-spare-use-case`` in the ECO level of ``make signoff``
        (one more tied spare input moved onto a mapped net fails both
        scripts on that pin)
+
+.. list-table:: Seventh round, release 3.0
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - The drop-in check held the stream port registers' ``clk`` arrival to
+       release 2.1's figures, while the top balanced its neighbours to
+       release 1.1's, so each release could drift another 10 ps.
+     - serious
+     - The reference stays release 1.1's, 235.1 ps at SS and 158.8 ps at
+       FF, within 10 ps.
+     - ``make clock-corners`` (``CLOCK_PORT_TARGET``) and its planted case
+       in both levels of ``make signoff`` on release 3.0's database
+   * - R7-2
+     - Placement with ideal clocks and a +10 ps gate after global route do
+       not predict sign-off: gates and macros are clocked early, and run 12
+       lost 28 ps from global route to the routed database.
+     - serious
+     - Each change is judged after the tree and its repair; detailed
+       routing starts at +30 ps or better after global route with no
+       overflow.
+     - the runs table's setup at placement, after the tree and at global
+       route for runs 15 and later, and ``make report-groups`` on the
+       global-route database
+   * - R7-3
+     - A later metal ECO on 3.0 could only be signed off at 853 ps, since
+       the locked ECO limits hold that period.
+     - serious
+     - A later ECO on 3.0 is signed off at both grades, with its 800 ps
+       limits locked when it is planned. Release 3.0 has no ECO level.
+     - ``make eco-signoff``, which runs the ECO's level at both grades;
+       the integration notes
+   * - R7-4
+     - The first step's threshold counted the 53 ps of period twice.
+     - minor
+     - Endpoints under +25 ps at 800 ps.
+     - ``make grade-paths`` (``GRADE_THRESHOLD_PS`` = 25); run 14
+   * - R7-5
+     - The rule that no input port reaches a clock-gate enable contradicts
+       the input port's own gates, fed from ``s_axis_tvalid``.
+     - minor
+     - The rule names ``m_axis_tready`` only, and the first step lists
+       every gate enable fed from a port with its slack.
+     - run 14's list of the 19 enables; ``make grade-paths`` on release
+       3.0's database, where ``m_axis_tready`` reaches none
