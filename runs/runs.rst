@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow on the full-size design. Runs 1 to 5 built
 the 16-lane slice, and runs from 6 on the 8-lane slice. Timing is at the
 slow corner in ``func`` with 5% derates and 26 ps setup uncertainty, hold at
-the fast corner with 8 ps. Before the clock tree, clocks are ideal. Area is
-standard cells, taps and macros.
+the fast corner with 8 ps, with ``clk`` at 853 ps up to run 13 and at 800
+ps (the 1250 grade) from run 14 on. Before the clock tree, clocks are ideal.
+Area is standard cells, taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,23 @@ standard cells, taps and macros.
      - 0 (router); 10 markers of the router's check on two new nets; no deck marker beyond stock rules
      - 10,138
      - ``13_revision_eco.rst``
+   * - 14
+     - 578761d (run 12's database)
+     - the 1250 grade's first step: sign-off's timing of release 2.0's routed database at 800 ps, no new layout; 1,089 endpoints under +25 ps at SS in 53 groups, by unit and cause
+     - -49.2 (at 800 ps)
+     - -3.265
+     - met at every corner
+     - not run
+     - not run
+     - 10,138
+     - ``14_first_step_800.rst``
+   * - 15
+     - c09b7e9
+     - release 3.0's first layout at 800 ps, to global route, repaired at a 20 ps margin: setup +31.4 at placement (ideal clocks), +20.0 after the tree, +19.7 after global route, under the +30 that detailed routing needs
+     - +19.7 (global route)
+     - 0.0
+     - +9.9 at FF (global route)
+     - 0
+     - not run
+     - 10,249
+     - ``15_first_layout_800.rst``
