@@ -97,7 +97,7 @@ Ports
      - in
      - 1
      -
-     - 1171.875 MHz
+     - 1171.875 MHz, or 1250 MHz in the 1250 grade
    * - ``rst_n``
      - in
      - 1
@@ -160,7 +160,7 @@ The flags in ``m_axis_tuser`` depend on the release:
 
    * - Block
      - Bit 14 (error)
-     - Bit 15 (zero), releases 1.1, 2.0 and 2.1
+     - Bit 15 (zero), releases 1.1 to 3.0
      - Bit 15 (zero), release 1.0
      - Scale
    * - sums all zero, error flag clear
@@ -185,7 +185,7 @@ The flags in ``m_axis_tuser`` depend on the release:
      - X
 
 A consumer that skips the payload of a beat with the zero flag set skips no
-error block in releases 1.1, 2.0 and 2.1. Release 1.0 sets both flags on an
+error block in releases 1.1, 2.0, 2.1 and 3.0. Release 1.0 sets both flags on an
 error block whose sums are all zero, for example one whose contributions hold
 only NaN, Inf, zeros and subnormals, so such a consumer must test the error
 flag first. Every other field, the elements and the draws are the same in
@@ -271,9 +271,10 @@ Registers
    * - 0x04
      - REVISION
      - read
-     - 0x0201
-     - from release 2.1: bits 15:8 major release (2), bits 7:0 minor
-       release (1). A write is refused. Absent in release 2.0 and older.
+     - 0x0300
+     - from release 2.1: bits 15:8 major release, bits 7:0 minor release
+       (0x0300 in release 3.0, 0x0201 in 2.1). A write is refused. Absent
+       in release 2.0 and older.
    * - 0x10 to 0x17
      - SEED0 to SEED7
      - read, write
@@ -326,18 +327,19 @@ handshake still in progress is refused and leaves with done clear. Bits 3 and
 were reset.
 
 REVISION is a constant and holds no state. A read of it for this node leaves
-with done set, the hop kept and 0x0201 in bits 15:0, like any other read. A
+with done set, the hop kept and the release in bits 15:0, like any other read. A
 write to it is refused like a write to an unknown address: it leaves with
 done clear and the hop decremented, so a write with hop 0 leaves with hop 63,
 its data are passed on and no register changes. The ring master tells
-release 2.1 from older releases by a read of 0x04 that reaches the node with
-hop 0:
+the releases apart by a read of 0x04 that reaches the node with hop 0:
 
 .. list-table::
    :header-rows: 1
 
    * - Release
      - Word that leaves the node
+   * - 3.0
+     - done set, hop 0, bits 15:0 0x0300
    * - 2.1
      - done set, hop 0, bits 15:0 0x0201
    * - 2.0, 1.1 and 1.0

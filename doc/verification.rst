@@ -784,6 +784,45 @@ so they are of forms that a full detailed route also leaves; why the check
 reports what the router's last pass did not count was not found out.
 Sign-off's routing and DRC checks passed with them.
 
+Release 3.0
+-----------
+
+Release 3.0 takes REVISION into ``rtl/`` reading 0x0300, with the model,
+the generator and the ``ring`` case, as release 2.0 took release 1.1's
+change; the REVISION steps of the section above stand with 0x0300, and the
+``[[fault]]`` ``revision_removed`` now belongs to ``signoff/are_slice.toml``
+and patches ``rtl/`` directly. The locked bench is unchanged and runs at the
+standard period in both levels.
+
+Its other RTL changes shorten paths of the 1250 grade and are meant to be
+cycle-equivalent at the ports: the registered one-hot of the head slot, the
+output queue's gates without ``m_axis_tready``, the Kogge-Stone lane adder
+and the block-state updates applied one cycle late. Two kinds of evidence
+were taken. The bench passed 16 of 16 with all 78 bench figures equal to
+release 2.0's. ``make port-trace`` then ran the twelve tests on release
+2.1's RTL (commit 77fa424 with its patch, REVISION set to 0x0300) and on
+``rtl/``, and every output and input line at every ``clk`` and ``ring_clk``
+edge was equal::
+
+    port trace: PASS, 12 of 12 tests equal
+
+The trace records the inputs too, so a change of stimulus would show as a
+difference. Sign-off's mutants passed on the new RTL (2 of 2 items, with 12
+mutants set aside by its rule) and coverage stayed at 100% of lines and
+branches. The one-cycle-late block-state update rests on the four-cycle
+issue spacing of the Pipeline section: a write lands at the end of the
+cycle after its scan cycle, two cycles before the read that the slot's next
+block uses at the soonest, a read in the cycle after a wipe
+returns the wiped state, and ``occupied`` counts a pending write. The trace
+and the bench show it on the twelve tests; no proof was run.
+
+The port trace is as strong as the tests: ``scan_en`` and ``scan_in`` stay
+0 in every test, so shift mode is not compared; ``m_axis_tready`` is low
+while valid only in ``backpressure`` and ``error_zero``; ring traffic is
+mostly configuration words and the ``ring`` case; each crossing is seen at
+one phase (one seed, one period); and the simulation is two-state RTL from
+zero, with the project's own clock-gate and macro models.
+
 Checks outside the testbench
 ----------------------------
 
@@ -803,6 +842,30 @@ fails. CI runs its own on the RTL and on the database after global placement
      - Run by
      - Planted case
      - Required failure
+   * - Ports cycle by cycle against release 2.1's RTL (``scripts/port_trace.sh``,
+       ``make port-trace``): every output and input of the slice at each
+       ``clk`` and ``ring_clk`` edge in all twelve bench tests, with 2.1's
+       REVISION value set to 0x0300
+     - CI, ``make signoff``
+     - ``make port-trace-case``, in CI: the output register held one cycle
+       after ``m_axis_tready`` rises, and the credit return one cycle late,
+       each in a copy of ``rtl/``
+     - ``port trace: FAIL`` naming the first differing cycle and port, for
+       each planted slip
+   * - The two grades' ``func`` SDC against their template
+       (``scripts/grade_sdc.py --check``)
+     - CI
+     - CI step ``grade_sdc_bad``: the 1250 SDC with its ``rst_n`` bound at
+       853 ps
+     - ``FAIL ... are_slice_1250.func.sdc differs from the template at 800 ps``
+   * - The 1250 grade's hand-off SDC against the standard one
+       (``scripts/compare_grades.py``, ``make compare-grades``): in ``func``
+       only the ``clk`` period and its four one-period bounds differ, in
+       ``shift`` nothing
+     - ``make signoff``
+     - ``make compare-grades-case``, in ``make signoff``: the 1250 SDC's
+       setup uncertainty set to 20 ps
+     - ``FAIL func command <n>: 'set_clock_uncertainty -setup 26 ...``
    * - Four-state run after reset (``scripts/four_state.sh``)
      - CI, ``make signoff``
      - ``scripts/four_state.sh --bad``, resets left out (CI step

@@ -14,6 +14,11 @@ sdc = ["constraints/are_slice_1250.func.sdc"]
 name = "shift"
 sdc = ["constraints/are_slice.shift.sdc"]
 
+# power at this grade's activity: the workload run with clk at 800 ps, ahead of the standard
+# period that sign-off appends for every run
+[power]
+workload = "test=workload_bf16 +period_ns=0.800"
+
 [files]
 synth = "build/flow/results/asap7/are_slice/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/are_slice/base/6_final.odb"
