@@ -816,6 +816,28 @@ block uses at the soonest, a read in the cycle after a wipe
 returns the wiped state, and ``occupied`` counts a pending write. The trace
 and the bench show it on the twelve tests; no proof was run.
 
+Twenty-nine mutants of the new lines were made by hand in a clone outside
+the repository and run through the bench and the port trace, which agreed on
+every one. The bench caught 16. Twelve passed both and are equivalent at the
+ports by argument, not by proof: a one-hot select that differs only in the
+cycle after an issue (two), the four read bypasses on a wipe, the two terms
+of ``occupied`` for a pending write, a pending write not cancelled by a
+reset, the completion flag taken unregistered, the output queue's entry
+gate enabled on ``push`` (release 2.1's enable), and the generate of the
+adder's bit 31, which feeds nothing. The bypasses and ``occupied`` terms
+rest on the configuration load waiting for a drained pipeline and on the
+reset lasting two edges; sign-off's own draw, whose proof starts from zeros,
+cannot show them equivalent either, and would count them as survivors. One
+survived for want of a case: ``pending_mask`` without ``write_pending``,
+which loses ``slots_dropped`` when the one occupied slot is the slot that
+the idle head selects at a load. The ``config`` case now ends with that
+step (slot 17 in all three row-buffer entries, then a load to two peers),
+which fails the mutant at its ``RINGOUT`` of STATUS; the other case files
+are unchanged. The head slot's arriving-row term and the output queue's
+entry gate without ``result_valid`` are caught by ``backpressure`` alone,
+and the output register's hold by ``backpressure`` and ``error_zero``
+alone.
+
 The port trace is as strong as the tests: ``scan_en`` and ``scan_in`` stay
 0 in every test, so shift mode is not compared; ``m_axis_tready`` is low
 while valid only in ``backpressure`` and ``error_zero``; ring traffic is

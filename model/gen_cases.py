@@ -1014,6 +1014,22 @@ def config():
     assert runs[1] == runs[2] and runs[3] == runs[4]
     assert runs[0] != runs[1] and runs[1] != runs[3]
     case.status(SETTLED)
+
+    # Three one-block packets leave slot 17 in all three row buffer entries, so the idle head
+    # selects the one occupied slot as the load arrives, and slots_dropped must still see it.
+    case.note("peer count 4 to 2 with slot 17 alone at count 3, the slot the idle head selects")
+    case.configure(m.BF16, 4)
+    for peer in range(3):
+        case.packet([gradient_block(rng, m.BF16, 118 + peer)], 17, 5 * peer)
+    assert [number for number, slot in enumerate(case.model.slice.slots) if slot.count] == [17]
+    case.status(SETTLED)
+    case.configure(m.BF16, 2)
+    case.status(SETTLED | m.STATUS_SLOTS_DROPPED)
+    for peer in range(2):
+        results = case.packet([gradient_block(rng, m.BF16, 122)], 17, 3 + peer)
+    assert len(results) == 1 and results[0].slot == 17
+    case.clear_status()
+    case.status(SETTLED & ~m.STATUS_LOADED)
     return case
 
 
