@@ -563,7 +563,7 @@ SIGNOFF_ARGS ?=
 FOUR_STATE_RTL ?= rtl
 SIGNOFF_SCRIPTS := scripts/compare_grades.py scripts/port_trace.sh scripts/port_trace.sv scripts/scan_shift.sh scripts/clock_corners.sh scripts/clock_corners.tcl scripts/clock_report.sh scripts/clock_report.tcl scripts/four_state.sh scripts/check_floorplan.tcl \
   scripts/check_view_timing.tcl scripts/check_view_model.tcl scripts/check_view_lef.tcl
-.PHONY: signoff-level eco-views eco-signoff
+.PHONY: signoff-level signoff-scripts eco-views eco-signoff
 signoff: views
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-level || failed="$$failed $(LEVEL)"; \
@@ -574,6 +574,13 @@ signoff: views
 signoff-level:
 	@failed=""; \
 	signoff run $(SIGNOFF_ARGS) signoff/$(LEVEL).toml || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
+	if [ -n "$$failed" ]; then echo "signoff $(LEVEL): failed:$$failed"; exit 1; fi; \
+	echo "signoff $(LEVEL): passed"
+
+# the project's own scripts on a level whose sign-off run has just ended
+signoff-scripts:
+	@failed=""; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check_views"; \
 	$(MAKE) --no-print-directory -o check-views check-views-cases || failed="$$failed check_views_cases"; \
 	for script in $(SIGNOFF_SCRIPTS); do \
@@ -605,8 +612,8 @@ signoff-level:
 	if [ -n "$(GDS_BASE)" ]; then \
 	  $(MAKE) --no-print-directory compare-gds compare-gds-case || failed="$$failed compare_gds"; \
 	fi; \
-	if [ -n "$$failed" ]; then echo "signoff $(LEVEL): failed:$$failed"; exit 1; fi; \
-	echo "signoff $(LEVEL): passed"
+	if [ -n "$$failed" ]; then echo "signoff scripts $(LEVEL): failed:$$failed"; exit 1; fi; \
+	echo "signoff scripts $(LEVEL): passed"
 
 # The top balances its clock to the stream port registers, so their mean clk arrival stays
 # within 10 ps of release 1.1's at SS and FF (scripts/clock_corners.sh on release 1.1's signed-off
