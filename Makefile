@@ -295,11 +295,11 @@ check-views-cases: check-views
 	rm $(VIEW_WORK)/bad_parasitics.spef
 	! $(call view_timing,SS,$(CURDIR)/tests/cases/bad_view_source.sdc,bad_view_source)
 	grep -q 'FAIL plain SDC bad_view_source.sdc line 1: invalid command name "source"' $(VIEW_WORK)/bad_view_source.log
-	sed 's/\(-clock ring_clk -reference_pin \[get_pins {\)[^}]*/\1u_ring_node.out_word[0]$$_DFF_P_\/CLK/' $(VIEWS)/are_slice.sdc > $(VIEW_WORK)/bad_view_reference.sdc
+	sed 's/\(-clock ring_clk -reference_pin \[get_pins {\)[^}]*/\1u_ring_node.out_word[0]$$_DFF_P_\/CLK/' $(VIEWS)/$(VIEW_GRADE).sdc > $(VIEW_WORK)/bad_view_reference.sdc
 	grep -q 'ring_clk -reference_pin \[get_pins {u_ring_node.out_word\[0\]' $(VIEW_WORK)/bad_view_reference.sdc
 	! $(call view_timing,SS,$(VIEW_WORK)/bad_view_reference.sdc,bad_view_reference)
 	grep -q '^FAIL reference ring_clk SS: the hand-off pin lies ' $(VIEW_WORK)/bad_view_reference.log
-	grep -v '^set_false_path -hold' $(VIEWS)/are_slice_shift.sdc > $(VIEW_WORK)/bad_view_shift.sdc
+	grep -v '^set_false_path -hold' $(VIEWS)/$(VIEW_GRADE)_shift.sdc > $(VIEW_WORK)/bad_view_shift.sdc
 	! $(call view_timing,FF,$(VIEW_WORK)/bad_view_shift.sdc,bad_view_shift,shift)
 	grep -q '^FAIL hold FF ' $(VIEW_WORK)/bad_view_shift.log
 	tclsh tests/cases/bad_view_arc.tcl $(VIEWS)/are_slice_SS.lib m_axis_tvalid $(VIEW_WORK)/bad_view_arc.lib
@@ -535,7 +535,7 @@ eco-image: eco-metal
 # FF), reported in full on sign-off's netlist and parasitics for the run records, with the delay
 # chains at the clock ports. It reads the flip-flop libraries that the views use.
 worst_settings = WORST_CORNER=$(1) WORST_SIDE=$(2) WORST_LIBRARIES='$(call view_libraries,$(1))' \
-  WORST_NETLIST=$(RESULTS)/6_final.v WORST_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef WORST_SDC=$(VIEWS)/are_slice.sdc WORST_WORK=$(VIEW_WORK) \
+  WORST_NETLIST=$(RESULTS)/6_final.v WORST_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef WORST_SDC=$(VIEWS)/$(VIEW_GRADE).sdc WORST_WORK=$(VIEW_WORK) \
   WORST_SIGNOFF=$(SIGNOFF_OUT)/timing/func/$(1)/sta.tsv WORST_THROUGH=$(SPARE_MAP)
 # Every setup endpoint under GRADE_THRESHOLD_PS at SS in sign-off's table of a level, grouped by
 # launching and capturing register with the cause of each group's worst path, and every clock-gate

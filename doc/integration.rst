@@ -4,20 +4,71 @@ Lilyturf-ARE slice integration
 The slice is a flat hard macro, ``are_slice``, for the top level of the NIC.
 It takes the receive transport's stream on its west edge and gives results to
 the transmit scheduler on its east edge. Ring, clocks, resets and scan enter
-on the south edge. The current release is 2.1, a metal-only ECO on release
-2.0 that adds the REVISION register (see Release 2.1). Release 2.0 is the
-flow's implementation of the RTL frozen at commit ea15090, with spare cells
-in the base layers. Release 2.0's views are written by ``make views`` from
-its final database and copied into ``views/`` by ``make views-update``, and
-release 2.1's by ``make eco-views-update`` into ``views/2.1/`` (see Views).
-The top reads release 2.1's. Figures below are from run 12, the
-implementation run of release 2.0, unless a row names another run, and
-release 2.1's differences are those of run 13. Release 1.1's figures are
-given for comparison. They are those of run 10
-(``runs/10_zero_flag_eco.rst``), which run 11 repeated in every figure but
-the run time. Ports and their timing are defined in the Lilyturf-ARE slice
-interface and the Lilyturf-ARE slice specification, section "Ports and
-neighbours".
+on the south edge. Release 3.0 is a new implementation of the slice, signed
+off at two speed grades on one database (see Release 3.0); until its release
+run passes, release 2.1 (commit 77fa424) stays the current release. Release
+3.0's views are written by ``make views`` from its final database and copied
+into ``views/`` by ``make views-update`` (see Views). Figures below are from
+run 16 (``runs/16_release_3_0.rst``) where a section names release 3.0, and
+from run 12, the implementation run of release 2.0, where it names release
+2.0, with release 2.1's differences those of run 13. Ports and their timing
+are defined in the Lilyturf-ARE slice interface and the Lilyturf-ARE slice
+specification, sections "Ports and neighbours" and "Speed grades".
+
+Release 3.0
+-----------
+
+Release 3.0 is a drop-in for release 2.1 in either grade. Its outline, pins,
+pin order, LEF pins, ports and clocks equal release 2.1's, and every port
+behaves as in release 2.1 cycle for cycle, but for a read of REVISION, which
+gives 0x0300. The top keeps its floorplan and its routing to the pins, and
+times release 3.0 again from its views, since every Liberty arc changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - SDC the top reads
+     - Setup at SS, hold at FF (sign-off, run 16)
+   * - standard
+     - 1171.875 MHz, 853 ps
+     - ``views/are_slice.sdc``, ``views/are_slice_shift.sdc``
+     - +93.4 ps, +4.1 ps
+   * - 1250
+     - 1250 MHz, 800 ps
+     - ``views/are_slice_1250.sdc``, ``views/are_slice_1250_shift.sdc``
+     - +40.4 ps, +4.1 ps
+
+The two ``func`` SDCs differ only in the ``clk`` period and in the four
+bounds of one ``clk`` period (``rst_n`` and ``ring_rst_n`` to their
+synchronizers and the crossings each way); the ``shift`` SDCs are the same
+(``make compare-grades``). The LEF, the Liberty views, the scan chains, the
+spare list and the GDS serve both grades. A top of the 1250 grade reads
+``are_slice_1250.sdc``; a top of the standard grade reads ``are_slice.sdc``.
+The port budgets are the same in ps at both grades, so at 1250 MHz the
+neighbours' share of each cycle is unchanged and the block's own share is 53
+ps less.
+
+The stream port registers' mean ``clk`` arrival is 234.8 ps at SS and 154.8
+ps at FF, within 10 ps of release 1.1's 235.1 and 158.8 ps, to which the top
+balanced its neighbours (release 2.1: 232.2 and 153.6 ps). Power on the BF16
+workload at TT is 84.0 mW at 1250 MHz and 79.6 mW at 853 ps (release 2.1:
+79.1 mW), and the static IR drop on the worst rail 1.43% and 1.35% (1.57%).
+
+``make compare-release`` compared release 3.0's views with release 2.1's
+(``views/2.1`` at commit 77fa424) and gave ``compare-release: passed, the
+outline, pins, ports and clocks are equal``. Every Liberty arc changed, 1,010
+of 1,010 at each corner; the largest change at SS, TT and FF is the setup
+value of ``ring_in_data[26]`` (-274.5, -171.9 and -118.1 ps), and in the
+early views the transition of ``scan_out[9]`` (-818.0 ps at SS). 667 pin
+capacitances changed. The scan chains hold 896 (chain 0) and 895 flip-flops
+against 883 and 882.
+
+A later metal-only ECO on release 3.0 is signed off at both grades: ``make
+eco-signoff`` runs the ECO's level at the standard grade's SDC and again at
+the 1250 grade's, whose 800 ps limits are locked when that ECO is planned.
+Release 3.0 itself has no ECO level.
 
 Release 2.1
 -----------
@@ -116,8 +167,9 @@ the header of ``views/are_slice.sdc`` (``views/README.rst``, section
 Views
 -----
 
-The top reads release 2.1's views, in ``views/2.1/``. Release 2.0's stand in
-``views/`` under the same names.
+Release 3.0's views stand in ``views/``. The table's paths are release
+2.1's, in ``views/2.1/`` at commit 77fa424, which release 3.0's replace
+under the same names in ``views/``, with the 1250 grade's SDC beside them.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +314,10 @@ accumulator macros. The top level connects from above, onto the M9 straps.
 Clocks
 ------
 
-``clk`` runs at 1171.875 MHz (853 ps) and ``ring_clk`` at 250 MHz (4 ns). Each
+``clk`` runs at 1171.875 MHz (853 ps), or at 1250 MHz (800 ps) in the 1250
+grade, and ``ring_clk`` at 250 MHz (4 ns). Release 3.0's arrivals are in its
+section above and in run 16's record; the rest of this section gives release
+2.0's. Each
 has its own tree from its south pin. The table gives the arrival at every
 register and macro clock pin, from the block's clock port, read with
 sign-off's parasitics of each corner and without the timing derates
@@ -316,7 +371,7 @@ seven buffers on ``clk`` (117.7 ps at SS, late) and four on ``ring_clk``
 The two clocks are asynchronous to each other. Every crossing passes a
 two-stage synchronizer or a handshake on a held register, described in the
 specification, section "Configuration". The constraints bound each crossing to
-one ``clk`` period (``set_max_delay -ignore_clock_latency 853``) and do not
+one ``clk`` period (``set_max_delay -ignore_clock_latency``, 853 or 800 ps by grade) and do not
 check its hold. The resets are bounded in the same way from their ports to
 their synchronizers.
 
@@ -408,27 +463,34 @@ section "Spare cells"). The gate inputs are tied low and the outputs left
 open. The spare flip-flops hang on the ungated ``clk`` tree, but for the four
 nearest the ring node, which hang on ``ring_clk``.
 
-A later fix of release 2.0 can use them and change metal only, so that the
-base-layer masks stand. Release 2.1 is such a fix: it used 12 of them, all
-combinational, in groups ``g8``, ``g12`` and ``g13`` (``eco/revision_map.txt``,
-run 13). ``views/are_slice.spares.txt`` lists every spare cell with its
-master, kind, group, clock and place, and ``views/2.1/are_slice.spares.txt``
-marks the 12 that release 2.1 used. The ``ring_clk`` spare flip-flops stand
+Release 3.0 keeps release 2.0's spare plan: the same 560 cells, on the
+same lattice, placed again with the new layout. A later fix of release 3.0
+can use them and change metal only, so that the base-layer masks stand; it
+is signed off at both grades (see Release 3.0). Release 2.1 was such a fix
+of release 2.0: it used 12 of them, all combinational, in groups ``g8``,
+``g12`` and ``g13`` (``eco/revision_map.txt`` at 77fa424, run 13).
+``views/are_slice.spares.txt`` lists every spare cell of release 3.0 with
+its master, kind, group, clock and place. The ``ring_clk`` spare flip-flops stand
 94 to 134 um from the ``out_word`` registers, so a later ring fix that needs
 a register also needs a group buffer on its data net.
 ``views/are_slice.base_fingerprint.txt`` holds a checksum of every placement
 row and the place of each macro. ``make check-fingerprint`` compares a
 database with it, and ``make eco-function`` and ``make eco-metal`` run that
 compare on their start before they change anything, so an ECO cannot start
-from a rebuild whose base layers differ from the masks of release 2.0.
-Release 2.1's database gives the same fingerprint.
+from a rebuild whose base layers differ from the released masks. The
+committed fingerprint is release 3.0's.
 
 Checks
 ------
 
-``make signoff`` runs sign-off on the final database of release 2.0
-(``signoff run signoff/are_slice.toml``) and then on release 2.1's
-(``signoff/are_slice_eco.toml``). The release run of release 2.1, a clean
+``make signoff`` runs sign-off of release 3.0's final database at both
+grades: ``signoff/are_slice_1250.toml`` at 800 ps and
+``signoff/are_slice.toml`` at 853 ps, each followed by the project's
+scripts. In run 16 they gave ``SIGNOFF PASS are_slice_1250: 29 passed`` and
+``SIGNOFF PASS are_slice: 30 passed`` with ``--record``, and the project's
+scripts passed at both; the release run has not been made. The rest of this
+section gives the checks of releases 2.1 and 2.0, which release 3.0's levels
+run the same way but for the ECO level. The release run of release 2.1, a clean
 clone of its release commit 77fa424 whose base stages came from release
 2.0's release-run build, gave ``SIGNOFF PASS are_slice: 31 passed; not
 applicable: frozen, antenna, levels`` and ``SIGNOFF PASS are_slice_eco: 32
@@ -549,8 +611,9 @@ Known limitations
   them and their power are estimates.
 * The ``clk`` branches are balanced by name and at SS only. Run 12 shows the
   spread at 44.4, 36.0 and 32.2 ps at SS, TT and FF.
-* Hold inside the block has +4.0 ps at FF (run 12, a scan hop between two
-  block-state entries), against the hand-off SDC's clock driver
+* Hold inside the block has +4.1 ps at FF in release 3.0 (run 16, a lane's
+  stored sum into its macro's write data; +4.0 ps in run 12, a scan hop
+  between two block-state entries), against the hand-off SDC's clock driver
   (``BUFx8_ASAP7_75t_L`` on ``clk`` and ``ring_clk``). A top whose clock
   reaches the ports with another slew, or a flat timing run of the top with
   the block's netlist and parasitics, can read that hold worse than the
@@ -587,21 +650,18 @@ figures with the committed ``runs/signoff.csv``:
    mkdir -p /var/cache/are_slice/build && ln -s /var/cache/are_slice/build build
    make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 12"
 
-On a clean clone this builds release 2.0 to its final database, its views
-into ``build/views`` and its sign-off, which compares the text views with
-those in ``views/``. The thread count must stay at 12 for the detailed
-routes to repeat. The tools are those named in the README. The release
-run of release 2.0 took 4 h 7 min on 12 threads from an empty build to the
-end of sign-off, 2 h 28 min of it in detailed routing, which peaked at
-26.7 GB (27.4 GB for the whole process).
-
-On a clean clone, ``make signoff`` then builds release 2.1 as the ECO of
-that database, its views and its sign-off. Release 2.1's release run took
-2 h 9 min for that and release 2.0's views and sign-off, with release 2.0's
-stages taken from the build of its own release run (run 13's record,
-"Release run").
+On a clean clone this builds release 3.0 to its final database, its views
+into ``build/views`` and the sign-off of both levels, which compare the
+text views with those in ``views/``. The thread count must stay at 12 for
+the detailed route to repeat. The tools are those named in the README. In
+run 16 the detailed route took 1 h 59 min on 12 threads and peaked at 28.0
+GB, and the stages from the detailed route to the ECO stage 2 h 8 min.
 
 The earlier releases are built in the same way from a clone checked out at
-their commits. At commit c8ae909, ``make signoff`` builds release 1.0. At
-commit c0d703c it builds release 1.0 and then release 1.1's ECO on it, which
-took 1 h 29 min and 1 h 42 min more in runs 10 and 11.
+their commits. At commit 77fa424, ``make signoff`` builds release 2.0 and
+then release 2.1 as its metal-only ECO; at 578761d, release 2.0. At commit
+c8ae909, ``make signoff`` builds release 1.0. At commit c0d703c it builds
+release 1.0 and then release 1.1's ECO on it, which took 1 h 29 min and 1 h
+42 min more in runs 10 and 11. Release 2.0's release run took 4 h 7 min on
+12 threads from an empty build, and release 2.1's 2 h 9 min more with
+release 2.0's stages taken from that build.

@@ -7,7 +7,12 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set mode $::env(REPORT_MODE)
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 set ::clock_tree_built 1
-read_sdc [file dirname $::env(SDC_FILE)]/are_slice.$mode.sdc
+# func at the grade that the flow closes (SDC_FILE), shift from its own file
+if {$mode eq "func"} {
+  read_sdc $::env(SDC_FILE)
+} else {
+  read_sdc [file dirname $::env(SDC_FILE)]/are_slice.$mode.sdc
+}
 source $::env(LAYER_PARASITICS_FILE)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
