@@ -851,9 +851,10 @@ Checks outside the testbench
 The project's own scripts cover what the testbench and sign-off do not.
 Each must fail on a bad input, and its planted case is a make target or a CI
 step that requires the failure line. ``make signoff`` runs its checks and
-cases after sign-off, on the final database of each level (``are_slice`` for
-release 2.0, then ``are_slice_eco`` for release 2.1), and fails if one
-fails. CI runs its own on the RTL and on the database after global placement
+cases after sign-off, on the final database at each level (``are_slice`` at
+853 ps and ``are_slice_1250`` at 800 ps, on the same database; until
+release 3.0, ``are_slice`` for release 2.0 and ``are_slice_eco`` for release
+2.1), and fails if one fails. CI runs its own on the RTL and on the database after global placement
 (``make ci-flow``).
 
 .. list-table::
