@@ -19,6 +19,12 @@ ORFS_SETTINGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_C
 ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_SETTINGS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))$(2)
 
+# Thread counts of the stages, pinned so that a rebuild repeats run 16 whatever NUM_CORES says:
+# its stages up to global route ran with 8 threads, and the detailed route, the final stage and
+# the ECO stage with 12, at which the detailed route repeats.
+PLACE_CORES := 8
+ROUTE_CORES := 12
+
 # stage stamps, named by a hash of their inputs' content and of the stage before
 hash = $(shell { cat $(1) /dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/are_slice_1250.func.sdc flow/config.mk flow/setup.tcl
@@ -60,7 +66,7 @@ eco: $(STAMPS)/eco.$(ECO_HASH)
 $(STAMPS)/synth.$(SYNTH_HASH):
 	@test -f rtl/are_slice.v || { echo "rtl/are_slice.v is missing"; exit 1; }
 	$(call clear_stamps,1)
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) NUM_CORES=$(PLACE_CORES) do-yosys-canonicalize do-yosys do-1_synth
 	$(call ORFS_RUN,flow/synth_report.tcl) | grep -A6 '^synthesized cells' > $(BUILD)/synth_cells.txt
 	cat $(BUILD)/synth_cells.txt
 	mkdir -p $(STAMPS) && touch $@
@@ -80,19 +86,19 @@ units:
 # floorplan, macros, pins, scan swap, taps and grid
 $(STAMPS)/floorplan.$(FLOORPLAN_HASH): | $(STAMPS)/synth.$(SYNTH_HASH)
 	$(call clear_stamps,2)
-	$(ORFS) do-floorplan
+	$(ORFS) NUM_CORES=$(PLACE_CORES) do-floorplan
 	touch $@
 
 # global placement, with pins already fixed
 $(STAMPS)/global_place.$(GLOBAL_PLACE_HASH): | $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 	$(call clear_stamps,3)
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) NUM_CORES=$(PLACE_CORES) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 # repair and legal placement
 $(STAMPS)/place.$(PLACE_HASH): | $(STAMPS)/global_place.$(GLOBAL_PLACE_HASH)
 	$(call clear_stamps,4)
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) NUM_CORES=$(PLACE_CORES) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(MAKE) --no-print-directory report-place
 	CHECK_DB=$(RESULTS)/3_place.odb CHECK_LEGAL=1 CHECK_CHAINS=required $(call ORFS_RUN,scripts/check_floorplan.tcl,_place)
 	touch $@
@@ -100,27 +106,27 @@ $(STAMPS)/place.$(PLACE_HASH): | $(STAMPS)/global_place.$(GLOBAL_PLACE_HASH)
 # clock tree, macro clock buffers and repair after the tree
 $(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/place.$(PLACE_HASH)
 	$(call clear_stamps,5)
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) NUM_CORES=$(PLACE_CORES) do-4_1_cts do-4_cts
 	cp $(REPORTS)/4_cts_clock.txt $(BUILD)/cts_clock.txt
 	touch $@
 
 # global route, judged before detailed route
 $(STAMPS)/global_route.$(GLOBAL_ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 	$(call clear_stamps,6)
-	$(ORFS) do-5_1_grt
+	$(ORFS) NUM_CORES=$(PLACE_CORES) do-5_1_grt
 	touch $@
 	$(MAKE) --no-print-directory report-global-route
 
 # detailed route with antenna repair, then filler cells
 $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/global_route.$(GLOBAL_ROUTE_HASH)
 	$(call clear_stamps,7)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # final database, extraction and GDS; the ECO starts from a copy of them
 $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 	$(call clear_stamps,8)
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	for suffix in odb sdc gds spef; do cp $(RESULTS)/6_final.$$suffix $(RESULTS)/6_routed.$$suffix; done
 	touch $@
 	$(MAKE) --no-print-directory report-final
@@ -130,10 +136,10 @@ $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 # sessions of their own, then written out and streamed again
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/final.$(FINAL_HASH)
 	$(call clear_stamps,9)
-	$(call ORFS_RUN,flow/eco.tcl)
-	$(call ORFS_RUN,flow/eco_apply.tcl)
-	$(call ORFS_RUN,flow/eco_final.tcl)
-	$(ORFS) do-gds
+	$(call ORFS_RUN,flow/eco.tcl) NUM_CORES=$(ROUTE_CORES)
+	$(call ORFS_RUN,flow/eco_apply.tcl) NUM_CORES=$(ROUTE_CORES)
+	$(call ORFS_RUN,flow/eco_final.tcl) NUM_CORES=$(ROUTE_CORES)
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-gds
 	touch $@
 	$(MAKE) --no-print-directory report-final
 

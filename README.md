@@ -69,9 +69,11 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus
 Verilog, Python 3, jq, and the `signoff` command, which is the project's
 sign-off. Run 16 was built with OpenROAD 26Q2, Yosys 0.69+post (git sha1
 v0.69) and the flow scripts in `$FLOW_HOME` (their checksum is in
-`views/are_slice.base_fingerprint.txt`), with 12 threads for the detailed
-route, at which it repeats. Make `build/` a link to a folder outside the
-checkout.
+`views/are_slice.base_fingerprint.txt`). The Makefile pins each stage's
+thread count to run 16's, whatever `NUM_CORES` says: 8 up to global route
+and 12 from the detailed route on, the count at which the detailed route
+of releases 2.0 and 2.1 repeated. Make `build/` a link to a folder outside
+the checkout.
 
 | Command | What it does |
 |---|---|
