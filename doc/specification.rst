@@ -917,8 +917,9 @@ is built from release 2.0's spare cells, connected and routed on M1 to M7, so
 only the metal and via masks change. No cell is added, removed, moved or
 resized, and the outline, pins, placement, clock tree and the supply layers
 M8 and M9 are release 2.0's. Its RTL is release 2.0's, whose freeze stands,
-and its change to the RTL, the model and the cases is ``eco/revision.patch``,
-which is applied to a copy of the project as release 1.1's change was. The
+and its change to the RTL, the model and the cases is ``eco/revision.patch``
+at its commit 77fa424, which is applied to a copy of the project as release
+1.1's change was. The
 new logic has no register and all of its inputs are on ``ring_clk``, so it
 adds no crossing and leaves the scan chains as they are.
 
@@ -945,13 +946,14 @@ every other register, ring word and result are release 2.1's.
      - release 1.0's final database with the ECO
    * - 2.0
      - sums all zero and error flag clear
-     - ``rtl/``, frozen at commit ea15090
+     - frozen at commit ea15090
      - the flow's final database, with spare cells
    * - 2.1
      - sums all zero and error flag clear
-     - ``rtl/`` of release 2.0 with ``eco/revision.patch``
+     - release 2.0's with ``eco/revision.patch`` of commit 77fa424
      - release 2.0's final database with a metal-only ECO on its spare cells
    * - 3.0
      - sums all zero and error flag clear
-     - ``rtl/``, with REVISION reading 0x0300
-     - the flow's final database, with spare cells
+     - ``rtl/``, frozen at commit c09b7e9, with REVISION reading 0x0300
+     - the flow's final database at 800 ps, with spare cells, signed off at
+       both grades

@@ -691,7 +691,10 @@ REVISION register of release 2.1
 --------------------------------
 
 Release 2.1 adds the read-only REVISION register at ring address 0x04
-(Lilyturf-ARE slice interface, section "Registers"). ``rtl/`` stays release
+(Lilyturf-ARE slice interface, section "Registers"). This section describes
+release 2.1 as built at its commit 77fa424, where its patch, design file,
+level and mapping stand; release 3.0 takes the register into ``rtl/`` (see
+Release 3.0). ``rtl/`` stays release
 2.0's, so the change to the ring node, the model, the case generator and the
 regenerated ``ring`` case is ``eco/revision.patch``. ``make eco-patch``
 applies it to a copy of the project in ``build/eco/patched``, as release
@@ -1029,7 +1032,7 @@ The floorplan, chain and spare checks run on the placed database in CI and
 on the final database, with legality and the layer count, in ``make
 signoff``. The committed spare list and fingerprint are compared with the
 ones just built by sign-off's ``rebuilt`` check. Each level compares its own
-set of views. Release 2.1's are committed in ``views/2.1/``, apart from
+set of views. Release 2.1's were committed in ``views/2.1/`` (at 77fa424), apart from
 release 2.0's, and its base fingerprint is compared with release 2.0's
 committed one. ``make eco-views-update`` requires release 2.1's scan chain
 file and base fingerprint to equal release 2.0's before it copies the views.
