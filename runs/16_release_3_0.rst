@@ -39,7 +39,14 @@ the hand-off pin lies 15.64 ps from sign-off's``), and every case was found.
 function's and are planted once, in ``are_slice``, where 6 of 6 were caught.
 This is not the release run: the build folder was not empty (run 15's
 stages up to placement were reused by their stamps), and ``--release`` was
-not given.
+not given. The Makefile now pins each stage's thread count to this run's (8
+up to global route, 12 from the detailed route on). CI's clean clone of
+commit 585f799 built synthesis to global placement from an empty folder at 8
+threads, and its global placement equals run 15's instance by instance (48,184
+instances, master, place and orientation); its netlist differs only in the
+checkout path that Yosys writes into ``src`` attributes. The stages after
+global placement were not rebuilt, and the release run will show whether
+they repeat.
 
 Stages
 ------
