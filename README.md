@@ -77,7 +77,7 @@ the checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, the two grades' SDC against their template, generated cases up to date, `signoff` lock, design, bench, coverage and mutants at both levels, the port trace against release 2.1's RTL, the four-state run, the flow through global placement with its checks and planted cases, and `signoff --early` at both levels |
+| `make ci` | the test command: model self-checks, the two grades' SDC against their template, generated cases up to date, `signoff` lock, design and bench at both levels with coverage and mutants at `are_slice`, the port trace against release 2.1's RTL, the four-state run, the flow through global placement with its checks and planted cases, and `signoff --early` at both levels |
 | `make global-route`, `make route`, `make eco` | the flow by stage into `build/flow`, each stage redone when its inputs' content changes |
 | `make views`, `make views-update` | the hand-off views into `build/views`, and the text views into `views/` |
 | `make signoff` | the whole flow to GDS, the ECO stage, the views, then `are_slice` and `are_slice_1250` on the one database, each with the project's scripts; it fails if either level fails |
