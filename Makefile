@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+MUTANT_PROOF_JOBS ?= 3
 LEVEL ?= are_slice
 BUILD ?= $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results/asap7/are_slice/base
@@ -363,6 +364,13 @@ port-trace:
 
 port-trace-case:
 	scripts/port_trace.sh --case build/port_trace/case
+
+# Formal checks of the hand mutants of release 3.0's new lines: each equivalent one against the
+# RTL under the environment's assumptions, each caught one refuted, and the assumptions asserted on
+# the slice. It fails while any equivalent mutant is only bounded, which ten of them are.
+.PHONY: mutant-proof
+mutant-proof:
+	python3 scripts/mutant_proof.py build/mutant_proof --jobs $(MUTANT_PROOF_JOBS)
 
 # The 1250 grade's hand-off SDC against the standard grade's: in func only the clk period and its
 # four one-period bounds may differ, and in shift nothing. The case changes the 1250 SDC's setup

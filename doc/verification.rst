@@ -841,6 +841,51 @@ entry gate without ``result_valid`` are caught by ``backpressure`` alone,
 and the output register's hold by ``backpressure`` and ``error_zero``
 alone.
 
+``make mutant-proof`` (``scripts/mutant_proof.py``, its miters in
+``scripts/mutant_proof/``, the mutants in ``tests/cases/mutants.txt``) then
+checked the twelve formally with SymbiYosys, each in a miter of the
+original and the mutated copy of the smallest unit that its argument needs:
+``are_scan`` with its block state for the ten of the head-slot select and
+the block state, ``are_out_fifo`` for the entry gate, ``are_lane`` for the
+adder. Both copies start from one arbitrary state with the reset asserted,
+a gated register is clocked by its gate's clock with the gate's output as
+its enable, and the miter asserts equal outputs at every cycle (the issue
+fields only with ``issue_valid``, the read address only with the read
+enable, output data only with ``m_axis_tvalid``). The environment enters as
+named assumptions, each from the specification: the reset held low for at
+least two edges, ``scan_en`` low, a row only while fewer than three blocks
+are held, two rows a BF16 word and one an FP32 word with four rows and one
+slot a block, no row in the cycle after a reset, the peer count changing
+only with ``cfg_load``, the load only with a drained pipeline and no row
+around it, and at most eight results held or owed a credit. A bounded run
+of the slice to depth 30, with the lanes, the requantizer and the macros
+cut free and ``ring_clk`` tied to ``clk``, asserts all of them but the last
+two, which were not checked on the slice. The thirteen caught mutants of
+the same units, and a load that does not wait for the drain, are the bad
+inputs; each must give a counterexample. The run of this section's state
+(3 jobs, 13.8 min) printed::
+
+    mutant proof: m02, m05, m09 to m14, m16, m18 BOUNDED 11 (induction timeout after 30 s; m16: induction fails on the entry equalities)
+    mutant proof: m19 PROVEN (k-induction, depth 3) [equivalent, out_fifo, 39 s]
+    mutant proof: m27 PROVEN (k-induction, depth 4) [equivalent, lane, 3 s]
+    mutant proof: m01, m04, m06, m07, m08, m17 REFUTED at steps 8 to 10; m20 to m23 at steps 3 to 12; m24 to m26 at step 1
+    mutant proof: e01 REFUTED counterexample at step 6 (load_drained) [bad input, environment, 3 s]
+    mutant proof: environment ASSUMPTIONS HOLD on are_slice, BOUNDED 30 [28 s]
+    mutant proof: FAIL, 12 to prove and 14 to refute, 10 not as expected, 13.8 min
+
+(the lines of each group are summarized here). Two are proven: the adder's
+bit-31 generate (m27) without any assumption, and the entry gate on
+``push`` (m19) under the unchecked credit limit. The other ten are only
+bounded: no difference within 11 cycles of the power-up reset, which covers
+one configuration load and the first blocks after it, not a long run of
+blocks. Induction on their miter, with the history and equality invariants
+of ``scan_miter.sv``, gets 30 s in the target; longer runs of the same
+miters (z3 over 5 minutes at depths 1 to 3, and ABC's PDR to frame 7) did
+not finish either. m03 and m15, caught by the bench, are left out of the
+bad inputs because their counterexamples did not come within 300 s. The
+target fails while any of the twelve is only bounded; it is not run by CI
+or ``make signoff``.
+
 The port trace is as strong as the tests: ``scan_en`` and ``scan_in`` stay
 0 in every test, so shift mode is not compared; ``m_axis_tready`` is low
 while valid only in ``backpressure`` and ``error_zero``; ring traffic is
@@ -878,6 +923,13 @@ release 3.0, ``are_slice`` for release 2.0 and ``are_slice_eco`` for release
        each in a copy of ``rtl/``
      - ``port trace: FAIL`` naming the first differing cycle and port, for
        each planted slip
+   * - Hand mutants of release 3.0's new lines against the RTL, formally
+       (``scripts/mutant_proof.py``, ``make mutant-proof``)
+     - by hand; not in CI or ``make signoff``
+     - the 13 caught mutants of the same units, and the load without its
+       drain (``e01``), all in ``tests/cases/mutants.txt``
+     - ``REFUTED counterexample at step <n>`` for each; the target fails
+       while ten of the twelve are only ``BOUNDED 11``
    * - The two grades' ``func`` SDC against their template
        (``scripts/grade_sdc.py --check``)
      - CI

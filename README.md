@@ -84,6 +84,7 @@ the checkout.
 | `make grade-paths` | every setup endpoint under 25 ps at SS at 800 ps, by unit and cause, with the clock-gate enables that a port reaches |
 | `make report-groups` | a stage's setup endpoints under 35 ps, grouped by register |
 | `make port-trace` | every port cycle by cycle against release 2.1's RTL over the twelve bench tests |
+| `make mutant-proof` | formal checks of the hand mutants of release 3.0's new lines; it fails while ten of twelve are only bounded |
 | `make compare-release`, `make compare-grades` | the views against release 2.1's, and the 1250 SDC against the standard one |
 | `make clock-corners`, `make check-views`, `make worst-paths` | clock arrivals at SS, TT and FF; the views against sign-off; sign-off's worst path of each kind |
 | `make eco-function`, `make eco-metal`, `make eco-signoff` | a later ECO on the final database, signed off at both grades |
