@@ -29,7 +29,10 @@ ROUTE_CORES := 12
 # stage stamps, named by a hash of their inputs' content and of the stage before
 hash = $(shell { cat $(1) /dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/are_slice_1250.func.sdc flow/config.mk flow/setup.tcl
-FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+# The floorplan's timing repair reads the margins of cts.mk, and it sources the layer adjustments
+# that route.mk names.
+FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl \
+  flow/cts.mk flow/route.mk flow/global_route.tcl
 GLOBAL_PLACE_INPUTS := flow/place.mk flow/global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := flow/place.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_macros.tcl flow/cts.tcl
