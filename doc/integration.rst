@@ -488,7 +488,14 @@ grades: ``signoff/are_slice_1250.toml`` at 800 ps and
 ``signoff/are_slice.toml`` at 853 ps, each followed by the project's
 scripts. In run 16 they gave ``SIGNOFF PASS are_slice_1250: 29 passed`` and
 ``SIGNOFF PASS are_slice: 30 passed`` with ``--record``, and the project's
-scripts passed at both; the release run has not been made. The rest of this
+scripts passed at both. The release run, a clean clone of the release
+commit 1322df1 built from an empty build folder, gave ``SIGNOFF PASS
+are_slice_1250: 30 passed; not applicable: frozen, antenna, levels,
+faults`` and ``SIGNOFF PASS are_slice: 31 passed; not applicable: frozen,
+antenna, levels``, with ``record`` finding all 41 recorded figures of each
+level again, ``rebuilt`` the committed views equal to those just built,
+and every project script passing at both (run 16's record, "Release
+run"). The rest of this
 section gives the checks of releases 2.1 and 2.0, which release 3.0's levels
 run the same way but for the ECO level. The release run of release 2.1, a clean
 clone of its release commit 77fa424 whose base stages came from release
@@ -656,6 +663,9 @@ text views with those in ``views/``. The thread count must stay at 12 for
 the detailed route to repeat. The tools are those named in the README. In
 run 16 the detailed route took 1 h 59 min on 12 threads and peaked at 28.0
 GB, and the stages from the detailed route to the ECO stage 2 h 8 min.
+Release 3.0's release run, from an empty build folder with
+``SIGNOFF_ARGS="--release -j 12"``, took 3 h 42 min in all and peaked at
+28.5 GB, in its detailed route (2 h 3 min).
 
 The earlier releases are built in the same way from a clone checked out at
 their commits. At commit 77fa424, ``make signoff`` builds release 2.0 and

@@ -862,7 +862,7 @@ of the slice to depth 30, with the lanes, the requantizer and the macros
 cut free and ``ring_clk`` tied to ``clk``, asserts all of them but the last
 two, which were not checked on the slice. The thirteen caught mutants of
 the same units, and a load that does not wait for the drain, are the bad
-inputs; each must give a counterexample. The run of this section's state
+inputs; each must give a counterexample. A run on this RTL
 (3 jobs, 13.8 min) printed::
 
     mutant proof: m02, m05, m09 to m14, m16, m18 BOUNDED 11 (induction timeout after 30 s; m16: induction fails on the entry equalities)

@@ -37,16 +37,16 @@ the hand-off pin lies 15.64 ps from sign-off's``), and every case was found.
 
 ``faults`` is not applicable at the 1250 level because the faults are the
 function's and are planted once, in ``are_slice``, where 6 of 6 were caught.
-This is not the release run: the build folder was not empty (run 15's
+These were not the release run: the build folder was not empty (run 15's
 stages up to placement were reused by their stamps), and ``--release`` was
 not given. The Makefile now pins each stage's thread count to this run's (8
 up to global route, 12 from the detailed route on). CI's clean clone of
 commit 585f799 built synthesis to global placement from an empty folder at 8
 threads, and its global placement equals run 15's instance by instance (48,184
 instances, master, place and orientation); its netlist differs only in the
-checkout path that Yosys writes into ``src`` attributes. The stages after
-global placement were not rebuilt, and the release run will show whether
-they repeat.
+checkout path that Yosys writes into ``src`` attributes. The release run
+(section "Release run" below) then rebuilt every stage from an empty folder
+and repeated this run.
 
 Stages
 ------
@@ -325,3 +325,51 @@ The layout
 ``doc/images/routed.png`` is ``build/flow/final.png`` of this run (``make
 report-final``, ``flow/image.tcl``): the floorplan, pins and macro places of
 release 2.1, with the cells over 46.2% of the core.
+
+Release run
+-----------
+
+The release run was made on a clean clone of the release commit 1322df1
+beside the working copy, with ``build/`` a link to a new, empty folder, so
+that every stage ran from the RTL::
+
+    make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"
+
+It ran from 18:35 to 22:17 on the machine's clock and ended::
+
+    SIGNOFF PASS are_slice: 31 passed; not applicable: frozen, antenna, levels
+    signoff are_slice: passed
+    SIGNOFF PASS are_slice_1250: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff are_slice_1250: passed
+    signoff: passed
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 3:41:43
+    Maximum resident set size (kbytes): 28547816
+
+Synthesis to global route ran at 8 threads and took 16 min; the detailed
+route, at 12 threads, took 2 h 3 min (run 16: 1 h 59 min) and 28.5 GB, with
+the same markers in each of its nine passes (20,626 down to 0). Every
+stage's log equals run 16's but for run times and one line of the
+floorplan's, and the stage stamps are run 16's. That line is the
+floorplan's timing repair, which ran at the 45 ps margin of
+``flow/cts.mk``, where run 16's floorplan, taken from run 15, had run at 20
+ps: the floorplan's stamp did not include ``flow/cts.mk``. The floorplan
+came out the same, and every later log is equal. The floorplan's stamp now
+includes ``flow/cts.mk``, and ``flow/route.mk`` with the layer adjustments
+of ``flow/global_route.tcl``, which the floorplan also reads. The final DEF, netlist and SPEF equal run 16's but for the
+checkout path, which Yosys writes into one net's name, and the SPEF's date.
+The GDS has run 16's 219 cells and 43 layers and every shape of them
+(klayout's layout comparison with properties left out); with properties
+compared it differs, and its SHA-256 differs.
+
+At both levels ``lock`` passed (3 of 3) and ``rebuilt`` found the
+committed views equal to those just built (14 of 14). ``record`` found all
+41 recorded figures of each level within their tolerance of
+``runs/signoff.csv``. ``faults`` caught every planted fault at
+``are_slice`` (7 of 7 items). Of the sign-off reports' figures, 165 of 166
+at each level equal run 16's, only the simulator's run time
+differing. Every project script passed at both levels, each planted case
+failing as it must: the view checks, ``make clock-corners`` (234.8 ps at SS
+and 154.8 ps at FF), ``make compare-release``, ``make compare-grades``,
+``make port-trace`` (12 of 12 tests equal) and its slips, the scan shift
+(``SCAN SHIFT PASS: 1800 cycles``), the four-state run, the clock report,
+the floorplan check, the fingerprint, spare-list and routed-layer cases.

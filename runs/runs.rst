@@ -173,7 +173,7 @@ Area is standard cells, taps and macros.
      - ``15_first_layout_800.rst``
    * - 16
      - c09b7e9
-     - release 3.0: run 15's placement with repair at a 45 ps margin: +45.7 after the tree, +40.9 after global route, routed with 0 markers, ECO stage 3 swaps; SIGNOFF PASS of ``are_slice_1250`` (800 ps) and ``are_slice`` (853 ps, +93.4) with ``--record``, every project script passing at both, views committed
+     - release 3.0: run 15's placement with repair at a 45 ps margin: +45.7 after the tree, +40.9 after global route, routed with 0 markers, ECO stage 3 swaps; SIGNOFF PASS of ``are_slice_1250`` (800 ps) and ``are_slice`` (853 ps, +93.4) with ``--record``, every project script passing at both, views committed; the release run from a clean clone of 1322df1 with an empty build folder repeated it (SIGNOFF PASS of both levels with ``--release``, 165 of 166 figures equal at each)
      - +40.4 (at 800 ps)
      - 0.0
      - +4.1 at FF (both modes)

@@ -21,22 +21,23 @@ stream enters on the west edge and the results leave on the east edge. The
 accumulator macros stand in back-to-back pairs on the north and south edges,
 each with its lane beside its pin edge.
 
-**Status.** Release 3.0 is implemented and signed off at both grades on run
-16's database (`runs/16_release_3_0.rst`), from the RTL frozen at commit
-c09b7e9, whose changes each answer a group of the first step at 800 ps
-(`runs/14_first_step_800.rst`), with `--record`: `SIGNOFF PASS are_slice_1250: 29 passed` at 800 ps
-and `SIGNOFF PASS are_slice: 30 passed` at 853 ps, and every project script
-passed at both. Its release run, `make signoff --release` on a clean clone
-of the release commit with an empty build folder, has not been made, so
-release 2.1 (commit 77fa424) stays the current release until it passes.
-Release 3.0 is a drop-in for release 2.1 in either grade: outline, pins,
-ports and clocks are equal (`make compare-release`), and REVISION reads
-0x0300. Open items are listed in `RELEASES.rst`, section 3.0.
+**Status.** Release 3.0 is the current release, signed off at both grades:
+its release run, `make signoff --release` on a clean clone of the release
+commit 1322df1 with an empty build folder, gave `SIGNOFF PASS
+are_slice_1250: 30 passed` at 800 ps and `SIGNOFF PASS are_slice: 31
+passed` at 853 ps, and every project script passed at both
+(`runs/16_release_3_0.rst`, "Release run"). It rebuilt run 16's database,
+whose figures are below; the RTL was frozen at commit c09b7e9, each change
+answering a group of the first step at 800 ps
+(`runs/14_first_step_800.rst`). Release 3.0 is a drop-in for release 2.1
+in either grade: outline, pins, ports and clocks are equal (`make
+compare-release`), and REVISION reads 0x0300. Open items are listed in
+`RELEASES.rst`, section 3.0.
 
 ## Targets and results
 
 Sign-off's figures of run 16's final database at each grade (`runs/signoff.csv`),
-with release 2.1's (run 13) in the last column.
+which the release run gave again, with release 2.1's (run 13) in the last column.
 
 | Target | Limit | 1250 grade, 800 ps | Standard grade, 853 ps | Release 2.1, 853 ps |
 |---|---|---|---|---|
@@ -92,8 +93,9 @@ the checkout.
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
 
 Release 3.0 is built by `make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j
-12"` on a clean clone with an empty `build/`. Earlier releases are built from
-their own commits, each in a clean clone with a build folder of its own:
+12"` on a clean clone with an empty `build/` (3 h 42 min for its release
+run at 1322df1). Earlier releases are built from their own commits, each
+in a clean clone with a build folder of its own:
 
     git checkout 77fa424 && make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"   # 2.0, then 2.1 as its ECO
     git checkout 578761d && make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"   # 2.0
