@@ -25,8 +25,8 @@ STATUS = 0x03
 REVISION = 0x04
 SEED0 = 0x10
 
-# release 3.0 reads 0x0300 (major 3, minor 0), release 2.1 reads 0x0201, and 2.0 and earlier refuse the address
-REVISION_VALUE = 0x0300
+# release 3.1 reads 0x0301 (major 3, minor 1), release 3.0 reads 0x0300, release 2.1 reads 0x0201, and 2.0 and earlier refuse the address
+REVISION_VALUE = 0x0301
 
 DONE = 1 << 31
 WRITE = 1 << 30

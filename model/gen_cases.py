@@ -1410,7 +1410,7 @@ def ring():
     case.configure(m.BF16, 1)
     case.status(SETTLED)
 
-    case.note("REVISION, read-only, 0x0300 in release 3.0")
+    case.note("REVISION, read-only, 0x0301 in release 3.1")
     revision_reads(case)
     return case
 

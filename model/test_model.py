@@ -391,7 +391,7 @@ class Ring(unittest.TestCase):
         holding = model.node.holding
 
         # read for this node, for later nodes and already done
-        self.assertEqual(model.ring(m.ring_word(m.REVISION, 0xFFFF)), m.ring_word(m.REVISION, 0x0300, done=True))
+        self.assertEqual(model.ring(m.ring_word(m.REVISION, 0xFFFF)), m.ring_word(m.REVISION, 0x0301, done=True))
         for hop in (1, 2, 63):
             self.assertEqual(model.ring(m.ring_word(m.REVISION, 0x5A5A, hop=hop)),
                              m.ring_word(m.REVISION, 0x5A5A, hop=hop - 1))
@@ -399,7 +399,7 @@ class Ring(unittest.TestCase):
         self.assertEqual(model.ring(passing), passing)
 
         # writes are refused like those to an unknown address
-        for data in (0x0000, 0xFFFF, 0x0300, 0x0F04):
+        for data in (0x0000, 0xFFFF, 0x0301, 0x0F04):
             write = m.ring_word(m.REVISION, data, write=True)
             self.assertEqual(model.ring(write), write | m.HOP_MASK)
         self.assertEqual(model.ring(m.ring_word(m.REVISION, 0xFFFF, write=True, hop=4)),
@@ -409,7 +409,7 @@ class Ring(unittest.TestCase):
         self.assertEqual([model.ring(m.ring_word(address)) for address in readable], before)
         self.assertIs(model.node.holding, holding)
         self.assertEqual(model.slice.loads, 1)
-        self.assertEqual(model.ring(m.ring_word(m.REVISION)) & 0xFFFF, 0x0300)
+        self.assertEqual(model.ring(m.ring_word(m.REVISION)) & 0xFFFF, 0x0301)
 
     def test_seed_registers(self):
         model = m.Model()

@@ -129,6 +129,12 @@ module are_cfg_cdc (
   // The pipeline is seen drained one cycle before the capture, and the capture
   // also needs the request still standing, so a request withdrawn by a ring
   // reset never loads.
+  // The acknowledge follows the request alone and rst_n does not clear it, so
+  // a request that the clk side has answered is not answered again after a
+  // reset. It falls once the ring side withdraws the request, and the ring
+  // side, which then sees the shadow empty, requests the one load that follows
+  // the reset. A capture in the first cycle of a reset sets no acknowledge, so
+  // that request loads when the reset ends.
   reg       hold_flag;
   reg       load_ready;
   reg       load_ack;
@@ -143,7 +149,6 @@ module are_cfg_cdc (
     if (!reset_n) begin
       hold_flag <= 1'b0;
       load_ready <= 1'b0;
-      load_ack <= 1'b0;
       shadow_valid <= 1'b0;
       load_pulse <= 1'b0;
       shadow_format <= 1'b0;
@@ -151,7 +156,6 @@ module are_cfg_cdc (
     end else begin
       hold_flag <= load_request_clk & !load_ack & !capture;
       load_ready <= hold_flag & drained & load_request_clk & !capture;
-      load_ack <= load_request_clk & (load_ack | capture);
       load_pulse <= capture;
       if (capture) begin
         shadow_valid <= 1'b1;
@@ -159,6 +163,10 @@ module are_cfg_cdc (
         shadow_peers_minus_one <= holding_peers_minus_one;
       end
     end
+  end
+
+  always @(posedge clk) begin
+    load_ack <= load_request_clk & (load_ack | (capture & reset_n));
   end
 
   // shadow seeds
@@ -185,7 +193,9 @@ module are_cfg_cdc (
 
   // sticky status, clk side
   // A clear applies once, at the first cycle that sees the request, and an
-  // event in that cycle keeps its bit set.
+  // event in that cycle keeps its bit set. The acknowledge follows the request
+  // and rst_n does not clear it, so a reset neither applies nor acknowledges a
+  // standing request a second time.
   reg [3:0] sticky;
   reg       clear_ack;
 
@@ -196,11 +206,13 @@ module are_cfg_cdc (
   always @(posedge clk) begin
     if (!reset_n) begin
       sticky <= 4'd0;
-      clear_ack <= 1'b0;
     end else begin
       sticky <= (sticky & ~cleared) | events;
-      clear_ack <= clear_request_clk;
     end
+  end
+
+  always @(posedge clk) begin
+    clear_ack <= clear_request_clk;
   end
 
   // status and acknowledges into ring_clk

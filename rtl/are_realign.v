@@ -75,7 +75,9 @@ module are_realign (
   assign start_offset[3] = |(lowest & 16'hff00);
 
   wire start_zero = ~beat_null[0] | all_null;
-  wire empty_packet = all_null & beat_last;
+  // a packet whose only beat is null throughout; a null last beat of a longer packet
+  // ends its payload like any trailing null run
+  wire empty_packet = first & all_null & beat_last;
 
   // payload at or beyond the offset on a last beat needs one more word from the held beat
   // from_offset marks the halfwords at or above the offset and is only read at a nonzero

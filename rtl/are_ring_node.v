@@ -149,7 +149,7 @@ module are_ring_node (
   end
 
   // read data
-  localparam [15:0] REVISION = 16'h0300;
+  localparam [15:0] REVISION = 16'h0301;
 
   wire [15:0] status_value = {4'd0, status, 4'd0, clk_ready, loaded, load_pending, committed};
   wire [15:0] seed_value = seeds[16*in_address[2:0] +: 16];

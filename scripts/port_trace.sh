@@ -193,7 +193,8 @@ compare_trees() {
   compare_outputs "$3/base" "$3/new"
 }
 
-# release 2.1: the rtl hunks of its ECO patch on its commit, with REVISION read as release 3.0's
+# release 2.1: the rtl hunks of its ECO patch on its commit, with REVISION read as release 3.1's
+# and release 3.1's two mended files patched in
 release_base() {
   local work=$1 source=$1/source count
   rm -rf "$source" && mkdir -p "$source"
@@ -212,8 +213,13 @@ release_base() {
     return 1
   fi
   echo "port trace: intended difference, release 2.1 rtl/are_ring_node.v: $(grep "16'h0201" "$source/rtl/are_ring_node.v" | sed 's/^ *//')"
-  sed -i "s/16'h0201/16'h0300/" "$source/rtl/are_ring_node.v"
-  echo "port trace: taken as $(grep "16'h0300" "$source/rtl/are_ring_node.v" | sed 's/^ *//')"
+  sed -i "s/16'h0201/16'h0301/" "$source/rtl/are_ring_node.v"
+  echo "port trace: taken as $(grep "16'h0301" "$source/rtl/are_ring_node.v" | sed 's/^ *//')"
+  if ! patch -p1 -d "$source" --no-backup-if-mismatch -s < "$root/tests/cases/port_trace_3_1.patch"; then
+    echo "port trace: FAIL, tests/cases/port_trace_3_1.patch does not apply to release 2.1's RTL"
+    return 1
+  fi
+  echo "port trace: intended difference, release 3.1's are_cfg_cdc.v and are_realign.v (tests/cases/port_trace_3_1.patch)"
   echo "port trace: files that differ from rtl/: $(diff -q "$source/rtl" rtl | awk '{ sub(/.*\//, "", $2); printf "%s ", $2 }')"
 }
 
