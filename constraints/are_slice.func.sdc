@@ -94,7 +94,8 @@ set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n enters a plain two-stage synchronizer on ring_clk, which takes both its edges.
 # One clk period bounds the wire to the first stage.
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 853
-# Removal on an asynchronous reset input has no clock to be checked against.
+# The synchronizer samples ring_rst_n like a data input that may change at any time, so
+# a hold check on it has no meaning.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # crossings between clk and ring_clk
