@@ -614,7 +614,8 @@ signoff-scripts:
 	$(MAKE) --no-print-directory scripts-cases || failed="$$failed scripts_cases"; \
 	$(MAKE) --no-print-directory clock-corners-case || failed="$$failed clock_corners_case"; \
 	if [ -f scripts/clock_report.sh ] && [ -f scripts/clock_report.tcl ]; then \
-	  CLOCK_REPORT_TAG=$(LEVEL) scripts/clock_report.sh $(RESULTS)/6_final.odb || failed="$$failed clock_report"; \
+	  CLOCK_REPORT_TAG=$(LEVEL) CLOCK_REPORT_SPEF='$(SIGNOFF_OUT)/parasitics/{CORNER}.spef' \
+	    scripts/clock_report.sh $(RESULTS)/6_final.odb || failed="$$failed clock_report"; \
 	fi; \
 	if [ -f scripts/check_floorplan.tcl ]; then \
 	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPARE_MAP=$(SPARE_MAP) CHECK_LEGAL=1 CHECK_CHAINS=required $(call ORFS_RUN,scripts/check_floorplan.tcl,_final) \
@@ -651,16 +652,18 @@ clock-corners-case:
 	@echo "clock-corners-case: the planted fault was found"
 
 # A chain description out of order must fail the scan shift, and limits tighter than any layout
-# meets must fail each section of the clock report.
+# meets must fail each section of the clock report, which reads sign-off's parasitics.
 .PHONY: scripts-cases
 scripts-cases:
 	mkdir -p $(CHECKS)
 	scripts/scan_shift.sh --bad $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt > $(CHECKS)/scan_shift_bad.log 2>&1
 	grep -q '^SCAN SHIFT FAIL' $(CHECKS)/scan_shift_bad.log
-	! CLOCK_REPORT_ENV=tests/cases/clock_report_tight.env scripts/clock_report.sh $(RESULTS)/6_final.odb > $(CHECKS)/clock_report_tight.log 2>&1
+	! CLOCK_REPORT_ENV=tests/cases/clock_report_tight.env CLOCK_REPORT_SPEF='$(SIGNOFF_OUT)/parasitics/{CORNER}.spef' \
+	  scripts/clock_report.sh $(RESULTS)/6_final.odb > $(CHECKS)/clock_report_tight.log 2>&1
 	grep -q 'CLOCK REPORT FAIL .*clock pins over the slew limit' $(CHECKS)/clock_report_tight.log
 	grep -q 'CLOCK REPORT FAIL .*SLVT share .* over 5%' $(CHECKS)/clock_report_tight.log
 	grep -q 'CLOCK REPORT FAIL .*clk insertion delay .* over 100' $(CHECKS)/clock_report_tight.log
+	grep -q 'clock report: parasitics read from .*/parasitics/{CORNER}.spef' $(CHECKS)/clock_report_tight.log
 	@echo "scripts-cases: the planted faults were found"
 
 # A functional ECO's views and its levels, with its own database, views and patched RTL. The ECO of

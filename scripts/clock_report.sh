@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: scripts/clock_report.sh [database]
-# CLOCK_REPORT_DB, CLOCK_REPORT_SPEF (with {corner} for one file a corner) and
+# CLOCK_REPORT_DB, CLOCK_REPORT_SPEF (with {corner} for slow or fast, or {CORNER} for SS or FF,
+# for one file a corner) and
 # CLOCK_REPORT_ENV (a file of further settings) are read from the environment.
 set -uo pipefail
 cd "$(dirname "$0")/.."

@@ -105,7 +105,7 @@ if {$code || [regexp {not found} $messages]} {
 # parasitics
 if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
   foreach corner {slow fast} {
-    set spef [string map [list \{corner\} $corner] $::env(CLOCK_REPORT_SPEF)]
+    set spef [string map [list \{corner\} $corner \{CORNER\} [dict get {slow SS fast FF} $corner]] $::env(CLOCK_REPORT_SPEF)]
     if {![file exists $spef]} {
       lappend failures "parasitics $spef are missing"
       finish
