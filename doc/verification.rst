@@ -237,9 +237,11 @@ specification's limit, fails the run.
 The realigner emits the zero fill of a short block after its last beat, so a
 short block is scanned after L+2 without being held. Those cycles stay in its
 span. The testbench prints a note for every block scanned after its first
-possible cycle. In the bench check these were 14 short blocks (9 in
-``offsets`` and 5 in ``keep``) with spans of 8 to 11 cycles, none longer
-than a whole block at the same offset, and no whole block.
+possible cycle. In the bench check these were 20 short blocks (9 in
+``offsets`` and 11 in ``keep``) with spans of 8 to 11 cycles, and no whole
+block. None is longer than a whole block at the same offset, except a short
+block ended by a null last beat, which waits one more beat for the end of
+its packet (9 cycles in BF16 and 11 in FP32 at offset 0, against 8 and 10).
 
 At the end of each run the testbench prints the number of blocks measured,
 those with gaps at the port, those held at the scan stage and those held for
@@ -383,25 +385,27 @@ at the last edge before ``rst_n`` falls is in its align stage at the first
 edge of the reset and would be written at the second. The testbench prints
 every ``rst_n`` reset with the note "with rows in flight" when some macro was
 read at that edge, and fails a ``RESET ... busy`` that was not. In the
-``resets`` run of the bench check (``signoff run --only bench``), 63 of the 80
+``resets`` run of the bench check (``signoff run --only bench``), 63 of the 508
 ``rst_n`` resets after power-up meet rows in flight, and 57 of them are marked
 ``busy``. Every kind of ``clk`` reset in the run meets rows at least once, at
 both lengths. The six resets of the ``rst_n`` sweep at 22 to 27 cycles after
 its COMMIT meet rows in that run without the mark, because their filler is
 taken only after the load, whose end the crossing sets.
 
-The 17 resets that meet no rows are quiet by design. They are the ``rst_n``
-sweep at 8 to 21 cycles after its COMMIT and both resets at 6, 14 and 22
-cycles after a COMMIT, and they are there to meet the stages of a load
-handshake that runs as it would without traffic. The load waits until the
+The 428 resets of the two sweeps across a load from one peer (see Resets
+across a load) meet no rows, because their traffic is offered only after the
+last reset. The other 17 resets that meet no rows are quiet by design. They
+are the ``rst_n`` sweep at 8 to 21 cycles after its COMMIT and both resets at
+6, 14 and 22 cycles after a COMMIT, and they are there to meet the stages of a
+load handshake that runs as it would without traffic. The load waits until the
 realigner, row buffer, lanes and requantizer are empty (specification,
 Configuration). Rows in the lanes at these cycles would have to come from a
 packet taken before the load request crossed, and that packet would hold the
-load until the lanes drained, so the reset would meet the load waiting
-instead of the stage that the sweep is after. A packet offered once the
-request has crossed is taken only after the load, so none of its beats can
-reach the lanes before the handshake has been met. In the ``resets`` run such
-a filler first puts rows in flight at a reset 22 cycles after the COMMIT.
+load until the lanes drained, so the reset would meet the load waiting instead
+of the stage that the sweep is after. A packet offered once the request has
+crossed is taken only after the load, so none of its beats can reach the lanes
+before the handshake has been met. In the ``resets`` run such a filler first
+puts rows in flight at a reset 22 cycles after the COMMIT.
 
 Each of the 17 has a busy counterpart at the same distance from its COMMIT,
 with a filler offered 12 cycles before the COMMIT: ``rst_n`` at 8 to 21 cycles
@@ -424,7 +428,9 @@ therefore keeps every checked outcome independent of it:
   STATUS about three ``ring_clk`` cycles late. A STATUS clear is followed by
   a ``SYNC`` and 120 cycles.
 * After a ``clk`` reset the reload handshake is still running, so no COMMIT
-  or STATUS write follows before a ``SYNC`` and 120 cycles.
+  or STATUS write follows before a ``SYNC`` and 120 cycles. Results that
+  needed the reload end this wait early, because the handshake is over by
+  the time they are out.
 * After a ring reset the first four words are ``RINGMAY``, since the node
   leaves reset two or three cycles after the release. Words that must be lost
   are driven in cycles 5 to 10 of a 16-cycle ring reset.
@@ -552,7 +558,12 @@ block every four cycles.
        COMMIT whose load waits for traffic, and ``rst_n`` and ``ring_rst_n``
        during a status clear, after error packets whose results are checked.
        Filler traffic keeps rows in the lanes at most ``clk`` resets.
-     - 40,700
+       From one peer loaded and idle, a COMMIT of two peers met by one
+       4-cycle ``rst_n`` 3 to 69 cycles after its ``RING`` record, in four
+       passes, or by two 4-cycle resets 10 to 25 cycles apart, the first 4,
+       12, 20, 28 or 36 cycles after the record, each step with 8 results
+       and STATUS checked (see Resets across a load).
+     - 167,900
    * - ``ring``
      - Hop counts 1 to 63, done words with every field, unknown addresses
        (0x18 and 0x1F among them), SEED0 to SEED7 and the other register
@@ -575,7 +586,11 @@ block every four cycles.
        first beat, a null last beat, empty packets, each followed by a good
        packet at another offset, in both formats, with STATUS checked.
        Empty packets alone set ``keep_error`` without ``short_packet``.
-     - 2,300
+       A null last beat after payloads of 16 halfwords at offset 0, 7 at
+       offset 9, 27 at offset 5 and 45 at offset 3 sets ``short_packet``
+       alone, and after one or two whole blocks at offset 0 sets nothing,
+       with STATUS read and cleared after each packet.
+     - 5,600
    * - ``error_zero``
      - In each format, one packet of 16 blocks that mixes error blocks with
        all-zero sums, clean all-zero blocks, error blocks with nonzero sums
@@ -590,7 +605,7 @@ block every four cycles.
 
 ``bad_result`` is not a run. It holds one block of ones whose expected
 result has one bit inverted, and the testbench must end it with
-``BENCH FAIL``. Together the twelve runs come to about 79,100 ``clk``
+``BENCH FAIL``. Together the twelve runs come to about 209,600 ``clk``
 cycles by the same estimate.
 
 Handshake branches
@@ -614,6 +629,69 @@ outcome is checked at ``ring_out``, in STATUS or in the results that follow.
      - ``resets``, after every ``clk`` reset
    * - Clear handshake
      - ``offsets``, ``values``, ``config``, ``resets``, ``ring``, ``keep``
+
+Resets across a load
+~~~~~~~~~~~~~~~~~~~~
+
+A ``clk`` reset during a load handshake must give exactly one load after it.
+Two sweeps of the ``resets`` run test this. Each step starts from a loaded,
+idle slice in BF16 with one peer, writes PEERS with 1 and sends a COMMIT,
+asserts ``rst_n`` for 4 cycles once or twice, and offers two one-block
+packets to each of slots 2 to 9 as the last reset ends. The 8 results are
+checked, the slice is loaded with one peer again, and STATUS is read. A
+second load after the reset clears the slots, so it shows as a wrong result
+or as ``slots_dropped`` in that STATUS.
+
+The testbench plays the records on ``clk``, but the node executes the COMMIT
+at a rising edge of ``ring_clk``. The ``SYNC`` before the COMMIT ends 20
+cycles after the first ``clk`` edge that follows a ``ring_clk`` edge, and the
+word is driven at the next falling edge of ``ring_clk``, so it is executed 2
+to 7 ``clk`` cycles after its ``RING`` record. A ``WAIT`` after the record
+therefore places a reset at a distance from the COMMIT's edge that depends
+on the phase of the two clocks. The single-reset sweep runs waits of 3 to 69
+cycles in four passes that idle 0, 1, 2 and 3 cycles before the COMMIT, so
+each pass meets the edge at other phases. The two-reset sweep waits 4, 12,
+20, 28 or 36 cycles before the first reset, and each wait is run with the
+second reset starting 10 to 25 cycles after the first.
+
+The offset of a reset is the number of rising edges of ``clk`` from the
+COMMIT's ``ring_clk`` edge to the fall of ``rst_n``. The offsets were
+measured in the ``resets`` run with a probe bound into a copy of the
+testbench outside the repository, which printed that count at every fall of
+``rst_n``. Its notes were identical to those of the bench check's run, and
+the probe was not kept. Offsets depend on the cycles ahead of the sweeps, so
+a change of the records before them calls for a new measurement.
+
+.. list-table:: Offsets reached in the ``resets`` run
+   :header-rows: 1
+
+   * - Sweep
+     - Steps
+     - Offsets
+   * - One reset
+     - 268
+     - 0 to 67, each of 0 to 64 at least twice. In 5 steps ``rst_n`` falls
+       0.6 to 2.8 ns before the COMMIT's edge.
+   * - Two resets
+     - 80
+     - First at 1 and 2, 9 and 10, 17 and 18, 25 and 26, 33 and 34. Every gap
+       from 10 to 25 with each of the five waits, the second reset at 12 to
+       58.
+
+With release 3.0's ``are_cfg_cdc.v`` and ``are_realign.v`` (commit dfe1721)
+in ``rtl/``, the bench check fails ``resets`` in the single-reset sweep, at a
+reset with offset 10::
+
+    BENCH FAIL OUT line 5380: result taken at cycle 22632 differs
+
+It also fails ``keep`` at ``RINGOUT line 120``, where STATUS reads 0x0009
+instead of 0x0409 after a null last beat. The bench stops at the first
+failure, so the two-reset sweep was also run alone from a copy of its records
+outside the repository, after the configuration that precedes it. It fails
+at its fifth step (offsets 2 and 16) with release 3.0's files and passes with
+``rtl/``. With each step run alone after that configuration, release 3.0's
+files fail only the single resets with offsets 10 to 12 (8 of 268 steps) and
+10 of the 80 two-reset steps, which is why every offset is swept.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -916,7 +994,8 @@ release 3.0, ``are_slice`` for release 2.0 and ``are_slice_eco`` for release
    * - Ports cycle by cycle against release 2.1's RTL (``scripts/port_trace.sh``,
        ``make port-trace``): every output and input of the slice at each
        ``clk`` and ``ring_clk`` edge in all twelve bench tests, with 2.1's
-       REVISION value set to 0x0300
+       REVISION value set to 0x0301 and release 3.1's two corrected files
+       patched in (``tests/cases/port_trace_3_1.patch``)
      - CI, ``make signoff``
      - ``make port-trace-case``, in CI: the output register held one cycle
        after ``m_axis_tready`` rises, and the credit return one cycle late,
@@ -955,11 +1034,14 @@ release 3.0, ``are_slice`` for release 2.0 and ``are_slice_eco`` for release
      - ``scripts/scan_shift.sh --bad``, chain 4 out of order
        (``tests/cases/bad_scan_order.awk``), in ``make scripts-cases``
      - ``SCAN SHIFT FAIL``
-   * - Clock slews, insertion and SLVT share (``scripts/clock_report.sh``)
+   * - Clock slews, insertion and SLVT share (``scripts/clock_report.sh``),
+       on sign-off's extracted parasitics at SS and FF
      - ``make signoff``
      - limits tighter than any layout meets
-       (``tests/cases/clock_report_tight.env``), in ``make scripts-cases``
-     - ``CLOCK REPORT FAIL`` with the slew, SLVT share and insertion reasons
+       (``tests/cases/clock_report_tight.env``), with the same parasitics,
+       in ``make scripts-cases``
+     - ``CLOCK REPORT FAIL`` with the slew, SLVT share and insertion
+       reasons, and the parasitics named as read from sign-off's files
    * - Constraints, macros and supplies on the placed database
        (``flow/ci_checks.tcl``)
      - CI
@@ -1241,7 +1323,7 @@ was extended to every block. They are listed, not closed.
   ``latency`` run, catch it.
 * The zero fill of a short block counts in its span, so a short block may be
   scanned after its first possible cycle without being held. In the bench
-  check this happened to 14 short blocks, with spans of 8 to 11 cycles.
+  check this happened to 20 short blocks, with spans of 8 to 11 cycles.
 * The two cycles of the credit return follow the RTL's registered return.
   The specification does not give that cycle.
 * The testbench takes a packet's format from the last COMMIT seen at
@@ -1253,6 +1335,6 @@ was extended to every block. They are listed, not closed.
   Accumulator macro checks).
 * The bench check takes about 45 s, most of it in the Verilator build, over
   the 40 s that the plan gives for the runs together. The runs themselves
-  take about 1 s.
+  take about 2.4 s, 1.7 s of it in ``resets``.
 * ``error_zero`` runs with one seed. Its block kinds and neighbours are
   chosen by the generator, and no random draw of the bench varies them.

@@ -27,6 +27,12 @@ ISSUE_CYCLES = 4
 # a ring node may still be in reset for this long after ring_rst_n is released
 RING_SETTLE = 24
 
+# clk reset sweeps across a load handshake, in clk cycles from the COMMIT's RING record
+RELOAD_WAITS = range(3, 70)
+RELOAD_SHIFTS = (0, 1, 2, 3)
+RELOAD_FIRST = range(4, 40, 8)
+RELOAD_GAPS = range(10, 26)
+
 # Filler traffic is one packet at offset 0 that keeps the accumulator read in every cycle from
 # FILL_LEAD cycles after it is offered for about 4 * FILL_BLOCKS cycles, so a clk reset in that
 # stretch is marked busy. Offered FILL_AFTER_COMMIT cycles after a COMMIT, it finds the load request
@@ -249,6 +255,10 @@ class Case:
 
     def read(self, address, hop=0, expect="strict"):
         return self.ring(m.ring_word(address, self.rng.randrange(1 << 16), hop=hop), expect)
+
+    def reload_seen(self):
+        """Results that needed the load after a clk reset show that its handshake is over."""
+        self.transfer_busy = False
 
     def settle_transfers(self):
         # beats offered to a slice with no configuration hold a SYNC up, so only wait then
@@ -1194,6 +1204,24 @@ def resets():
         case.wait(COMMIT_WAIT)
     case.status(SETTLED)
 
+    # The player runs on clk and the COMMIT executes at a ring_clk edge 2 to 7 clk cycles after its
+    # RING record, by the phase that the SYNC before it leaves, so one WAIT can give either of two
+    # offsets from that edge. Each pass idles one cycle longer before the COMMIT to meet other phases.
+    case.note("4-cycle clk reset %d to %d clk cycles after a COMMIT is offered, 16 packets offered as it ends"
+              % (RELOAD_WAITS[0], RELOAD_WAITS[-1]))
+    case.configure(m.BF16, 1, random_seeds(rng))
+    for shift in RELOAD_SHIFTS:
+        for wait in RELOAD_WAITS:
+            reload_step(case, shift, [wait])
+    case.status(SETTLED)
+
+    case.note("two 4-cycle clk resets %d to %d clk cycles apart, the first %s clk cycles after a COMMIT is offered"
+              % (RELOAD_GAPS[0], RELOAD_GAPS[-1], ", ".join(str(first) for first in RELOAD_FIRST)))
+    for first in RELOAD_FIRST:
+        for gap in RELOAD_GAPS:
+            reload_step(case, 0, [first, first + gap])
+    case.status(SETTLED)
+
     case.note("ring reset at every other cycle of a configuration transfer")
     for index, wait in enumerate(range(0, 50, 2)):
         fmt = index % 2
@@ -1283,6 +1311,39 @@ def resets():
     case.packet([gradient_block(rng, m.BF16, 120)], 0)
     case.status(SETTLED)
     return case
+
+
+def reload_step(case, shift, starts):
+    """From one peer loaded and idle, commit two peers and reset rst_n for 4 cycles at each of starts
+    (clk cycles after the COMMIT's RING record), then offer two one-block packets to each of slots 2 to 9."""
+    rng = case.rng
+    case.write(m.PEERS, 1)
+    case.sync()
+    if shift:
+        case.wait(shift)
+    case.ring(m.ring_word(m.COMMIT, rng.randrange(1 << 16), write=True))
+
+    # a 4-cycle RESET record returns 5 clk cycles after the cycle in which it was played
+    resume = 0
+    for start in starts:
+        assert start >= resume, "resets overlap"
+        if start > resume:
+            case.wait(start - resume)
+        case.reset("c", 4)
+        resume = start + 5
+
+    results = []
+    for peer in range(2):
+        for slot in range(2, 10):
+            results += case.packet([gradient_block(rng, m.BF16, rng.randrange(110, 130))], slot)
+    assert [result.slot for result in results] == list(range(2, 10))
+
+    # A second load after the reset would clear the slots, and slots_dropped stays set until a STATUS clear
+    case.sync()
+    case.reload_seen()
+    case.write(m.PEERS, 0)
+    case.commit()
+    assert case.read(m.STATUS) & 0xFFFF == SETTLED
 
 
 def ring():
@@ -1492,6 +1553,22 @@ def keep():
         case.halfword_packet(halfwords_of(gradient_block(rng, fmt, 120), fmt)[:7], 12, 2)
         case.status(SETTLED & ~m.STATUS_LOADED | m.STATUS_KEEP_ERROR | m.STATUS_SHORT_PACKET)
         case.clear_status()
+
+        # the payload ends at a beat boundary, so the null last beat is the only trailing null run
+        case.note("%s null last beat after a payload that ends inside or at the end of its block" % name)
+        per_block = m.BLOCK if fmt == m.BF16 else 2 * m.BLOCK
+        for offset, length in ((0, 16), (9, 7), (5, 27), (3, 45), (0, per_block), (0, 2 * per_block)):
+            values = gradient_block(rng, fmt, rng.randrange(110, 130)) + gradient_block(rng, fmt, 120)
+            halfwords = halfwords_of(values, fmt)[:length]
+            assert (offset + length) % m.HALFWORDS == 0
+            beats = make_beats(rng, halfwords, rng.randrange(m.SLOTS), offset)
+            beats[-1].tlast = 0
+            beats.append(pairs_beat(rng.randrange(64), 1, [0] * 16, data()))
+            results = case.send(beats)
+            assert len(results) == -(-length // per_block)
+            short = length % per_block != 0
+            case.status(SETTLED & ~m.STATUS_LOADED | (m.STATUS_SHORT_PACKET if short else 0))
+            case.clear_status()
     return case
 
 

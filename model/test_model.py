@@ -343,6 +343,20 @@ class Packets(unittest.TestCase):
         self.assertEqual(len(null_last.halfwords), 16)
 
 
+    def test_null_last_beat(self):
+        for fmt, per_block in ((m.BF16, 32), (m.FP32, 64)):
+            for offset, length in ((0, 16), (5, 27), (0, per_block)):
+                slice_model = single_peer(fmt)
+                beats = bf16_beats([ONE_BF16] * length, slot=4, offset=offset)
+                beats[-1].tlast = 0
+                beats.append(m.Beat(9, 1, 0, 0x3F80))
+                results = slice_model.packet(beats)
+                self.assertEqual(len(results), 1)
+                self.assertFalse(slice_model.sticky & m.STATUS_KEEP_ERROR)
+                short = bool(slice_model.sticky & m.STATUS_SHORT_PACKET)
+                self.assertEqual(short, length != per_block, (fmt, offset, length))
+
+
 class Ring(unittest.TestCase):
     def test_word_rules(self):
         model = m.Model()
@@ -443,6 +457,31 @@ class Ring(unittest.TestCase):
         model.settle()
         self.assertEqual(model.slice.config.fmt, m.FP32)
         self.assertEqual(model.ring(m.ring_word(m.STATUS)) & 0xFFFF, 0x0008)
+
+    def test_clk_reset_during_load(self):
+        for settled_first in (False, True):
+            model = m.Model()
+            for lane in range(m.LANES):
+                model.ring(m.ring_word(m.SEED0 + lane, 0x1111 * (lane + 1), write=True))
+            model.ring(m.ring_word(m.COMMIT, 0, write=True))
+            model.settle()
+            model.ring(m.ring_word(m.PEERS, 1, write=True))
+            model.ring(m.ring_word(m.COMMIT, 0, write=True))
+            if settled_first:
+                model.settle()
+            loads = model.slice.loads
+            model.reset_clk()
+            model.settle()
+            model.settle()
+            self.assertEqual(model.slice.loads, loads + 1)
+            self.assertEqual(model.slice.config.peers, 2)
+            self.assertEqual([lfsr.state for lfsr in model.slice.lfsrs], [0x1111 * (lane + 1) for lane in range(m.LANES)])
+            results = []
+            for peer in range(2):
+                for slot in range(2, 10):
+                    results += model.packet(bf16_beats([ONE_BF16] * 32, slot=slot))
+            self.assertEqual([result.slot for result in results], list(range(2, 10)))
+            self.assertEqual(model.ring(m.ring_word(m.STATUS)) & 0xFFFF, 0x000D)
 
 
 if __name__ == "__main__":
