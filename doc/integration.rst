@@ -378,10 +378,13 @@ their synchronizers.
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and is the ARESETn of both streams.
-``ring_rst_n`` resets the ``ring_clk`` domain. Both are asserted
-asynchronously and released through two-stage synchronizers. Each must be
-held for at least 4 cycles of its own clock. At power-up both are asserted,
+``rst_n`` resets the ``clk`` domain and is the ARESETn of both streams. It
+is asserted asynchronously and released through a two-stage synchronizer,
+so ``s_axis_tready`` and ``m_axis_tvalid`` fall as soon as it is asserted.
+``ring_rst_n`` resets the ``ring_clk`` domain. It is sampled by a
+two-stage synchronizer on ``ring_clk`` in both directions, so it takes
+effect two ``ring_clk`` cycles after it falls and needs ``ring_clk``
+running. Each must be held for at least 4 cycles of its own clock. At power-up both are asserted,
 and ``rst_n`` is released only after ``ring_rst_n`` has been low for at least
 4 ``ring_clk`` cycles. The slice takes no beat until the first COMMIT on the
 ring has loaded a configuration. The effect of each reset is given in the

@@ -259,10 +259,11 @@ Registers
      - bits 6:0: peer count less one (1 to 128 peers). Bits 15:7 read as 0.
    * - 0x02
      - COMMIT
-     - write
+     - read, write
      - reads 0
      - any write copies FORMAT, PEERS and the seeds into the holding register
        and starts a load. Refused (done clear) while a load is in progress.
+       A read returns 0 and is never refused.
    * - 0x03
      - STATUS
      - read, write 1 to clear
@@ -271,10 +272,10 @@ Registers
    * - 0x04
      - REVISION
      - read
-     - 0x0300
+     - 0x0301
      - from release 2.1: bits 15:8 major release, bits 7:0 minor release
-       (0x0300 in release 3.0, 0x0201 in 2.1). A write is refused. Absent
-       in release 2.0 and older.
+       (0x0301 in release 3.1, 0x0300 in 3.0, 0x0201 in 2.1). A write is
+       refused. Absent in release 2.0 and older.
    * - 0x10 to 0x17
      - SEED0 to SEED7
      - read, write
@@ -317,8 +318,14 @@ Registers
 
 Bits 2 and 8 to 11 are sticky. Bit 2 lives on the ring side and clears at the
 write, unless a load completes in the same cycle, which sets it. A load counts
-as in progress (bit 1) from the request until the acknowledge has fallen. Bits 8 to 11 live in the ``clk`` domain and reach STATUS through
-synchronizers, about three ``ring_clk`` cycles late. A write of ones to them
+as in progress (bit 1) from the request until the acknowledge has fallen.
+Bits 8 to 11 live in the ``clk`` domain. ``keep_error`` and ``short_packet``
+are set at the end of the cycle after the realigner takes the beat that
+causes them, ``nan_inf`` at the end of the cycle after its word is
+unpacked, and ``slots_dropped`` at the end of the cycle after the load
+clears the slots. They reach STATUS through two-stage synchronizers, so a
+read that the node executes at the fourth ``ring_clk`` edge after the bit
+is set, or at any later edge, shows it. A write of ones to them
 starts a clear handshake, and the bits read as cleared once it has finished.
 A write with bits 11:8 all zero starts none. A STATUS write that finds a clear
 handshake still in progress is refused and leaves with done clear. Bits 3 and
@@ -338,6 +345,8 @@ the releases apart by a read of 0x04 that reaches the node with hop 0:
 
    * - Release
      - Word that leaves the node
+   * - 3.1
+     - done set, hop 0, bits 15:0 0x0301
    * - 3.0
      - done set, hop 0, bits 15:0 0x0300
    * - 2.1
@@ -371,18 +380,24 @@ Where requests meet
      - The packet in progress finishes under the old configuration. The slice
        then takes no new packet until the pipeline is empty and the load is
        done. Slots holding partial sums are cleared, and ``slots_dropped`` is
-       set if any were not empty.
+       set if any were not empty. A packet whose first beat is accepted more
+       than five ``clk`` cycles after the ``ring_clk`` edge at which the node
+       executes the COMMIT waits for the load.
    * - Status clear against a new error in the same ``clk`` cycle
      - The new error wins and the bit stays set.
    * - Ring command against ``ring_rst_n``
      - A word that reaches a node in reset is lost. A command executed in the
        cycle before the synchronized reset takes effect completes normally.
    * - ``rst_n`` during a load handshake
-     - The ``clk`` side clears its shadow, then loads the holding register
-       again as soon as its reset ends, whether or not the first load had
-       finished.
+     - The ``clk`` side clears its shadow and loads the holding register
+       exactly once after the reset. If it had not yet acknowledged the
+       request, it loads as soon as its reset ends. If it had, the
+       acknowledge outlasts the reset, and the ring side, which then finds
+       the shadow empty, requests the load again once the acknowledge has
+       fallen.
    * - ``ring_rst_n`` during a load handshake
      - The request falls. If the ``clk`` side has already loaded, it keeps
-       that configuration. If not, it keeps its previous one.
+       that configuration. If not, it keeps its previous one. The handshake
+       has ended when the reset ends, so the next COMMIT is executed.
    * - A completing block while the output buffer is full
      - It waits at the scan stage, and the row buffer fills behind it.

@@ -366,8 +366,12 @@ written into an empty output buffer at the end of one cycle is valid on
 ``m_axis`` in the next. With an empty pipeline, a single-peer block whose last
 beat is accepted at cycle c is in P0 at c+1 (L), its row 3 sum is in the
 requantizer input register at L+8, and its result is valid on ``m_axis`` at
-L+13, that is cycle c+14, in BF16 and FP32 alike. The result is valid six
-cycles after the block's last accumulator write.
+L+13, that is cycle c+14, in BF16 and FP32 alike. A short packet's missing
+beats are filled after its last beat, one a cycle, and the realigner takes no
+beat of the next packet until then, so a single-peer block that ends a short
+packet is valid at c+14+m, where m is the number of beats that the packet
+lacks to fill it. The result is valid six cycles after the block's last
+accumulator write.
 
 The sustained rate is one block every four cycles in BF16, where a block is
 two beats, and in FP32, where it is four. A packet at a nonzero offset adds
@@ -425,8 +429,12 @@ released on ``clk``. ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the
 synchronizer output, so they fall as soon as ``rst_n`` is asserted.
 ``ring_rst_n`` is synchronized in both directions, since the next node on the
 ring samples ``ring_out_valid`` as ordinary data and must never see it fall at
-an arbitrary time. All other registers are reset synchronously from their
-domain's synchronizer, because no ASAP7 scan flip-flop has a reset pin.
+an arbitrary time. All other registers that need a reset are reset
+synchronously from their domain's synchronizer, because no ASAP7 scan
+flip-flop has a reset pin. The ``clk`` side's acknowledges of the load and
+status clear handshakes follow their requests and are not reset by
+``rst_n``, so that a request answered before a reset is never answered a
+second time after it.
 
 The accumulator memories see no read and no write from the second rising edge
 of ``clk`` after the synchronizer output falls up to and including the edge at
@@ -457,9 +465,11 @@ is harmless, because the reset empties every slot.
 The minimum assertion is 4 cycles of ``clk`` for ``rst_n`` and 4 cycles of
 ``ring_clk`` for ``ring_rst_n``. These cover the two synchronizer stages and
 one cycle in which every register is reset. No handshake needs a longer
-reset: a ``clk`` reset in any cycle of a load leaves the ring side's request
-standing or lets it fall, and in either case the ``clk`` side loads the stable
-holding register again.
+reset. After a ``clk`` reset in any cycle of a load, the ``clk`` side loads
+the stable holding register exactly once: at once if it had not yet
+acknowledged the request, and otherwise when the ring side, having seen the
+acknowledge fall and the shadow empty, requests the load again. A status
+clear that the ``clk`` side has acknowledged is not applied again.
 
 At power-up both resets are asserted, and ``rst_n`` is released only after
 ``ring_rst_n`` has been asserted for at least 4 cycles of ``ring_clk``.
@@ -929,6 +939,15 @@ of 0x04 thus returns 0x0300 from release 3.0, 0x0201 from release 2.1, and
 done clear with hop 63 from release 2.0 and older. Writes to REVISION and
 every other register, ring word and result are release 2.1's.
 
+Release 3.1 is a new implementation of release 3.0's RTL with two
+corrections, and REVISION reads 0x0301. A ``clk`` reset during a load
+handshake is followed by exactly one load (section "Resets"), where release
+3.0 could load twice after a reset of under 8 cycles and clear the slots that
+the traffic after the reset had begun to fill. A packet of more than one beat
+whose last beat is null throughout sets ``short_packet`` when its payload
+does not fill its last block, which release 3.0 left clear. Every other
+register, ring word, result and port cycle is release 3.0's.
+
 .. list-table::
    :header-rows: 1
 
@@ -954,6 +973,12 @@ every other register, ring word and result are release 2.1's.
      - release 2.0's final database with a metal-only ECO on its spare cells
    * - 3.0
      - sums all zero and error flag clear
-     - ``rtl/``, frozen at commit c09b7e9, with REVISION reading 0x0300
+     - frozen at commit c09b7e9, with REVISION reading 0x0300
+     - the flow's final database at 800 ps, with spare cells, signed off at
+       both grades
+   * - 3.1
+     - sums all zero and error flag clear
+     - ``rtl/``, release 3.0's with the two corrections, REVISION reading
+       0x0301
      - the flow's final database at 800 ps, with spare cells, signed off at
        both grades
