@@ -180,8 +180,10 @@ The beat is accepted at the rising edge that ends cycle c, the port register
 holds it in cycle c+1, and the result is first valid in cycle c+14. A
 testbench that samples at rising edges sees the acceptance at one edge and
 ``m_axis_tvalid`` first high exactly 14 edges later, so the cases write
-``LATENCY 14``. This holds for both formats and every offset, because L
-counts from the last beat.
+``LATENCY 14``. This holds for a whole block in both formats and at every
+offset, because L counts from the last beat. A block that ends a short
+packet is later by the beats that fill it, and no ``LATENCY`` record is
+written for one.
 
 The accumulate span is held on every block of every run, whether the block
 completes or is only accumulated. The testbench takes the beats of each block
@@ -425,7 +427,7 @@ therefore keeps every checked outcome independent of it:
 * A COMMIT or a STATUS write is sent only after a ``SYNC``, unless the case
   means it to meet the traffic queued before it.
 * A STATUS read follows a ``SYNC`` and 60 cycles, because bits 8 to 11 reach
-  STATUS about three ``ring_clk`` cycles late. A STATUS clear is followed by
+  STATUS up to four ``ring_clk`` edges after they are set. A STATUS clear is followed by
   a ``SYNC`` and 120 cycles.
 * After a ``clk`` reset the reload handshake is still running, so no COMMIT
   or STATUS write follows before a ``SYNC`` and 120 cycles. Results that
@@ -971,6 +973,34 @@ mostly configuration words and the ``ring`` case; each crossing is seen at
 one phase (one seed, one period); and the simulation is two-state RTL from
 zero, with the project's own clock-gate and macro models.
 
+Release 3.1
+-----------
+
+Release 3.1 changes two lines of behaviour in release 3.0's RTL and REVISION,
+which reads 0x0301. In ``are_cfg_cdc`` the ``clk`` side's acknowledges of the
+load and status clear handshakes are no longer reset by ``rst_n``, so a load
+or clear answered before a short reset is not answered again after it. In
+``are_realign`` an empty packet is a first beat that is null throughout and
+last, so a null last beat of a longer packet ends its payload and
+``short_packet`` is set when the payload does not fill its block. The
+``resets`` and ``keep`` runs test both (see Resets across a load and the
+``keep`` row of Runs), and each fails with release 3.0's two files.
+
+On ``rtl/`` the bench check passed 16 of 16 items, with 100% of lines and
+branches covered and sign-off's mutants at 100% and 100% in control
+(``signoff run --only lock,design,bench,coverage,mutants``). The four-state
+run passed. ``make port-trace`` applies the two files' changes,
+``tests/cases/port_trace_3_1.patch``, to release 2.1's RTL as intended
+differences beside REVISION, since both files are equal in releases 2.1 and
+3.0. With the patch every port of the twelve tests is equal::
+
+    port trace: PASS, 12 of 12 tests equal
+
+``make mutant-proof`` gave the same results as on release 3.0's RTL (3
+jobs, 14.7 min): m19 and m27 proven, the other ten bounded to 11 cycles,
+every bad input refuted, and the environment's assumptions held on the slice
+to depth 30.
+
 Checks outside the testbench
 ----------------------------
 
@@ -1321,6 +1351,8 @@ was extended to every block. They are listed, not closed.
   scan. A copy of the RTL with two such stages still passed those runs with
   spans of 10 and 12 cycles. Only blocks that did not wait, and the
   ``latency`` run, catch it.
+* No ``LATENCY`` record checks the c+14+m of a block that ends a short
+  packet. Such blocks are checked for their results and spans only.
 * The zero fill of a short block counts in its span, so a short block may be
   scanned after its first possible cycle without being held. In the bench
   check this happened to 20 short blocks, with spans of 8 to 11 cycles.
