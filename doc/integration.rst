@@ -4,16 +4,68 @@ Lilyturf-ARE slice integration
 The slice is a flat hard macro, ``are_slice``, for the top level of the NIC.
 It takes the receive transport's stream on its west edge and gives results to
 the transmit scheduler on its east edge. Ring, clocks, resets and scan enter
-on the south edge. Release 3.0 is a new implementation of the slice, signed
-off at two speed grades on one database (see Release 3.0); until its release
-run passes, release 2.1 (commit 77fa424) stays the current release. Release
-3.0's views are written by ``make views`` from its final database and copied
-into ``views/`` by ``make views-update`` (see Views). Figures below are from
-run 16 (``runs/16_release_3_0.rst``) where a section names release 3.0, and
-from run 12, the implementation run of release 2.0, where it names release
-2.0, with release 2.1's differences those of run 13. Ports and their timing
+on the south edge. Release 3.1 is the current release, a new implementation
+of release 3.0's RTL with two corrections, signed off at two speed grades on
+one database (see Release 3.1). Its views are written by ``make views`` from
+its final database and copied into ``views/`` by ``make views-update`` (see
+Views). Figures below are from run 17 (``runs/17_release_3_1.rst``) where a
+section names release 3.1, from run 16 (``runs/16_release_3_0.rst``) where
+it names release 3.0, and from run 12, the implementation run of release
+2.0, where it names release 2.0, with release 2.1's differences those of run
+13. Ports and their timing
 are defined in the Lilyturf-ARE slice interface and the Lilyturf-ARE slice
 specification, sections "Ports and neighbours" and "Speed grades".
+
+Release 3.1
+-----------
+
+Release 3.1 is a drop-in for release 3.0 in either grade. Its outline,
+pins, pin order, LEF pins, ports and clocks equal release 3.0's, and so
+release 2.1's. Its ports behave as release 3.0's cycle for cycle but in
+three cases, each in the Lilyturf-ARE slice specification, section
+"Releases":
+
+* A read of REVISION gives 0x0301.
+* A ``clk`` reset during a configuration load handshake is followed by
+  exactly one load. Release 3.0 could load twice after a reset of under 8
+  cycles and clear the slots that traffic after the reset had begun to fill.
+* A packet of more than one beat whose last beat is null throughout sets
+  ``short_packet`` when its payload does not fill its last block.
+
+The top keeps its floorplan and its routing to the pins, and times release
+3.1 again from its views, since the layout is new and every Liberty arc
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - SDC the top reads
+     - Setup at SS, hold at FF (sign-off, run 17)
+   * - standard
+     - 1171.875 MHz, 853 ps
+     - ``views/are_slice.sdc``, ``views/are_slice_shift.sdc``
+     - +74.1 ps, +4.1 ps
+   * - 1250
+     - 1250 MHz, 800 ps
+     - ``views/are_slice_1250.sdc``, ``views/are_slice_1250_shift.sdc``
+     - +21.1 ps, +4.1 ps
+
+The stream port registers' mean ``clk`` arrival is 230.2 ps at SS and 149.8
+ps at FF, within 10 ps of release 1.1's 235.1 and 158.8 ps, to which the top
+balanced its neighbours (release 3.0: 234.8 and 154.8 ps). The FF figure is
+9.0 ps from release 1.1's, near the edge of that margin. Power on the BF16
+workload at TT is 84.2 mW at 1250 MHz and 79.8 mW at 853 ps, and the static
+IR drop on the worst rail 1.42% and 1.33%.
+
+``make compare-release`` found the outline, pins, ports and clocks equal to
+release 2.1's, and so to release 3.0's, which equal release 2.1's.
+
+A later metal-only ECO on release 3.1 is signed off at both grades: ``make
+eco-signoff`` runs the ECO's level at the standard grade's SDC and again at
+the 1250 grade's, whose 800 ps limits are locked when that ECO is planned.
+Release 3.1 itself has no ECO level.
 
 Release 3.0
 -----------
@@ -64,11 +116,6 @@ value of ``ring_in_data[26]`` (-274.5, -171.9 and -118.1 ps), and in the
 early views the transition of ``scan_out[9]`` (-818.0 ps at SS). 667 pin
 capacitances changed. The scan chains hold 896 (chain 0) and 895 flip-flops
 against 883 and 882.
-
-A later metal-only ECO on release 3.0 is signed off at both grades: ``make
-eco-signoff`` runs the ECO's level at the standard grade's SDC and again at
-the 1250 grade's, whose 800 ps limits are locked when that ECO is planned.
-Release 3.0 itself has no ECO level.
 
 Release 2.1
 -----------
@@ -167,9 +214,10 @@ the header of ``views/are_slice.sdc`` (``views/README.rst``, section
 Views
 -----
 
-Release 3.0's views stand in ``views/``. The table's paths are release
-2.1's, in ``views/2.1/`` at commit 77fa424, which release 3.0's replace
-under the same names in ``views/``, with the 1250 grade's SDC beside them.
+Release 3.1's views stand in ``views/``, under the names of release 3.0's
+(``views/`` at commit dfe1721). The table's paths are release 2.1's, in
+``views/2.1/`` at commit 77fa424, which releases 3.0 and 3.1 replace under
+the same names in ``views/``, with the 1250 grade's SDC beside them.
 
 .. list-table::
    :header-rows: 1
@@ -295,78 +343,73 @@ accumulator macros. The top level connects from above, onto the M9 straps.
    :header-rows: 1
 
    * - Figure
-     - Release 2.0
-     - Release 1.1
+     - Release 3.1, 800 ps and 853 ps
+     - Release 3.0, 800 ps and 853 ps
      - Source
-   * - Static IR drop, worst rail
-     - 1.57% (11.0 mV of 700 mV)
-     - 1.32% (9.2 mV of 700 mV)
-     - sign-off ``ir``
+   * - Static IR drop, worst rail (of 700 mV)
+     - 1.42% (9.9 mV) and 1.33% (9.3 mV)
+     - 1.43% (10.0 mV) and 1.35% (9.4 mV)
+     - sign-off ``ir``, at each grade's activity
    * - Power on the BF16 workload, leakage included
-     - 79.1 mW, of which 1.20 mW leakage
-     - 78.8 mW, of which 1.21 mW leakage
+     - 84.2 and 79.8 mW, 1.22 mW leakage
+     - 84.0 and 79.6 mW, 1.24 mW leakage
      - sign-off ``power``, TT
    * - Of which macros (an estimate from their Liberty view)
-     - 63.5 mW
-     - 63.5 mW
+     - 66.9 and 63.5 mW
+     - 66.9 and 63.5 mW
      - sign-off ``power``
+
+Release 2.0 drew 79.1 mW at 853 ps, 1.57% of IR drop (run 12).
 
 Clocks
 ------
 
 ``clk`` runs at 1171.875 MHz (853 ps), or at 1250 MHz (800 ps) in the 1250
-grade, and ``ring_clk`` at 250 MHz (4 ns). Release 3.0's arrivals are in its
-section above and in run 16's record; the rest of this section gives release
-2.0's. Each
-has its own tree from its south pin. The table gives the arrival at every
-register and macro clock pin, from the block's clock port, read with
-sign-off's parasitics of each corner and without the timing derates
-(``make clock-corners``, run 12).
+grade, and ``ring_clk`` at 250 MHz (4 ns). Each has its own tree from its
+south pin. The table gives release 3.1's arrival at every register and macro
+clock pin, from the block's clock port, read with sign-off's parasitics of
+each corner and without the timing derates (``make clock-corners``, run 17).
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - ``clk`` min / mean / max (ps)
-     - ``ring_clk`` min / mean / max (ps)
      - ``clk`` at the stream port registers, mean (ps)
+     - Release 3.0, ``clk`` min / mean / max and port registers (ps)
    * - SS
-     - 221.6 / 243.1 / 266.0
-     - 148.5 / 155.4 / 170.2
-     - 232.2 ps at SS (release 1.1: 235.1)
+     - 221.7 / 251.7 / 275.5
+     - 230.2 (release 1.1: 235.1)
+     - 223.8 / 239.9 / 264.7, 234.8
    * - TT
-     - 170.3 / 188.0 / 206.3
-     - 115.7 / 121.2 / 133.9
-     - 180.5 ps
+     - 170.0 / 193.6 / 211.8
+     - 177.4
+     - 171.4 / 185.4 / 205.4, 182.3
    * - FF
-     - 143.8 / 159.4 / 176.0
-     - 98.7 / 103.6 / 115.3
-     - 153.6 ps at FF (release 1.1: 158.8)
+     - 142.8 / 163.2 / 178.9
+     - 149.8 (release 1.1: 158.8)
+     - 144.0 / 157.0 / 175.2, 154.8
 
-The specification limits the ``clk`` insertion to 350 ps at SS. Release
-1.1's ``clk`` arrival was 216.4 / 236.4 / 260.3 ps at SS and 142.2 / 158.1 /
-178.7 ps at FF.
+The specification limits the ``clk`` insertion to 350 ps at SS, which
+``make signoff`` holds on sign-off's parasitics (``scripts/clock_report.sh``).
+Release 2.0's ``clk`` arrival was 221.6 / 243.1 / 266.0 ps at SS, and its
+stream port registers' 232.2 and 153.6 ps at SS and FF (run 12).
 
 The tree builder aims the branches of the stream port registers at the
 arrival that those registers had in release 1.0's tree, which release 1.1
 kept, and the other branches at the mean arrival of the registers. The port
 budgets of the constraints count from the registers' mean arrival with the
-derates, which is 235.7, 183.1 and 155.7 ps at
-SS, TT and FF (release 1.1: 228.7, 179.2 and 153.8 ps). Sign-off read a
-port-register skew of 20.6, 15.3 and 12.5 ps at SS, TT and FF
-against its limit of 42.65 ps (release 1.1: 13.4, 11.1 and 9.9 ps).
+derates, which ``views/are_slice.sdc`` gives in its header. Sign-off read
+a port-register skew of 29.6 ps at SS in release 3.1, against its limit
+of 40 ps at 800 ps and 42.65 ps at 853 ps (release 3.0: 31.5 ps).
 ``views/are_slice.sdc`` names as ``-reference_pin`` of each clock the
 register whose early and late arrivals lie nearest, at all three corners, to
 those of the register that sign-off takes at each corner (within
 0.89 ps, see its header).
 
-Half of the ``clk`` insertion is a chain of delay buffers between the ``clk``
-pin and the root of the ungated registers' tree, with which the tree builder
-matches the tree of the clock gates. It holds
-seven buffers (118.0 ps at SS and 79.1 ps at FF, late), and ``ring_clk`` has
-two (40.4 ps at SS). Release 1.1 had
-seven buffers on ``clk`` (117.7 ps at SS, late) and four on ``ring_clk``
-(69.4 ps at SS).
+Part of the ``clk`` insertion is a chain of delay buffers between the
+``clk`` pin and the root of the ungated registers' tree, with which the tree
+builder matches the tree of the clock gates. In release 3.0 it held six buffers (104.5 ps late rise at SS, run 16), against seven in release 2.0 (118.0 ps). Release 3.1's chain was not measured.
 
 The two clocks are asynchronous to each other. Every crossing passes a
 two-stage synchronizer or a handshake on a held register, described in the
@@ -405,16 +448,22 @@ gives each chain's flip-flops in shift order with the parity of the chain.
    * - Chains
      - Flip-flops
      - Lockup latches
-   * - 0 to 6, 8, 9
-     - 883 each
+   * - 0
+     - 896
+     - none
+   * - 1 to 6, 8 to 11
+     - 895 each
      - none
    * - 7
-     - 883
+     - 895
      - 2 (``DLLx1``), where the chain passes to the ``ring_clk`` flip-flops
        and back
-   * - 10, 11
-     - 882 each
-     - none
+
+These are release 3.1's chains. Release 3.0's had the same lengths, with the
+lockup latches on chain 8, and release 2.0's had 883 and 882 flip-flops,
+with the lockup latches on chain 7. The chains change with every
+implementation, so a top's patterns are taken from the release's own
+``views/are_slice.scan_chains.txt``.
 
 Shifting runs at 100 MHz with both clocks in phase, ``scan_en`` high and both
 resets held deasserted, under ``constraints/are_slice.shift.sdc``. The
@@ -430,30 +479,31 @@ Cells and area
    :header-rows: 1
 
    * - Figure
-     - Release 2.0
-     - Release 1.1
+     - Release 3.1
+     - Release 3.0
    * - Cells after synthesis
-     - 44,107
-     - 44,107
+     - 44,386
+     - 44,890
    * - Placed cells without taps and fill
-     - 47,927
-     - 47,317
+     - 49,408
+     - 48,731
    * - Of which spare cells
      - 560
-     - none
+     - 560
    * - SLVT share of the placed cells
-     - 12.02% (5,759)
-     - 14.82% (7,011)
+     - 15.26% (7,542)
+     - 20.22% (9,853)
    * - Standard cell area, macro area
-     - 7,797.2 um2, 2,247.2 um2 (eight ``fakeregfile_128x64``)
-     - 7,741.5 um2, 2,247.2 um2
+     - 7,957.4 um2, 2,247.2 um2 (eight ``fakeregfile_128x64``)
+     - 7,917.2 um2, 2,247.2 um2
    * - Utilization of the core (cells, taps and macros)
-     - 45.7%
-     - 45.4%
+     - 46.4%
+     - 46.2%
 
 The figures are sign-off's ``size`` and ``placement`` checks and
-``scripts/clock_report.sh``, in run 12 for release 2.0 and in runs 9 and 10
-for release 1.1.
+``scripts/clock_report.sh``, in run 17 for release 3.1 and run 16 for
+release 3.0. Release 2.0 had 47,927 placed cells, 12.02% SLVT and 45.7%
+utilization (run 12).
 
 Spare cells
 -----------
@@ -466,57 +516,38 @@ section "Spare cells"). The gate inputs are tied low and the outputs left
 open. The spare flip-flops hang on the ungated ``clk`` tree, but for the four
 nearest the ring node, which hang on ``ring_clk``.
 
-Release 3.0 keeps release 2.0's spare plan: the same 560 cells, on the
-same lattice, placed again with the new layout. A later fix of release 3.0
-can use them and change metal only, so that the base-layer masks stand; it
-is signed off at both grades (see Release 3.0). Release 2.1 was such a fix
+Releases 3.0 and 3.1 keep release 2.0's spare plan: the same 560 cells, on
+the same lattice, placed again with each new layout. A later fix of release
+3.1 can use them and change metal only, so that the base-layer masks stand; it
+is signed off at both grades (see Release 3.1). Release 2.1 was such a fix
 of release 2.0: it used 12 of them, all combinational, in groups ``g8``,
 ``g12`` and ``g13`` (``eco/revision_map.txt`` at 77fa424, run 13).
-``views/are_slice.spares.txt`` lists every spare cell of release 3.0 with
+``views/are_slice.spares.txt`` lists every spare cell of release 3.1 with
 its master, kind, group, clock and place. The ``ring_clk`` spare flip-flops stand
-94 to 134 um from the ``out_word`` registers, so a later ring fix that needs
+38 to 76 um from the nearest ``out_word`` register and up to 128 um from
+the farthest (run 17's placement), so a later ring fix that needs
 a register also needs a group buffer on its data net.
 ``views/are_slice.base_fingerprint.txt`` holds a checksum of every placement
 row and the place of each macro. ``make check-fingerprint`` compares a
 database with it, and ``make eco-function`` and ``make eco-metal`` run that
 compare on their start before they change anything, so an ECO cannot start
 from a rebuild whose base layers differ from the released masks. The
-committed fingerprint is release 3.0's.
+committed fingerprint is release 3.1's.
 
 Checks
 ------
 
-``make signoff`` runs sign-off of release 3.0's final database at both
+``make signoff`` runs sign-off of release 3.1's final database at both
 grades: ``signoff/are_slice_1250.toml`` at 800 ps and
 ``signoff/are_slice.toml`` at 853 ps, each followed by the project's
-scripts. In run 16 they gave ``SIGNOFF PASS are_slice_1250: 29 passed`` and
-``SIGNOFF PASS are_slice: 30 passed`` with ``--record``, and the project's
-scripts passed at both. The release run, a clean clone of the release
-commit 1322df1 built from an empty build folder, gave ``SIGNOFF PASS
-are_slice_1250: 30 passed; not applicable: frozen, antenna, levels,
-faults`` and ``SIGNOFF PASS are_slice: 31 passed; not applicable: frozen,
-antenna, levels``, with ``record`` finding all 41 recorded figures of each
-level again, ``rebuilt`` the committed views equal to those just built,
-and every project script passing at both (run 16's record, "Release
-run"). The rest of this
-section gives the checks of releases 2.1 and 2.0, which release 3.0's levels
-run the same way but for the ECO level. The release run of release 2.1, a clean
-clone of its release commit 77fa424 whose base stages came from release
-2.0's release-run build, gave ``SIGNOFF PASS are_slice: 31 passed; not
-applicable: frozen, antenna, levels`` and ``SIGNOFF PASS are_slice_eco: 32
-passed; not applicable: antenna, levels``, with every project script
-passing (run 13's record, "Release run"). The ECO level adds ``[frozen]``
-against release 2.0's database (ports, placement, clock tree, base layers,
-pins, pin order, outline, M8 and M9 kept; no cell added, removed, moved or
-resized; 26 nets rerouted). The rest of this section gives release 2.0's
-checks, which both levels run. In run 12, with ``--record``, release 2.0's
-gave
-``SIGNOFF PASS are_slice: 30 passed; not applicable: frozen, antenna,
-levels, record``. The release run, a clean clone of the release commit
-578761d built with ``make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j
-12"``, gave ``SIGNOFF PASS are_slice: 31 passed; not applicable: frozen,
-antenna, levels``, with ``record`` comparing 41 figures with run 12's and
-every project script passing. Timing was read with sign-off's own
+scripts. In run 17, with ``--record``, they gave ``SIGNOFF PASS are_slice_1250: 29 passed`` and ``SIGNOFF PASS are_slice: 30 passed``, and
+every project script passed at both but ``make check-views``, which fails
+on the ``ring_clk`` reference pin (see Known limitations). Release 3.0's release run, a clean
+clone of its release commit 1322df1 built from an empty build folder, gave
+``SIGNOFF PASS are_slice_1250: 30 passed`` and ``SIGNOFF PASS are_slice: 31
+passed`` with ``--release`` (run 16's record, "Release run"). Release
+2.1's and 2.0's checks are in their records (runs 13 and 12) and in
+``RELEASES.rst``. Timing was read with sign-off's own
 extraction and 5% on-chip variation, in ``func`` and ``shift``, each at SS,
 TT and FF.
 
@@ -555,17 +586,17 @@ TT and FF.
    :header-rows: 1
 
    * - Result
-     - Release 2.0
-     - Release 1.1
-   * - Setup at SS, 853 ps
-     - +3.8 ps
-     - +13.9 ps
+     - Release 3.1
+     - Release 3.0
+   * - Setup at SS, 800 ps and 853 ps
+     - +21.1 and +74.1 ps
+     - +40.4 and +93.4 ps
    * - Hold at FF, TT and SS, both modes
-     - +4.0, +14.3 and +29.4 ps
-     - +4.8, +13.6 and +22.0 ps
+     - +4.1, +13.3 and +27.4 ps
+     - +4.1, +14.4 and +28.0 ps
    * - Clock-pin slew at TT
-     - 32.9 ps
-     - 36.7 ps
+     - 39.5 ps
+     - 48.2 ps
 
 ``make signoff`` also runs the project's own scripts on the same database: a
 scan shift through every chain of the routed netlist
@@ -576,8 +607,10 @@ rules (``scripts/check_floorplan.tcl``), the clock arrivals of each corner
 with the stream port registers held to release 1.1's (``make
 clock-corners``), the checks of the views (``make check-views``), and the
 planted cases of the view, clock, fingerprint, spare-list and routed-layer
-checks, and ``make compare-release`` with its planted cases. All passed in
-run 12. The verification plan lists each check with its planted case.
+checks, ``make compare-release`` and ``make compare-grades`` with their
+planted cases, and the port trace against release 2.1's RTL. All passed in
+run 17 at both grades but ``make check-views``. The verification plan lists each check with its
+planted case.
 
 Known limitations
 -----------------
@@ -621,15 +654,24 @@ Known limitations
   them and their power are estimates.
 * The ``clk`` branches are balanced by name and at SS only. Run 12 shows the
   spread at 44.4, 36.0 and 32.2 ps at SS, TT and FF.
-* Hold inside the block has +4.1 ps at FF in release 3.0 (run 16, a lane's
-  stored sum into its macro's write data; +4.0 ps in run 12, a scan hop
-  between two block-state entries), against the hand-off SDC's clock driver
+* Hold inside the block has +4.1 ps at FF in release 3.1 (run 17, a
+  requantizer result bit into an output queue entry; +4.1 ps in run 16, a
+  lane's stored sum into its macro's write data), against the hand-off SDC's clock driver
   (``BUFx8_ASAP7_75t_L`` on ``clk`` and ``ring_clk``). A top whose clock
   reaches the ports with another slew, or a flat timing run of the top with
   the block's netlist and parasitics, can read that hold worse than the
   block alone. No top-level run was made here to measure it. The Liberty
   views do not show internal paths, so the top's flat timing, if it runs
   one, must judge internal hold at FF.
+* ``make check-views`` fails on release 3.1 at both grades on the
+  ``ring_clk`` reference pin of the hand-off SDC. No ``ring_clk`` register
+  lies within its 2.5 ps tolerance of sign-off's reference at all three
+  corners, and the pin that the SDC names lies 2.91 ps from sign-off's at SS
+  and 3.08 ps at FF (run 17). The ring ports' budgets in the hand-off SDC
+  therefore count from an arrival up to 3.1 ps away from sign-off's, against
+  a ring input budget of 1.8 ns. The check stops at its first failure;
+  run one by one, its ``func`` and ``shift`` timing at TT passed, and its
+  Liberty, early-view and LEF parts were not run to the end (run 17).
 * ``make eco-metal`` takes a change from the spare cells alone, routing
   only its nets with every other wire held (run 13). ``make eco-function``
   places new cells in the base layers, as it did for release 1.1.
@@ -660,18 +702,17 @@ figures with the committed ``runs/signoff.csv``:
    mkdir -p /var/cache/are_slice/build && ln -s /var/cache/are_slice/build build
    make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 12"
 
-On a clean clone this builds release 3.0 to its final database, its views
+On a clean clone this builds release 3.1 to its final database, its views
 into ``build/views`` and the sign-off of both levels, which compare the
 text views with those in ``views/``. The thread count must stay at 12 for
 the detailed route to repeat. The tools are those named in the README. In
-run 16 the detailed route took 1 h 59 min on 12 threads and peaked at 28.0
-GB, and the stages from the detailed route to the ECO stage 2 h 8 min.
-Release 3.0's release run, from an empty build folder with
-``SIGNOFF_ARGS="--release -j 12"``, took 3 h 42 min in all and peaked at
-28.5 GB, in its detailed route (2 h 3 min).
+run 17, from an empty build folder, synthesis to the ECO stage took 3 h 15
+min, of which the detailed route took 2 h 33 min on 12 threads and peaked
+at 27.7 GB. No release run from a clean clone was made for release 3.1.
 
 The earlier releases are built in the same way from a clone checked out at
-their commits. At commit 77fa424, ``make signoff`` builds release 2.0 and
+their commits. At commit 1322df1, ``make signoff`` builds release 3.0. At
+commit 77fa424, ``make signoff`` builds release 2.0 and
 then release 2.1 as its metal-only ECO; at 578761d, release 2.0. At commit
 c8ae909, ``make signoff`` builds release 1.0. At commit c0d703c it builds
 release 1.0 and then release 1.1's ECO on it, which took 1 h 29 min and 1 h

@@ -181,3 +181,13 @@ Area is standard cells, taps and macros.
      - 0 (router); no deck marker beyond stock rules
      - 10,258
      - ``16_release_3_0.rst``
+   * - 17
+     - ec8a194
+     - GDS, sign-off of both grades (release 3.1)
+     - +21.1
+     - 0.0
+     - +4.1
+     - 0
+     - 0 (router); no deck marker beyond stock rules
+     - 10,204.6
+     - ``17_release_3_1.rst``

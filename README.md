@@ -16,47 +16,50 @@ grades, each with its own SDC:
 
 ![routed are_slice](doc/images/routed.png)
 
-The picture shows the routed design of release 3.0 (run 16). The input
+The picture shows the routed design of release 3.1 (run 17). The input
 stream enters on the west edge and the results leave on the east edge. The
 accumulator macros stand in back-to-back pairs on the north and south edges,
 each with its lane beside its pin edge.
 
-**Status.** Release 3.0 is the current release, signed off at both grades:
-its release run, `make signoff --release` on a clean clone of the release
-commit 1322df1 with an empty build folder, gave `SIGNOFF PASS
-are_slice_1250: 30 passed` at 800 ps and `SIGNOFF PASS are_slice: 31
-passed` at 853 ps, and every project script passed at both
-(`runs/16_release_3_0.rst`, "Release run"). It rebuilt run 16's database,
-whose figures are below; the RTL was frozen at commit c09b7e9, each change
-answering a group of the first step at 800 ps
-(`runs/14_first_step_800.rst`). Release 3.0 is a drop-in for release 2.1
-in either grade: outline, pins, ports and clocks are equal (`make
-compare-release`), and REVISION reads 0x0300. Open items are listed in
-`RELEASES.rst`, section 3.0.
+**Status.** Release 3.1 is release 3.0's RTL with two corrections (a short
+`rst_n` during a configuration load is followed by exactly one load, and a
+null last beat sets `short_packet` when the payload does not fill its
+block), laid out again from synthesis in run 17 (`runs/17_release_3_1.rst`).
+One `make signoff` run with `--record` gave `SIGNOFF PASS are_slice_1250:
+29 passed` at 800 ps and `SIGNOFF PASS are_slice: 30 passed` at 853 ps.
+Every project script passed at both grades but `make check-views`, which
+fails on the `ring_clk` reference pin of the hand-off SDC (2.91 ps from
+sign-off's at SS, 2.5 ps allowed), so `make signoff` ends failed and
+release 3.1 is not yet signed off as a whole; no release run from a clean
+clone was made. Release 3.0 (release commit 1322df1) stays signed off by its
+release run (`runs/16_release_3_0.rst`). Release 3.1 is a drop-in for
+release 3.0 in either grade: outline, pins, ports and clocks are equal
+(`make compare-release`), and REVISION reads 0x0301. Open items are listed
+in `RELEASES.rst`, section 3.1.
 
 ## Targets and results
 
-Sign-off's figures of run 16's final database at each grade (`runs/signoff.csv`),
-which the release run gave again, with release 2.1's (run 13) in the last column.
+Sign-off's figures of run 17's final database at each grade (`runs/signoff.csv`),
+with release 3.0's (run 16) in the last column.
 
-| Target | Limit | 1250 grade, 800 ps | Standard grade, 853 ps | Release 2.1, 853 ps |
+| Target | Limit | 1250 grade, 800 ps | Standard grade, 853 ps | Release 3.0, 800 and 853 ps |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 26 ps uncertainty, `func` | 0 ps | +40.4 ps; TT +124.7, FF +161.6 | +93.4 ps; TT +177.7, FF +214.6 | +3.8 ps; TT +135.1, FF +189.8 |
-| Hold at FF, TT and SS, both modes | 0 ps | +4.1, +14.4, +28.0 ps | the same | +4.0, +14.3, +29.4 ps |
+| Setup at SS, 5% OCV, 26 ps uncertainty, `func` | 0 ps | +21.1 ps; TT +120.8, FF +150.0 | +74.1 ps; TT +173.8, FF +203.0 | +40.4 and +93.4 ps |
+| Hold at FF, TT and SS, both modes | 0 ps | +4.1, +13.3, +27.4 ps | the same | +4.1, +14.4, +28.0 ps |
 | Slew, load | Liberty limits | met at every corner | met | met |
-| Clock-pin slew at TT | 60 ps | 48.2 ps | the same | 33.0 ps |
-| Skew at port registers, SS | 5% of the period | 31.5 ps (40 ps) | 31.5 ps (42.65 ps) | 20.6 ps |
-| `clk` at the stream port registers, SS and FF | within 10 ps of release 1.1's 235.1 and 158.8 ps | 234.8 and 154.8 ps | the same | 232.2 and 153.6 ps |
-| Clock insertion at SS, `clk` | 350 ps | 223.8 / 239.9 / 264.7 ps (min / mean / max) | the same | 221.6 / 243.1 / 266.0 ps |
+| Clock-pin slew at TT | 60 ps | 39.5 ps | the same | 48.2 ps |
+| Skew at port registers, SS | 5% of the period | 29.6 ps (40 ps) | 29.6 ps (42.65 ps) | 31.5 ps |
+| `clk` at the stream port registers, SS and FF | within 10 ps of release 1.1's 235.1 and 158.8 ps | 230.2 and 149.8 ps | the same | 234.8 and 154.8 ps |
+| Clock insertion at SS, `clk`, on sign-off's parasitics | 350 ps | 221.7 / 251.7 / 275.5 ps (min / mean / max) | the same | 223.8 / 239.9 / 264.7 ps |
 | BF16 and FP32 throughput | 5 cycles a block | 4.011 and 4.035 | the same (the bench runs at 853 ps) | 4.011 and 4.035 |
 | One-block packets to one slot | 5 cycles a block | 4.086 to 4.406; FP32 at offset 5: 5.812 (bounded by five beats a block) | the same | the same |
 | First beat in the port register to last accumulator write | 12 cycles | 11 (FP32 at a nonzero offset), 9 (BF16) | the same | the same |
-| SLVT share | 25% of cells (aim 20%) | 20.22% | the same | 12.02% |
-| Static IR drop | 2% a rail | 1.43% at 1250 MHz activity | 1.35% | 1.57% |
-| Power on the BF16 workload, typical |  | 84.0 mW (macros 66.9 mW, an estimate) | 79.6 mW | 79.1 mW |
-| Cells (estimate 52,000) | ceiling 104,000 | 44,890 synthesized; 48,731 placed without taps and fill, 560 of them spares | the same | 44,283; 47,927 |
-| Outline, utilization | fixed at freeze, 46% | 181.44 x 129.6 um, 46.2% | the same | 181.44 x 129.6 um, 45.7% |
-| Scan | 12 chains within 5% | 12 chains of 896 and 895 flip-flops | the same | 883 and 882 |
+| SLVT share | 25% of cells (aim 20%) | 15.26% | the same | 20.22% |
+| Static IR drop | 2% a rail | 1.42% at 1250 MHz activity | 1.33% | 1.43% and 1.35% |
+| Power on the BF16 workload, typical |  | 84.2 mW (macros 66.9 mW, an estimate) | 79.8 mW | 84.0 and 79.6 mW |
+| Cells (estimate 52,000) | ceiling 104,000 | 44,386 synthesized; 49,408 placed without taps and fill, 560 of them spares | the same | 44,890; 48,731 |
+| Outline, utilization | fixed at freeze, 46% | 181.44 x 129.6 um, 46.4% | the same | 181.44 x 129.6 um, 46.2% |
+| Scan | 12 chains within 5% | 12 chains of 896 and 895 flip-flops | the same | the same |
 | Routing, DRC, LVS | none | 0 router markers; no deck marker beyond stock rules; LVS clean | the same | the same |
 | Coverage, mutants | 90%; 85% of 30, 70% of 20 in control | 100% lines and branches; 100%, 100% | the same | the same |
 
@@ -68,10 +71,10 @@ and earlier releases' figures in `RELEASES.rst`.
 The project needs the tools of the ASAP7 kit installed with
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus
 Verilog, Python 3, jq, and the `signoff` command, which is the project's
-sign-off. Run 16 was built with OpenROAD 26Q2, Yosys 0.69+post (git sha1
+sign-off. Run 17 was built with OpenROAD 26Q2, Yosys 0.69+post (git sha1
 v0.69) and the flow scripts in `$FLOW_HOME` (their checksum is in
 `views/are_slice.base_fingerprint.txt`). The Makefile pins each stage's
-thread count to run 16's, whatever `NUM_CORES` says: 8 up to global route
+thread count to run 16's and 17's, whatever `NUM_CORES` says: 8 up to global route
 and 12 from the detailed route on, the count at which the detailed route
 of releases 2.0 and 2.1 repeated. Make `build/` a link to a folder outside
 the checkout.
@@ -92,11 +95,12 @@ the checkout.
 | `python3 scripts/grade_sdc.py` | writes both grades' `func` SDC from `constraints/are_slice.func.sdc.in` |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` from the reference model |
 
-Release 3.0 is built by `make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j
-12"` on a clean clone with an empty `build/` (3 h 42 min for its release
-run at 1322df1). Earlier releases are built from their own commits, each
-in a clean clone with a build folder of its own:
+Release 3.1 is built by `make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 12"`
+from an empty `build/` (run 17: 3 h 15 min to the ECO stage, 1 h 20 min for
+the views and both levels). Earlier releases are built from their own
+commits, each in a clean clone with a build folder of its own:
 
+    git checkout 1322df1 && make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"   # 3.0
     git checkout 77fa424 && make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"   # 2.0, then 2.1 as its ECO
     git checkout 578761d && make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"   # 2.0
     git checkout c0d703c && make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"   # 1.0, then 1.1 as its ECO
@@ -107,7 +111,7 @@ in a clean clone with a build folder of its own:
 | Path | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, verification plan, design review |
-| `views/` | release 3.0's text views: LEF, late and early Liberty at SS, TT and FF, `func` and `shift` SDC of both grades, scan chains, spare list, base fingerprint |
+| `views/` | release 3.1's text views: LEF, late and early Liberty at SS, TT and FF, `func` and `shift` SDC of both grades, scan chains, spare list, base fingerprint |
 | `RELEASES.rst` | release notes and earlier releases' figures |
 | `rtl/` | Verilog of the slice, one module a file |
 | `tb/` | testbench, memory model, four-state bench, cell models for own simulations |
