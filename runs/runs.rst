@@ -183,11 +183,11 @@ Area is standard cells, taps and macros.
      - ``16_release_3_0.rst``
    * - 17
      - ec8a194
-     - GDS, sign-off of both grades (release 3.1)
-     - +21.1
+     - release 3.1: the RTL's two corrections laid out from synthesis with run 16's flow, +0.5 after global route, routed with 0 markers, ECO stage 2 swaps; SIGNOFF PASS of ``are_slice_1250`` and ``are_slice`` (853 ps, +74.1) with ``--record``; every project script passed but ``check-views`` (``ring_clk`` reference pin 2.91 ps off, 2.5 allowed)
+     - +21.1 (at 800 ps)
      - 0.0
-     - +4.1
+     - +4.1 at FF (both modes)
      - 0
      - 0 (router); no deck marker beyond stock rules
-     - 10,204.6
+     - 10,204.6 (cells and macros; taps not counted)
      - ``17_release_3_1.rst``
