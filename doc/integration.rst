@@ -669,9 +669,13 @@ Known limitations
   corners, and the pin that the SDC names lies 2.91 ps from sign-off's at SS
   and 3.08 ps at FF (run 17). The ring ports' budgets in the hand-off SDC
   therefore count from an arrival up to 3.1 ps away from sign-off's, against
-  a ring input budget of 1.8 ns. The check stops at its first failure;
-  run one by one, its ``func`` and ``shift`` timing at TT passed, and its
-  Liberty, early-view and LEF parts were not run to the end (run 17).
+  a ring input budget of 1.8 ns. The check stops at its first failure.
+  Run one by one afterwards, its timing at TT and its LEF check passed,
+  but its checks of the late and early Liberty views failed at SS, TT and
+  FF, with the views' input setup about 75 ps above sign-off's (run 17's
+  record, "Sign-off"). The cause was not found, so release 3.1's Liberty
+  views must not be used for sign-off at the top until it is; the netlist
+  and SPEF with the hand-off SDC passed at TT within 1 ps.
 * ``make eco-metal`` takes a change from the spare cells alone, routing
   only its nets with every other wire held (run 13). ``make eco-function``
   places new cells in the base layers, as it did for release 1.1.

@@ -117,11 +117,15 @@ sign-off's reference at SS and 3.08 ps at FF, against 2.5 ps allowed. The
 writer picks the register nearest sign-off's at all three corners together,
 and on this tree no ``ring_clk`` register comes within 2.5 ps at every
 corner. The check stops at its first failure, so its remaining parts were
-run afterwards one by one at ``are_slice``: ``func`` TT and ``shift`` TT
-passed within 1 ps, ``func`` FF and ``shift`` SS failed on the same
-reference pin alone. The Liberty, early-view and LEF checks of the views
-were not finished in this session. The fix, a ``ring_clk`` tree or a
-reference choice that meets the tolerance, is open; the tolerance was not
-changed.
+run afterwards one by one at ``are_slice``, outside ``make signoff``:
+``func`` TT and ``shift`` TT passed within 1 ps, ``func`` FF, ``shift`` SS
+and ``shift`` FF failed on the same reference pin alone, and the LEF check
+passed. The Liberty checks of the late views and of the late and early
+views together failed at SS, TT and FF: the view's setup at the inputs came
+out about 75 ps above sign-off's (``s_axis_tdata[241]``: 320.1 ps against
+244.8 ps at SS, 37.6 ps allowed), and at ``scan_out[10]`` 45 ps above at TT
+and FF. Whether this is a fault of release 3.1's Liberty views or of that
+one-by-one run, which took the level's settings from a make file of its own,
+was not found out. Both are open, and no tolerance was changed.
 
 No release run from a clean clone was made for release 3.1.

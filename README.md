@@ -29,7 +29,9 @@ One `make signoff` run with `--record` gave `SIGNOFF PASS are_slice_1250:
 29 passed` at 800 ps and `SIGNOFF PASS are_slice: 30 passed` at 853 ps.
 Every project script passed at both grades but `make check-views`, which
 fails on the `ring_clk` reference pin of the hand-off SDC (2.91 ps from
-sign-off's at SS, 2.5 ps allowed), so `make signoff` ends failed and
+sign-off's at SS, 2.5 ps allowed) and, run part by part afterwards, on the
+Liberty views (input setup about 75 ps above sign-off's, cause not found),
+so `make signoff` ends failed and
 release 3.1 is not yet signed off as a whole; no release run from a clean
 clone was made. Release 3.0 (release commit 1322df1) stays signed off by its
 release run (`runs/16_release_3_0.rst`). Release 3.1 is a drop-in for
