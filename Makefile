@@ -275,7 +275,7 @@ VIEW_EARLY_TOLERANCE_PS := 3
 VIEW_SUPPLY_LAYER := M9
 view_check_settings = VIEWS=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_CORNER=$(1) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing \
   VIEW_LIBRARIES='$(call view_libraries,$(1))'
-view_timing = $(call view_check_settings,$(1)) VIEW_MODE=$(or $(4),func) VIEW_SDC=$(2) VIEW_TOLERANCE_PS=$(VIEW_SLACK_TOLERANCE_PS) \
+view_timing = $(call view_check_settings,$(1)) VIEW_MODE=$(or $(4),func) VIEW_SDC=$(2) VIEW_TOLERANCE_PS=$(VIEW_SLACK_TOLERANCE_PS) VIEW_TAG_PREFIX=$(5) \
   VIEW_REFERENCE_TOLERANCE_PS=$(VIEW_REFERENCE_TOLERANCE_PS) \
   $(STA) scripts/check_view_timing.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_WORK)/$(3).log
 view_model = $(call view_check_settings,$(1)) VIEW_LIBERTY=$(2) VIEW_EARLY_LIBERTY=$(4) VIEW_HARNESS=$(CURDIR)/tests/cases/are_slice_harness.v \
@@ -303,14 +303,14 @@ check-views-cases: check-views
 	! $(call same_parasitics,$(VIEW_WORK)/bad_parasitics.spef,$(RESULTS)/6_final.spef) | tee $(VIEW_WORK)/bad_parasitics.log
 	grep -q 'FAIL parasitics .*bad_parasitics.spef is missing or differs' $(VIEW_WORK)/bad_parasitics.log
 	rm $(VIEW_WORK)/bad_parasitics.spef
-	! $(call view_timing,SS,$(CURDIR)/tests/cases/bad_view_source.sdc,bad_view_source)
+	! $(call view_timing,SS,$(CURDIR)/tests/cases/bad_view_source.sdc,bad_view_source,,case_)
 	grep -q 'FAIL plain SDC bad_view_source.sdc line 1: invalid command name "source"' $(VIEW_WORK)/bad_view_source.log
 	sed 's/\(-clock ring_clk -reference_pin \[get_pins {\)[^}]*/\1u_ring_node.out_word[0]$$_DFF_P_\/CLK/' $(VIEWS)/$(VIEW_GRADE).sdc > $(VIEW_WORK)/bad_view_reference.sdc
 	grep -q 'ring_clk -reference_pin \[get_pins {u_ring_node.out_word\[0\]' $(VIEW_WORK)/bad_view_reference.sdc
-	! $(call view_timing,SS,$(VIEW_WORK)/bad_view_reference.sdc,bad_view_reference)
-	grep -q '^FAIL reference ring_clk SS: the hand-off pin lies ' $(VIEW_WORK)/bad_view_reference.log
+	! $(call view_timing,SS,$(VIEW_WORK)/bad_view_reference.sdc,bad_view_reference,,case_)
+	grep -q '^FAIL reference ring_clk SS: the hand-off -max pin lies ' $(VIEW_WORK)/bad_view_reference.log
 	grep -v '^set_false_path -hold' $(VIEWS)/$(VIEW_GRADE)_shift.sdc > $(VIEW_WORK)/bad_view_shift.sdc
-	! $(call view_timing,FF,$(VIEW_WORK)/bad_view_shift.sdc,bad_view_shift,shift)
+	! $(call view_timing,FF,$(VIEW_WORK)/bad_view_shift.sdc,bad_view_shift,shift,case_)
 	grep -q '^FAIL hold FF ' $(VIEW_WORK)/bad_view_shift.log
 	tclsh tests/cases/bad_view_arc.tcl $(VIEWS)/are_slice_SS.lib m_axis_tvalid $(VIEW_WORK)/bad_view_arc.lib
 	! $(call view_model,SS,$(VIEW_WORK)/bad_view_arc.lib,bad_view_arc)

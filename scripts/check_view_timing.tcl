@@ -2,7 +2,12 @@
 # SIGNOFF_TIMING, VIEW_SDC (the mode's hand-off SDC unless a case names another) and VIEW_TOLERANCE_PS
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
+# A planted case names a VIEW_TAG_PREFIX, so that its files do not replace those of the views,
+# which check_view_model.tcl reads.
 set tag [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+if {[info exists ::env(VIEW_TAG_PREFIX)]} {
+  set tag $::env(VIEW_TAG_PREFIX)$tag
+}
 set views $::env(VIEWS)
 set sdc $::env(VIEW_SDC)
 set tolerance $::env(VIEW_TOLERANCE_PS)
@@ -254,24 +259,46 @@ close $channel
 puts "port slacks: [dict get $sources signoff] from sign-off's endpoints, [dict get $sources plain] from this session,\
   [dict get $sources latest] held to their latest path"
 
-# Reference pins: early and late arrival of the hand-off pin at this corner beside those of the
-# register that sign-off chose at this corner alone, whose arrivals the harness counts from.
+# Reference pins: a -max budget counts from its pin's late arrival and a -min budget from its
+# pin's early arrival. Each is held to the same arrival of the register that sign-off chose at
+# this corner alone, whose arrivals the harness counts from.
 set reference_tolerance $::env(VIEW_REFERENCE_TOLERANCE_PS)
+set hand_off {}
+foreach {- clock pin side} [regexp -all -inline {\-clock (\S+) -reference_pin \[get_pins \{([^\}]*)\}\] -(max|min) } $text] {
+  if {[dict exists $hand_off $clock $side] && [dict get $hand_off $clock $side] ne $pin} {
+    fail "reference $clock: the -$side budgets name more than one pin"
+  }
+  dict set hand_off $clock $side $pin
+}
+if {![dict size $hand_off]} {
+  fail "reference: [file tail $sdc] has no budget with -reference_pin and -max or -min"
+}
 set channel [open $::env(VIEW_WORK)/reference_$tag.tsv w]
-foreach {- clock pin} [lsort -unique -stride 3 -index 1 [regexp -all -inline {\-clock (\S+) -reference_pin \[get_pins \{([^\}]*)\}\]} $text]] {
-  set early [get_property [get_pins $pin] arrival_min_rise]
-  set late [get_property [get_pins $pin] arrival_max_rise]
-  set counted [expr {[dict exists $chosen $clock] ? [get_pins [dict get $chosen $clock]] : [get_pins $pin]}]
-  puts $channel [join [list $clock [get_property $counted arrival_min_rise] [get_property $counted arrival_max_rise]] \t]
-  set line [format "reference %s %s: %.2f to %.2f ps" $clock $corner $early $late]
-  if {[dict exists $chosen $clock] && [dict get $chosen $clock] ne $pin} {
-    set other [get_pins [dict get $chosen $clock]]
-    set other_early [get_property $other arrival_min_rise]
-    set other_late [get_property $other arrival_max_rise]
-    append line [format ", sign-off's %s %.2f to %.2f ps" [dict get $chosen $clock] $other_early $other_late]
-    set off [expr {max(abs($early - $other_early), abs($late - $other_late))}]
-    if {$off > $reference_tolerance} {
-      fail [format "reference %s %s: the hand-off pin lies %.2f ps from sign-off's, %.2f ps allowed" $clock $corner $off $reference_tolerance]
+dict for {clock sides} $hand_off {
+  if {[dict size $sides] != 2} {
+    fail "reference $clock: [file tail $sdc] has budgets of one side only"
+    continue
+  }
+  set early [get_property [get_pins [dict get $sides min]] arrival_min_rise]
+  set late [get_property [get_pins [dict get $sides max]] arrival_max_rise]
+  if {[dict exists $chosen $clock]} {
+    set counted [get_pins [dict get $chosen $clock]]
+    set counted_early [get_property $counted arrival_min_rise]
+    set counted_late [get_property $counted arrival_max_rise]
+  } else {
+    set counted_early $early
+    set counted_late $late
+  }
+  puts $channel [join [list $clock $counted_early $counted_late] \t]
+  set line [format "reference %s %s: -min pin early %.2f ps, -max pin late %.2f ps" $clock $corner $early $late]
+  if {[dict exists $chosen $clock]} {
+    append line [format ", sign-off's %s %.2f and %.2f ps" [dict get $chosen $clock] $counted_early $counted_late]
+    foreach side {min max} here [list $early $late] there [list $counted_early $counted_late] {
+      set off [expr {abs($here - $there)}]
+      if {$off > $reference_tolerance} {
+        fail [format "reference %s %s: the hand-off -%s pin lies %.2f ps from sign-off's, %.2f ps allowed" \
+          $clock $corner $side $off $reference_tolerance]
+      }
     }
   }
   puts $line

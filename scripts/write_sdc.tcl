@@ -17,10 +17,12 @@ foreach corner $corners {
 }
 
 # Sign-off counts the port budgets at each corner from the register whose arrival, midway between
-# early and late, lies nearest the mean of all registers. Two registers with the same midpoint
-# can differ by over 1 ps in early and late arrival, so the reference pin here is the register
-# whose early and late arrivals lie nearest to those of each corner's nearest register, at every
-# corner together.
+# early and late, lies nearest the mean of all registers. An input or output budget with -max
+# counts from the reference pin's late arrival, and one with -min from its early arrival. Two
+# registers with the same midpoint can differ by a few ps in early and late arrival, and the
+# register nearest the mean is not the same at every corner, so each clock gets two reference
+# pins: for -max the register whose late arrival lies nearest, at every corner together, to the
+# late arrival of each corner's nearest register, and for -min the one whose early arrival does.
 set chosen {}
 set table {}
 dict for {clock pins} $arrival {
@@ -53,22 +55,25 @@ dict for {clock pins} $arrival {
     }
     dict set nearest $corner [dict get $pins $best $corner]
   }
-  set best ""
-  foreach pin $complete {
-    set off 0.0
-    foreach corner $corners {
-      lassign [dict get $pins $pin $corner] early late
-      lassign [dict get $nearest $corner] nearest_early nearest_late
-      set off [expr {max($off, abs($early - $nearest_early), abs($late - $nearest_late))}]
+  foreach side {min max} index {0 1} {
+    set best ""
+    foreach pin $complete {
+      set off 0.0
+      foreach corner $corners {
+        set value [lindex [dict get $pins $pin $corner] $index]
+        set target [lindex [dict get $nearest $corner] $index]
+        set off [expr {max($off, abs($value - $target))}]
+      }
+      if {$best eq "" || $off < $best_off} {
+        set best $pin
+        set best_off $off
+      }
     }
-    if {$best eq "" || $off < $best_off} {
-      set best $pin
-      set best_off $off
-    }
+    dict set chosen $clock $side $best
   }
-  dict set chosen $clock $best
   foreach corner $corners {
-    lassign [dict get $pins $best $corner] early late
+    set early [lindex [dict get $pins [dict get $chosen $clock min] $corner] 0]
+    set late [lindex [dict get $pins [dict get $chosen $clock max] $corner] 1]
     lassign [dict get $nearest $corner] nearest_early nearest_late
     lappend table [format "#   %-9s %-6s %7.1f %7.1f %7.1f %7.1f %7.1f" $clock $corner [dict get $mean $corner] \
       $early $late $nearest_early $nearest_late]
@@ -116,19 +121,40 @@ proc full_name {object} {
 # The mode's file runs in an interpreter of its own, in which SDC commands are recorded with
 # their line, object queries return their own text, and at_mean_arrival returns the chosen pin.
 set recorded {}
+# A budget counted from the mean arrival names the clock's -max or -min reference pin, and
+# carries -add_delay, since the -max and -min budgets of a port may count from different pins and
+# each would otherwise remove the other.
 proc record {frame command args} {
-  global recorded
+  global recorded chosen
   if {[dict get $frame type] ne "source"} {
     error "write_sdc: $command is not called from the mode's file"
   }
-  dict lappend recorded [dict get $frame line] [join [lmap word [list $command {*}$args] { sdc_word $word }]]
+  set words [lmap word [list $command {*}$args] { sdc_word $word }]
+  set at [lsearch -regexp $words {^\[at_mean_arrival \S+\]$}]
+  if {$at >= 0} {
+    regexp {^\[at_mean_arrival (\S+)\]$} [lindex $words $at] -> clock
+    set sides {}
+    foreach side {-max -min} {
+      if {[lsearch -exact $words $side] >= 0} {
+        lappend sides $side
+      }
+    }
+    if {$command ni {set_input_delay set_output_delay} || [llength $sides] != 1 || [lsearch -exact $words -add_delay] >= 0} {
+      error "write_sdc: $command counts from the mean arrival of $clock without one of -max and -min"
+    }
+    set side [string range [lindex $sides 0] 1 end]
+    set words [lreplace $words $at $at "\[get_pins {[dict get $chosen $clock $side]}\]"]
+    set value [lsearch -exact $words -$side]
+    set words [linsert $words [expr {$value + 2}] -add_delay]
+  }
+  dict lappend recorded [dict get $frame line] [join $words]
 }
 proc reference {clock} {
   global chosen
   if {![dict exists $chosen $clock]} {
     error "write_sdc: no register arrival of $clock"
   }
-  return [list -clock $clock -reference_pin "\[get_pins {[dict get $chosen $clock]}\]"]
+  return [list -clock $clock -reference_pin "\[at_mean_arrival $clock\]"]
 }
 # A bus subscript left bare, as in scan_out[*], stays as written, as it does in the timer.
 proc refuse {command args} {
@@ -213,18 +239,21 @@ foreach line $lines {
 set channel [open $output w]
 puts $channel "# Written by scripts/write_sdc.tcl from [file tail $mode_sdc] and the routed database. Times in ps."
 puts $channel "#"
-puts $channel "# Port budgets count from the mean clock arrival at the block's registers. The -reference_pin"
-puts $channel "# is the register whose early and late arrivals lie nearest, at [join $corners {, }] together, to"
-puts $channel "# those of the register nearest the mean at each corner. Arrivals (ps) with the derates below:"
+puts $channel "# Port budgets count from the mean clock arrival at the block's registers: a -max budget from"
+puts $channel "# the late arrival of its -reference_pin, a -min budget from the early arrival of its own. The"
+puts $channel "# -max pin is the register whose late arrival lies nearest, at [join $corners {, }] together, to"
+puts $channel "# that of the register nearest the mean at each corner, and the -min pin the one whose early"
+puts $channel "# arrival does. Arrivals (ps) with the derates below:"
 puts $channel "#"
-puts $channel [format "#   %-9s %-6s %7s %15s %15s" clock corner mean "pin early/late" "nearest"]
+puts $channel [format "#   %-9s %-6s %7s %7s %7s %15s" clock corner mean "-min" "-max" "nearest"]
 puts $channel [join $table \n]
-dict for {clock pin} $chosen {
-  puts $channel "#   $clock: $pin"
+dict for {clock sides} $chosen {
+  puts $channel "#   $clock -max: [dict get $sides max]"
+  puts $channel "#   $clock -min: [dict get $sides min]"
 }
 puts $channel [join $text \n]
 puts $channel ""
 puts $channel "# routed block"
 puts $channel "set_propagated_clock \[all_clocks\]"
 close $channel
-puts "write_sdc: [file tail $output] written, reference pins [join [dict values $chosen] {, }]"
+puts "write_sdc: [file tail $output] written, reference pins [join [lmap {clock sides} $chosen {list $clock [dict get $sides max] [dict get $sides min]}] {, }]"
