@@ -372,8 +372,60 @@ foreach net [get_nets *] {
   }
   puts "eco: $name reaches [format %.1f $worst] ps, [llength $far] loads split off from [get_full_name $cell]"
 }
+
+# Ports: an output whose driver stands more than 50 um (along x and y) from its pin gets a
+# chain of BUFx4f_ASAP7_75t_L repeaters, evenly spaced on the line between them, so that no
+# wire of the port's path spans more than 50 um. The scan chains' last hop to the scan_out pins
+# had none: on release 3.1's layout scan_out[10] ran 259 um from its driver and reached its pin
+# with 505 ps of slew at SS, 168 ps after the driver, and its Liberty view, which leaves out the
+# port net's resistance, came out 44.7 ps faster than sign-off at TT. Each line names the port,
+# the master and the places from the pin outwards; flow/eco_apply.tcl builds the chain.
+set port_span 50.0
+set port_buffer BUFx4f_ASAP7_75t_L
+set port_buffers 0
+set port_chains 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {[llength $drivers] != 1} {
+    error "eco: output $name has [llength $drivers] drivers"
+  }
+  set box [[[lindex $drivers 0] getInst] getBBox]
+  set from [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set box [$bterm getBBox]
+  set to [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set span [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+  if {$span <= $port_span} {
+    continue
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] != 1} {
+    error "eco: output $name spans [format %.1f $span] um, and its net has other loads"
+  }
+  set count [expr {int(ceil($span / $port_span)) - 1}]
+  set places {}
+  for {set index 1} {$index <= $count} {incr index} {
+    foreach axis {0 1} {
+      lappend places [format %.3f [expr {[lindex $to $axis] + ([lindex $from $axis] - [lindex $to $axis]) * $index / ($count + 1.0)}]]
+    }
+  }
+  puts $changes [list repeat $name $port_buffer {*}$places]
+  puts "eco: $name spans [format %.1f $span] um from [[[lindex $drivers 0] getInst] getName], $count repeaters"
+  incr port_buffers $count
+  incr port_chains
+}
 close $changes
-puts "eco: $slew_splits slew buffers, $slew_resizes drivers resized"
+puts "eco: $slew_splits slew buffers, $slew_resizes drivers resized, $port_buffers port repeaters on $port_chains outputs"
 eco_slacks "planned"
 foreach corner {slow fast} {
   report_check_types -max_slew -violators -scenes $corner -digits 1

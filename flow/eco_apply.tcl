@@ -27,6 +27,7 @@ proc eco_master {name} {
 set swaps {}
 set resizes {}
 set buffers {}
+set repeats {}
 set file [open $::env(RESULTS_DIR)/eco_changes.txt]
 while {[gets $file line] >= 0} {
   switch -- [lindex $line 0] {
@@ -38,6 +39,9 @@ while {[gets $file line] >= 0} {
     }
     buffer {
       lappend buffers [lrange $line 1 end]
+    }
+    repeat {
+      lappend repeats [lrange $line 1 end]
     }
     default {
       error "eco_apply: line not understood: $line"
@@ -61,7 +65,7 @@ foreach swap $swaps {
 }
 puts "eco_apply: [llength $swaps] swaps applied"
 
-if {[llength $resizes] == 0 && [llength $buffers] == 0} {
+if {[llength $resizes] == 0 && [llength $buffers] == 0 && [llength $repeats] == 0} {
   if {![design_is_routed]} {
     error "eco_apply: the design has unrouted nets after the swaps"
   }
@@ -129,6 +133,53 @@ foreach buffer $buffers {
     }
   }
   lappend changed $inst
+}
+# Repeaters of an output: the first, next to the pin, drives the port's net, and the port's
+# driver moves to the net of the last. Names are eco_port_<port>_<n>, counted from the pin.
+foreach repeat $repeats {
+  set places [lassign $repeat port master_name]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "eco_apply: no connected output $port"
+  }
+  set driven [$bterm getNet]
+  set drivers {}
+  foreach iterm [$driven getITerms] {
+    if {![$iterm isOutputSignal]} {
+      error "eco_apply: the net of $port has the load [[$iterm getInst] getName]"
+    }
+    lappend drivers $iterm
+  }
+  if {[llength $drivers] != 1 || [llength $places] == 0 || [llength $places] % 2} {
+    error "eco_apply: the repeaters of $port are not understood"
+  }
+  set stem eco_port_[string trim [regsub -all {[^A-Za-z0-9]+} $port _] _]
+  set index 0
+  foreach {x y} $places {
+    incr index
+    set inst [odb::dbInst_create $block [eco_master $master_name] ${stem}_$index]
+    set net [odb::dbNet_create $block ${stem}_${index}_net]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      error "eco_apply: ${stem}_$index or its net exists already"
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } else {
+        $iterm connect $driven
+      }
+    }
+    set driven $net
+    lappend changed $inst
+  }
+  set driver [lindex $drivers 0]
+  $driver disconnect
+  $driver connect $driven
 }
 global_connect
 
