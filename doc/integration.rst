@@ -8,7 +8,8 @@ on the south edge. Release 3.1 is the current release, a new implementation
 of release 3.0's RTL with two corrections, signed off at two speed grades on
 one database (see Release 3.1). Its views are written by ``make views`` from
 its final database and copied into ``views/`` by ``make views-update`` (see
-Views). Figures below are from run 17 (``runs/17_release_3_1.rst``) where a
+Views). Figures below are from run 18 (``runs/18_scan_out_repeaters.rst``), which
+repeated run 17's ECO stage with repeaters on the scan outputs, where a
 section names release 3.1, from run 16 (``runs/16_release_3_0.rst``) where
 it names release 3.0, and from run 12, the implementation run of release
 2.0, where it names release 2.0, with release 2.1's differences those of run
@@ -42,22 +43,26 @@ changed.
    * - Grade
      - ``clk``
      - SDC the top reads
-     - Setup at SS, hold at FF (sign-off, run 17)
+     - Setup at SS, hold at FF (sign-off, run 18)
    * - standard
      - 1171.875 MHz, 853 ps
      - ``views/are_slice.sdc``, ``views/are_slice_shift.sdc``
-     - +74.1 ps, +4.1 ps
+     - +73.9 ps, +4.3 ps
    * - 1250
      - 1250 MHz, 800 ps
      - ``views/are_slice_1250.sdc``, ``views/are_slice_1250_shift.sdc``
-     - +21.1 ps, +4.1 ps
+     - +20.9 ps, +4.3 ps
 
-The stream port registers' mean ``clk`` arrival is 230.2 ps at SS and 149.8
+The stream port registers' mean ``clk`` arrival is 230.6 ps at SS and 150.0
 ps at FF, within 10 ps of release 1.1's 235.1 and 158.8 ps, to which the top
 balanced its neighbours (release 3.0: 234.8 and 154.8 ps). The FF figure is
-9.0 ps from release 1.1's, near the edge of that margin. Power on the BF16
+8.8 ps from release 1.1's, near the edge of that margin. Power on the BF16
 workload at TT is 84.2 mW at 1250 MHz and 79.8 mW at 853 ps, and the static
 IR drop on the worst rail 1.42% and 1.33%.
+
+Each ``scan_out`` pin is driven through 1 to 5 repeaters from its chain's
+last flip-flop, with at most 71 ps of slew at the pin at SS (run 18's
+layout, before which ``scan_out[10]`` reached 505 ps).
 
 ``make compare-release`` found the outline, pins, ports and clocks equal to
 release 2.1's, and so to release 3.0's, which equal release 2.1's.
@@ -368,7 +373,7 @@ Clocks
 grade, and ``ring_clk`` at 250 MHz (4 ns). Each has its own tree from its
 south pin. The table gives release 3.1's arrival at every register and macro
 clock pin, from the block's clock port, read with sign-off's parasitics of
-each corner and without the timing derates (``make clock-corners``, run 17).
+each corner and without the timing derates (``make clock-corners``, run 18).
 
 .. list-table::
    :header-rows: 1
@@ -378,16 +383,16 @@ each corner and without the timing derates (``make clock-corners``, run 17).
      - ``clk`` at the stream port registers, mean (ps)
      - Release 3.0, ``clk`` min / mean / max and port registers (ps)
    * - SS
-     - 221.7 / 251.7 / 275.5
-     - 230.2 (release 1.1: 235.1)
+     - 221.8 / 252.0 / 275.9
+     - 230.6 (release 1.1: 235.1)
      - 223.8 / 239.9 / 264.7, 234.8
    * - TT
-     - 170.0 / 193.6 / 211.8
-     - 177.4
+     - 170.1 / 193.8 / 212.2
+     - 177.7
      - 171.4 / 185.4 / 205.4, 182.3
    * - FF
-     - 142.8 / 163.2 / 178.9
-     - 149.8 (release 1.1: 158.8)
+     - 142.9 / 163.3 / 179.4
+     - 150.0 (release 1.1: 158.8)
      - 144.0 / 157.0 / 175.2, 154.8
 
 The specification limits the ``clk`` insertion to 350 ps at SS, which
@@ -400,12 +405,14 @@ arrival that those registers had in release 1.0's tree, which release 1.1
 kept, and the other branches at the mean arrival of the registers. The port
 budgets of the constraints count from the registers' mean arrival with the
 derates, which ``views/are_slice.sdc`` gives in its header. Sign-off read
-a port-register skew of 29.6 ps at SS in release 3.1, against its limit
+a port-register skew of 29.7 ps at SS in release 3.1, against its limit
 of 40 ps at 800 ps and 42.65 ps at 853 ps (release 3.0: 31.5 ps).
-``views/are_slice.sdc`` names as ``-reference_pin`` of each clock the
-register whose early and late arrivals lie nearest, at all three corners, to
-those of the register that sign-off takes at each corner (within
-0.89 ps, see its header).
+``views/are_slice.sdc`` names two ``-reference_pin`` registers of each
+clock: in the ``-max`` budgets the one whose late arrival lies nearest, at
+all three corners, to that of the register that sign-off takes at each
+corner, and in the ``-min`` budgets the one whose early arrival does (within
+2.24 ps and 1.71 ps in run 18, see its header). Each budget carries
+``-add_delay``, so that a port's two budgets stand side by side.
 
 Part of the ``clk`` insertion is a chain of delay buffers between the
 ``clk`` pin and the root of the ungated registers' tree, with which the tree
@@ -485,7 +492,7 @@ Cells and area
      - 44,386
      - 44,890
    * - Placed cells without taps and fill
-     - 49,408
+     - 49,438
      - 48,731
    * - Of which spare cells
      - 560
@@ -494,14 +501,14 @@ Cells and area
      - 15.26% (7,542)
      - 20.22% (9,853)
    * - Standard cell area, macro area
-     - 7,957.4 um2, 2,247.2 um2 (eight ``fakeregfile_128x64``)
+     - 7,960.9 um2, 2,247.2 um2 (eight ``fakeregfile_128x64``)
      - 7,917.2 um2, 2,247.2 um2
    * - Utilization of the core (cells, taps and macros)
      - 46.4%
      - 46.2%
 
 The figures are sign-off's ``size`` and ``placement`` checks and
-``scripts/clock_report.sh``, in run 17 for release 3.1 and run 16 for
+``scripts/clock_report.sh``, in run 18 for release 3.1 and run 16 for
 release 3.0. Release 2.0 had 47,927 placed cells, 12.02% SLVT and 45.7%
 utilization (run 12).
 
@@ -525,7 +532,7 @@ of release 2.0: it used 12 of them, all combinational, in groups ``g8``,
 ``views/are_slice.spares.txt`` lists every spare cell of release 3.1 with
 its master, kind, group, clock and place. The ``ring_clk`` spare flip-flops stand
 38 to 76 um from the nearest ``out_word`` register and up to 128 um from
-the farthest (run 17's placement), so a later ring fix that needs
+the farthest (run 18's placement), so a later ring fix that needs
 a register also needs a group buffer on its data net.
 ``views/are_slice.base_fingerprint.txt`` holds a checksum of every placement
 row and the place of each macro. ``make check-fingerprint`` compares a
@@ -540,9 +547,8 @@ Checks
 ``make signoff`` runs sign-off of release 3.1's final database at both
 grades: ``signoff/are_slice_1250.toml`` at 800 ps and
 ``signoff/are_slice.toml`` at 853 ps, each followed by the project's
-scripts. In run 17, with ``--record``, they gave ``SIGNOFF PASS are_slice_1250: 29 passed`` and ``SIGNOFF PASS are_slice: 30 passed``, and
-every project script passed at both but ``make check-views``, which fails
-on the ``ring_clk`` reference pin (see Known limitations). Release 3.0's release run, a clean
+scripts. In run 18, with ``--record``, they gave ``SIGNOFF PASS are_slice_1250: 29 passed`` and ``SIGNOFF PASS are_slice: 30 passed``, and
+every project script passed at both. Release 3.0's release run, a clean
 clone of its release commit 1322df1 built from an empty build folder, gave
 ``SIGNOFF PASS are_slice_1250: 30 passed`` and ``SIGNOFF PASS are_slice: 31
 passed`` with ``--release`` (run 16's record, "Release run"). Release
@@ -589,10 +595,10 @@ TT and FF.
      - Release 3.1
      - Release 3.0
    * - Setup at SS, 800 ps and 853 ps
-     - +21.1 and +74.1 ps
+     - +20.9 ps and +73.9 ps
      - +40.4 and +93.4 ps
    * - Hold at FF, TT and SS, both modes
-     - +4.1, +13.3 and +27.4 ps
+     - +4.3, +13.2 and +27.1 ps
      - +4.1, +14.4 and +28.0 ps
    * - Clock-pin slew at TT
      - 39.5 ps
@@ -609,7 +615,7 @@ clock-corners``), the checks of the views (``make check-views``), and the
 planted cases of the view, clock, fingerprint, spare-list and routed-layer
 checks, ``make compare-release`` and ``make compare-grades`` with their
 planted cases, and the port trace against release 2.1's RTL. All passed in
-run 17 at both grades but ``make check-views``. The verification plan lists each check with its
+run 18 at both grades. The verification plan lists each check with its
 planted case.
 
 Known limitations
@@ -647,14 +653,14 @@ Known limitations
 * The Liberty views carry no on-chip variation, and at the inputs the top's
   own 5% derates leave them about 5% of the path inside the block
   optimistic (up to 50.6 ps on the ring inputs at SS, whose budget is
-  1.8 ns). ``scan_out`` setup is up to 32.3 ps at SS and 35.7 ps at FF
-  optimistic, because the view drives the
-  top's load from the output cell and leaves out the wire to the pin.
+  1.8 ns). Output setup is up to 4.99 ps optimistic (``scan_out[4]`` at
+  SS, run 18), because the view drives the top's load from the output cell
+  and leaves out the wire to the pin.
 * The accumulator macros have a typical-only timing view, so paths through
   them and their power are estimates.
 * The ``clk`` branches are balanced by name and at SS only. Run 12 shows the
   spread at 44.4, 36.0 and 32.2 ps at SS, TT and FF.
-* Hold inside the block has +4.1 ps at FF in release 3.1 (run 17, a
+* Hold inside the block has +4.3 ps at FF in release 3.1 (run 18, a
   requantizer result bit into an output queue entry; +4.1 ps in run 16, a
   lane's stored sum into its macro's write data), against the hand-off SDC's clock driver
   (``BUFx8_ASAP7_75t_L`` on ``clk`` and ``ring_clk``). A top whose clock
@@ -663,19 +669,6 @@ Known limitations
   block alone. No top-level run was made here to measure it. The Liberty
   views do not show internal paths, so the top's flat timing, if it runs
   one, must judge internal hold at FF.
-* ``make check-views`` fails on release 3.1 at both grades on the
-  ``ring_clk`` reference pin of the hand-off SDC. No ``ring_clk`` register
-  lies within its 2.5 ps tolerance of sign-off's reference at all three
-  corners, and the pin that the SDC names lies 2.91 ps from sign-off's at SS
-  and 3.08 ps at FF (run 17). The ring ports' budgets in the hand-off SDC
-  therefore count from an arrival up to 3.1 ps away from sign-off's, against
-  a ring input budget of 1.8 ns. The check stops at its first failure.
-  Run one by one afterwards, its timing at TT and its LEF check passed,
-  but its checks of the late and early Liberty views failed at SS, TT and
-  FF, with the views' input setup about 75 ps above sign-off's (run 17's
-  record, "Sign-off"). The cause was not found, so release 3.1's Liberty
-  views must not be used for sign-off at the top until it is; the netlist
-  and SPEF with the hand-off SDC passed at TT within 1 ps.
 * ``make eco-metal`` takes a change from the spare cells alone, routing
   only its nets with every other wire held (run 13). ``make eco-function``
   places new cells in the base layers, as it did for release 1.1.
@@ -712,7 +705,8 @@ text views with those in ``views/``. The thread count must stay at 12 for
 the detailed route to repeat. The tools are those named in the README. In
 run 17, from an empty build folder, synthesis to the ECO stage took 3 h 15
 min, of which the detailed route took 2 h 33 min on 12 threads and peaked
-at 27.7 GB. No release run from a clean clone was made for release 3.1.
+at 27.7 GB; run 18's ECO stage, with its repeaters, took 1 h 39 min on its
+own. No release run from a clean clone was made for release 3.1.
 
 The earlier releases are built in the same way from a clone checked out at
 their commits. At commit 1322df1, ``make signoff`` builds release 3.0. At

@@ -1111,11 +1111,11 @@ release 3.0, ``are_slice`` for release 2.0 and ``are_slice_eco`` for release
      - ``make signoff``
      - ``make check-views-cases``, in ``make signoff``: one net's
        capacitance changed, an SDC that sources a file, ``ring_clk``'s
-       reference pin moved to ``out_word[0]``, a shift SDC without its hold
+       reference pins moved to ``out_word[0]``, a shift SDC without its hold
        exceptions, the arc of ``m_axis_tvalid`` removed, ``s_axis_tvalid``
        moved in the LEF
      - ``FAIL parasitics``, ``FAIL plain SDC``, ``FAIL reference ring_clk
-       SS``, ``FAIL hold FF``, ``FAIL setup SS m_axis_tvalid``, ``FAIL pin
+       SS: the hand-off -max pin``, ``FAIL hold FF``, ``FAIL setup SS m_axis_tvalid``, ``FAIL pin
        s_axis_tvalid``
    * - Early libraries: with the early view read with ``-min``, every
        output's hold slack within 3 ps of sign-off's at each corner
@@ -1218,10 +1218,16 @@ passed close to their tolerance there, which was left as it is:
   at TT (``ring_out_data[6]``), 2.80 ps at SS and 2.56 ps at FF, against
   3 ps allowed.
 
-A later database whose scan output nets or ring outputs move further would
-fail these checks. ``views/README.rst`` derives both tolerances from the
-views' known errors, and a failure there is a view to correct, not a reason
-to widen them.
+On release 3.1's database the scan outputs have repeaters, and in run 18
+their setup at the boundary of the late view came within 4.99 ps of
+sign-off's (``scan_out[4]``, SS); with the early libraries output hold came
+within 1.93 ps. ``views/README.rst`` derives both tolerances from the views' known errors,
+and a failure there is a view or a layout to correct, not a reason to widen
+them.
+
+The planted timing cases write their port slacks and reference arrivals
+under a ``case_`` prefix, so that a boundary check run after them still
+reads the views' own.
 
 Not run
 ~~~~~~~

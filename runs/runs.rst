@@ -191,3 +191,13 @@ Area is standard cells, taps and macros.
      - 0 (router); no deck marker beyond stock rules
      - 10,204.6 (cells and macros; taps not counted)
      - ``17_release_3_1.rst``
+   * - 18
+     - 0e5843e
+     - release 3.1: run 17's routed database with a new ECO stage, 2 swaps and 30 repeaters on the 12 scan outputs, routed with 0 markers; hand-off SDC with a ``-max`` and a ``-min`` reference pin per clock; SIGNOFF PASS of ``are_slice_1250`` and ``are_slice`` (853 ps, +73.9) with ``--record``, every project script passing at both, ``check-views`` included
+     - +20.9 (at 800 ps)
+     - 0.0
+     - +4.3 at FF (both modes)
+     - 0
+     - 0 (router); no deck marker beyond stock rules
+     - 10,208.1 (cells and macros; taps not counted)
+     - ``18_scan_out_repeaters.rst``

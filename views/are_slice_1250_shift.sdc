@@ -1,18 +1,22 @@
 # Written by scripts/write_sdc.tcl from are_slice.shift.sdc and the routed database. Times in ps.
 #
-# Port budgets count from the mean clock arrival at the block's registers. The -reference_pin
-# is the register whose early and late arrivals lie nearest, at SS, TT, FF together, to
-# those of the register nearest the mean at each corner. Arrivals (ps) with the derates below:
+# Port budgets count from the mean clock arrival at the block's registers: a -max budget from
+# the late arrival of its -reference_pin, a -min budget from the early arrival of its own. The
+# -max pin is the register whose late arrival lies nearest, at SS, TT, FF together, to
+# that of the register nearest the mean at each corner, and the -min pin the one whose early
+# arrival does. Arrivals (ps) with the derates below:
 #
-#   clock     corner    mean  pin early/late         nearest
-#   clk       SS       244.3   223.6   264.8   223.3   265.2
-#   clk       TT       188.6   173.6   203.7   174.5   202.7
-#   clk       FF       159.4   147.3   171.9   147.5   171.2
-#   ring_clk  SS       158.2   141.9   169.6   144.2   172.1
-#   ring_clk  TT       123.8   113.1   134.2   113.2   134.4
-#   ring_clk  FF       106.1    98.6   116.3    99.1   113.3
-#   clk: u_out_fifo.g_entry[2].entry[219]$_DFF_P_/CLK
-#   ring_clk: u_ring_node.u_cfg_cdc.holding_seeds[63]$_DFF_P_/CLK
+#   clock     corner    mean    -min    -max         nearest
+#   clk       SS       244.5   224.4   264.5   224.5   264.5
+#   clk       TT       188.8   174.1   203.4   174.0   203.6
+#   clk       FF       159.5   147.9   171.1   147.9   171.1
+#   ring_clk  SS       158.0   142.4   169.9   144.1   172.1
+#   ring_clk  TT       123.5   113.3   134.3   113.3   134.3
+#   ring_clk  FF       105.9    98.7   116.4    97.2   114.6
+#   clk -max: u_in_port.port_beat[60]$_DFF_P_/CLK
+#   clk -min: u_out_fifo.g_entry[6].entry[79]$_DFF_P_/CLK
+#   ring_clk -max: u_ring_node.u_cfg_cdc.holding_seeds[2]$_DFF_P_/CLK
+#   ring_clk -min: u_ring_node.u_cfg_cdc.holding_seeds[2]$_DFF_P_/CLK
 
 # clocks
 # The tester drives both clocks at 10 ns with the same phase, so chains that pass from
@@ -52,26 +56,26 @@ set_load -pin_load 20 [get_ports {ring_out_data[*] ring_out_valid}]
 set_load -pin_load 10 [get_ports {scan_out[*]}]
 
 # scan ports, clk
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[2].entry[219]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[2].entry[219]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[2].entry[219]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[2].entry[219]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_in_port.port_beat[60]$_DFF_P_/CLK}] -max 3000 -add_delay [get_ports {scan_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[6].entry[79]$_DFF_P_/CLK}] -min 0 -add_delay [get_ports {scan_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_in_port.port_beat[60]$_DFF_P_/CLK}] -max 3000 -add_delay [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[6].entry[79]$_DFF_P_/CLK}] -min 0 -add_delay [get_ports {scan_out[*]}]
 
 # streams, clk
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[2].entry[219]$_DFF_P_/CLK}] -max 340 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[2].entry[219]$_DFF_P_/CLK}] -min 0 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[2].entry[219]$_DFF_P_/CLK}] -max 340 [get_ports s_axis_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[2].entry[219]$_DFF_P_/CLK}] -min 0 [get_ports s_axis_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[2].entry[219]$_DFF_P_/CLK}] -max 425 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[2].entry[219]$_DFF_P_/CLK}] -min 0 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[2].entry[219]$_DFF_P_/CLK}] -max 425 [get_ports m_axis_tready]
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[2].entry[219]$_DFF_P_/CLK}] -min 0 [get_ports m_axis_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_in_port.port_beat[60]$_DFF_P_/CLK}] -max 340 -add_delay [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[6].entry[79]$_DFF_P_/CLK}] -min 0 -add_delay [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_in_port.port_beat[60]$_DFF_P_/CLK}] -max 340 -add_delay [get_ports s_axis_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[6].entry[79]$_DFF_P_/CLK}] -min 0 -add_delay [get_ports s_axis_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_in_port.port_beat[60]$_DFF_P_/CLK}] -max 425 -add_delay [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[6].entry[79]$_DFF_P_/CLK}] -min 0 -add_delay [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_in_port.port_beat[60]$_DFF_P_/CLK}] -max 425 -add_delay [get_ports m_axis_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.g_entry[6].entry[79]$_DFF_P_/CLK}] -min 0 -add_delay [get_ports m_axis_tready]
 
 # ring, ring_clk
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[63]$_DFF_P_/CLK}] -max 1800 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[63]$_DFF_P_/CLK}] -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[63]$_DFF_P_/CLK}] -max 1800 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[63]$_DFF_P_/CLK}] -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[2]$_DFF_P_/CLK}] -max 1800 -add_delay [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[2]$_DFF_P_/CLK}] -min 0 -add_delay [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[2]$_DFF_P_/CLK}] -max 1800 -add_delay [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.u_cfg_cdc.holding_seeds[2]$_DFF_P_/CLK}] -min 0 -add_delay [get_ports {ring_out_data[*] ring_out_valid}]
 
 # crossings between clk and ring_clk
 # While scan_en is high every chained flip-flop captures SI, so the functional crossings

@@ -16,7 +16,7 @@ grades, each with its own SDC:
 
 ![routed are_slice](doc/images/routed.png)
 
-The picture shows the routed design of release 3.1 (run 17). The input
+The picture shows the routed design of release 3.1 (run 18). The input
 stream enters on the west edge and the results leave on the east edge. The
 accumulator macros stand in back-to-back pairs on the north and south edges,
 each with its lane beside its pin edge.
@@ -24,42 +24,38 @@ each with its lane beside its pin edge.
 **Status.** Release 3.1 is release 3.0's RTL with two corrections (a short
 `rst_n` during a configuration load is followed by exactly one load, and a
 null last beat sets `short_packet` when the payload does not fill its
-block), laid out again from synthesis in run 17 (`runs/17_release_3_1.rst`).
-One `make signoff` run with `--record` gave `SIGNOFF PASS are_slice_1250:
-29 passed` at 800 ps and `SIGNOFF PASS are_slice: 30 passed` at 853 ps.
-Every project script passed at both grades but `make check-views`, which
-fails on the `ring_clk` reference pin of the hand-off SDC (2.91 ps from
-sign-off's at SS, 2.5 ps allowed) and, run part by part afterwards, on the
-Liberty views (input setup about 75 ps above sign-off's, cause not found),
-so `make signoff` ends failed and
-release 3.1 is not yet signed off as a whole; no release run from a clean
-clone was made. Release 3.0 (release commit 1322df1) stays signed off by its
-release run (`runs/16_release_3_0.rst`). Release 3.1 is a drop-in for
-release 3.0 in either grade: outline, pins, ports and clocks are equal
-(`make compare-release`), and REVISION reads 0x0301. Open items are listed
-in `RELEASES.rst`, section 3.1.
+block), laid out again from synthesis in run 17 (`runs/17_release_3_1.rst`),
+with repeaters on the scan outputs added by the ECO stage in run 18
+(`runs/18_scan_out_repeaters.rst`). One `make signoff` run with `--record`
+gave `SIGNOFF PASS are_slice_1250: 29 passed` at 800 ps and `SIGNOFF PASS are_slice: 30 passed` at
+853 ps, and every project script passed at both grades. No release run from
+a clean clone was made for release 3.1. Release 3.0 (release commit
+1322df1) stays signed off by its release run (`runs/16_release_3_0.rst`).
+Release 3.1 is a drop-in for release 3.0 in either grade: outline, pins,
+ports and clocks are equal (`make compare-release`), and REVISION reads
+0x0301. Open items are listed in `RELEASES.rst`, section 3.1.
 
 ## Targets and results
 
-Sign-off's figures of run 17's final database at each grade (`runs/signoff.csv`),
+Sign-off's figures of run 18's final database at each grade (`runs/signoff.csv`),
 with release 3.0's (run 16) in the last column.
 
 | Target | Limit | 1250 grade, 800 ps | Standard grade, 853 ps | Release 3.0, 800 and 853 ps |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 26 ps uncertainty, `func` | 0 ps | +21.1 ps; TT +120.8, FF +150.0 | +74.1 ps; TT +173.8, FF +203.0 | +40.4 and +93.4 ps |
-| Hold at FF, TT and SS, both modes | 0 ps | +4.1, +13.3, +27.4 ps | the same | +4.1, +14.4, +28.0 ps |
+| Setup at SS, 5% OCV, 26 ps uncertainty, `func` | 0 ps | +20.9 ps; TT +119.7, FF +154.6 | +73.9 ps; TT +172.7, FF +207.6 | +40.4 and +93.4 ps |
+| Hold at FF, TT and SS, both modes | 0 ps | +4.3, +13.2, +27.1 ps | the same | +4.1, +14.4, +28.0 ps |
 | Slew, load | Liberty limits | met at every corner | met | met |
 | Clock-pin slew at TT | 60 ps | 39.5 ps | the same | 48.2 ps |
-| Skew at port registers, SS | 5% of the period | 29.6 ps (40 ps) | 29.6 ps (42.65 ps) | 31.5 ps |
-| `clk` at the stream port registers, SS and FF | within 10 ps of release 1.1's 235.1 and 158.8 ps | 230.2 and 149.8 ps | the same | 234.8 and 154.8 ps |
-| Clock insertion at SS, `clk`, on sign-off's parasitics | 350 ps | 221.7 / 251.7 / 275.5 ps (min / mean / max) | the same | 223.8 / 239.9 / 264.7 ps |
+| Skew at port registers, SS | 5% of the period | 29.7 ps (40 ps) | 29.7 ps (42.65 ps) | 31.5 ps |
+| `clk` at the stream port registers, SS and FF | within 10 ps of release 1.1's 235.1 and 158.8 ps | 230.6 and 150.0 ps | the same | 234.8 and 154.8 ps |
+| Clock insertion at SS, `clk`, on sign-off's parasitics | 350 ps | 221.8 / 252.0 / 275.9 ps (min / mean / max) | the same | 223.8 / 239.9 / 264.7 ps |
 | BF16 and FP32 throughput | 5 cycles a block | 4.011 and 4.035 | the same (the bench runs at 853 ps) | 4.011 and 4.035 |
 | One-block packets to one slot | 5 cycles a block | 4.086 to 4.406; FP32 at offset 5: 5.812 (bounded by five beats a block) | the same | the same |
 | First beat in the port register to last accumulator write | 12 cycles | 11 (FP32 at a nonzero offset), 9 (BF16) | the same | the same |
 | SLVT share | 25% of cells (aim 20%) | 15.26% | the same | 20.22% |
 | Static IR drop | 2% a rail | 1.42% at 1250 MHz activity | 1.33% | 1.43% and 1.35% |
 | Power on the BF16 workload, typical |  | 84.2 mW (macros 66.9 mW, an estimate) | 79.8 mW | 84.0 and 79.6 mW |
-| Cells (estimate 52,000) | ceiling 104,000 | 44,386 synthesized; 49,408 placed without taps and fill, 560 of them spares | the same | 44,890; 48,731 |
+| Cells (estimate 52,000) | ceiling 104,000 | 44,386 synthesized; 49,438 placed without taps and fill, 560 of them spares | the same | 44,890; 48,731 |
 | Outline, utilization | fixed at freeze, 46% | 181.44 x 129.6 um, 46.4% | the same | 181.44 x 129.6 um, 46.2% |
 | Scan | 12 chains within 5% | 12 chains of 896 and 895 flip-flops | the same | the same |
 | Routing, DRC, LVS | none | 0 router markers; no deck marker beyond stock rules; LVS clean | the same | the same |
@@ -73,7 +69,7 @@ and earlier releases' figures in `RELEASES.rst`.
 The project needs the tools of the ASAP7 kit installed with
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus
 Verilog, Python 3, jq, and the `signoff` command, which is the project's
-sign-off. Run 17 was built with OpenROAD 26Q2, Yosys 0.69+post (git sha1
+sign-off. Runs 17 and 18 were built with OpenROAD 26Q2, Yosys 0.69+post (git sha1
 v0.69) and the flow scripts in `$FLOW_HOME` (their checksum is in
 `views/are_slice.base_fingerprint.txt`). The Makefile pins each stage's
 thread count to run 16's and 17's, whatever `NUM_CORES` says: 8 up to global route
@@ -99,7 +95,8 @@ the checkout.
 
 Release 3.1 is built by `make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 12"`
 from an empty `build/` (run 17: 3 h 15 min to the ECO stage, 1 h 20 min for
-the views and both levels). Earlier releases are built from their own
+the views and both levels; run 18's ECO stage, with its repeaters, took
+1 h 39 min on its own). Earlier releases are built from their own
 commits, each in a clean clone with a build folder of its own:
 
     git checkout 1322df1 && make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 12"   # 3.0
